@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// fakeram7_128x64.sv : behavioural model of the 128 x 64 SRAM macro
+// -----------------------------------------------------------------------------
+
+// Read data changes only on a read and then holds. A write leaves rd_out
+// unchanged, so no design may read rd_out after a write.
+module fakeram7_128x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [6:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
