@@ -1,0 +1,135 @@
+// -----------------------------------------------------------------------------
+// udc_pixel_unpack.sv : input FIFO words to one pixel per clock
+// -----------------------------------------------------------------------------
+
+module udc_pixel_unpack
+  import udc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  udc_cfg_t    cfg,
+
+  input  logic [83:0] fifo_data,
+  input  logic        fifo_empty,
+  output logic        fifo_rd,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output udc_pixel_t  out_pixel,
+  output logic        out_field,
+  output logic        push_frame
+);
+
+  // ---------------------------------------------------------------------------
+  // Word register
+  // ---------------------------------------------------------------------------
+
+  logic        word_valid;
+  logic [79:0] word_data;
+  logic        word_sof;
+  logic        word_sol;
+  logic        word_eol;
+  logic [1:0]  pixel_index;
+
+  logic        advance;
+  logic        emit;
+  logic        word_free;
+
+  assign advance   = !out_valid || out_ready;
+  assign emit      = word_valid && advance;
+  assign word_free = !word_valid || (emit && pixel_index == 2'd3);
+  assign fifo_rd   = word_free && !fifo_empty;
+
+  // ---------------------------------------------------------------------------
+  // Line tracking
+  // ---------------------------------------------------------------------------
+
+  // Words after the last word of a line, and every word before the first
+  // frame start after reset, are read and dropped.
+  logic       head_sof;
+  logic       head_sol;
+  logic       keep;
+  logic       synced;
+  logic       in_line;
+  logic [9:0] line_word;
+  logic [9:0] line_word_next;
+  logic [9:0] last_word;
+  logic       head_last;
+
+  assign head_sof       = fifo_data[81];
+  assign head_sol       = fifo_data[80] || head_sof;
+  assign keep           = head_sof || (synced && (head_sol || in_line));
+  assign line_word_next = head_sol ? 10'd0 : line_word + 10'd1;
+  assign last_word      = cfg.in_width[11:2] - 10'd1;
+  assign head_last      = (line_word_next == last_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synced    <= 1'b0;
+      in_line   <= 1'b0;
+      line_word <= '0;
+    end else if (fifo_rd && keep) begin
+      synced    <= 1'b1;
+      in_line   <= !head_last;
+      line_word <= line_word_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid  <= 1'b0;
+      pixel_index <= '0;
+    end else begin
+      if (word_free) begin
+        word_valid <= fifo_rd && keep;
+      end
+      if (emit) begin
+        pixel_index <= pixel_index + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_rd && keep) begin
+      word_data <= fifo_data[79:0];
+      word_sof  <= head_sof;
+      word_sol  <= head_sol;
+      word_eol  <= head_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output register
+  // ---------------------------------------------------------------------------
+
+  logic frame_field;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      push_frame <= 1'b0;
+    end else begin
+      if (advance) begin
+        out_valid <= word_valid;
+      end
+      push_frame <= emit && word_sof && pixel_index == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_rd && keep && head_sof) begin
+      frame_field <= fifo_data[82];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      out_pixel.sof  <= word_sof && pixel_index == 2'd0;
+      out_pixel.sol  <= word_sol && pixel_index == 2'd0;
+      out_pixel.eol  <= word_eol && pixel_index == 2'd3;
+      out_pixel.data <= word_data[20 * pixel_index +: 20];
+      out_field      <= frame_field;
+    end
+  end
+
+endmodule

@@ -1,0 +1,310 @@
+// -----------------------------------------------------------------------------
+// udc_vout.sv : output raster, alignment and video output port
+// -----------------------------------------------------------------------------
+
+module udc_vout
+  import udc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  udc_cfg_t    cfg,
+  output logic        load,
+
+  input  logic [83:0] fifo_data,
+  input  logic        fifo_empty,
+  output logic        fifo_rd,
+
+  input  logic        frame_toggle,
+  input  logic        frame_field,
+  input  logic        core_in_reset,
+
+  output logic [79:0] vout_data,
+  output logic        vout_valid,
+  output logic        vout_sol,
+  output logic        vout_sof,
+  output logic        vout_field,
+
+  output logic        underflow_toggle,
+  output logic        drift_toggle,
+  output logic        aligned
+);
+
+  // ---------------------------------------------------------------------------
+  // Raster counters
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] h_count;
+  logic [11:0] v_count;
+  logic        restart;
+  logic        line_end;
+  logic        last_line;
+  logic        frame_end;
+
+  assign line_end  = (h_count >= cfg.raster_h_total - 12'd1);
+  assign last_line = (v_count >= cfg.raster_v_total - 12'd1);
+  assign frame_end = line_end && last_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      h_count <= '0;
+      v_count <= '0;
+    end else if (line_end) begin
+      h_count <= '0;
+      v_count <= last_line ? 12'd0 : v_count + 12'd1;
+    end else begin
+      h_count <= h_count + 12'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Active video
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] h_stop;
+  logic [11:0] v_stop;
+  logic        active;
+  logic        first_word;
+  logic        first_line;
+
+  assign h_stop     = cfg.raster_h_start + {2'b00, cfg.out_width[11:2]};
+  assign v_stop     = cfg.raster_v_start + cfg.out_height;
+  assign active     = (h_count >= cfg.raster_h_start) && (h_count < h_stop)
+                   && (v_count >= cfg.raster_v_start) && (v_count < v_stop);
+  assign first_word = (h_count == cfg.raster_h_start);
+  assign first_line = (v_count == cfg.raster_v_start);
+
+  // ---------------------------------------------------------------------------
+  // Frame words
+  // ---------------------------------------------------------------------------
+
+  // A frame is shown only if it starts while the raster is aligned and the
+  // core is out of reset. Outside a shown frame the FIFO is read up to the next
+  // sof word, which then waits at the head for the next raster frame.
+  logic        in_frame;
+  logic        seeking;
+  logic [21:0] late_words;
+  logic        head_present;
+  logic        head_sof;
+  logic        head_ours;
+  logic        seek_drop;
+  logic        found;
+  logic        late_drop;
+  logic        use_word;
+  logic        missing;
+
+  assign head_present = !fifo_empty;
+  assign head_sof     = fifo_data[81];
+  assign head_ours    = head_present && (seeking ? head_sof : !head_sof);
+  assign seek_drop    = seeking && head_present && !head_sof;
+  assign found        = in_frame && seeking && head_present && head_sof;
+  assign late_drop    = in_frame && head_ours && (late_words != '0);
+  assign use_word     = in_frame && active && head_ours && (late_words == '0);
+  assign missing      = in_frame && active && !use_word;
+  assign fifo_rd      = seek_drop || late_drop || use_word;
+
+  // The sof word may wait at the head through the blanking, so seeking ends
+  // only when it is read. The frame is announced once, when it is first seen.
+  logic announced;
+  logic frame_field_bit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame   <= 1'b0;
+      seeking    <= 1'b1;
+      announced  <= 1'b0;
+      late_words <= '0;
+    end else if (restart || frame_end) begin
+      in_frame   <= (aligned || restart) && !core_in_reset;
+      seeking    <= 1'b1;
+      announced  <= 1'b0;
+      late_words <= '0;
+    end else begin
+      if (core_in_reset) begin
+        in_frame <= 1'b0;
+      end
+      if (!in_frame || core_in_reset) begin
+        seeking <= 1'b1;
+      end else if (found && fifo_rd) begin
+        seeking <= 1'b0;
+      end
+      if (found) begin
+        announced <= 1'b1;
+      end
+      late_words <= late_words + 22'(missing) - 22'(late_drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load            <= 1'b0;
+      frame_field_bit <= 1'b0;
+    end else begin
+      load <= found && !announced && fifo_data[83];
+      if (found && !announced) begin
+        frame_field_bit <= fifo_data[82];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+
+  logic [79:0] bar_word;
+
+  assign bar_word = {cfg.bar_cr, cfg.bar_y, cfg.bar_cb, cfg.bar_y,
+                     cfg.bar_cr, cfg.bar_y, cfg.bar_cb, cfg.bar_y};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vout_data  <= '0;
+      vout_valid <= 1'b0;
+      vout_sol   <= 1'b0;
+      vout_sof   <= 1'b0;
+      vout_field <= 1'b0;
+    end else begin
+      vout_data  <= use_word ? fifo_data[79:0] : (active ? bar_word : 80'd0);
+      vout_valid <= active;
+      vout_sol   <= active && first_word;
+      vout_sof   <= active && first_word && first_line;
+      if (active && first_word && first_line) begin
+        vout_field <= frame_field_bit;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Underflow event
+  // ---------------------------------------------------------------------------
+
+  // One event per line at most, so consecutive toggles stay far apart for the
+  // fabric synchronizer.
+  logic underflow_in_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      underflow_in_line <= 1'b0;
+      underflow_toggle  <= 1'b0;
+    end else if (line_end) begin
+      underflow_in_line <= 1'b0;
+    end else if (missing && !underflow_in_line) begin
+      underflow_in_line <= 1'b1;
+      underflow_toggle  <= !underflow_toggle;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input frame starts
+  // ---------------------------------------------------------------------------
+
+  logic frame_toggle_seen;
+  logic frame_toggle_last;
+  logic input_start;
+
+  udc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_frame_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (frame_toggle),
+    .q     (frame_toggle_seen)
+  );
+
+  // frame_field was settled a full cycle before the toggle edge is seen here.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_toggle_last <= 1'b0;
+      input_start       <= 1'b0;
+    end else begin
+      frame_toggle_last <= frame_toggle_seen;
+      input_start       <= (frame_toggle_seen != frame_toggle_last) && (!cfg.interlaced || !frame_field);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Alignment requests
+  // ---------------------------------------------------------------------------
+
+  // A REALIGN commit is seen either as a rising realign bit or, when two such
+  // commits follow each other, as a load with the bit still set.
+  logic       enable_last;
+  logic       realign_last;
+  logic [1:0] load_delay;
+  logic       align_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_last  <= 1'b0;
+      realign_last <= 1'b0;
+      load_delay   <= '0;
+    end else begin
+      enable_last  <= cfg.enable;
+      realign_last <= cfg.realign;
+      load_delay   <= {load_delay[0], load};
+    end
+  end
+
+  assign align_request = (cfg.enable && !enable_last)
+                      || (cfg.realign && !realign_last)
+                      || (load_delay[1] && cfg.realign);
+
+  // ---------------------------------------------------------------------------
+  // Alignment and drift
+  // ---------------------------------------------------------------------------
+
+  // Both the restart and each later drift check run the same countdown from
+  // an input frame start, so the raster must sit at a frame start when it
+  // ends. align_offset/4 must stay below one input frame period, since a new
+  // input frame start restarts the countdown.
+  logic        armed;
+  logic        counting;
+  logic        count_restarts;
+  logic [21:0] countdown;
+  logic        check;
+  logic [11:0] half_line;
+  logic        near_start;
+
+  assign half_line  = {1'b0, cfg.raster_h_total[11:1]};
+  assign near_start = ((v_count == 12'd0) && (h_count <= half_line))
+                   || (last_line && (h_count >= cfg.raster_h_total - half_line));
+  assign restart    = counting && count_restarts && (countdown == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cfg.enable) begin
+      armed          <= 1'b0;
+      aligned        <= 1'b0;
+      counting       <= 1'b0;
+      count_restarts <= 1'b0;
+      countdown      <= '0;
+      check          <= 1'b0;
+    end else begin
+      check <= counting && !count_restarts && (countdown == '0);
+      if (align_request) begin
+        armed    <= 1'b1;
+        aligned  <= 1'b0;
+        counting <= 1'b0;
+      end else if (input_start && (armed || aligned)) begin
+        counting       <= 1'b1;
+        count_restarts <= armed;
+        countdown      <= cfg.align_offset[23:2];
+      end else if (counting) begin
+        if (countdown == '0) begin
+          counting <= 1'b0;
+          if (count_restarts) begin
+            armed   <= 1'b0;
+            aligned <= 1'b1;
+          end
+        end else begin
+          countdown <= countdown - 22'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drift_toggle <= 1'b0;
+    end else if (check && !near_start) begin
+      drift_toggle <= !drift_toggle;
+    end
+  end
+
+endmodule
