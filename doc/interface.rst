@@ -73,7 +73,7 @@ Port                Dir    Width  Clock         Meaning
 ``vout_valid``      out    1      ``clk_vout``  active video
 ``vout_sol``        out    1      ``clk_vout``  first active word of a line
 ``vout_sof``        out    1      ``clk_vout``  first active word of a frame
-``vout_field``      out    1      ``clk_vout``  raster field, held for the frame
+``vout_field``      out    1      ``clk_vout``  input field parity of the frame
 ==================  =====  =====  ============  ==============================================================
 
 1.5 AXI4 master
@@ -194,8 +194,8 @@ active video       ``raster_h_start <= h < raster_h_start + out_width / 4`` and
 ``vout_valid``     1 in active video, 0 elsewhere
 ``vout_sol``       1 on the first active word of each active line
 ``vout_sof``       1 on the first active word of a frame, together with ``vout_sol``
-``vout_field``     0 while ``out_interlaced`` is 0, and otherwise alternating from one raster frame to
-                   the next, changing with ``vout_sof``
+``vout_field``     the parity of the input field that the frame was made from (0 for progressive
+                   input), taken from the frame's first word and held for the frame
 ``vout_data``      a word of the shown frame, the bar-colour word, or 0 outside active video
 =================  ========================================================================================
 
@@ -343,7 +343,7 @@ Offset          Register         Bits     Field               Access  Meaning
 0x004           CTRL             [0]      enable              RW      1 runs the datapath, and 0 discards the input and shows
                                                                       bars only
 \               \                [1]      interlaced          RW      the input is interlaced and the deinterlacer is active
-\               \                [2]      out_interlaced      RW      ``vout_field`` alternates from one raster frame to the next
+\               \                [2]      reserved            RW      reads as written, no effect
 \               \                [3]      h_shrink            RW      horizontal transposed form, horizontal scaler first
 \               \                [4]      v_shrink            RW      vertical transposed form
 0x008           COMMIT           [0]      GO                  W       copy the staged set to the committed set and request it
