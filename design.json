@@ -109,6 +109,11 @@
     "top": "udc_tb",
     "files": [
       "tb/udc_model.sv",
+      "tb/udc_tb_pkg.sv",
+      "tb/udc_tb_ahb_master.sv",
+      "tb/udc_tb_axi_memory.sv",
+      "tb/udc_tb_video_source.sv",
+      "tb/udc_tb_video_sink.sv",
       "tb/udc_tb.sv"
     ],
     "inc": [],
@@ -116,7 +121,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hscale",
+      "+test=vscale",
+      "+test=wide",
+      "+test=illegal",
+      "+test=underflow",
+      "+test=drift",
+      "+test=reset_core",
+      "+test=reset_mem",
+      "+test=reset_vin",
+      "+test=reset_vout",
+      "+test=reset_fabric"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,2215 @@
+// -----------------------------------------------------------------------------
+// udc_tb.sv : self-checking top-level testbench of the converter
+// -----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module udc_tb;
+
+  import udc_model::*;
+  import udc_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  localparam real MEM_PERIOD    = 1.25;
+  localparam real VIN_PERIOD    = 6.734;
+  localparam real VOUT_PERIOD   = 6.734;
+  localparam real FABRIC_PERIOD = 5.0;
+  localparam real TEST_PERIOD   = 10.0;
+  localparam real VOUT_PHASE    = 1.9;
+  localparam real MEM_PHASE     = 0.3;
+
+  real  core_period;
+  logic clk_core;
+  logic clk_mem;
+  logic clk_vin;
+  logic clk_vout;
+  logic clk_fabric;
+  logic clk_test;
+
+  function automatic real high_time(real period);
+    return $floor(period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic real low_time(real period);
+    return $floor(period * 1000.0 + 0.5) / 1000.0 - high_time(period);
+  endfunction
+
+  initial begin
+    clk_core = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.941176;
+    end
+    forever begin
+      #(low_time(core_period));
+      clk_core = 1;
+      #(high_time(core_period));
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    clk_mem = 0;
+    #(MEM_PHASE);
+    forever begin
+      clk_mem = 1;
+      #(high_time(MEM_PERIOD));
+      clk_mem = 0;
+      #(low_time(MEM_PERIOD));
+    end
+  end
+
+  initial begin
+    clk_vin = 0;
+    forever begin
+      #(low_time(VIN_PERIOD));
+      clk_vin = 1;
+      #(high_time(VIN_PERIOD));
+      clk_vin = 0;
+    end
+  end
+
+  initial begin
+    clk_vout = 0;
+    #(VOUT_PHASE);
+    forever begin
+      clk_vout = 1;
+      #(high_time(VOUT_PERIOD));
+      clk_vout = 0;
+      #(low_time(VOUT_PERIOD));
+    end
+  end
+
+  initial begin
+    clk_fabric = 0;
+    forever begin
+      #(low_time(FABRIC_PERIOD));
+      clk_fabric = 1;
+      #(high_time(FABRIC_PERIOD));
+      clk_fabric = 0;
+    end
+  end
+
+  initial begin
+    clk_test = 0;
+    forever begin
+      #(low_time(TEST_PERIOD));
+      clk_test = 1;
+      #(high_time(TEST_PERIOD));
+      clk_test = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Design under test and bench units
+  // ---------------------------------------------------------------------------
+
+  logic          rst_core_n;
+  logic          rst_mem_n;
+  logic          rst_vin_n;
+  logic          rst_vout_n;
+  logic          rst_fabric_n;
+  logic          test_mode;
+  logic          scan_enable;
+  logic [15:0]   scan_in;
+  logic [15:0]   scan_out;
+
+  logic [79:0]   vin_data;
+  logic          vin_valid;
+  logic          vin_sol;
+  logic          vin_sof;
+  logic          vin_field;
+  logic          sof_next;
+  logic [79:0]   vout_data;
+  logic          vout_valid;
+  logic          vout_sol;
+  logic          vout_sof;
+  logic          vout_field;
+
+  logic [3:0]    axi_awid;
+  logic [39:0]   axi_awaddr;
+  logic [7:0]    axi_awlen;
+  logic [2:0]    axi_awsize;
+  logic [1:0]    axi_awburst;
+  logic          axi_awlock;
+  logic [3:0]    axi_awcache;
+  logic [2:0]    axi_awprot;
+  logic [3:0]    axi_awqos;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [127:0]  axi_wdata;
+  logic [15:0]   axi_wstrb;
+  logic          axi_wlast;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [3:0]    axi_bid;
+  logic [1:0]    axi_bresp;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [3:0]    axi_arid;
+  logic [39:0]   axi_araddr;
+  logic [7:0]    axi_arlen;
+  logic [2:0]    axi_arsize;
+  logic [1:0]    axi_arburst;
+  logic          axi_arlock;
+  logic [3:0]    axi_arcache;
+  logic [2:0]    axi_arprot;
+  logic [3:0]    axi_arqos;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [3:0]    axi_rid;
+  logic [127:0]  axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          axi_rlast;
+  logic          axi_rvalid;
+  logic          axi_rready;
+
+  logic          ahb_hsel;
+  logic [31:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [2:0]    ahb_hburst;
+  logic [3:0]    ahb_hprot;
+  logic          ahb_hmastlock;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+
+  udc_top dut (
+    .clk_core      (clk_core),
+    .clk_mem       (clk_mem),
+    .clk_vin       (clk_vin),
+    .clk_vout      (clk_vout),
+    .clk_fabric    (clk_fabric),
+    .clk_test      (clk_test),
+    .rst_core_n    (rst_core_n),
+    .rst_mem_n     (rst_mem_n),
+    .rst_vin_n     (rst_vin_n),
+    .rst_vout_n    (rst_vout_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .test_mode     (test_mode),
+    .scan_enable   (scan_enable),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .vin_data      (vin_data),
+    .vin_valid     (vin_valid),
+    .vin_sol       (vin_sol),
+    .vin_sof       (vin_sof),
+    .vin_field     (vin_field),
+    .vout_data     (vout_data),
+    .vout_valid    (vout_valid),
+    .vout_sol      (vout_sol),
+    .vout_sof      (vout_sof),
+    .vout_field    (vout_field),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awlock    (axi_awlock),
+    .axi_awcache   (axi_awcache),
+    .axi_awprot    (axi_awprot),
+    .axi_awqos     (axi_awqos),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arlock    (axi_arlock),
+    .axi_arcache   (axi_arcache),
+    .axi_arprot    (axi_arprot),
+    .axi_arqos     (axi_arqos),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp)
+  );
+
+  udc_tb_ahb_master ahb (
+    .clk       (clk_fabric),
+    .rst_n     (rst_fabric_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hmastlock (ahb_hmastlock),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  udc_tb_axi_memory axi (
+    .clk     (clk_mem),
+    .rst_n   (rst_mem_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awlock  (axi_awlock),
+    .awcache (axi_awcache),
+    .awprot  (axi_awprot),
+    .awqos   (axi_awqos),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arlock  (axi_arlock),
+    .arcache (axi_arcache),
+    .arprot  (axi_arprot),
+    .arqos   (axi_arqos),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  udc_tb_video_source source (
+    .clk       (clk_vin),
+    .vin_data  (vin_data),
+    .vin_valid (vin_valid),
+    .vin_sol   (vin_sol),
+    .vin_sof   (vin_sof),
+    .vin_field (vin_field),
+    .sof_next  (sof_next)
+  );
+
+  udc_tb_video_sink sink (
+    .clk        (clk_vout),
+    .rst_n      (rst_vout_n),
+    .vout_data  (vout_data),
+    .vout_valid (vout_valid),
+    .vout_sol   (vout_sol),
+    .vout_sof   (vout_sof),
+    .vout_field (vout_field)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] REG_ID          = 32'h000;
+  localparam logic [31:0] REG_CTRL        = 32'h004;
+  localparam logic [31:0] REG_COMMIT      = 32'h008;
+  localparam logic [31:0] REG_STATUS      = 32'h00C;
+  localparam logic [31:0] REG_FLAGS       = 32'h010;
+  localparam logic [31:0] REG_DROPPED     = 32'h014;
+  localparam logic [31:0] REG_IN_SIZE     = 32'h020;
+  localparam logic [31:0] REG_CROP_POS    = 32'h024;
+  localparam logic [31:0] REG_CROP_SIZE   = 32'h028;
+  localparam logic [31:0] REG_PIC_SIZE    = 32'h02C;
+  localparam logic [31:0] REG_H_STEP      = 32'h030;
+  localparam logic [31:0] REG_H_INIT      = 32'h034;
+  localparam logic [31:0] REG_V_STEP      = 32'h038;
+  localparam logic [31:0] REG_V_INIT      = 32'h03C;
+  localparam logic [31:0] REG_OUT_SIZE    = 32'h040;
+  localparam logic [31:0] REG_PIC_POS     = 32'h044;
+  localparam logic [31:0] REG_BAR_COLOUR  = 32'h048;
+  localparam logic [31:0] REG_RASTER_H    = 32'h04C;
+  localparam logic [31:0] REG_RASTER_V    = 32'h050;
+  localparam logic [31:0] REG_ALIGN       = 32'h054;
+  localparam logic [31:0] REG_FIELD_BASE0 = 32'h060;
+  localparam logic [31:0] REG_FIELD_PITCH = 32'h06C;
+  localparam logic [31:0] REG_AXI_ATTR    = 32'h070;
+  localparam logic [31:0] REG_MOTION      = 32'h074;
+  localparam logic [31:0] REG_COEF        = 32'h800;
+
+  localparam logic [31:0] ID_VALUE        = 32'h5544_4301;
+
+  localparam int FLAG_OVERFLOW  = 0;
+  localparam int FLAG_UNDERFLOW = 1;
+  localparam int FLAG_DRIFT     = 2;
+  localparam int FLAG_ILLEGAL   = 3;
+  localparam int FLAG_ERROR     = 4;
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    string   domain;
+    realtime begin_time;
+    realtime end_time;
+  } window_t;
+
+  string           test_name;
+  int              seed;
+  int              htaps;
+  int              errors;
+  realtime         watchdog_ns;
+
+  udc_input_format format;
+  udc_picture_kind picture_kind;
+  udc_picture_kind kind_of         [int];
+  int              late_line_of    [int];
+  int              late_clocks_of  [int];
+  int              extra_lines_of  [int];
+  bit              unchecked_of    [int];
+  bit              underflow_of    [int];
+  int              frames_queued;
+  bit              feeding;
+
+  udc_sent_frame   inputs          [$];
+  udc_settings     commit_cfg      [$];
+  realtime         commit_time     [$];
+  bit              commit_swap     [$];
+  int              commits_applied;
+  udc_coefs        banks           [2];
+  int              active_bank;
+  udc_frame        mirror          [3];
+  int              mirror_owner    [3];
+  bit              resync_history;
+  bit              restart_fields;
+  realtime         restart_after;
+  bit              deint_running;
+  int              next_field;
+  window_t         windows         [$];
+
+  int              outputs_seen;
+  int              outputs_mapped;
+  int              frames_checked;
+  int              frames_failed;
+  int              bar_frames_checked;
+  int              dram_fields_checked;
+  longint          matched_pixels;
+  longint          checked_words;
+  int              underflow_words;
+  int              first_mapped_input;
+  udc_output_frame last_output;
+  udc_settings     last_output_cfg;
+  int              min_checked;
+  bit              print_figure;
+  logic [4:0]      flags_expected;
+
+  function automatic void fail(string text);
+    if (errors < 60) begin
+      $display("ERROR %0t: %s", $realtime, text);
+    end
+    errors = errors + 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Settings helpers
+  // ---------------------------------------------------------------------------
+
+  function automatic udc_input_format input_format(int width, int lines, bit interlaced,
+                                                   int line_total, int line_start, int total0,
+                                                   int total1, int start0, int start1);
+    udc_input_format result;
+    result.width          = width;
+    result.lines          = lines;
+    result.interlaced     = interlaced;
+    result.line_total     = line_total;
+    result.line_start     = line_start;
+    result.field_total[0] = total0;
+    result.field_total[1] = total1;
+    result.field_start[0] = start0;
+    result.field_start[1] = start1;
+    return result;
+  endfunction
+
+  function automatic longint fixed(real value);
+    return longint'($floor(value * real'(ONE) + 0.5));
+  endfunction
+
+  function automatic udc_settings base_settings();
+    udc_settings s;
+    s                = new();
+    s.enable         = 1;
+    s.interlaced     = format.interlaced;
+    s.out_interlaced = 0;
+    s.in_width       = format.width;
+    s.in_height      = format.lines;
+    s.crop_x         = 0;
+    s.crop_y         = 0;
+    s.crop_width     = format.width;
+    s.crop_height    = s.frame_height();
+    s.pic_x          = 0;
+    s.pic_y          = 0;
+    s.pic_width      = s.crop_width;
+    s.pic_height     = s.crop_height;
+    s.out_width      = s.pic_width;
+    s.out_height     = s.pic_height;
+    s.h_step         = ONE;
+    s.h_init         = 0;
+    s.v_step         = ONE;
+    s.v_init         = 0;
+    s.bar_y          = 64;
+    s.bar_cb         = 448;
+    s.bar_cr         = 576;
+    s.field_base0    = 64'h0400_0000;
+    s.field_base1    = 64'h0401_0000;
+    s.field_base2    = 64'h0402_0000;
+    s.field_pitch    = (format.width + 95) / 96 + 1;
+    s.axi_cache      = 4'b0011;
+    s.axi_prot       = 3'b000;
+    s.axi_qos        = 4'd5;
+    s.motion_shift   = 2;
+    return s;
+  endfunction
+
+  // Direct form when the picture is not narrower than the crop, centred phases
+  function automatic void set_horizontal(udc_settings s, int crop_x, int crop_width, int pic_x,
+                                         int pic_width);
+    s.crop_x     = crop_x;
+    s.crop_width = crop_width;
+    s.pic_x      = pic_x;
+    s.pic_width  = pic_width;
+    s.h_shrink   = pic_width < crop_width;
+    if (s.h_shrink) begin
+      s.h_step = fixed(real'(pic_width) / real'(crop_width));
+    end else begin
+      s.h_step = fixed(real'(crop_width) / real'(pic_width));
+    end
+    s.h_init = s.h_step / 2 - ONE / 2;
+  endfunction
+
+  function automatic void set_vertical(udc_settings s, int crop_y, int crop_height, int pic_y,
+                                       int pic_height);
+    s.crop_y      = crop_y;
+    s.crop_height = crop_height;
+    s.pic_y       = pic_y;
+    s.pic_height  = pic_height;
+    s.v_shrink    = pic_height < crop_height;
+    if (s.v_shrink) begin
+      s.v_step = fixed(real'(pic_height) / real'(crop_height));
+    end else begin
+      s.v_step = fixed(real'(crop_height) / real'(pic_height));
+    end
+    s.v_init = (pic_height == crop_height) ? 0 : s.v_step / 2 - ONE / 2;
+  endfunction
+
+  // Output raster with its first active word lag input lines after the input
+  // frame start. The first raster of a run fixes align_offset; later rasters
+  // keep it and move their active window instead.
+  function automatic void set_raster(udc_settings s, int out_width, int out_height, int h_total,
+                                     int v_total, real lag, int align);
+    int words;
+    int target;
+    int offset;
+    words            = out_width / 4;
+    s.out_width      = out_width;
+    s.out_height     = out_height;
+    s.raster_h_total = h_total;
+    s.raster_v_total = v_total;
+    target           = int'($floor(lag * real'(format.line_total) + 0.5));
+    if (align < 0) begin
+      s.raster_v_start = (v_total - out_height) / 2;
+      s.raster_h_start = (h_total - words) / 2;
+      offset           = target - s.raster_v_start * h_total - s.raster_h_start;
+      if (offset < 0) begin
+        offset = 0;
+      end
+      s.align_offset = 4 * offset;
+    end else begin
+      s.align_offset   = align;
+      offset           = target - align / 4;
+      s.raster_v_start = offset / h_total;
+      s.raster_h_start = offset % h_total;
+      if (s.raster_h_start + words > h_total) begin
+        s.raster_h_start = h_total - words;
+      end
+    end
+    if (h_total * v_total != mean_field_clocks(format)) begin
+      fail($sformatf("raster %0d x %0d does not match the input period of %0d clocks",
+                     h_total, v_total, mean_field_clocks(format)));
+    end
+  endfunction
+
+  function automatic udc_coefs coefs_for(udc_settings s);
+    real h_ratio;
+    real v_ratio;
+    h_ratio = s.h_shrink ? real'(s.pic_width) / real'(s.crop_width) : 1.0;
+    v_ratio = s.v_shrink ? real'(s.pic_height) / real'(s.crop_height) : 1.0;
+    return make_coefs(h_ratio, v_ratio, htaps);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+
+  task automatic write_register(input logic [31:0] addr, input logic [31:0] value,
+                                input bit expect_error);
+    bit error;
+    ahb.write(addr, value, error);
+    if (error != expect_error) begin
+      fail($sformatf("write 0x%03h = 0x%08h: response %s, expected %s", addr, value,
+                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic read_register(input logic [31:0] addr, output logic [31:0] value);
+    bit error;
+    ahb.read(addr, value, error);
+    if (error) begin
+      fail($sformatf("read 0x%03h: ERROR response", addr));
+    end
+  endtask
+
+  task automatic expect_register(input logic [31:0] addr, input logic [31:0] mask,
+                                 input logic [31:0] value, input string what);
+    logic [31:0] got;
+    read_register(addr, got);
+    if ((got & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, addr, got, value, mask));
+    end
+  endtask
+
+  function automatic void settings_words(udc_settings s, output logic [31:0] addr [21],
+                                         output logic [31:0] value [21]);
+    logic [31:0] ctrl;
+    ctrl      = {27'd0, s.v_shrink, s.h_shrink, s.out_interlaced, s.interlaced, s.enable};
+    addr[0]   = REG_CTRL;
+    value[0]  = ctrl;
+    addr[1]   = REG_IN_SIZE;
+    value[1]  = {4'd0, 12'(s.in_height), 4'd0, 12'(s.in_width)};
+    addr[2]   = REG_CROP_POS;
+    value[2]  = {4'd0, 12'(s.crop_y), 4'd0, 12'(s.crop_x)};
+    addr[3]   = REG_CROP_SIZE;
+    value[3]  = {4'd0, 12'(s.crop_height), 4'd0, 12'(s.crop_width)};
+    addr[4]   = REG_PIC_SIZE;
+    value[4]  = {4'd0, 12'(s.pic_height), 4'd0, 12'(s.pic_width)};
+    addr[5]   = REG_H_STEP;
+    value[5]  = {2'd0, 30'(s.h_step)};
+    addr[6]   = REG_H_INIT;
+    value[6]  = 32'(s.h_init);
+    addr[7]   = REG_V_STEP;
+    value[7]  = {2'd0, 30'(s.v_step)};
+    addr[8]   = REG_V_INIT;
+    value[8]  = 32'(s.v_init);
+    addr[9]   = REG_OUT_SIZE;
+    value[9]  = {4'd0, 12'(s.out_height), 4'd0, 12'(s.out_width)};
+    addr[10]  = REG_PIC_POS;
+    value[10] = {4'd0, 12'(s.pic_y), 4'd0, 12'(s.pic_x)};
+    addr[11]  = REG_BAR_COLOUR;
+    value[11] = {2'd0, 10'(s.bar_cr), 10'(s.bar_cb), 10'(s.bar_y)};
+    addr[12]  = REG_RASTER_H;
+    value[12] = {4'd0, 12'(s.raster_h_start), 4'd0, 12'(s.raster_h_total)};
+    addr[13]  = REG_RASTER_V;
+    value[13] = {4'd0, 12'(s.raster_v_start), 4'd0, 12'(s.raster_v_total)};
+    addr[14]  = REG_ALIGN;
+    value[14] = {8'd0, 24'(s.align_offset)};
+    addr[15]  = REG_FIELD_BASE0;
+    value[15] = 32'(s.field_base0);
+    addr[16]  = REG_FIELD_BASE0 + 4;
+    value[16] = 32'(s.field_base1);
+    addr[17]  = REG_FIELD_BASE0 + 8;
+    value[17] = 32'(s.field_base2);
+    addr[18]  = REG_FIELD_PITCH;
+    value[18] = {16'd0, 16'(s.field_pitch)};
+    addr[19]  = REG_AXI_ATTR;
+    value[19] = {20'd0, 4'(s.axi_qos), 1'b0, 3'(s.axi_prot), 4'(s.axi_cache)};
+    addr[20]  = REG_MOTION;
+    value[20] = {29'd0, 3'(s.motion_shift)};
+  endfunction
+
+  task automatic stage_settings(udc_settings s, bit read_back);
+    logic [31:0] addr  [21];
+    logic [31:0] value [21];
+    int          id    [21];
+    logic [31:0] data;
+    bit          error;
+    settings_words(s, addr, value);
+    for (int n = 0; n < 21; n++) begin
+      id[n] = ahb.post(1, addr[n], value[n], 3'd2);
+    end
+    for (int n = 0; n < 21; n++) begin
+      ahb.collect(id[n], data, error);
+      if (error) begin
+        fail($sformatf("write 0x%03h = 0x%08h: ERROR response", addr[n], value[n]));
+      end
+    end
+    if (read_back) begin
+      for (int n = 0; n < 21; n++) begin
+        expect_register(addr[n], 32'hFFFF_FFFF, value[n], "staged register read-back");
+      end
+    end
+  endtask
+
+  // Stage, commit and record one settings change
+  task automatic commit_settings(udc_settings s, bit swap, bit realign, bit read_back);
+    udc_settings staged;
+    staged = s.copy();
+    staged.derive();
+    stage_settings(staged, read_back);
+    write_register(REG_COMMIT, {29'd0, realign, swap, 1'b1}, 0);
+    commit_cfg.push_back(staged);
+    commit_time.push_back($realtime);
+    commit_swap.push_back(swap);
+    if (realign) begin
+      window_t window;
+      window.domain     = "realign";
+      window.begin_time = $realtime;
+      window.end_time   = $realtime + 2.0 * frame_ns();
+      windows.push_back(window);
+    end
+    axi.expect_cache     = 4'(staged.axi_cache);
+    axi.expect_prot      = 3'(staged.axi_prot);
+    axi.expect_qos       = 4'(staged.axi_qos);
+    axi.attributes_known = 1;
+    for (int b = 0; b < 3; b++) begin
+      axi.region_low[b]  = staged.field_base(b) << 8;
+      axi.region_high[b] = (staged.field_base(b) << 8) + longint'(staged.in_height) * staged.field_pitch * 256;
+    end
+    axi.regions_known = staged.interlaced;
+  endtask
+
+  task automatic wait_commit_done();
+    logic [31:0] value;
+    realtime     limit;
+    limit = $realtime + 6.0 * frame_ns() + 2000.0;
+    forever begin
+      read_register(REG_COMMIT, value);
+      if (!value[0]) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail("COMMIT pending never cleared");
+        break;
+      end
+      #(200.0);
+    end
+  endtask
+
+  // All 64 phases of the idle bank, pipelined on the bus
+  task automatic load_bank(udc_coefs content);
+    int          idle;
+    int          id    [512];
+    logic [31:0] data;
+    bit          error;
+    idle = 1 - active_bank;
+    for (int phase = 0; phase < 64; phase++) begin
+      for (int w = 0; w < 8; w++) begin
+        id[8 * phase + w] = ahb.post(1, REG_COEF + 32 * phase + 4 * w, content.bus_word(phase, w), 3'd2);
+      end
+    end
+    for (int phase = 0; phase < 64; phase++) begin
+      for (int w = 0; w < 8; w++) begin
+        ahb.collect(id[8 * phase + w], data, error);
+        if (error) begin
+          fail($sformatf("coefficient write phase %0d word %0d: ERROR response", phase, w));
+        end else begin
+          banks[idle].write_bus_word(phase, w, content.bus_word(phase, w));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_active_bank();
+    logic [31:0] value;
+    read_register(REG_COMMIT, value);
+    if (value[4] !== active_bank[0]) begin
+      fail($sformatf("COMMIT reports active coefficient bank %0d, expected %0d", value[4], active_bank));
+    end
+  endtask
+
+  task automatic check_flags(logic [4:0] expected, string when);
+    logic [31:0] value;
+    read_register(REG_FLAGS, value);
+    if (value[4:0] !== expected) begin
+      fail($sformatf("%s: FLAGS 0x%02h, expected 0x%02h", when, value[4:0], expected));
+    end
+  endtask
+
+  task automatic check_flag_bits(logic [4:0] mask, logic [4:0] expected, string when);
+    logic [31:0] value;
+    read_register(REG_FLAGS, value);
+    if ((value[4:0] & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: FLAGS 0x%02h, expected 0x%02h under mask 0x%02h", when, value[4:0],
+                     expected, mask));
+    end
+  endtask
+
+  task automatic clear_flags(logic [4:0] mask);
+    write_register(REG_FLAGS, {27'd0, mask}, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Time
+  // ---------------------------------------------------------------------------
+
+  function automatic real frame_ns();
+    return real'(mean_field_clocks(format)) * VIN_PERIOD;
+  endfunction
+
+  function automatic real line_ns();
+    return real'(format.line_total) * VIN_PERIOD;
+  endfunction
+
+  function automatic real offset_ns(udc_settings s);
+    return real'(s.align_offset / 4 + s.raster_v_start * s.raster_h_total + s.raster_h_start) * VOUT_PERIOD;
+  endfunction
+
+  task automatic wait_frames(int count);
+    int target;
+    target = source.frames_started + count;
+    while (source.frames_started < target) begin
+      @(posedge clk_vin);
+    end
+  endtask
+
+  // Middle of the active lines of the next frame of the given parity
+  task automatic wait_mid_frame(int parity);
+    forever begin
+      @(posedge clk_vin);
+      if (source.current != null && source.in_active_line &&
+          source.active_line == format.lines / 2 &&
+          (parity < 0 || source.current.parity == parity)) begin
+        break;
+      end
+    end
+  endtask
+
+  function automatic void add_window(string domain, realtime begin_time, realtime end_time);
+    window_t window;
+    window.domain     = domain;
+    window.begin_time = begin_time;
+    window.end_time   = end_time;
+    windows.push_back(window);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Frames in
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    frames_queued = 0;
+    feeding       = 0;
+    forever begin
+      @(posedge clk_vin);
+      while (feeding && source.pending.size() < 2) begin
+        udc_sent_frame   frame;
+        udc_picture_kind kind;
+        frame        = new();
+        frame.parity = format.interlaced ? frames_queued % 2 : 0;
+        kind         = kind_of.exists(frames_queued) ? kind_of[frames_queued] : picture_kind;
+        frame.picture = make_picture(kind, format, frames_queued, frame.parity, seed);
+        if (late_line_of.exists(frames_queued)) begin
+          frame.late_line   = late_line_of[frames_queued];
+          frame.late_clocks = late_clocks_of[frames_queued];
+        end
+        if (extra_lines_of.exists(frames_queued)) begin
+          frame.extra_lines = extra_lines_of[frames_queued];
+        end
+        if (unchecked_of.exists(frames_queued)) begin
+          frame.clean = 0;
+        end
+        if (underflow_of.exists(frames_queued)) begin
+          frame.underflow_allowed = 1;
+        end
+        source.pending.push_back(frame);
+        frames_queued = frames_queued + 1;
+      end
+    end
+  end
+
+  function automatic udc_frame read_field(int buffer, udc_settings s);
+    udc_frame field;
+    longint   base;
+    field = new(s.in_width, s.in_height);
+    base  = s.field_base(buffer) << 8;
+    for (int line = 0; line < s.in_height; line++) begin
+      longint line_addr;
+      line_addr = base + longint'(line) * s.field_pitch * 256;
+      for (int p = 0; p < s.in_width; p++) begin
+        logic [127:0] beat;
+        logic [63:0]  ring;
+        int           word;
+        word = p / 3;
+        beat = axi.read_word(line_addr + 16 * (word / 2));
+        ring = beat[64 * (word % 2) +: 64];
+        field.put(p, line, ring[20 * (p % 3) +: 20]);
+      end
+    end
+    return field;
+  endfunction
+
+  function automatic bit overlaps_window(realtime begin_time, realtime end_time, bit any_domain);
+    foreach (windows[n]) begin
+      if ((any_domain || windows[n].domain != "fabric") &&
+          windows[n].begin_time < end_time && windows[n].end_time > begin_time) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit frame_clean(udc_sent_frame frame);
+    realtime life_begin;
+    realtime life_end;
+    if (!frame.clean) begin
+      return 0;
+    end
+    life_begin = frame.start_time - 3.0 * line_ns();
+    life_end   = frame.start_time + offset_ns(frame.cfg) +
+                 real'(frame.cfg.raster_h_total * frame.cfg.raster_v_total) * VOUT_PERIOD + 500.0;
+    return !overlaps_window(life_begin, life_end, 0);
+  endfunction
+
+  // Field written to DRAM two fields ago against the buffer contents
+  function automatic void check_dram(int buffer, udc_settings s);
+    udc_frame stored;
+    int       owner;
+    int       shown;
+    int       wrong;
+    owner = mirror_owner[buffer];
+    if (owner < 0 || !frame_clean(inputs[owner])) begin
+      return;
+    end
+    stored = read_field(buffer, s);
+    shown  = 0;
+    wrong  = 0;
+    for (int line = 0; line < s.in_height; line++) begin
+      for (int p = 0; p < s.in_width; p++) begin
+        if (stored.get(p, line) !== mirror[buffer].get(p, line)) begin
+          wrong = wrong + 1;
+          if (shown < 4) begin
+            fail($sformatf("DRAM buffer %0d field of input frame %0d line %0d pixel %0d: expected 0x%05h got 0x%05h",
+                           buffer, owner, line, p, mirror[buffer].get(p, line), stored.get(p, line)));
+            shown = shown + 1;
+          end
+        end
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("DRAM buffer %0d: %0d pixels differ in all", buffer, wrong));
+    end
+    dram_fields_checked = dram_fields_checked + 1;
+  endfunction
+
+  function automatic void register_frame(udc_sent_frame frame);
+    int chosen;
+
+    // Settings committed before this frame started
+    chosen = -1;
+    foreach (commit_time[n]) begin
+      if (commit_time[n] < frame.start_time - 100.0) begin
+        chosen = n;
+      end
+    end
+    if (restart_fields && frame.start_time > restart_after) begin
+      active_bank = 0;
+    end
+    while (commits_applied <= chosen) begin
+      if (commit_swap[commits_applied]) begin
+        active_bank = 1 - active_bank;
+      end
+      commits_applied = commits_applied + 1;
+    end
+    if (chosen >= 0) begin
+      frame.cfg = commit_cfg[chosen];
+    end else begin
+      frame.cfg        = base_settings();
+      frame.cfg.enable = 0;
+      frame.cfg.derive();
+    end
+    frame.bank       = banks[active_bank].copy();
+    frame.other_bank = banks[1 - active_bank].copy();
+    frame.bank_index = active_bank;
+
+    // Field history as the deinterlacer reads it
+    if (frame.cfg.enable && frame.cfg.interlaced) begin
+      int n;
+      if (!deint_running || (restart_fields && frame.start_time > restart_after)) begin
+        next_field = 0;
+      end
+      if (restart_fields && frame.start_time > restart_after) begin
+        restart_fields = 0;
+      end
+      n          = next_field;
+      next_field = next_field + 1;
+      for (int b = 0; b < 3; b++) begin
+        if (mirror[b] == null) begin
+          mirror[b] = new(frame.cfg.in_width, frame.cfg.in_height);
+        end
+      end
+      if (resync_history && frame.start_time > restart_after) begin
+        for (int b = 0; b < 3; b++) begin
+          mirror[b]       = read_field(b, frame.cfg);
+          mirror_owner[b] = -1;
+        end
+        resync_history = 0;
+      end else if (n >= 2) begin
+        check_dram((n + 1) % 3, frame.cfg);
+      end
+      frame.field_number = n;
+      frame.previous     = mirror[(n + 2) % 3];
+      frame.older        = mirror[(n + 1) % 3];
+      mirror[n % 3]       = frame.picture;
+      mirror_owner[n % 3] = inputs.size();
+      deint_running       = 1;
+    end else begin
+      deint_running = 0;
+    end
+    inputs.push_back(frame);
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_vin);
+      while (source.sent.size() != 0) begin
+        register_frame(source.sent.pop_front());
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frames out
+  // ---------------------------------------------------------------------------
+
+  function automatic udc_frame expected_frame(udc_sent_frame frame);
+    udc_frame picture;
+    if (frame.expected == null) begin
+      if (frame.cfg.interlaced) begin
+        picture = deinterlace(frame.picture, frame.parity, frame.previous, frame.older,
+                              frame.cfg.motion_shift);
+      end else begin
+        picture = frame.picture;
+      end
+      frame.expected = convert(picture, frame.cfg, frame.bank, htaps);
+      if (frame.bank.unknown_used) begin
+        fail($sformatf("input frame %0d uses coefficients that were never loaded", frame.index));
+      end
+    end
+    return frame.expected;
+  endfunction
+
+  // Field start offset against the raster period for field 1
+  function automatic real parity_shift_ns(udc_sent_frame frame);
+    int shift;
+    if (!format.interlaced || frame.parity == 0) begin
+      return 0.0;
+    end
+    shift = mean_field_clocks(format) -
+            (format.field_total[0] + format.field_start[1] - format.field_start[0]) * format.line_total;
+    return real'(shift) * VIN_PERIOD;
+  endfunction
+
+  function automatic int raster_offset(udc_settings s);
+    return s.raster_v_start * s.raster_h_total + s.raster_h_start;
+  endfunction
+
+  function automatic void check_shape(udc_output_frame out, udc_settings s, string name);
+    int words;
+    words = s.out_width / 4;
+    if (out.problem != "") begin
+      fail($sformatf("%s: %s", name, out.problem));
+    end
+    if (out.line_words.size() != s.out_height) begin
+      fail($sformatf("%s: %0d active lines, expected %0d", name, out.line_words.size(), s.out_height));
+    end
+    foreach (out.line_words[k]) begin
+      if (out.line_words[k] != words) begin
+        fail($sformatf("%s line %0d: %0d words, expected %0d", name, k, out.line_words[k], words));
+        break;
+      end
+    end
+    for (int k = 1; k < out.line_cycle.size(); k++) begin
+      if (out.line_cycle[k] - out.line_cycle[k - 1] != s.raster_h_total) begin
+        fail($sformatf("%s line %0d: line period %0d clocks, expected %0d", name, k,
+                       out.line_cycle[k] - out.line_cycle[k - 1], s.raster_h_total));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void compare_frame(udc_output_frame out, udc_sent_frame frame, string name);
+    udc_frame    expected;
+    logic [79:0] bar;
+    int          words;
+    int          shown;
+    int          wrong;
+    int          bars_here;
+    int          position;
+    int          line;
+    expected  = expected_frame(frame);
+    bar       = bar_word(frame.cfg);
+    words     = frame.cfg.out_width / 4;
+    shown     = 0;
+    wrong     = 0;
+    bars_here = 0;
+    position  = 0;
+    line      = -1;
+    foreach (out.word[n]) begin
+      logic [79:0] want;
+      logic [79:0] got;
+      if (out.word_line[n] != line) begin
+        line     = out.word_line[n];
+        position = 0;
+      end
+      if (line >= frame.cfg.out_height || position >= words) begin
+        position = position + 1;
+        continue;
+      end
+      want = pack_word(expected, 4 * position, line);
+      got  = out.word[n];
+      if (got === want) begin
+        matched_pixels = matched_pixels + 4;
+      end else if (frame.underflow_allowed && got === bar) begin
+        bars_here = bars_here + 1;
+      end else begin
+        for (int p = 0; p < 4; p++) begin
+          if (got[20 * p +: 20] === want[20 * p +: 20]) begin
+            matched_pixels = matched_pixels + 1;
+          end else begin
+            wrong = wrong + 1;
+            if (shown < 8) begin
+              fail($sformatf("MISMATCH test=%s %s input_frame=%0d parity=%0d line=%0d pixel=%0d expected=0x%05h got=0x%05h",
+                             test_name, name, frame.index, frame.parity, line, 4 * position + p,
+                             want[20 * p +: 20], got[20 * p +: 20]));
+              shown = shown + 1;
+            end
+          end
+        end
+      end
+      checked_words = checked_words + 1;
+      position      = position + 1;
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d of %0d pixels differ from the model", name, wrong, 4 * out.word.size()));
+      describe_lines(out, frame, name);
+      describe_bank(out, frame, name);
+      frames_failed = frames_failed + 1;
+    end
+    if (frame.underflow_allowed) begin
+      $display("NOTE %s: %0d bar words sent in place of late words", name, bars_here);
+      if (bars_here == 0) begin
+        fail($sformatf("%s: the late input line caused no underflow", name));
+      end
+      underflow_words = underflow_words + bars_here;
+    end
+    frames_checked = frames_checked + 1;
+  endfunction
+
+  // For the first wrong lines, the expected line that they carry instead
+  function automatic void describe_lines(udc_output_frame out, udc_sent_frame frame, string name);
+    int reported;
+    int words;
+    reported = 0;
+    words    = frame.cfg.out_width / 4;
+    for (int y = 0; y < out.line_words.size() && y < frame.cfg.out_height && reported < 3; y++) begin
+      string found;
+      if (line_matches(out, y, frame.expected, y, words)) begin
+        continue;
+      end
+      found = "no expected line";
+      if (line_is_bars(out, y, frame.cfg, words)) begin
+        found = "the bar colour";
+      end else begin
+        for (int back = 0; back < 3 && frame.index - back >= 0; back++) begin
+          udc_sent_frame other;
+          other = inputs[frame.index - back];
+          if (other.expected == null || other.cfg.out_width != frame.cfg.out_width) begin
+            continue;
+          end
+          for (int k = 0; k < other.expected.height; k++) begin
+            if (line_matches(out, y, other.expected, k, words)) begin
+              found = $sformatf("expected line %0d of input frame %0d", k, other.index);
+              break;
+            end
+          end
+          if (found != "no expected line") begin
+            break;
+          end
+        end
+      end
+      $display("NOTE %s line %0d carries %s", name, y, found);
+      reported = reported + 1;
+    end
+  endfunction
+
+  // Whether the frame is what the other coefficient bank would give
+  function automatic void describe_bank(udc_output_frame out, udc_sent_frame frame, string name);
+    udc_frame picture;
+    udc_frame other;
+    int       words;
+    bit       all;
+    picture = frame.cfg.interlaced ?
+              deinterlace(frame.picture, frame.parity, frame.previous, frame.older, frame.cfg.motion_shift) :
+              frame.picture;
+    other = convert(picture, frame.cfg, frame.other_bank, htaps);
+    words = frame.cfg.out_width / 4;
+    all   = out.line_words.size() >= frame.cfg.out_height;
+    for (int y = 0; y < frame.cfg.out_height && all; y++) begin
+      all = line_matches(out, y, other, y, words);
+    end
+    if (all) begin
+      $display("NOTE %s equals the model with coefficient bank %0d, not bank %0d", name,
+               1 - frame.bank_index, frame.bank_index);
+    end
+  endfunction
+
+  function automatic bit line_matches(udc_output_frame out, int y, udc_frame expected, int k, int words);
+    int n;
+    n = 0;
+    foreach (out.word[m]) begin
+      if (out.word_line[m] == y) begin
+        if (n >= words || out.word[m] !== pack_word(expected, 4 * n, k)) begin
+          return 0;
+        end
+        n = n + 1;
+      end
+    end
+    return n == words;
+  endfunction
+
+  function automatic bit line_is_bars(udc_output_frame out, int y, udc_settings s, int words);
+    foreach (out.word[m]) begin
+      if (out.word_line[m] == y && out.word[m] !== bar_word(s)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void check_bars(udc_output_frame out, udc_settings s, string name);
+    logic [79:0] bar;
+    int          wrong;
+    bar   = bar_word(s);
+    wrong = 0;
+    foreach (out.word[n]) begin
+      if (out.word[n] !== bar) begin
+        wrong = wrong + 1;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d words are not the bar colour while the core is in reset", name, wrong));
+    end
+    bar_frames_checked = bar_frames_checked + 1;
+  endfunction
+
+  function automatic void check_output(udc_output_frame out);
+    int            best;
+    real           best_distance;
+    udc_sent_frame frame;
+    string         name;
+    realtime       frame_end;
+    bit            raster_steady;
+
+    outputs_seen = outputs_seen + 1;
+    name         = $sformatf("output_frame=%0d", out.index);
+
+    // Input frame whose raster frame this is
+    best          = -1;
+    best_distance = 1.0e30;
+    foreach (inputs[n]) begin
+      real distance;
+      if (inputs[n].cfg.enable) begin
+        distance = out.sof_time - inputs[n].start_time - offset_ns(inputs[n].cfg) -
+                   parity_shift_ns(inputs[n]);
+        if ((distance < 0 ? -distance : distance) < (best_distance < 0 ? -best_distance : best_distance)) begin
+          best          = n;
+          best_distance = distance;
+        end
+      end
+    end
+    if (best < 0 || (best_distance < 0 ? -best_distance : best_distance) > 0.5 * frame_ns()) begin
+      last_output = null;
+      return;
+    end
+    frame = inputs[best];
+    outputs_mapped = outputs_mapped + 1;
+    frame.outputs  = frame.outputs + 1;
+    if (first_mapped_input < 0) begin
+      first_mapped_input = best;
+    end
+    frame_end = out.sof_time + real'(frame.cfg.raster_h_total * frame.cfg.raster_v_total) * VOUT_PERIOD;
+
+    // Raster shape, alignment and frame period
+    raster_steady = !raster_disturbed(out.sof_time - 2.0 * frame_ns(), frame_end);
+    if (raster_steady) begin
+      check_shape(out, frame.cfg, name);
+      if (last_output != null && last_output.index == out.index - 1) begin
+        longint expected_cycles;
+        expected_cycles = longint'(last_output_cfg.raster_h_total * last_output_cfg.raster_v_total) +
+                          raster_offset(frame.cfg) - raster_offset(last_output_cfg);
+        if (out.sof_cycle - last_output.sof_cycle != expected_cycles) begin
+          fail($sformatf("%s: %0d clocks from the previous frame start, expected %0d", name,
+                         out.sof_cycle - last_output.sof_cycle, expected_cycles));
+        end
+      end
+      if (frame_clean(frame) && (best_distance < 0 ? -best_distance : best_distance) > 16.0 * VOUT_PERIOD) begin
+        fail($sformatf("%s: raster is %0.1f clocks off its alignment to input frame %0d", name,
+                       best_distance / VOUT_PERIOD, frame.index));
+      end
+    end
+    last_output     = out;
+    last_output_cfg = frame.cfg;
+
+    // Contents
+    if (frame.outputs > 1) begin
+      if (raster_steady) begin
+        fail($sformatf("%s: input frame %0d appears a second time", name, frame.index));
+      end
+    end else if (frame_clean(frame)) begin
+      compare_frame(out, frame, name);
+    end else if (inside_core_reset(out.sof_time, frame_end)) begin
+      check_bars(out, frame.cfg, name);
+    end
+  endfunction
+
+  function automatic bit raster_disturbed(realtime begin_time, realtime end_time);
+    foreach (windows[n]) begin
+      if ((windows[n].domain == "vout" || windows[n].domain == "realign" ||
+           windows[n].domain == "drift") &&
+          windows[n].begin_time < end_time && windows[n].end_time > begin_time) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit inside_core_reset(realtime begin_time, realtime end_time);
+    foreach (windows[n]) begin
+      if (windows[n].domain == "core" && windows[n].begin_time + 200.0 < begin_time &&
+          windows[n].end_time > end_time) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk_vout);
+      while (sink.done.size() != 0) begin
+        check_output(sink.done.pop_front());
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Reset pins change EDGE_DELAY after a clock edge, so the next edge is the
+  // first one to see them. Verilator runs initial-block NBAs as blocking ones.
+  localparam real EDGE_DELAY = 0.1;
+
+  task automatic drive_reset(string domain, logic level);
+    case (domain)
+      "core", "fabric_edge_core": rst_core_n = level;
+      "fabric_edge_vout":         rst_vout_n = level;
+      "mem":                      rst_mem_n    = level;
+      "vin":                      rst_vin_n    = level;
+      "vout":                     rst_vout_n   = level;
+      default:                    rst_fabric_n = level;
+    endcase
+  endtask
+
+  task automatic wait_edge(string domain);
+    case (domain)
+      "core":  @(posedge clk_core);
+      "mem":   @(posedge clk_mem);
+      "vin":   @(posedge clk_vin);
+      "vout":  @(posedge clk_vout);
+      default: @(posedge clk_fabric);
+    endcase
+    #(EDGE_DELAY);
+  endtask
+
+  task automatic assert_reset(string domain);
+    wait_edge(domain);
+    drive_reset(domain, 0);
+  endtask
+
+  task automatic release_reset(string domain);
+    wait_edge(domain);
+    drive_reset(domain, 1);
+  endtask
+
+  task automatic power_on();
+    rst_core_n   = 0;
+    rst_mem_n    = 0;
+    rst_vin_n    = 0;
+    rst_vout_n   = 0;
+    rst_fabric_n = 0;
+    #(200.0);
+    release_reset("fabric");
+    release_reset("core");
+    release_reset("mem");
+    release_reset("vin");
+    release_reset("vout");
+    repeat (8) @(posedge clk_fabric);
+  endtask
+
+  // Status bit of a domain held in reset
+  task automatic check_reset_status(int bit_index, bit expected, string when);
+    logic [31:0] value;
+    read_register(REG_STATUS, value);
+    if (value[bit_index] !== expected) begin
+      fail($sformatf("%s: STATUS[%0d] is %b", when, bit_index, value[bit_index]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run steps shared by every test
+  // ---------------------------------------------------------------------------
+
+  task automatic identify();
+    logic [31:0] value;
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    read_register(REG_STATUS, value);
+    htaps = int'(value[15:8]);
+    if (htaps < 6 || htaps > 10 || htaps % 2 != 0) begin
+      fail($sformatf("STATUS reports %0d horizontal luma taps", htaps));
+      htaps = 8;
+    end
+    if (value[3:0] !== 4'b0000) begin
+      fail($sformatf("STATUS 0x%08h: a domain is still in reset", value));
+    end
+  endtask
+
+  // Model invariants: unity ratio is exact, a flat field keeps its level
+  // through a 2:1 shrink, and a still scene is woven back whole
+  function automatic void check_model();
+    udc_input_format still;
+    udc_settings     s;
+    udc_coefs        unity;
+    udc_coefs        half;
+    udc_frame        picture;
+    udc_frame        flat;
+    udc_frame        result;
+    udc_frame        top;
+    udc_frame        bottom;
+    still.width          = 32;
+    still.lines          = 4;
+    still.interlaced     = 0;
+    still.line_total     = 16;
+    still.line_start     = 0;
+    still.field_total[0] = 4;
+    still.field_total[1] = 4;
+    still.field_start[0] = 0;
+    still.field_start[1] = 0;
+    unity   = make_coefs(1.0, 1.0, htaps);
+    half    = make_coefs(0.5, 0.5, htaps);
+    picture = make_picture(PICTURE_NOISE, still, 3, 0, seed);
+    flat    = make_picture(PICTURE_FLAT, still, 0, 0, seed);
+
+    result = hscale(picture, 32, 0, 0, ONE, unity, htaps);
+    result = vscale_direct(result, 4, 0, ONE, unity);
+    if (!result.same(picture)) begin
+      fail("model: unity ratio does not return its input");
+    end
+
+    result = hscale(flat, 16, 1, -(ONE / 4), ONE / 2, half, htaps);
+    result = vscale_transposed(result, 2, -(ONE / 4), ONE / 2, half);
+    // Chroma is co-sited with even pixels, so the edge sites are not fully covered
+    for (int y = 0; y < 2; y++) begin
+      for (int x = 0; x < 16; x++) begin
+        logic [19:0] pixel;
+        pixel = result.get(x, y);
+        if (luma(pixel) != 515 ||
+            (x >= 2 && x < 14 && chroma(pixel) != ((x % 2 == 0) ? 300 : 700))) begin
+          fail($sformatf("model: flat field leaves a 2:1 shrink as 0x%05h at pixel %0d", pixel, x));
+          break;
+        end
+      end
+    end
+
+    still.interlaced = 1;
+    top    = make_picture(PICTURE_SCENE, still, 0, 0, seed).window(0, 0, 10, 4);
+    bottom = make_picture(PICTURE_SCENE, still, 0, 1, seed).window(0, 0, 10, 4);
+    result = deinterlace(top, 0, bottom, top, 2);
+    for (int k = 0; k < 3; k++) begin
+      for (int x = 0; x < 10; x++) begin
+        if (result.get(x, 2 * k + 1) !== bottom.get(x, k) || result.get(x, 2 * k) !== top.get(x, k)) begin
+          fail($sformatf("model: still scene not woven at frame line %0d pixel %0d", 2 * k + 1, x));
+          return;
+        end
+      end
+    end
+    s = base_settings();
+    s.derive();
+    if (s.picture_off) begin
+      fail("model: the default settings are refused");
+    end
+  endfunction
+
+  // Load a set into bank 1, enable with a swap, and let the first frame through
+  task automatic start_video(udc_settings s, udc_coefs content, udc_coefs second);
+    logic [31:0] status;
+    logic [31:0] flags;
+    load_bank(content);
+    source.format  = format;
+    source.running = 1;
+    feeding        = 1;
+    wait_frames(1);
+    wait_mid_frame(format.interlaced ? 1 : -1);
+    commit_settings(s, 1, 0, 1);
+    wait_commit_done();
+    read_register(REG_STATUS, status);
+    read_register(REG_FLAGS, flags);
+    $display("NOTE %0t: enabled, STATUS 0x%08h FLAGS 0x%08h", $realtime, status, flags);
+    check_active_bank();
+    if (second != null) begin
+      load_bank(second);
+    end
+  endtask
+
+  // Flags raised while the raster first locks are cleared once the picture runs
+  task automatic settle();
+    wait_frames(2);
+    clear_flags(5'h1F);
+    check_flags(5'h00, "after start-up");
+  endtask
+
+  task automatic finish_run();
+    realtime end_time;
+    int      missing;
+    logic [31:0] value;
+
+    check_flags(flags_expected, "end of run");
+    feeding          = 0;
+    source.finishing = 1;
+    source.pending.delete();
+    while (source.running) begin
+      @(posedge clk_vin);
+    end
+    #(2.0 * frame_ns() + 2000.0);
+    end_time = $realtime;
+    axi.check_drained();
+
+    missing = 0;
+    foreach (inputs[n]) begin
+      realtime due;
+      due = inputs[n].start_time + offset_ns(inputs[n].cfg) +
+            real'(inputs[n].cfg.raster_h_total * inputs[n].cfg.raster_v_total) * VOUT_PERIOD +
+            frame_ns();
+      if (first_mapped_input >= 0 && n >= first_mapped_input && inputs[n].cfg.enable &&
+          frame_clean(inputs[n]) && due < end_time && inputs[n].outputs == 0 &&
+          !(format.interlaced && n == inputs.size() - 1)) begin
+        missing = missing + 1;
+        if (missing <= 4) begin
+          fail($sformatf("no output frame for input frame %0d", n));
+        end
+      end
+    end
+    if (frames_checked < min_checked) begin
+      fail($sformatf("%0d frames compared with the model, at least %0d expected", frames_checked, min_checked));
+    end
+
+    $display("SUMMARY test=%s inputs=%0d outputs=%0d mapped=%0d compared=%0d failed=%0d bar_frames=%0d dram_fields=%0d",
+             test_name, inputs.size(), outputs_seen, outputs_mapped, frames_checked, frames_failed,
+             bar_frames_checked, dram_fields_checked);
+    $display("SUMMARY axi aw=%0d ar=%0d w=%0d r=%0d zero_strobe_beats=%0d", axi.aw_count, axi.ar_count,
+             axi.w_count, axi.r_count, axi.zero_strobe_beats);
+    if (print_figure) begin
+      real figure;
+      figure = (checked_words == 0) ? 0.0 :
+               real'(matched_pixels) / (real'(checked_words) * VOUT_PERIOD / 1000.0);
+      $display("FIGURE output_mpixels_per_s %0.1f", figure);
+    end
+
+    errors = errors + ahb.errors + axi.errors + source.errors + sink.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test=%s errors=%0d", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  // 1080i to a full-rate 2160p raster: 96 x 12 fields of 14 and 13 lines,
+  // deinterlaced to 96 x 24 and doubled both ways
+  task automatic test_workload();
+    udc_settings s;
+    format       = input_format(96, 12, 1, 220, 16, 14, 13, 1, 1);
+    picture_kind = PICTURE_SCENE;
+    s            = base_settings();
+    set_horizontal(s, 0, 96, 0, 192);
+    set_vertical(s, 0, 24, 0, 48);
+    set_raster(s, 192, 48, 55, 54, 1.75, -1);
+    print_figure = 1;
+    min_checked  = 7;
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(8);
+    check_active_bank();
+    expect_register(REG_DROPPED, 32'h0000_FFFF, 0, "no input word dropped");
+  endtask
+
+  // Horizontal 2:1 up, 1.4 up, 2:1 down and 0.6875 down, one change per frame
+  // where the bank allows
+  task automatic test_hscale();
+    udc_settings up;
+    udc_settings odd_up;
+    udc_settings down;
+    udc_settings odd_down;
+    format       = input_format(64, 16, 0, 40, 4, 18, 18, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    up           = base_settings();
+    set_horizontal(up, 0, 64, 0, 128);
+    set_raster(up, 128, 16, 40, 18, 3.0, -1);
+    odd_up = up.copy();
+    set_horizontal(odd_up, 2, 60, 22, 84);
+    down = up.copy();
+    set_horizontal(down, 0, 64, 48, 32);
+    odd_down = up.copy();
+    set_horizontal(odd_down, 0, 64, 42, 44);
+    odd_down.bar_y = 900;
+    min_checked    = 7;
+
+    start_video(up, coefs_for(up), null);
+    settle();
+    wait_frames(1);
+    wait_mid_frame(-1);
+    commit_settings(odd_up, 0, 0, 0);
+    wait_commit_done();
+    wait_mid_frame(-1);
+    up.pic_x = 0;
+    commit_settings(up, 0, 0, 0);
+    wait_commit_done();
+
+    load_bank(coefs_for(down));
+    wait_mid_frame(-1);
+    commit_settings(down, 1, 0, 0);
+    wait_commit_done();
+    check_active_bank();
+
+    load_bank(coefs_for(odd_down));
+    wait_mid_frame(-1);
+    commit_settings(odd_down, 1, 0, 0);
+    wait_commit_done();
+    check_active_bank();
+    wait_frames(2);
+  endtask
+
+  // Vertical 2:1 and 3:2 shrink with a flat field, horizontal enlarge beside a
+  // vertical shrink, and a raster change
+  task automatic test_vscale();
+    udc_settings half;
+    udc_settings two_thirds;
+    int          align;
+    format       = input_format(64, 24, 0, 40, 4, 30, 30, 3, 3);
+    picture_kind = PICTURE_NOISE;
+    half         = base_settings();
+    set_horizontal(half, 0, 64, 0, 96);
+    set_vertical(half, 0, 24, 0, 12);
+    set_raster(half, 96, 12, 80, 15, 4.5, -1);
+    align      = half.align_offset;
+    two_thirds = base_settings();
+    set_vertical(two_thirds, 0, 24, 0, 16);
+    set_raster(two_thirds, 64, 16, 60, 20, 4.5, align);
+    kind_of[4]  = PICTURE_FLAT;
+    kind_of[10] = PICTURE_FLAT;
+    kind_of[11] = PICTURE_FLAT;
+    min_checked = 7;
+
+    start_video(half, coefs_for(half), null);
+    settle();
+    wait_frames(3);
+    load_bank(coefs_for(two_thirds));
+    wait_mid_frame(-1);
+    commit_settings(two_thirds, 1, 0, 0);
+    wait_commit_done();
+    check_active_bank();
+    wait_frames(3);
+  endtask
+
+  // A 3840-wide pass through the one-line delay, then 3840 to 2880 with a
+  // vertical shrink, which is refused
+  task automatic test_wide();
+    udc_settings pass;
+    udc_settings refused;
+    format       = input_format(3840, 2, 0, 1100, 70, 3, 3, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    pass         = base_settings();
+    set_raster(pass, 3840, 2, 1100, 3, 1.6, -1);
+    refused = pass.copy();
+    set_horizontal(refused, 0, 3840, 480, 2880);
+    refused.v_shrink = 1;
+    min_checked      = 3;
+
+    start_video(pass, coefs_for(pass), null);
+    begin
+      udc_settings applied;
+      applied = pass.copy();
+      applied.derive();
+      if (!applied.v_wide) begin
+        fail("the 3840-wide pass does not select the one-line delay");
+      end
+    end
+    settle();
+    wait_frames(2);
+    wait_mid_frame(-1);
+    commit_settings(refused, 0, 0, 0);
+    check_flags(5'b01000, "3840 to 2880 with a vertical shrink");
+    wait_commit_done();
+    wait_frames(2);
+    expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0020, "picture_off applied");
+    flags_expected = 5'b01000;
+  endtask
+
+  // Refused settings, register map edges and ERROR responses
+  task automatic test_illegal();
+    udc_settings legal;
+    udc_settings bad;
+    logic [31:0] value;
+    bit          error;
+    format       = input_format(48, 8, 0, 32, 2, 9, 9, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    legal        = base_settings();
+    set_raster(legal, 48, 8, 32, 9, 3.0, -1);
+    min_checked  = 8;
+
+    // Map edges
+    expect_register(32'h018, 32'hFFFF_FFFF, 0, "unmapped offset");
+    expect_register(32'h7FC, 32'hFFFF_FFFF, 0, "unmapped offset");
+    write_register(32'h7F8, 32'hDEAD_BEEF, 0);
+    expect_register(REG_COEF + 32'h24, 32'hFFFF_FFFF, 0, "coefficient window read");
+    ahb.access(1, REG_CTRL, 32'h1, 3'd0, value, error);
+    if (!error) begin
+      fail("byte write to CTRL was not refused");
+    end
+    expect_register(REG_CTRL, 32'h0000_001F, 0, "CTRL after a refused byte write");
+    check_flags(5'b10000, "after a refused byte write");
+    clear_flags(5'b10000);
+
+    start_video(legal, coefs_for(legal), coefs_for(legal));
+    settle();
+
+    // GO while pending, coefficient write while a swap is pending
+    wait_mid_frame(-1);
+    commit_settings(legal, 1, 0, 0);
+    write_register(REG_COEF, 32'h0, 1);
+    write_register(REG_COMMIT, 32'h1, 1);
+    wait_commit_done();
+    check_active_bank();
+    check_flags(5'b10000, "after ERROR responses");
+    clear_flags(5'b10000);
+
+    // One refused setting per frame
+    for (int n = 0; n < 8; n++) begin
+      bad = legal.copy();
+      case (n)
+        0: set_vertical(bad, 0, 8, 2, 4);
+        1: set_horizontal(bad, 8, 48, 0, 48);
+        2: set_vertical(bad, 2, 8, 0, 8);
+        3: begin
+          set_horizontal(bad, 0, 40, 4, 48);
+          bad.h_step = ONE;
+        end
+        4: set_horizontal(bad, 1, 46, 0, 46);
+        5: set_horizontal(bad, 0, 44, 1, 44);
+        6: set_horizontal(bad, 0, 45, 0, 45);
+        default: bad.pic_height = 0;
+      endcase
+      bad.derive();
+      if (!bad.picture_off) begin
+        fail($sformatf("refused setting %0d is legal in the model", n));
+      end
+      wait_mid_frame(-1);
+      commit_settings(bad, 0, 0, 0);
+      check_flags(5'b01000, $sformatf("refused setting %0d", n));
+      wait_commit_done();
+      expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0020, "picture_off applied");
+      clear_flags(5'b01000);
+      check_flags(5'b00000, "FLAGS[3] cleared");
+    end
+
+    // Legal again, as a pillarbox with another bar colour
+    legal.bar_y  = 700;
+    legal.bar_cb = 100;
+    legal.bar_cr = 900;
+    set_horizontal(legal, 8, 32, 8, 32);
+    legal.h_step = ONE;
+    legal.h_init = 0;
+    wait_mid_frame(-1);
+    commit_settings(legal, 0, 0, 1);
+    wait_commit_done();
+    expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0000, "picture_off cleared");
+    wait_frames(3);
+  endtask
+
+  // One input line held back inside a frame
+  task automatic test_underflow();
+    udc_settings s;
+    format       = input_format(64, 16, 0, 40, 4, 19, 19, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    s            = base_settings();
+    set_raster(s, 64, 16, 40, 19, 3.0, -1);
+    late_line_of[6]   = 8;
+    late_clocks_of[6] = 60;
+    underflow_of[6]   = 1;
+    min_checked       = 6;
+
+    start_video(s, coefs_for(s), null);
+    settle();
+    while (source.frames_started < 8) begin
+      @(posedge clk_vin);
+    end
+    check_flags(5'b00010, "after the late line");
+    clear_flags(5'b00010);
+    wait_frames(3);
+  endtask
+
+  // One extra input line moves the next frame start by more than half a line
+  task automatic test_drift();
+    udc_settings s;
+    realtime     drift_time;
+    format       = input_format(48, 8, 0, 32, 2, 9, 9, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    s            = base_settings();
+    set_raster(s, 48, 8, 32, 9, 3.0, -1);
+    extra_lines_of[6] = 1;
+    min_checked       = 6;
+
+    start_video(s, coefs_for(s), null);
+    settle();
+    while (source.frames_started < 7) begin
+      @(posedge clk_vin);
+    end
+    drift_time = $realtime;
+    add_window("drift", drift_time, drift_time + 1.0e9);
+    wait_frames(2);
+    check_flag_bits(5'b00100, 5'b00100, "after the extra line");
+    wait_mid_frame(-1);
+    windows[windows.size() - 1].end_time = $realtime;
+    commit_settings(s, 0, 1, 0);
+    wait_commit_done();
+    wait_frames(2);
+    clear_flags(5'b00110);
+    wait_frames(4);
+  endtask
+
+  // Core reset during a coefficient write, with bursts in flight
+  task automatic test_reset_core();
+    udc_settings s;
+    udc_coefs    content;
+    udc_coefs    softened;
+    logic [31:0] value;
+    logic [31:0] changed;
+    bit          error;
+    int          id;
+    int          cycles;
+    realtime     assert_time;
+    realtime     release_time;
+    int          started;
+    format       = input_format(48, 12, 1, 110, 8, 14, 13, 1, 1);
+    picture_kind = PICTURE_SCENE;
+    s            = base_settings();
+    set_raster(s, 48, 24, 55, 27, 2.0, -1);
+    axi.interleave = 1;
+    min_checked    = 8;
+    content        = coefs_for(s);
+
+    // Bank 0 softens at phase 0, so the bank in use after the reset shows
+    softened = content.copy();
+    softened.set_tap(0, htaps / 2 - 2, 64);
+    softened.set_tap(0, htaps / 2 - 1, 384);
+    softened.set_tap(0, htaps / 2, 64);
+    start_video(s, content, softened);
+    settle();
+    wait_frames(4);
+
+    // Bursts in flight, then a coefficient write waiting on the core
+    wait_mid_frame(0);
+    for (int n = 0; n < 4000 && !(axi.reads.size() >= 2 && axi.write_bursts.size() != 0); n++) begin
+      @(posedge clk_mem);
+    end
+    id = ahb.post(1, REG_COEF + 32 * 5 + 4 * 3, content.bus_word(5, 3) ^ 32'h0000_0100, 3'd2);
+    while (!(ahb.data_active && ahb.data_request.id == id && ahb_hreadyout === 1'b0)) begin
+      @(posedge clk_fabric);
+    end
+    rst_core_n  = 0;
+    assert_time = $realtime;
+    add_window("core", assert_time, assert_time + 3.0 * frame_ns());
+    fork
+      begin
+        #(30.0);
+        axi.quiet = 1;
+      end
+    join_none
+    ahb.collect(id, value, error);
+    cycles = int'(($realtime - assert_time) / FABRIC_PERIOD);
+    $display("NOTE coefficient write during core reset: %s after %0d fabric cycles", error ? "ERROR" : "OKAY", cycles);
+    if (cycles > 40) begin
+      fail($sformatf("coefficient write held for %0d cycles after the core reset", cycles));
+    end
+    banks[1 - active_bank].forget(5, 3);
+    #(500.0);
+    check_reset_status(0, 1, "core held in reset");
+    if (error) begin
+      check_flag_bits(5'b10000, 5'b10000, "ERROR response given");
+      clear_flags(5'b10000);
+    end
+
+    // Coefficient write in the first fabric cycle after the release
+    #(2.0 * frame_ns());
+    changed = content.bus_word(0, 0);
+    changed[21:11] = 11'd16;
+    @(negedge clk_fabric);
+    id = ahb.post(1, REG_COEF, changed, 3'd2);
+    release_reset("fabric_edge_core");
+    release_time = $realtime;
+    restart_after  = release_time;
+    restart_fields = 1;
+    resync_history = 1;
+    windows[windows.size() - 1].end_time = release_time;
+    started = source.frames_started;
+    fork
+      begin
+        while (source.frames_started == started) begin
+          @(posedge clk_vin);
+        end
+        axi.quiet = 0;
+      end
+    join_none
+    ahb.collect(id, value, error);
+    $display("NOTE coefficient write in the first cycle after the core reset: %s", error ? "ERROR" : "OKAY");
+    for (int n = 0; n < 8 && error; n++) begin
+      #(100.0);
+      ahb.write(REG_COEF, changed, error);
+    end
+    if (error) begin
+      fail("coefficient writes still refused 800 ns after the core reset");
+    end else begin
+      banks[1].write_bus_word(0, 0, changed);
+    end
+    clear_flags(5'b10000);
+    wait_frames(2);
+    check_reset_status(0, 0, "core out of reset");
+    check_active_bank();
+    wait_frames(3);
+
+    // Swap onto the bank written after the reset
+    wait_mid_frame(1);
+    commit_settings(s, 1, 0, 0);
+    wait_commit_done();
+    check_active_bank();
+    wait_frames(3);
+    clear_flags(5'b00011);
+    wait_frames(2);
+    if (bar_frames_checked == 0) begin
+      fail("no output frame fell wholly inside the core reset");
+    end
+  endtask
+
+  // Memory reset with a write burst open and reads outstanding
+  task automatic test_reset_mem();
+    udc_settings s;
+    realtime     assert_time;
+    int          n;
+    format       = input_format(48, 12, 1, 110, 8, 14, 13, 1, 1);
+    picture_kind = PICTURE_SCENE;
+    s            = base_settings();
+    set_raster(s, 48, 24, 55, 27, 2.0, -1);
+    min_checked  = 8;
+
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(4);
+    wait_mid_frame(0);
+    for (n = 0; n < 8000; n++) begin
+      @(posedge clk_mem);
+      if (axi.reads.size() >= 2 && axi.write_beat_count > 0) begin
+        #(EDGE_DELAY);
+        break;
+      end
+    end
+    if (n == 8000) begin
+      fail("no moment with a write burst open and reads outstanding");
+    end
+    $display("NOTE memory reset with %0d read bursts outstanding and write beat %0d of 16",
+             axi.reads.size(), axi.write_beat_count);
+    rst_mem_n   = 0;
+    assert_time = $realtime;
+    #(1000.0);
+    check_reset_status(1, 1, "memory held in reset");
+    #(1000.0);
+
+    // The slave takes a burst in the first cycle after the release
+    release_reset("mem");
+    add_window("mem", assert_time, $realtime);
+    restart_after  = $realtime;
+    resync_history = 1;
+    wait_frames(2);
+    check_reset_status(1, 0, "memory out of reset");
+    wait_frames(5);
+    clear_flags(5'b00011);
+    wait_frames(2);
+  endtask
+
+  // Video-in reset mid-frame, released so that the next frame start is in the
+  // first cycle after it
+  task automatic test_reset_vin();
+    udc_settings s;
+    realtime     assert_time;
+    logic [31:0] value;
+    format       = input_format(64, 16, 0, 40, 4, 18, 18, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    s            = base_settings();
+    set_raster(s, 64, 16, 40, 18, 3.0, -1);
+    unchecked_of[5] = 1;
+    unchecked_of[6] = 1;
+    min_checked     = 6;
+
+    start_video(s, coefs_for(s), null);
+    settle();
+    while (source.frames_started < 6) begin
+      @(posedge clk_vin);
+    end
+    wait_mid_frame(-1);
+    assert_reset("vin");
+    assert_time = $realtime;
+    #(500.0);
+    check_reset_status(2, 1, "video in held in reset");
+    forever begin
+      @(posedge clk_vin);
+      if (sof_next) begin
+        break;
+      end
+    end
+    #(EDGE_DELAY);
+    rst_vin_n = 1;
+    add_window("vin", assert_time, $realtime);
+    wait_frames(2);
+    check_reset_status(2, 0, "video in out of reset");
+    read_register(REG_DROPPED, value);
+    $display("NOTE DROPPED reads %0d after the video-in reset", value[15:0]);
+    wait_frames(2);
+    clear_flags(5'b00011);
+    wait_frames(3);
+  endtask
+
+  // Video-out reset mid-frame, with a commit in the first fabric cycle after it
+  task automatic test_reset_vout();
+    udc_settings s;
+    realtime     assert_time;
+    int          id;
+    logic [31:0] value;
+    bit          error;
+    format       = input_format(64, 16, 0, 40, 4, 18, 18, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    s            = base_settings();
+    set_raster(s, 64, 16, 40, 18, 3.0, -1);
+    min_checked  = 6;
+
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(3);
+    wait_mid_frame(-1);
+    #(real'(s.align_offset / 4) * VOUT_PERIOD);
+    assert_reset("vout");
+    assert_time = $realtime;
+    #(500.0);
+    check_reset_status(3, 1, "video out held in reset");
+    #(500.0);
+    @(negedge clk_fabric);
+    id = ahb.post(1, REG_COMMIT, 32'h1, 3'd2);
+    release_reset("fabric_edge_vout");
+    add_window("vout", assert_time, $realtime + 2.0 * frame_ns());
+    commit_cfg.push_back(commit_cfg[commit_cfg.size() - 1]);
+    commit_time.push_back($realtime);
+    commit_swap.push_back(0);
+    ahb.collect(id, value, error);
+    if (error) begin
+      fail("COMMIT in the first cycle after the video-out reset: ERROR response");
+    end
+    wait_commit_done();
+    check_reset_status(3, 0, "video out out of reset");
+    wait_frames(2);
+    clear_flags(5'b00011);
+    wait_frames(4);
+  endtask
+
+  // Fabric reset mid-frame: video runs on, the bus works in its first cycle
+  task automatic test_reset_fabric();
+    udc_settings s;
+    udc_settings moved;
+    udc_coefs    content;
+    realtime     assert_time;
+    int          id;
+    logic [31:0] value;
+    bit          error;
+    format       = input_format(64, 16, 0, 40, 4, 18, 18, 1, 1);
+    picture_kind = PICTURE_NOISE;
+    s            = base_settings();
+    set_horizontal(s, 0, 64, 0, 128);
+    set_raster(s, 128, 16, 40, 18, 3.0, -1);
+    moved = s.copy();
+    set_horizontal(moved, 0, 64, 32, 64);
+    moved.h_step = ONE;
+    moved.h_init = 0;
+    moved.bar_y  = 1000;
+    moved.bar_cb = 10;
+    moved.bar_cr = 1010;
+    min_checked  = 7;
+    content      = coefs_for(s);
+
+    start_video(s, content, null);
+    settle();
+    wait_frames(2);
+    wait_mid_frame(-1);
+    assert_reset("fabric");
+    assert_time = $realtime;
+    repeat (20) @(posedge clk_fabric);
+
+    // Write in the first cycle after HRESETn rises
+    @(negedge clk_fabric);
+    id = ahb.post(1, REG_BAR_COLOUR, 32'h1234_5678 & 32'h3FFF_FFFF, 3'd2);
+    ahb.first_cycle_armed = 1;
+    release_reset("fabric");
+    add_window("fabric", assert_time, $realtime);
+    ahb.collect(id, value, error);
+    if (error) begin
+      fail("write in the first cycle after the fabric reset: ERROR response");
+    end
+    expect_register(REG_BAR_COLOUR, 32'h3FFF_FFFF, 32'h1234_5678, "write in the first cycle after the fabric reset");
+    check_active_bank();
+    load_bank(content);
+    wait_frames(2);
+
+    // The settings are staged again and committed
+    wait_mid_frame(-1);
+    commit_settings(moved, 0, 0, 1);
+    wait_commit_done();
+    wait_frames(3);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    errors              = 0;
+    htaps               = 8;
+    commits_applied     = 0;
+    active_bank         = 0;
+    resync_history      = 0;
+    restart_fields      = 0;
+    restart_after       = 0.0;
+    deint_running       = 0;
+    next_field          = 0;
+    outputs_seen        = 0;
+    outputs_mapped      = 0;
+    frames_checked      = 0;
+    frames_failed       = 0;
+    bar_frames_checked  = 0;
+    dram_fields_checked = 0;
+    matched_pixels      = 0;
+    checked_words       = 0;
+    underflow_words     = 0;
+    first_mapped_input  = -1;
+    last_output         = null;
+    min_checked         = 1;
+    print_figure        = 0;
+    flags_expected      = 5'b00000;
+    banks[0]            = new();
+    banks[1]            = new();
+    for (int b = 0; b < 3; b++) begin
+      mirror_owner[b] = -1;
+    end
+    $timeformat(-9, 1, " ns", 12);
+    test_mode   = 0;
+    scan_enable = 0;
+    scan_in     = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end else begin
+      seed = 1;
+    end
+    case (test_name)
+      "workload":     watchdog_ns = 400000.0;
+      "wide":         watchdog_ns = 450000.0;
+      "reset_core":   watchdog_ns = 400000.0;
+      "reset_mem":    watchdog_ns = 400000.0;
+      default:        watchdog_ns = 250000.0;
+    endcase
+
+    format = input_format(48, 8, 0, 32, 2, 9, 9, 1, 1);
+    fork
+      begin
+        #(watchdog_ns);
+        $display("ERROR %0t: watchdog expired in test %s", $realtime, test_name);
+        $display("BENCH FAIL test=%s watchdog", test_name);
+        $finish;
+      end
+    join_none
+
+    power_on();
+    identify();
+    check_model();
+    case (test_name)
+      "workload":     test_workload();
+      "hscale":       test_hscale();
+      "vscale":       test_vscale();
+      "wide":         test_wide();
+      "illegal":      test_illegal();
+      "underflow":    test_underflow();
+      "drift":        test_drift();
+      "reset_core":   test_reset_core();
+      "reset_mem":    test_reset_mem();
+      "reset_vin":    test_reset_vin();
+      "reset_vout":   test_reset_vout();
+      "reset_fabric": test_reset_fabric();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
