@@ -121,18 +121,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=hscale",
-      "+test=vscale",
-      "+test=wide",
-      "+test=illegal",
-      "+test=underflow",
-      "+test=drift",
-      "+test=reset_core",
-      "+test=reset_mem",
-      "+test=reset_vin",
-      "+test=reset_vout",
-      "+test=reset_fabric"
+      "+test=workload +seed=1",
+      "+test=hscale +seed=1",
+      "+test=vscale +seed=1",
+      "+test=wide +seed=1",
+      "+test=illegal +seed=1",
+      "+test=underflow +seed=1",
+      "+test=drift +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_mem +seed=1",
+      "+test=reset_vin +seed=1",
+      "+test=reset_vout +seed=1",
+      "+test=reset_fabric +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

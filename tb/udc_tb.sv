@@ -387,6 +387,7 @@ module udc_tb;
   } window_t;
 
   string           test_name;
+  string           verdict;
   int              seed;
   int              htaps;
   int              errors;
@@ -410,6 +411,9 @@ module udc_tb;
   int              commits_applied;
   udc_coefs        banks           [2];
   int              active_bank;
+  udc_coefs        alternative;
+  int              alternative_index;
+  string           alternative_note;
   udc_frame        mirror          [3];
   int              mirror_owner    [3];
   bit              resync_history;
@@ -582,13 +586,20 @@ module udc_tb;
   // Register access
   // ---------------------------------------------------------------------------
 
+  function automatic string response_name(bit error);
+    if (error) begin
+      return "ERROR";
+    end
+    return "OKAY";
+  endfunction
+
   task automatic write_register(input logic [31:0] addr, input logic [31:0] value,
                                 input bit expect_error);
     bit error;
     ahb.write(addr, value, error);
     if (error != expect_error) begin
       fail($sformatf("write 0x%03h = 0x%08h: response %s, expected %s", addr, value,
-                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+                     response_name(error), response_name(expect_error)));
     end
   endtask
 
@@ -942,9 +953,6 @@ module udc_tb;
         chosen = n;
       end
     end
-    if (restart_fields && frame.start_time > restart_after) begin
-      active_bank = 0;
-    end
     while (commits_applied <= chosen) begin
       if (commit_swap[commits_applied]) begin
         active_bank = 1 - active_bank;
@@ -961,6 +969,10 @@ module udc_tb;
     frame.bank       = banks[active_bank].copy();
     frame.other_bank = banks[1 - active_bank].copy();
     frame.bank_index = active_bank;
+    if (alternative != null && alternative_index == active_bank) begin
+      frame.alternative_bank = alternative.copy();
+      frame.alternative_note = alternative_note;
+    end
 
     // Field history as the deinterlacer reads it
     if (frame.cfg.enable && frame.cfg.interlaced) begin
@@ -1173,8 +1185,18 @@ module udc_tb;
     end
   endfunction
 
-  // Whether the frame is what the other coefficient bank would give
+  // Whether the frame is what another coefficient bank would give
   function automatic void describe_bank(udc_output_frame out, udc_sent_frame frame, string name);
+    if (frame_from_bank(out, frame, frame.other_bank)) begin
+      $display("NOTE %s equals the model with coefficient bank %0d, not bank %0d", name,
+               1 - frame.bank_index, frame.bank_index);
+    end
+    if (frame.alternative_bank != null && frame_from_bank(out, frame, frame.alternative_bank)) begin
+      $display("NOTE %s equals the model of bank %0d %s", name, frame.bank_index, frame.alternative_note);
+    end
+  endfunction
+
+  function automatic bit frame_from_bank(udc_output_frame out, udc_sent_frame frame, udc_coefs bank);
     udc_frame picture;
     udc_frame other;
     int       words;
@@ -1182,16 +1204,13 @@ module udc_tb;
     picture = frame.cfg.interlaced ?
               deinterlace(frame.picture, frame.parity, frame.previous, frame.older, frame.cfg.motion_shift) :
               frame.picture;
-    other = convert(picture, frame.cfg, frame.other_bank, htaps);
+    other = convert(picture, frame.cfg, bank, htaps);
     words = frame.cfg.out_width / 4;
     all   = out.line_words.size() >= frame.cfg.out_height;
     for (int y = 0; y < frame.cfg.out_height && all; y++) begin
       all = line_matches(out, y, other, y, words);
     end
-    if (all) begin
-      $display("NOTE %s equals the model with coefficient bank %0d, not bank %0d", name,
-               1 - frame.bank_index, frame.bank_index);
-    end
+    return all;
   endfunction
 
   function automatic bit line_matches(udc_output_frame out, int y, udc_frame expected, int k, int words);
@@ -1558,9 +1577,9 @@ module udc_tb;
 
     errors = errors + ahb.errors + axi.errors + source.errors + sink.errors;
     if (errors == 0) begin
-      $display("BENCH PASS");
+      verdict = "BENCH PASS";
     end else begin
-      $display("BENCH FAIL test=%s errors=%0d", test_name, errors);
+      verdict = $sformatf("BENCH FAIL test=%s errors=%0d", test_name, errors);
     end
     $finish;
   endtask
@@ -1837,13 +1856,17 @@ module udc_tb;
     udc_settings s;
     udc_coefs    content;
     udc_coefs    softened;
+    udc_coefs    retuned;
     logic [31:0] value;
-    logic [31:0] changed;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
     bit          error;
     int          id;
+    int          idle;
     int          cycles;
     realtime     assert_time;
     realtime     release_time;
+    realtime     limit;
     int          started;
     format       = input_format(48, 12, 1, 110, 8, 14, 13, 1, 1);
     picture_kind = PICTURE_SCENE;
@@ -1853,7 +1876,7 @@ module udc_tb;
     min_checked    = 8;
     content        = coefs_for(s);
 
-    // Bank 0 softens at phase 0, so the bank in use after the reset shows
+    // The idle bank softens at phase 0 and is shown after the last swap
     softened = content.copy();
     softened.set_tap(0, htaps / 2 - 2, 64);
     softened.set_tap(0, htaps / 2 - 1, 384);
@@ -1882,13 +1905,17 @@ module udc_tb;
     join_none
     ahb.collect(id, value, error);
     cycles = int'(($realtime - assert_time) / FABRIC_PERIOD);
-    $display("NOTE coefficient write during core reset: %s after %0d fabric cycles", error ? "ERROR" : "OKAY", cycles);
+    $display("NOTE coefficient write during core reset: %s after %0d fabric cycles", response_name(error), cycles);
     if (cycles > 40) begin
       fail($sformatf("coefficient write held for %0d cycles after the core reset", cycles));
     end
+
+    // The acknowledge may already be on its way when the reset lands, so the
+    // word is left unknown whatever the response. No frame reads phase 5.
     banks[1 - active_bank].forget(5, 3);
     #(500.0);
     check_reset_status(0, 1, "core held in reset");
+    check_active_bank();
     if (error) begin
       check_flag_bits(5'b10000, 5'b10000, "ERROR response given");
       clear_flags(5'b10000);
@@ -1896,10 +1923,11 @@ module udc_tb;
 
     // Coefficient write in the first fabric cycle after the release
     #(2.0 * frame_ns());
-    changed = content.bus_word(0, 0);
-    changed[21:11] = 11'd16;
+    idle       = 1 - active_bank;
+    first_word = banks[idle].bus_word(0, 0);
+    first_word[21:11] = 11'd16;
     @(negedge clk_fabric);
-    id = ahb.post(1, REG_COEF, changed, 3'd2);
+    id = ahb.post(1, REG_COEF, first_word, 3'd2);
     release_reset("fabric_edge_core");
     release_time = $realtime;
     restart_after  = release_time;
@@ -1916,15 +1944,43 @@ module udc_tb;
       end
     join_none
     ahb.collect(id, value, error);
-    $display("NOTE coefficient write in the first cycle after the core reset: %s", error ? "ERROR" : "OKAY");
-    for (int n = 0; n < 8 && error; n++) begin
-      #(100.0);
-      ahb.write(REG_COEF, changed, error);
-    end
+    $display("NOTE coefficient write in the first cycle after the core reset: %s", response_name(error));
+
+    // Either response is correct, and the model follows it. The other outcome
+    // is kept to name it if the swapped-in bank shows the opposite.
+    alternative       = banks[idle].copy();
+    alternative_index = idle;
     if (error) begin
-      fail("coefficient writes still refused 800 ns after the core reset");
+      alternative.write_bus_word(0, 0, first_word);
+      alternative_note  = "with the first-cycle write, although it got ERROR";
+      check_flag_bits(5'b10000, 5'b10000, "ERROR response to the first-cycle write");
+      clear_flags(5'b10000);
     end else begin
-      banks[1].write_bus_word(0, 0, changed);
+      banks[idle].write_bus_word(0, 0, first_word);
+      alternative_note  = "without the first-cycle write, although it got OKAY";
+    end
+
+    // Once STATUS[0] reads 0, a write of the vertical taps (word 6) must get OKAY
+    limit = $realtime + 2000.0;
+    forever begin
+      read_register(REG_STATUS, value);
+      if (!value[0] || $realtime > limit) begin
+        break;
+      end
+    end
+    if (value[0]) begin
+      fail("STATUS[0] still reads 1 2 us after the core reset");
+    end
+    retuned = banks[idle].copy();
+    retuned.set_tap(0, TAP_VERTICAL, 32);
+    retuned.set_tap(0, TAP_VERTICAL + 1, 480);
+    second_word = retuned.bus_word(0, 6);
+    ahb.write(REG_COEF + 4 * 6, second_word, error);
+    if (error) begin
+      fail("coefficient write after STATUS[0] reads 0: ERROR response");
+    end else begin
+      banks[idle].write_bus_word(0, 6, second_word);
+      alternative.write_bus_word(0, 6, second_word);
     end
     clear_flags(5'b10000);
     wait_frames(2);
@@ -2032,7 +2088,7 @@ module udc_tb;
     wait_frames(3);
   endtask
 
-  // Video-out reset mid-frame, with a commit in the first fabric cycle after it
+  // Video-out reset mid-frame, with a GO in the first fabric cycle after it
   task automatic test_reset_vout();
     udc_settings s;
     realtime     assert_time;
@@ -2054,18 +2110,29 @@ module udc_tb;
     assert_time = $realtime;
     #(500.0);
     check_reset_status(3, 1, "video out held in reset");
+
+    // GO while video out is held in reset
+    write_register(REG_COMMIT, 32'h1, 1);
     #(500.0);
+
+    // GO in the first fabric cycle after the release finds COMMIT[0] still 1
     @(negedge clk_fabric);
     id = ahb.post(1, REG_COMMIT, 32'h1, 3'd2);
     release_reset("fabric_edge_vout");
     add_window("vout", assert_time, $realtime + 2.0 * frame_ns());
-    commit_cfg.push_back(commit_cfg[commit_cfg.size() - 1]);
-    commit_time.push_back($realtime);
-    commit_swap.push_back(0);
     ahb.collect(id, value, error);
-    if (error) begin
-      fail("COMMIT in the first cycle after the video-out reset: ERROR response");
+    if (!error) begin
+      fail("GO in the first cycle after the video-out reset: OKAY response, expected ERROR");
+      commit_cfg.push_back(commit_cfg[commit_cfg.size() - 1]);
+      commit_time.push_back($realtime);
+      commit_swap.push_back(0);
     end
+    check_flag_bits(5'b10000, 5'b10000, "ERROR responses to GO around the video-out reset");
+    clear_flags(5'b10000);
+
+    // Once COMMIT[0] reads 0, GO must get OKAY
+    wait_commit_done();
+    commit_settings(s, 0, 0, 0);
     wait_commit_done();
     check_reset_status(3, 0, "video out out of reset");
     wait_frames(2);
@@ -2136,6 +2203,9 @@ module udc_tb;
     htaps               = 8;
     commits_applied     = 0;
     active_bank         = 0;
+    alternative         = null;
+    alternative_index   = -1;
+    alternative_note    = "";
     resync_history      = 0;
     restart_fields      = 0;
     restart_after       = 0.0;
@@ -2168,11 +2238,16 @@ module udc_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end else begin
+    // Seed 0 is refused, because Verilator then draws its seed from the system
+    if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (seed == 0) begin
+      fail("+seed=0 is not repeatable, give a nonzero seed");
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("NOTE test=%s seed=%0d", test_name, seed);
     case (test_name)
       "workload":     watchdog_ns = 400000.0;
       "wide":         watchdog_ns = 450000.0;
@@ -2186,7 +2261,7 @@ module udc_tb;
       begin
         #(watchdog_ns);
         $display("ERROR %0t: watchdog expired in test %s", $realtime, test_name);
-        $display("BENCH FAIL test=%s watchdog", test_name);
+        verdict = $sformatf("BENCH FAIL test=%s watchdog", test_name);
         $finish;
       end
     join_none
@@ -2210,6 +2285,15 @@ module udc_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
+  end
+
+  // The verdict is printed here, behind the simulator's own $finish line, to
+  // keep it the last line that the bench prints.
+  final begin
+    if (verdict == "") begin
+      verdict = $sformatf("BENCH FAIL test=%s ended without a verdict", test_name);
+    end
+    $display("%s", verdict);
   end
 
 endmodule

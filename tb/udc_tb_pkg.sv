@@ -128,6 +128,8 @@ package udc_tb_pkg;
     udc_coefs        bank;
     udc_coefs        other_bank;
     int              bank_index;
+    udc_coefs        alternative_bank;
+    string           alternative_note;
     int              field_number;
     udc_frame        previous;
     udc_frame        older;
@@ -146,6 +148,8 @@ package udc_tb_pkg;
       outputs           = 0;
       field_number      = -1;
       bank_index        = 0;
+      alternative_bank  = null;
+      alternative_note  = "";
     endfunction
   endclass
 
