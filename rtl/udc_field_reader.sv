@@ -174,8 +174,9 @@ module udc_field_reader (
   assign main_free     = !fr_valid || fr_ready;
   assign produce_ready = !skid_valid;
 
+  // A field start drops pixels left over from a field that was cut short
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || fr_start) begin
       fr_valid   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (main_free) begin
