@@ -12,6 +12,7 @@ module udc_pixel_unpack
   input  logic [83:0] fifo_data,
   input  logic        fifo_empty,
   output logic        fifo_rd,
+  input  logic        vin_in_reset,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -34,11 +35,14 @@ module udc_pixel_unpack
   logic        advance;
   logic        emit;
   logic        word_free;
+  logic        padding;
+  logic        take;
 
   assign advance   = !out_valid || out_ready;
   assign emit      = word_valid && advance;
   assign word_free = !word_valid || (emit && pixel_index == 2'd3);
-  assign fifo_rd   = word_free && !fifo_empty;
+  assign take      = word_free && (padding || !fifo_empty);
+  assign fifo_rd   = take && !padding;
 
   // ---------------------------------------------------------------------------
   // Line tracking
@@ -46,32 +50,57 @@ module udc_pixel_unpack
 
   // Words after the last word of a line, and every word before the first
   // frame start after reset, are read and dropped.
-  logic       head_sof;
-  logic       head_sol;
-  logic       keep;
-  logic       synced;
-  logic       in_line;
-  logic [9:0] line_word;
-  logic [9:0] line_word_next;
-  logic [9:0] last_word;
-  logic       head_last;
+  logic        head_sof;
+  logic        head_sol;
+  logic        keep;
+  logic        synced;
+  logic        in_line;
+  logic [9:0]  line_word;
+  logic [9:0]  line_word_next;
+  logic [9:0]  last_word;
+  logic        head_last;
+  logic        frame_open;
+  logic [11:0] line_count;
+  logic [11:0] lines_before;
+  logic        frame_last;
 
-  assign head_sof       = fifo_data[81];
-  assign head_sol       = fifo_data[80] || head_sof;
-  assign keep           = head_sof || (synced && (head_sol || in_line));
+  assign head_sof       = !padding && fifo_data[81];
+  assign head_sol       = padding ? !in_line : (fifo_data[80] || fifo_data[81]);
+  assign keep           = padding || head_sof || (synced && (head_sol || in_line));
   assign line_word_next = head_sol ? 10'd0 : line_word + 10'd1;
   assign last_word      = cfg.in_width[11:2] - 10'd1;
   assign head_last      = (line_word_next == last_word);
+  assign lines_before   = head_sof ? 12'd0 : line_count;
+  assign frame_last     = head_last && (lines_before == cfg.in_height - 12'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      synced    <= 1'b0;
-      in_line   <= 1'b0;
-      line_word <= '0;
-    end else if (fifo_rd && keep) begin
-      synced    <= 1'b1;
-      in_line   <= !head_last;
-      line_word <= line_word_next;
+      synced     <= 1'b0;
+      in_line    <= 1'b0;
+      line_word  <= '0;
+      frame_open <= 1'b0;
+      line_count <= '0;
+    end else if (take && keep) begin
+      synced     <= 1'b1;
+      in_line    <= !head_last;
+      line_word  <= line_word_next;
+      frame_open <= (frame_open || head_sof) && !frame_last;
+      line_count <= lines_before + 12'(head_last);
+    end
+  end
+
+  // A video-in reset flushes the input FIFO, so the words of the open frame
+  // that it held never arrive. The frame is completed with filler words, and
+  // the push side then sees whole frames only and resumes at the next frame
+  // start. Filler is generated only while the push side runs, since a
+  // disabled or refused set may carry a zero frame height.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      padding <= 1'b0;
+    end else if (take && frame_last) begin
+      padding <= 1'b0;
+    end else if (vin_in_reset && frame_open && cfg.enable && !cfg.picture_off) begin
+      padding <= 1'b1;
     end
   end
 
@@ -81,7 +110,7 @@ module udc_pixel_unpack
       pixel_index <= '0;
     end else begin
       if (word_free) begin
-        word_valid <= fifo_rd && keep;
+        word_valid <= take && keep;
       end
       if (emit) begin
         pixel_index <= pixel_index + 2'd1;
@@ -89,12 +118,15 @@ module udc_pixel_unpack
     end
   end
 
+  // Filler words repeat the last word read.
   always_ff @(posedge clk) begin
     if (fifo_rd && keep) begin
       word_data <= fifo_data[79:0];
-      word_sof  <= head_sof;
-      word_sol  <= head_sol;
-      word_eol  <= head_last;
+    end
+    if (take && keep) begin
+      word_sof <= head_sof;
+      word_sol <= head_sol;
+      word_eol <= head_last;
     end
   end
 

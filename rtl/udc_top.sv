@@ -205,6 +205,24 @@ module udc_top
     .q     (core_in_reset_vout)
   );
 
+  // Video-in reset state in the core and vout domains
+  logic vin_in_reset_core;
+  logic vin_in_reset_vout;
+
+  udc_sync #(.RESET_VALUE(1'b1)) u_vin_reset_core (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (!vin_rst_n),
+    .q     (vin_in_reset_core)
+  );
+
+  udc_sync #(.RESET_VALUE(1'b1)) u_vin_reset_vout (
+    .clk   (vout_clk),
+    .rst_n (vout_rst_n),
+    .d     (!vin_rst_n),
+    .q     (vin_in_reset_vout)
+  );
+
   // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
@@ -420,17 +438,18 @@ module udc_top
   logic       unpack_field;
 
   udc_pixel_unpack u_unpack (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .cfg        (cfg_push),
-    .fifo_data  (in_fifo_rdata),
-    .fifo_empty (in_fifo_empty),
-    .fifo_rd    (in_fifo_rd),
-    .out_valid  (unpack_valid),
-    .out_ready  (unpack_ready),
-    .out_pixel  (unpack_pixel),
-    .out_field  (unpack_field),
-    .push_frame (push_frame)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .cfg          (cfg_push),
+    .fifo_data    (in_fifo_rdata),
+    .fifo_empty   (in_fifo_empty),
+    .fifo_rd      (in_fifo_rd),
+    .vin_in_reset (vin_in_reset_core),
+    .out_valid    (unpack_valid),
+    .out_ready    (unpack_ready),
+    .out_pixel    (unpack_pixel),
+    .out_field    (unpack_field),
+    .push_frame   (push_frame)
   );
 
   logic        deint_valid;
@@ -785,6 +804,7 @@ module udc_top
     .fifo_rd          (out_fifo_rd),
     .frame_toggle     (input_frame_toggle),
     .frame_field      (input_frame_field),
+    .vin_in_reset     (vin_in_reset_vout),
     .core_in_reset    (core_in_reset_vout),
     .vout_data        (vout_data),
     .vout_valid       (vout_valid),

@@ -16,6 +16,7 @@ module udc_vout
 
   input  logic        frame_toggle,
   input  logic        frame_field,
+  input  logic        vin_in_reset,
   input  logic        core_in_reset,
 
   output logic [79:0] vout_data,
@@ -197,25 +198,34 @@ module udc_vout
   // Input frame starts
   // ---------------------------------------------------------------------------
 
+  // The toggle crossing runs through the vout reset, so a toggle left at 1 is
+  // not taken for a frame start after the release. A vin reset returns the
+  // toggle to 0, so edges are ignored while vin is in reset, and the extra
+  // stage keeps that status at least a cycle ahead of the edge.
   logic frame_toggle_seen;
+  logic frame_toggle_delayed;
   logic frame_toggle_last;
   logic input_start;
 
   udc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_frame_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (frame_toggle),
     .q     (frame_toggle_seen)
   );
 
-  // frame_field was settled a full cycle before the toggle edge is seen here.
+  always_ff @(posedge clk) begin
+    frame_toggle_delayed <= frame_toggle_seen;
+    frame_toggle_last    <= frame_toggle_delayed;
+  end
+
+  // frame_field was settled two cycles before the toggle edge is seen here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_toggle_last <= 1'b0;
-      input_start       <= 1'b0;
+      input_start <= 1'b0;
     end else begin
-      frame_toggle_last <= frame_toggle_seen;
-      input_start       <= (frame_toggle_seen != frame_toggle_last) && (!cfg.interlaced || !frame_field);
+      input_start <= (frame_toggle_delayed != frame_toggle_last) && !vin_in_reset
+                  && (!cfg.interlaced || !frame_field);
     end
   end
 

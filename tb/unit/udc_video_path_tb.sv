@@ -83,8 +83,10 @@ module udc_video_path_tb;
   logic        out_fifo_rd = 1'b0;
 
   initial begin
-    cfg          = '0;
-    cfg.in_width = 12'(IN_WIDTH);
+    cfg           = '0;
+    cfg.enable    = 1'b1;
+    cfg.in_width  = 12'(IN_WIDTH);
+    cfg.in_height = 12'(LINES);
   end
 
   // One stage more than the FIFO's own crossing, so vin learns of a core
@@ -94,6 +96,15 @@ module udc_video_path_tb;
     .rst_n (vin_rst_n),
     .d     (!core_rst_n),
     .q     (core_in_reset)
+  );
+
+  logic vin_in_reset;
+
+  udc_sync #(.STAGES(2), .RESET_VALUE(1'b1)) u_vin_state (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (!vin_rst_n),
+    .q     (vin_in_reset)
   );
 
   udc_vin u_vin (
@@ -128,17 +139,18 @@ module udc_video_path_tb;
   );
 
   udc_pixel_unpack u_unpack (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .cfg        (cfg),
-    .fifo_data  (in_fifo_data),
-    .fifo_empty (in_fifo_empty),
-    .fifo_rd    (in_fifo_rd),
-    .out_valid  (unpack_valid),
-    .out_ready  (unpack_ready),
-    .out_pixel  (unpack_pixel),
-    .out_field  (unpack_field),
-    .push_frame (push_frame)
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .cfg          (cfg),
+    .fifo_data    (in_fifo_data),
+    .fifo_empty   (in_fifo_empty),
+    .fifo_rd      (in_fifo_rd),
+    .vin_in_reset (vin_in_reset),
+    .out_valid    (unpack_valid),
+    .out_ready    (unpack_ready),
+    .out_pixel    (unpack_pixel),
+    .out_field    (unpack_field),
+    .push_frame   (push_frame)
   );
 
   // A random gate stalls the stream between the two units.
@@ -204,8 +216,11 @@ module udc_video_path_tb;
     end
   end
 
+  // DROPPED returns to 0 with a vin reset, and so do these counts.
   always @(posedge clk_vin) begin
-    if (vin_rst_n && vin_valid) begin
+    if (!vin_rst_n) begin
+      presented = 0;
+    end else if (vin_valid) begin
       presented++;
     end
   end
@@ -225,6 +240,9 @@ module udc_video_path_tb;
   logic        after_drop = 1'b0;
 
   always @(posedge clk_vin) begin
+    if (!vin_rst_n) begin
+      accepted = 0;
+    end
     if (vin_rst_n && in_fifo_wr && !in_fifo_full) begin
       expected.push_back(in_fifo_wdata[82:0]);
       accepted++;
@@ -285,14 +303,30 @@ module udc_video_path_tb;
   // Unpack stream check
   // ---------------------------------------------------------------------------
 
-  int column = -1;
-  int pushes = 0;
+  int   column       = -1;
+  int   pushes       = 0;
+  int   frame_lines  = -1;
+  int   whole_frames = 0;
+  logic check_whole  = 1'b0;
 
   always @(posedge clk_core) begin
     if (push_frame) begin
       pushes++;
     end
     if (core_rst_n && unpack_valid && unpack_ready) begin
+      if (unpack_pixel.sof) begin
+        if (check_whole && frame_lines >= 0) begin
+          if (frame_lines != LINES) begin
+            fail($sformatf("frame of %0d lines before a frame start", frame_lines));
+          end else begin
+            whole_frames++;
+          end
+        end
+        frame_lines = 0;
+      end
+      if (unpack_pixel.sol && frame_lines >= 0) begin
+        frame_lines++;
+      end
       if (unpack_pixel.sol) begin
         column = 0;
       end else if (column >= 0) begin
@@ -306,7 +340,8 @@ module udc_video_path_tb;
       end
     end
     if (!core_rst_n) begin
-      column = -1;
+      column      = -1;
+      frame_lines = -1;
     end
   end
 
@@ -397,6 +432,26 @@ module udc_video_path_tb;
     check_drops("core reset");
     if (overflow_events != overflow_before) begin
       fail("core reset: overflow event");
+    end
+
+    // vin reset alone in mid-frame: the cut frame is completed with filler
+    // words, and the stream resumes whole at the next frame start
+    repeat (300) @(posedge clk_vin);
+    check_whole = 1'b1;
+    repeat (2) begin
+      wait (vin_valid && vin_data[47:36] == 12'd2);
+      @(posedge clk_vin);
+      #(0.5);
+      vin_rst_n = 1'b0;
+      hunting   = 1'b1;
+      repeat (30) @(posedge clk_vin);
+      #(0.5);
+      vin_rst_n = 1'b1;
+      repeat (300) @(posedge clk_vin);
+    end
+    check_drops("vin reset");
+    if (whole_frames < 4) begin
+      fail($sformatf("vin reset: %0d whole frames checked", whole_frames));
     end
 
     if (delivered < 200 || resyncs < 2 || pushes < 5) begin

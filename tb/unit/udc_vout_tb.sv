@@ -61,6 +61,7 @@ module udc_vout_tb;
   logic        fifo_rd;
   logic        frame_toggle = 1'b0;
   logic        frame_field  = 1'b0;
+  logic        vin_in_reset = 1'b0;
   logic        core_in_reset;
   logic [79:0] vout_data;
   logic        vout_valid;
@@ -101,6 +102,7 @@ module udc_vout_tb;
     .fifo_rd          (fifo_rd),
     .frame_toggle     (frame_toggle),
     .frame_field      (frame_field),
+    .vin_in_reset     (vin_in_reset),
     .core_in_reset    (core_in_reset),
     .vout_data        (vout_data),
     .vout_valid       (vout_valid),
@@ -196,6 +198,7 @@ module udc_vout_tb;
 
   int  event_shift = 0;
   logic events_on  = 1'b0;
+  int  events      = 0;
 
   initial begin
     wait (events_on);
@@ -205,6 +208,7 @@ module udc_vout_tb;
       event_shift = 0;
       #(1.3);
       frame_toggle = !frame_toggle;
+      events++;
     end
   end
 
@@ -332,6 +336,17 @@ module udc_vout_tb;
     #(0.1);
   endtask
 
+  // Raster frame start against the last input frame start
+  int event_clock = 0;
+
+  always @(events) begin
+    event_clock = clocks;
+  end
+
+  function automatic int sof_phase();
+    return (clocks - event_clock) % FRAME;
+  endfunction
+
   task automatic expect_clean(input string phase);
     if (last_clocks != FRAME || last_lines != OUT_HEIGHT || last_valid != WORDS || last_line_errors != 0) begin
       fail($sformatf("%s: frame of %0d clocks, %0d lines, %0d words, %0d line errors", phase, last_clocks, last_lines, last_valid, last_line_errors));
@@ -377,6 +392,8 @@ module udc_vout_tb;
   int   previous_frame;
   int   loads_before;
   int   sof_clock;
+  int   aligned_phase;
+  int   held_phase;
 
   initial begin
     repeat (5) @(posedge clk_vout);
@@ -393,6 +410,7 @@ module udc_vout_tb;
     $display("aligned, first sof %0d clocks later", clocks - sof_clock);
     wait_frames(3);
     expect_clean("steady");
+    aligned_phase  = sof_phase();
     previous_frame = last_frame;
     wait_frames(1);
     expect_clean("steady");
@@ -481,14 +499,46 @@ module udc_vout_tb;
       fail("underflow event during core reset");
     end
 
-    // vout reset alone: pins at 0, then realignment
-    @(posedge vout_sol);
-    vout_rst_n = 1'b0;
-    repeat (20) @(posedge clk_vout);
-    vout_rst_n = 1'b1;
-    wait (aligned);
+    // vout reset alone: pins at 0, then realignment, also with the toggle
+    // held at 1 through the reset
+    repeat (2) begin
+      wait (frame_toggle == 1'b1);
+      @(posedge vout_sol);
+      vout_rst_n = 1'b0;
+      repeat (20) @(posedge clk_vout);
+      vout_rst_n = 1'b1;
+      wait (aligned);
+      wait_frames(3);
+      expect_clean("after vout reset");
+      if (sof_phase() != aligned_phase) begin
+        fail($sformatf("after vout reset: frame start %0d clocks after the input frame start, expected %0d",
+                       sof_phase(), aligned_phase));
+      end
+    end
+
+    // vin reset alone, with the raster aligned: the frame start toggle
+    // returns to 0 mid-frame, which is no input frame start
+    held_phase   = sof_phase();
+    drift_before = drift_events;
+    wait (frame_toggle == 1'b1);
+    repeat (100) @(posedge clk_vout);
+    #(1.3);
+    vin_in_reset = 1'b1;
+    repeat (2) @(posedge clk_vout);
+    #(1.3);
+    frame_toggle = 1'b0;
+    repeat (30) @(posedge clk_vout);
+    #(1.3);
+    vin_in_reset = 1'b0;
     wait_frames(3);
-    expect_clean("after vout reset");
+    expect_clean("after vin reset");
+    if (drift_events != drift_before) begin
+      fail("drift event from a vin reset");
+    end
+    if (sof_phase() != held_phase) begin
+      fail($sformatf("after vin reset: frame start %0d clocks after the input frame start, expected %0d",
+                     sof_phase(), held_phase));
+    end
 
     $display("udc_vout_tb: %0d frames seen, %0d loads, %0d underflow events, %0d drift events",
              frames_seen, loads, underflow_events, drift_events);
