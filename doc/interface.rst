@@ -351,7 +351,8 @@ Offset          Register         Bits     Field               Access  Meaning
 \               \                [2]      REALIGN             W       together with GO, aligns the output raster again
 \               \                [0]      commit pending      R       a commit has not yet been loaded by all domains
 \               \                [1]      swap pending        R       a SWAP commit has not yet reached the pull side
-\               \                [4]      active bank         R       coefficient bank in use on the pull side
+\               \                [4]      active bank         R       coefficient bank in use on the pull side; 0 while the
+                                                                      core is in reset and until its reload restores it
 0x00C           STATUS           [0]      core in reset       RO      synchronized into the fabric domain
 \               \                [1]      mem in reset        RO      synchronized into the fabric domain
 \               \                [2]      vin in reset        RO      synchronized into the fabric domain
@@ -528,10 +529,12 @@ Reset               Outcome
 ==================  ================================================================================
 ``rst_fabric_n``    An AHB transfer whose address phase is in the first ``clk_fabric`` cycle after
                     HRESETn rises is taken and served as usual.
-``rst_core_n``      A coefficient write in the first ``clk_fabric`` cycle after the pin rises gets
-                    ERROR until the fabric has seen the core leave reset (STATUS[0] reads 0), and
-                    OKAY after that. Either outcome is correct, and with ERROR nothing is written.
-                    A GO gets ERROR until the core has reloaded the committed set.
+``rst_core_n``      A GO gets ERROR until the core has reloaded the committed set at its first input
+                    frame start after the release (COMMIT[0] reads 0). A coefficient write gets
+                    ERROR until the fabric has seen the core leave reset (STATUS[0] reads 0). When
+                    bank 1 was active, the reload that restores it counts as a pending swap
+                    (COMMIT[1] reads 1), and coefficient writes get ERROR until it is done, since
+                    they would land in that bank. With ERROR nothing is written.
 ``rst_mem_n``       The slave may accept in the first cycle. The master presents no address until the
                     core starts the next field. A GO gets ERROR for about three ``clk_mem`` and two
                     ``clk_fabric`` cycles, until the memory domain's reload is seen.

@@ -531,7 +531,9 @@ Reset               Effect while it is asserted, and after it ends
                     zeros so that the deinterlacer keeps pace, and the field writer drops the live field. The
                     streams restart at the next field start, and the fields that the reset cut short are read as
                     they are stored.
-``rst_vin_n``       The input FIFO is flushed and the DROPPED count returns to 0. Input resumes at the first
+``rst_vin_n``       The input FIFO is flushed and the DROPPED count returns to 0. A frame that the reset cuts
+                    short is completed in the core with filler words (the last word repeated) up to
+                    ``in_height`` lines, so the push side only sees whole frames. Input resumes at the first
                     ``vin_sof`` after the release.
 ``rst_vout_n``      Every video output is held at 0 and the output FIFO is flushed. After the release the raster
                     aligns again at the next input frame start, and frames are shown from the next one that
