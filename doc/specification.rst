@@ -127,6 +127,11 @@ illegal when any of the following holds.
    ``pic_width``, ``pic_height``, ``out_width`` and ``out_height`` at 0,
    ``in_width`` or ``out_width`` not a multiple of 4 or above 3840, and an odd
    ``pic_x``, ``crop_x`` or ``crop_width``.
+4. A form is used outside its range. A transposed form takes at most one
+   output step per input sample, so ``h_step`` above 1.0 with ``h_shrink`` and
+   ``v_step`` above 1.0 with ``v_shrink`` are refused. Interlaced input wider
+   than 1920 pixels is refused, because the motion lines hold one 1920-pixel
+   line of motion values.
 
 An illegal set is still committed, with ``picture_off`` at 1, and sets the
 sticky flag FLAGS[3]. The output then shows the bar colour only until a legal
@@ -848,8 +853,5 @@ own. The Heligoland-UDC Design Review Record lists which run covers each finding
   DRAM ahead of the scalers. The reference paper, section 4.2, reaches the same
   conclusion for vertical expansion, where the buffering must come before the
   scaler and is kept in the background memory.
-- Interlaced input is limited to 1920 pixels a line, because the motion lines
-  hold 2048 values. The legal check does not yet refuse a wider interlaced
-  input, so software must not set one.
 - The area and outline figures of section 8.1 are estimates until the first
   synthesis, and the SRAM figures of section 8.2 rest on typical-only Liberty.

@@ -301,6 +301,7 @@ module udc_regs
   logic        window_error;
   logic        size_error;
   logic        format_error;
+  logic        form_error;
   logic        illegal;
 
   assign enable     = ctrl[0];
@@ -331,8 +332,14 @@ module udc_regs
                      || pic_x[0] || crop_x[0] || crop_width[0]
                      || (in_width > 12'd3840) || (out_width > 12'd3840);
 
+  // The transposed forms take at most one output step per input sample, and
+  // the deinterlacer's motion lines hold 1920 values.
+  assign form_error = (h_shrink && (h_step > UNITY_STEP))
+                   || (v_shrink && (v_step > UNITY_STEP))
+                   || (interlaced && (in_width > 12'd1920));
+
   // A disabled set sends bars anyway, so it is not checked.
-  assign illegal = enable && ((too_wide && !unity_vertical) || share_error || window_error || size_error || format_error);
+  assign illegal = enable && ((too_wide && !unity_vertical) || share_error || window_error || size_error || format_error || form_error);
 
   // ---------------------------------------------------------------------------
   // Commit handshake
