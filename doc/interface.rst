@@ -561,8 +561,6 @@ The following conditions must hold at the chip level.
   while that clock runs.
 - The output is frequency-locked to the input. Video out runs at 148.35 MHz only
   with an input of the 1/1.001 family.
-- Interlaced input lines are at most 1920 pixels wide. The legal check does not
-  refuse a wider interlaced input.
 - ``field_pitch`` is at least ``ceil(in_width / 96)``, and the three field
   buffers, each ``in_height * field_pitch * 256`` bytes, do not overlap. The
   DRAM read latency stays within 0.3 us.
