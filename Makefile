@@ -1,0 +1,142 @@
+# ------------------------------------------------------------------------------
+# Makefile : build, flow and checks of the converter block
+# ------------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_ROOT   := $(CURDIR)
+DESIGN_JSON ?= design.json
+THREADS     ?= 4
+BUILD       := build/udc
+STAMPS      := $(BUILD)/stamps
+LOGS        := $(BUILD)/logs
+REPORTS     := $(BUILD)/reports
+
+RTL_FILES   := $(shell jq -r '.files[]' $(DESIGN_JSON) | grep -v '^rtl/models/')
+OPENROAD    := openroad -no_init -no_splash -threads $(THREADS) -exit
+STAGE_ENV   := UDC_BUILD=$(BUILD)
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the digest of its inputs changes, so a stage
+# reruns after a change of content and not after a mere touch.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(2); echo '$(3)'; } | md5sum > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
+endef
+
+FLOW_SDC     := flow/constraints/udc_flow.sdc
+COMMON_TCL   := flow/scripts/settings.tcl
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+.PHONY: FORCE
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth/udc_synth.tcl flow/constraints/udc_flow.sdc,$(DONT_USE))
+$(STAMPS)/floorplan: FORCE
+	$(call stamp,floorplan,$(COMMON_TCL) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl $(FLOW_SDC),)
+$(STAMPS)/pdn: FORCE
+	$(call stamp,pdn,$(COMMON_TCL) flow/scripts/pdn.tcl,)
+$(STAMPS)/global_place: FORCE
+	$(call stamp,global_place,$(COMMON_TCL) flow/scripts/global_place.tcl,)
+$(STAMPS)/place: FORCE
+	$(call stamp,place,$(COMMON_TCL) flow/scripts/place.tcl,)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	FLOW_ROOT=$(FLOW_ROOT) \
+	WORK_HOME=$(FLOW_ROOT)/build/synth \
+	RTL_FILES="$(addprefix $(FLOW_ROOT)/,$(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	NUM_CORES=$(THREADS)
+
+SYNTH_RESULTS := build/synth/results/asap7/udc/base
+SYNTH_REPORTS := build/synth/reports/asap7/udc/base
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	rm -rf build/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(ORFS) $(FLOW_ROOT)/$(SYNTH_RESULTS)/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+	cp $(SYNTH_REPORTS)/synth_stat.txt $(REPORTS)/synth_stat.txt
+	grep -E "Chip area|cells$$" $(REPORTS)/synth_stat.txt | tail -3
+
+# ------------------------------------------------------------------------------
+# Physical stages
+# ------------------------------------------------------------------------------
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
+	$(STAGE_ENV) $(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn
+	$(STAGE_ENV) $(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(BUILD)/4_global_place.odb: $(BUILD)/3_pdn.odb $(STAMPS)/global_place
+	$(STAGE_ENV) $(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(LOGS)/4_global_place.log
+
+$(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(STAMPS)/place
+	$(STAGE_ENV) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+PLACE_REPORTS := $(REPORTS)/timing_5_place_udc_func.txt $(REPORTS)/timing_5_place_udc_capture.txt
+
+$(REPORTS)/timing_5_place_%.txt: $(BUILD)/5_place.odb flow/constraints/%.sdc flow/scripts/report_timing.tcl
+	$(STAGE_ENV) UDC_STAGE=5_place UDC_SDC=flow/constraints/$*.sdc $(OPENROAD) flow/scripts/report_timing.tcl > $(LOGS)/timing_5_place_$*.log 2>&1
+	head -4 $@
+
+$(REPORTS)/congestion.png: $(BUILD)/5_place.odb flow/scripts/images.tcl
+	UDC_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/scripts/images.tcl > $(LOGS)/images.log 2>&1
+	test -s $@
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn global_place place images ci-flow check-floorplan check-floorplan-bad clean
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+global_place: $(BUILD)/4_global_place.odb
+place: $(BUILD)/5_place.odb $(PLACE_REPORTS)
+images: $(REPORTS)/congestion.png
+
+# Each SDC is read alone on the placed database, in parallel under make -j.
+# A warning from the timer (a name that matches nothing, say) fails the run
+# like an error.
+CI_MODES := udc_flow udc_func udc_shift udc_capture
+
+$(REPORTS)/ci_%.pass: $(BUILD)/4_global_place.odb flow/constraints/%.sdc flow/scripts/ci_checks.tcl
+	@mkdir -p $(REPORTS)
+	$(STAGE_ENV) UDC_STAGE=4_global_place UDC_SDC=flow/constraints/$*.sdc \
+	  $(OPENROAD) flow/scripts/ci_checks.tcl > $(LOGS)/ci_$*.log 2>&1 || { grep -E '^(FAIL|Error)' $(LOGS)/ci_$*.log | head -40; exit 1; }
+	! grep -E '^\[(WARNING|ERROR) STA' $(LOGS)/ci_$*.log
+	grep '^PASS' $(LOGS)/ci_$*.log > $@
+
+ci-flow: $(foreach mode,$(CI_MODES),$(REPORTS)/ci_$(mode).pass)
+
+check-floorplan: $(BUILD)/4_global_place.odb
+	UDC_CHECK_DB=$(BUILD)/4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The kept bad case must fail the check, so this target fails if it passes.
+check-floorplan-bad:
+	@mkdir -p build/check-bad
+	UDC_BAD_DB=build/check-bad/bad.odb $(OPENROAD) tests/cases/floorplan_bad/make_bad.tcl > build/check-bad/make_bad.log 2>&1
+	if UDC_CHECK_DB=build/check-bad/bad.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/check-bad/check.log; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	grep -c '^FAIL' build/check-bad/check.log
+
+clean:
+	rm -rf build/udc build/synth build/check-bad
