@@ -261,8 +261,12 @@ package udc_model;
       if (in_width > 3840 || out_width > 3840) begin
         illegal = 1;
       end
+      if ((h_shrink && h_step > ONE) || (v_shrink && v_step > ONE) || (interlaced && in_width > MAX_LINE)) begin
+        illegal = 1;
+      end
 
-      picture_off = illegal;
+      // A disabled set sends bars anyway and is not checked
+      picture_off = enable && illegal;
     endfunction
   endclass
 

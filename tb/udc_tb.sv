@@ -790,6 +790,18 @@ module udc_tb;
     write_register(REG_FLAGS, {27'd0, mask}, 0);
   endtask
 
+  // Write that must get ERROR, which also sets FLAGS[4]
+  task automatic expect_refused(input logic [31:0] addr, input logic [31:0] value, input string when);
+    bit error;
+    ahb.write(addr, value, error);
+    if (!error) begin
+      fail($sformatf("%s: write 0x%03h = 0x%08h got OKAY, expected ERROR", when, addr, value));
+    end else begin
+      check_flag_bits(5'b10000, 5'b10000, when);
+      clear_flags(5'b10000);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Time
   // ---------------------------------------------------------------------------
@@ -1758,7 +1770,7 @@ module udc_tb;
     clear_flags(5'b10000);
 
     // One refused setting per frame
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 10; n++) begin
       bad = legal.copy();
       case (n)
         0: set_vertical(bad, 0, 8, 2, 4);
@@ -1771,6 +1783,14 @@ module udc_tb;
         4: set_horizontal(bad, 1, 46, 0, 46);
         5: set_horizontal(bad, 0, 44, 1, 44);
         6: set_horizontal(bad, 0, 45, 0, 45);
+        7: begin
+          bad.h_shrink = 1;
+          bad.h_step   = 2 * ONE;
+        end
+        8: begin
+          bad.v_shrink = 1;
+          bad.v_step   = ONE + ONE / 2;
+        end
         default: bad.pic_height = 0;
       endcase
       bad.derive();
@@ -1857,8 +1877,8 @@ module udc_tb;
     udc_coefs    content;
     udc_coefs    softened;
     udc_coefs    retuned;
+    udc_coefs    refused;
     logic [31:0] value;
-    logic [31:0] first_word;
     logic [31:0] second_word;
     bit          error;
     int          id;
@@ -1913,21 +1933,41 @@ module udc_tb;
     // The acknowledge may already be on its way when the reset lands, so the
     // word is left unknown whatever the response. No frame reads phase 5.
     banks[1 - active_bank].forget(5, 3);
-    #(500.0);
-    check_reset_status(0, 1, "core held in reset");
-    check_active_bank();
     if (error) begin
       check_flag_bits(5'b10000, 5'b10000, "ERROR response given");
       clear_flags(5'b10000);
     end
 
-    // Coefficient write in the first fabric cycle after the release
+    // Writes refused from here on are modelled as landing in the bank that the
+    // reload restores, to name that case if a later frame shows them.
+    if (active_bank != 1) begin
+      fail("bank 1 is not active before the core reset, so its restore goes unchecked");
+    end
+    refused = banks[active_bank].copy();
+    refused.set_tap(0, 1, 16);
+    refused.set_tap(0, 4, 24);
+    refused.set_tap(0, TAP_CHROMA_A, 32);
+    alternative       = refused;
+    alternative_index = active_bank;
+    alternative_note  = "with the coefficient writes that got ERROR around the core reset";
+
+    // Core held in reset
+    #(500.0);
+    check_reset_status(0, 1, "core held in reset");
+    read_register(REG_COMMIT, value);
+    if (value[0] !== 1'b1 || value[4] !== 1'b0) begin
+      fail($sformatf("core held in reset: COMMIT 0x%02h, expected commit pending and active bank 0",
+                     value[7:0]));
+    end
+    expect_refused(REG_COEF + 4, refused.bus_word(0, 1), "coefficient write while the core is in reset");
+    expect_refused(REG_COMMIT, 32'h0000_0001, "GO while the core is in reset");
+
+    // Coefficient write in the first fabric cycle after the release, which
+    // comes in mid-frame so that the reload is still half a frame away
     #(2.0 * frame_ns());
-    idle       = 1 - active_bank;
-    first_word = banks[idle].bus_word(0, 0);
-    first_word[21:11] = 11'd16;
+    wait_mid_frame(-1);
     @(negedge clk_fabric);
-    id = ahb.post(1, REG_COEF, first_word, 3'd2);
+    id = ahb.post(1, REG_COEF, refused.bus_word(0, 0), 3'd2);
     release_reset("fabric_edge_core");
     release_time = $realtime;
     restart_after  = release_time;
@@ -1945,22 +1985,14 @@ module udc_tb;
     join_none
     ahb.collect(id, value, error);
     $display("NOTE coefficient write in the first cycle after the core reset: %s", response_name(error));
-
-    // Either response is correct, and the model follows it. The other outcome
-    // is kept to name it if the swapped-in bank shows the opposite.
-    alternative       = banks[idle].copy();
-    alternative_index = idle;
-    if (error) begin
-      alternative.write_bus_word(0, 0, first_word);
-      alternative_note  = "with the first-cycle write, although it got ERROR";
+    if (!error) begin
+      fail("coefficient write in the first cycle after the core reset: OKAY, expected ERROR");
+    end else begin
       check_flag_bits(5'b10000, 5'b10000, "ERROR response to the first-cycle write");
       clear_flags(5'b10000);
-    end else begin
-      banks[idle].write_bus_word(0, 0, first_word);
-      alternative_note  = "without the first-cycle write, although it got OKAY";
     end
 
-    // Once STATUS[0] reads 0, a write of the vertical taps (word 6) must get OKAY
+    // Fabric sees the core leave reset
     limit = $realtime + 2000.0;
     forever begin
       read_register(REG_STATUS, value);
@@ -1971,18 +2003,48 @@ module udc_tb;
     if (value[0]) begin
       fail("STATUS[0] still reads 1 2 us after the core reset");
     end
+
+    // Bank 1 is restored by a pending swap at the first input frame start
+    read_register(REG_COMMIT, value);
+    if (source.frames_started != started) begin
+      fail("an input frame started before the pending restore was read, so it goes unchecked");
+    end else if (value[1:0] !== 2'b11 || value[4] !== 1'b0) begin
+      fail($sformatf("%s: COMMIT 0x%02h, expected swap and commit pending and active bank 0",
+                     "core out of reset before its reload", value[7:0]));
+    end
+    expect_refused(REG_COEF + 4 * 3, refused.bus_word(0, 3), "coefficient write while bank 1 is restored");
+    expect_refused(REG_COMMIT, 32'h0000_0001, "GO before the core has reloaded");
+    if (source.frames_started != started) begin
+      fail("an input frame started before the refused writes were made, so they prove nothing");
+    end
+
+    // Restore done
+    limit = $realtime + 3.0 * frame_ns();
+    forever begin
+      read_register(REG_COMMIT, value);
+      if (value[1:0] == 2'b00 || $realtime > limit) begin
+        break;
+      end
+      #(200.0);
+    end
+    $display("NOTE %0t: core reload done, COMMIT 0x%02h", $realtime, value[7:0]);
+    if (value[1:0] !== 2'b00) begin
+      fail($sformatf("COMMIT 0x%02h three frames after the core reset: the reload never completed", value[7:0]));
+    end
+    check_active_bank();
+
+    // Once STATUS[0] and COMMIT[1] read 0, a write of the vertical taps (word 6) must get OKAY
+    idle    = 1 - active_bank;
     retuned = banks[idle].copy();
     retuned.set_tap(0, TAP_VERTICAL, 32);
     retuned.set_tap(0, TAP_VERTICAL + 1, 480);
     second_word = retuned.bus_word(0, 6);
     ahb.write(REG_COEF + 4 * 6, second_word, error);
     if (error) begin
-      fail("coefficient write after STATUS[0] reads 0: ERROR response");
+      fail("coefficient write after STATUS[0] and COMMIT[1] read 0: ERROR response");
     end else begin
       banks[idle].write_bus_word(0, 6, second_word);
-      alternative.write_bus_word(0, 6, second_word);
     end
-    clear_flags(5'b10000);
     wait_frames(2);
     check_reset_status(0, 0, "core out of reset");
     check_active_bank();

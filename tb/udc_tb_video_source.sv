@@ -55,15 +55,23 @@ module udc_tb_video_source
                                  output int word);
     int shifted;
     int first_line;
+    int late_start;
     int line_in_field;
     int clock_in_line;
     shifted    = offset;
     first_line = format.field_start[frame.parity];
-    if (frame.late_line >= 0 && offset >= (first_line + frame.late_line) * format.line_total) begin
+    late_start = (first_line + frame.late_line) * format.line_total;
+    line       = -1;
+    word       = -1;
+
+    // The gap before a late line is blank, so no earlier line is sent again
+    if (frame.late_line >= 0 && offset >= late_start) begin
+      if (offset < late_start + frame.late_clocks) begin
+        return;
+      end
       shifted = offset - frame.late_clocks;
     end
-    line          = -1;
-    word          = -1;
+
     line_in_field = shifted / format.line_total;
     clock_in_line = shifted % format.line_total;
     if (shifted < 0 || line_in_field < first_line || line_in_field >= first_line + format.lines) begin
