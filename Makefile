@@ -53,16 +53,16 @@ $(STAMPS)/place: FORCE
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	FLOW_ROOT=$(FLOW_ROOT) \
-	WORK_HOME=$(FLOW_ROOT)/build/synth \
+	WORK_HOME=$(FLOW_ROOT)/$(BUILD)/orfs \
 	RTL_FILES="$(addprefix $(FLOW_ROOT)/,$(RTL_FILES))" \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	NUM_CORES=$(THREADS)
 
-SYNTH_RESULTS := build/synth/results/asap7/udc/base
-SYNTH_REPORTS := build/synth/reports/asap7/udc/base
+SYNTH_RESULTS := $(BUILD)/orfs/results/asap7/udc/base
+SYNTH_REPORTS := $(BUILD)/orfs/reports/asap7/udc/base
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
-	rm -rf build/synth
+	rm -rf $(BUILD)/orfs
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(ORFS) $(FLOW_ROOT)/$(SYNTH_RESULTS)/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
 	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
@@ -139,4 +139,4 @@ check-floorplan-bad:
 	grep -c '^FAIL' build/check-bad/check.log
 
 clean:
-	rm -rf build/udc build/synth build/check-bad
+	rm -rf $(BUILD) build/check-bad

@@ -32,9 +32,11 @@ export ADDITIONAL_LIBS     = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).
 # ------------------------------------------------------------------------------
 
 # The stock full-adder map and the quick ABC pass inside synth give slow
-# carry chains at this clock, so both are left out.
+# carry chains at this clock, so both are left out. Multipliers are Booth
+# encoded, since the plain shift-and-add array missed the core clock by
+# about 300 ps in the first placement.
 export ADDER_MAP_FILE      =
-export SYNTH_ARGS          = -noabc
+export SYNTH_ARGS          = -noabc -booth
 export SYNTH_SCRIPT        = $(FLOW_ROOT)/flow/synth/udc_synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_HIERARCHICAL  = 0

@@ -46,3 +46,80 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Clocks outside their functional modes
+# ------------------------------------------------------------------------------
+
+# test_clk runs the clock controllers' scan_enable samplers in func mode.
+[[timing.clock]]
+name           = ["test_clk"]
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.30]
+
+# The PLL clocks run the clock controllers' own flops during shift.
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["shift"]
+period_ns      = 0.941176
+uncertainty_ns = [0.010, 0.02824]
+
+[[timing.clock]]
+name           = ["mem_clk"]
+modes          = ["shift"]
+period_ns      = 1.25
+uncertainty_ns = [0.010, 0.0375]
+
+# The slow domains' clocks reach only closed gates in the test modes.
+[[timing.clock]]
+name           = ["vin_clk", "vout_clk"]
+modes          = ["shift", "capture"]
+period_ns      = 6.734
+uncertainty_ns = [0.010, 0.2021]
+
+[[timing.clock]]
+name           = ["fabric_clk"]
+modes          = ["shift", "capture"]
+period_ns      = 5.0
+uncertainty_ns = [0.010, 0.15]
+
+# ------------------------------------------------------------------------------
+# Port drive, load and test-mode budgets
+# ------------------------------------------------------------------------------
+
+# Neighbouring blocks drive each input through a BUFx4, and each output sees
+# about 4 fF of wire and pin.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In shift and capture the functional interfaces are held by the tester
+# through the chip's test wrapper, which gives them 4 ns each way at the
+# 10 ns test clock.
+[[timing.port]]
+name      = ["vin_*", "vout_*", "ahb_*", "axi_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["vin_*", "vout_*", "ahb_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# In capture the memory domain launches and captures at its PLL rate, so the
+# AXI budgets stay the functional ones.
+[[timing.port]]
+name      = ["axi_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 0.68]
+output_ns = [0.0, 0.625]
+
+# Scan data comes from and goes to the chip test controller on test_clk.
+[[timing.port]]
+name      = ["scan_*"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -15,9 +15,18 @@ create_clock -name core_clk -period 941.176 [get_ports clk_core]
 create_clock -name mem_clk  -period 1250    [get_ports clk_mem]
 create_clock -name test_clk -period 10000   [get_ports clk_test]
 
+# The slow domains' own clocks reach only the closed functional gates of
+# their test muxes in this mode. They are defined so that their pins are
+# clocks rather than unconstrained inputs.
+create_clock -name vin_clk    -period 6734    [get_ports clk_vin]
+create_clock -name vout_clk   -period 6734    [get_ports clk_vout]
+create_clock -name fabric_clk -period 5000    [get_ports clk_fabric]
+
 set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
 set_clock_uncertainty -setup 37.5  [get_clocks mem_clk]
 set_clock_uncertainty -setup 300   [get_clocks test_clk]
+set_clock_uncertainty -setup 202.1 [get_clocks {vin_clk vout_clk}]
+set_clock_uncertainty -setup 150   [get_clocks fabric_clk]
 set_clock_uncertainty -hold  10    [all_clocks]
 
 if { [info exists ::clock_tree_built] && $::clock_tree_built } {
