@@ -131,6 +131,7 @@ module udc_deint
   typedef enum logic [2:0] {
     IDLE,
     START,
+    STORE,
     LIVE,
     REPLAY,
     PASS
@@ -148,6 +149,7 @@ module udc_deint
   logic [2:0]  motion_shift;
   logic [11:0] line;
   logic        first_line;
+  logic        from_bank;
   logic [12:0] column;
   logic        at_zero;
   logic        at_fourth;
@@ -174,6 +176,9 @@ module udc_deint
   logic        prev_busy;
 
   // Operation decode
+  logic store_fire;
+  logic store_early_sof;
+  logic source_valid;
   logic live_out;
   logic live_upper;
   logic live_prev;
@@ -186,13 +191,22 @@ module udc_deint
   logic fire_out;
   logic drain;
 
+  // Field line 0 is first stored in the line bank, with no field stream
+  // needed, and then taken from the bank as the live line once the streams
+  // deliver. The DRAM latency at a field start thus falls in the line's
+  // blanking instead of on the input FIFO.
+  assign store_early_sof = live_valid && live_pixel.sof && !at_zero;
+  assign store_fire      = live_valid && write_space && !store_early_sof;
+
+  assign source_valid   = from_bank ? upper_valid : live_valid;
   assign live_out       = at_centre && (bottom || !first_line);
   assign live_upper     = at_input && !first_line;
   assign live_prev      = at_centre && !first_line;
-  assign live_early_sof = at_input && live_valid && live_pixel.sof && !(first_line && at_zero);
+  assign live_early_sof = at_input && live_valid && live_pixel.sof && !first_line;
 
   assign live_fire = !live_early_sof
-                  && (!at_input || (live_valid && history_valid && write_space && (!live_upper || upper_valid)))
+                  && (!at_input || (source_valid && history_valid && (from_bank || write_space)
+                                    && (!live_upper || upper_valid)))
                   && (!live_out || (credit && weave_valid && (!live_prev || prev_valid)));
 
   assign replay_fire    = upper_valid && credit;
@@ -212,12 +226,13 @@ module udc_deint
   // Streams of an unfinished field are discarded outside a field
   assign drain = (state == IDLE) || (state == START) || (state == PASS);
 
-  assign live_pop    = (state == LIVE && live_fire && at_input)
+  assign live_pop    = (state == LIVE && live_fire && at_input && !from_bank)
+                    || (state == STORE && store_fire)
                     || (state == PASS && pass_fire)
                     || (state == IDLE && idle_discard);
   assign history_pop = (state == LIVE && live_fire && at_input) || (drain && history_valid);
   assign weave_pop   = (state == LIVE && live_fire && live_out) || (drain && weave_valid);
-  assign write_push  = state == LIVE && live_fire && at_input;
+  assign write_push  = (state == LIVE && live_fire && at_input && !from_bank) || (state == STORE && store_fire);
 
   // Column position with its comparisons decoded one cycle ahead, so that the
   // issue decision only selects between them
@@ -226,7 +241,8 @@ module udc_deint
   logic        column_restart;
 
   assign column_step    = column + 13'd1;
-  assign column_advance = (state == LIVE && live_fire) || (state == REPLAY && replay_fire);
+  assign column_advance = (state == LIVE && live_fire) || (state == REPLAY && replay_fire) ||
+                          (state == STORE && store_fire);
   assign column_restart = (state == START) || (column_advance && (state == LIVE ? at_tail_last : at_width_last));
 
   always_ff @(posedge clk) begin
@@ -259,6 +275,7 @@ module udc_deint
       start_count <= 2'd0;
       line        <= '0;
       first_line  <= 1'b1;
+      from_bank   <= 1'b0;
       repeat_line <= 1'b0;
       pass_first  <= 1'b0;
       next_buffer <= 2'd0;
@@ -293,7 +310,7 @@ module udc_deint
             pass_first  <= 1'b1;
             next_buffer <= 2'd0;
           end else if (!upper_busy && !prev_busy) begin
-            state       <= LIVE;
+            state       <= STORE;
             line        <= '0;
             first_line  <= 1'b1;
             repeat_line <= 1'b0;
@@ -304,11 +321,22 @@ module udc_deint
           end
         end
 
+        STORE: begin
+          if (store_early_sof) begin
+            state <= IDLE;
+          end else if (store_fire && at_width_last) begin
+            state       <= LIVE;
+            from_bank   <= 1'b1;
+            upper_start <= 1'b1;
+          end
+        end
+
         LIVE: begin
           if (live_early_sof) begin
             state <= IDLE;
           end else if (live_fire && at_tail_last) begin
             state       <= REPLAY;
+            from_bank   <= 1'b0;
             upper_start <= 1'b1;
           end
         end
@@ -468,8 +496,8 @@ module udc_deint
     op_first      <= at_fourth;
     op_last       <= at_tail_last;
     op_use_prev   <= !first_line;
-    op_upper      <= first_line ? live_pixel.data : upper_pixel;
-    op_lower      <= live_pixel.data;
+    op_upper      <= upper_pixel;
+    op_lower      <= from_bank ? upper_pixel : live_pixel.data;
     op_history    <= history_luma;
     op_bypass     <= state != LIVE;
     op_field      <= bottom;
@@ -510,7 +538,8 @@ module udc_deint
   logic [7:0]   upper_address;
   logic         upper_pop;
 
-  assign upper_pop = (state == LIVE && live_fire && live_upper) || (state == REPLAY && replay_fire);
+  assign upper_pop = (state == LIVE && live_fire && (live_upper || (from_bank && at_input))) ||
+                     (state == REPLAY && replay_fire);
 
   udc_deint_queue #(
     .PIXEL  (20),

@@ -240,6 +240,8 @@ module udc_vscale
   logic [15:0] bank_line_seq [5];
   logic        any_old;
   logic [15:0] finished_seq;
+  logic        shrink_closes;
+  logic        closing;
   logic [2:0]  shrink_slot;
   logic [7:0]  shrink_word;
   logic [7:0]  sum_word;
@@ -361,6 +363,8 @@ module udc_vscale
 
   // Single-bank reader
   logic [15:0] single_seq;
+  logic        shrink_line_open;
+  logic        shrink_word_final;
   logic [11:0] single_count_next;
   logic        single_segment_end;
   logic        single_column_last;
@@ -612,6 +616,8 @@ module udc_vscale
       check_stale       <= 1'b1;
       check_none        <= 1'b1;
       finished_seq      <= '0;
+      shrink_closes     <= 1'b0;
+      closing           <= 1'b0;
       bank_active       <= 5'd0;
       bank_fresh        <= 5'd0;
       shrink_line_valid <= 4'd0;
@@ -694,6 +700,9 @@ module udc_vscale
               shrink_line_valid <= candidate_valid;
               shrink_line_new   <= candidate_new;
               shrink_finished   <= candidate_finished;
+              shrink_closes     <= candidate_valid[0] &&
+                                   (($signed(push_position[36:24]) != shrink_whole) ||
+                                    (push_line == push_height - 12'd1));
               setup_step        <= 2'd2;
             end
             2'd2: begin
@@ -702,6 +711,7 @@ module udc_vscale
                 shrink_seq[t]  <= push_base + 16'(shrink_line[t]);
               end
               finished_seq        <= push_base + 16'(shrink_finished);
+              closing             <= 1'b0;
               shrink_previous_top <= 14'(shrink_whole) + 14'sd2;
               setup_step          <= 2'd3;
             end
@@ -735,6 +745,7 @@ module udc_vscale
         PUSH_LOAD: begin
           if (taps_loaded && (!any_old || prefetch_ready)) begin
             sum_word   <= 8'd0;
+            closing    <= shrink_closes;
             push_state <= PUSH_RUN;
           end
         end
@@ -821,6 +832,7 @@ module udc_vscale
             if (push_mode == MODE_SHRINK) begin
               finished_seq <= push_end_seq;
             end
+            closing     <= 1'b0;
             bank_active <= 5'd0;
             push_state  <= PUSH_IDLE;
           end
@@ -1236,7 +1248,7 @@ module udc_vscale
         direct_running <= 1'b0;
       end
 
-      if ((pull_state == PULL_SINGLE_WAIT) && (!pull_shrink || precedes(single_seq, finished_seq))) begin
+      if ((pull_state == PULL_SINGLE_WAIT) && (!pull_shrink || shrink_line_open)) begin
         single_running <= 1'b1;
       end else if (single_segment_end) begin
         single_running <= 1'b0;
@@ -1384,7 +1396,7 @@ module udc_vscale
         PULL_SINGLE_WAIT: begin
           if (pull_mode != MODE_SHRINK) begin
             pull_state <= PULL_SINGLE_RUN;
-          end else if (precedes(single_seq, finished_seq)) begin
+          end else if (shrink_line_open) begin
             single_zero <= !(bank_live[single_bank] && (bank_tag[single_bank] == single_seq));
             pull_state  <= PULL_SINGLE_RUN;
           end
@@ -1552,17 +1564,26 @@ module udc_vscale
   logic [3:0]  single_slots;
   logic [11:0] single_step;
 
+  // A shrunk line is read word by word behind its last input line, so the
+  // output waits one word of sums rather than a whole input line.
+  assign shrink_line_open  = precedes(single_seq, finished_seq) ||
+                             (closing && (single_seq == finished_seq) && (sum_word != 8'd0));
+  assign shrink_word_final = precedes(single_seq, finished_seq) ||
+                             (closing && (single_seq == finished_seq) && (single_read_word < sum_word));
+
   assign single_slots     = pull_shrink ? 4'd8 : 4'd12;
   assign single_step      = 12'(single_slots);
-  assign single_available = pull_shrink || precedes(single_seq, write_seq) ||
-                            ((single_seq == write_seq) && (single_read_word < write_words));
+  assign single_available = pull_shrink ? shrink_word_final :
+                            (precedes(single_seq, write_seq) ||
+                             ((single_seq == write_seq) && (single_read_word < write_words)));
   assign single_read_want = single_running && !single_zero &&
                             (single_read_column < single_count) && !single_next_ready &&
                             (single_pipe == 2'd0) && single_available;
-  // A bank holds an old line of the window only once the reader has issued
-  // every read of the line before it, so the prefetch and this reader never
-  // meet on one bank (checked in the unit testbench).
-  assign single_read_go   = single_read_want && !write_now[single_bank];
+  // The line being completed is also an old line of the window, so the
+  // prefetch and this reader can meet on its bank. The prefetch goes first,
+  // because the push side must keep its pace, and the read waits a cycle.
+  assign single_read_go   = single_read_want && !write_now[single_bank] &&
+                            !(prefetch_go && old_mask[single_bank]);
 
   assign single_slot_limit  = single_slots - 4'd2;
   assign single_slot_end    = single_slot_full || single_column_last;

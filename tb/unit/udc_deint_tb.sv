@@ -19,6 +19,7 @@ module udc_deint_tb;
     int sent;
     int shift;
     int stall;
+    int latency;
     int pixels [];
 
     function int at(int line, int x);
@@ -91,6 +92,10 @@ module udc_deint_tb;
   int stall = 0;
   int write_stall = 0;
   int read_stall = 0;
+  int stream_latency = 12;
+  bit first_line_offered = 1'b0;
+  int first_line_stalls = 0;
+  int first_line_fields = 0;
 
   task automatic fail(string message);
     errors++;
@@ -309,6 +314,7 @@ module udc_deint_tb;
     f.sent       = height;
     f.shift      = shift;
     f.stall      = stall_level;
+    f.latency    = 12;
     f.pixels     = new[width * height];
     for (int k = 0; k < height; k++) begin
       for (int x = 0; x < width; x++) begin
@@ -340,11 +346,13 @@ module udc_deint_tb;
         in_pixel.sol        <= i % f.width == 0;
         in_pixel.eol        <= i % f.width == f.width - 1;
         in_field            <= f.parity;
+        first_line_offered  <= f.interlaced && f.stall == 0 && i < f.width;
         do begin
           @(posedge clk);
         end while (!in_ready);
         if (i == 0) begin
           stall            <= f.stall;
+          stream_latency   <= f.latency;
           cfg.enable       <= 1'b1;
           cfg.interlaced   <= f.interlaced;
           cfg.in_width     <= 12'(f.width);
@@ -357,8 +365,32 @@ module udc_deint_tb;
         end
       end
     end
-    in_valid <= 1'b0;
+    in_valid           <= 1'b0;
+    first_line_offered <= 1'b0;
   endtask
+
+  // Once its field has started, field line 0 must pass at the input rate
+  // whatever the latency of the field streams, since the input FIFO ahead of
+  // the deinterlacer holds 16 words. The input buffer is still full in the
+  // first cycle after the start. Stalls that follow a held-back write stream
+  // are not counted.
+  bit       first_line_started = 1'b0;
+  bit       first_line_open = 1'b0;
+  bit [1:0] write_held = 2'b00;
+
+  always @(posedge clk) begin
+    first_line_started <= fw_start;
+    write_held         <= {write_held[0], !fw_ready};
+    if (first_line_started) begin
+      first_line_open <= 1'b1;
+    end else if (!first_line_offered) begin
+      first_line_open <= 1'b0;
+    end
+    if (in_valid && !in_ready && first_line_offered && first_line_open && write_held == 2'b00) begin
+      first_line_stalls++;
+      fail("field line 0 held back by the field streams");
+    end
+  end
 
   // Field store written by the write stream
   int store [3][0:4095];
@@ -406,13 +438,13 @@ module udc_deint_tb;
       read_buffer[0] = fr0_buffer;
       read_left[0]   = int'(fr0_lines) * int'(cfg.in_width);
       read_index[0]  = 0;
-      read_delay[0]  = 12;
+      read_delay[0]  = stream_latency;
     end
     if (fr1_start) begin
       read_buffer[1] = fr1_buffer;
       read_left[1]   = int'(fr1_lines) * int'(cfg.in_width);
       read_index[1]  = 0;
-      read_delay[1]  = 20;
+      read_delay[1]  = stream_latency + 8;
     end
     if (fw_start) begin
       start_t s;
@@ -553,6 +585,15 @@ module udc_deint_tb;
     for (int n = 0; n < 4; n++) begin
       fields.push_back(make_field(1'b1, n % 2 == 0, 40, 4, 2, time_index++, 25));
     end
+    for (int n = 0; n < 4; n++) begin
+      fields.push_back(make_field(1'b1, n % 2 == 1, 60, 3, 2, time_index++, 0));
+      fields[$].latency = 400;
+    end
+    foreach (fields[n]) begin
+      if (fields[n].interlaced && fields[n].stall == 0) begin
+        first_line_fields++;
+      end
+    end
 
     count = 0;
     foreach (fields[n]) begin
@@ -609,6 +650,8 @@ module udc_deint_tb;
     end
     $display("udc_deint_tb: %0d fields, %0d output pixels checked, largest gap in a line at full rate %0d",
              fields.size(), total - expected_out.size(), line_gap_max);
+    $display("udc_deint_tb: %0d input stalls in line 0 of %0d fields at full rate", first_line_stalls,
+             first_line_fields);
     if (errors == 0) begin
       $display("udc_deint_tb: 1 passed, 0 failed");
     end else begin

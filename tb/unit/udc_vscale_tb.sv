@@ -590,6 +590,8 @@ module udc_vscale_tb;
   int output_run_longest;
   int reader_waits;
   int zero_lines;
+  int closing_reads;
+  int closing_meets;
   int queued_starts;
 
   initial begin
@@ -604,6 +606,8 @@ module udc_vscale_tb;
     output_run_longest = 0;
     reader_waits  = 0;
     zero_lines    = 0;
+    closing_reads = 0;
+    closing_meets = 0;
     queued_starts = 0;
   end
 
@@ -631,6 +635,14 @@ module udc_vscale_tb;
       if ((u_vscale.direct_read_column < u_vscale.pull_width) && !u_vscale.direct_available &&
           (u_vscale.pull_state == u_vscale.PULL_DIRECT_RUN)) begin
         reader_waits++;
+      end
+      // Reads of a shrunk line before its last input line has ended, and the
+      // cycles in which such a read waits for the prefetch on the same bank
+      if (u_vscale.single_read_go && u_vscale.closing && (u_vscale.single_seq == u_vscale.finished_seq)) begin
+        closing_reads++;
+      end
+      if (u_vscale.single_read_want && u_vscale.prefetch_go && u_vscale.old_mask[u_vscale.single_bank]) begin
+        closing_meets++;
       end
       if ((u_vscale.pull_state == u_vscale.PULL_SINGLE_RUN) && u_vscale.single_zero &&
           (u_vscale.single_column == 12'd0) && u_vscale.single_issue) begin
@@ -661,9 +673,13 @@ module udc_vscale_tb;
           u_vscale.direct_running != (u_vscale.pull_state == u_vscale.PULL_DIRECT_RUN) ||
           u_vscale.single_running != (u_vscale.pull_state == u_vscale.PULL_SINGLE_RUN) ||
           u_vscale.pull_shrink != (u_vscale.pull_mode == u_vscale.MODE_SHRINK) ||
-          (u_vscale.single_read_want && u_vscale.prefetch_want && u_vscale.old_mask[u_vscale.single_bank])) begin
+          (u_vscale.single_read_go && u_vscale.prefetch_go && u_vscale.old_mask[u_vscale.single_bank]) ||
+          (u_vscale.single_read_go && u_vscale.write_now[u_vscale.single_bank]) ||
+          (u_vscale.single_read_go && u_vscale.pull_shrink && u_vscale.closing &&
+           (u_vscale.single_seq == u_vscale.finished_seq) &&
+           (u_vscale.single_read_word >= u_vscale.sum_word))) begin
         if (copy_errors < 5) begin
-          $display("ERROR state copy differs from the state, or two readers meet on a bank, at %0t", $time);
+          $display("ERROR state copy differs from the state, a bank read meets another access, or a read passes the writer, at %0t", $time);
         end
         copy_errors++;
       end
@@ -730,6 +746,8 @@ module udc_vscale_tb;
 
     $display("events: %0d input stalls, %0d reader waits on the writer, %0d zero lines, %0d queued starts",
              input_stalls, reader_waits, zero_lines, queued_starts);
+    $display("events: %0d reads behind the last input line of a shrunk line, %0d cycles of a read waiting for the prefetch",
+             closing_reads, closing_meets);
     $display("longest runs of one pixel per clock: %0d in, %0d out", input_run_longest, output_run_longest);
     foreach (cases[n]) begin
       int full_line;
@@ -744,7 +762,8 @@ module udc_vscale_tb;
         errors++;
       end
     end
-    if (input_stalls == 0 || reader_waits == 0 || zero_lines == 0 || queued_starts == 0) begin
+    if (input_stalls == 0 || reader_waits == 0 || zero_lines == 0 || queued_starts == 0 ||
+        closing_reads == 0 || closing_meets == 0) begin
       $display("ERROR a hazard of the line store was not reached");
       errors++;
     end
