@@ -43,6 +43,8 @@ $(STAMPS)/pdn: FORCE
 	$(call stamp,pdn,$(COMMON_TCL) flow/scripts/pdn.tcl,)
 $(STAMPS)/global_place: FORCE
 	$(call stamp,global_place,$(COMMON_TCL) flow/scripts/global_place.tcl,)
+$(STAMPS)/resize: FORCE
+	$(call stamp,resize,$(COMMON_TCL) flow/scripts/resize.tcl,)
 $(STAMPS)/place: FORCE
 	$(call stamp,place,$(COMMON_TCL) flow/scripts/place.tcl,)
 
@@ -82,7 +84,10 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/pdn
 $(BUILD)/4_global_place.odb: $(BUILD)/3_pdn.odb $(STAMPS)/global_place
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(LOGS)/4_global_place.log
 
-$(BUILD)/5_place.odb: $(BUILD)/4_global_place.odb $(STAMPS)/place
+$(BUILD)/5_1_resize.odb: $(BUILD)/4_global_place.odb $(STAMPS)/resize
+	$(STAGE_ENV) $(OPENROAD) flow/scripts/resize.tcl 2>&1 | tee $(LOGS)/5_1_resize.log
+
+$(BUILD)/5_place.odb: $(BUILD)/5_1_resize.odb $(STAMPS)/place
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/5_place.log
 
 # ------------------------------------------------------------------------------
@@ -95,6 +100,10 @@ $(REPORTS)/timing_5_place_%.txt: $(BUILD)/5_place.odb flow/constraints/%.sdc flo
 	$(STAGE_ENV) UDC_STAGE=5_place UDC_SDC=flow/constraints/$*.sdc $(OPENROAD) flow/scripts/report_timing.tcl > $(LOGS)/timing_5_place_$*.log 2>&1
 	head -4 $@
 
+$(REPORTS)/endpoints_5_1_resize_%.txt: $(BUILD)/5_1_resize.odb flow/constraints/%.sdc flow/scripts/endpoints.tcl
+	$(STAGE_ENV) UDC_STAGE=5_1_resize UDC_SDC=flow/constraints/$*.sdc $(OPENROAD) flow/scripts/endpoints.tcl > $(LOGS)/endpoints_5_1_resize_$*.log 2>&1
+	head -30 $@
+
 $(REPORTS)/congestion.png: $(BUILD)/5_place.odb flow/scripts/images.tcl
 	UDC_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/scripts/images.tcl > $(LOGS)/images.log 2>&1
 	test -s $@
@@ -103,12 +112,13 @@ $(REPORTS)/congestion.png: $(BUILD)/5_place.odb flow/scripts/images.tcl
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn global_place place images ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan pdn global_place resize place images ci-flow check-floorplan check-floorplan-bad clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 global_place: $(BUILD)/4_global_place.odb
+resize: $(BUILD)/5_1_resize.odb $(REPORTS)/endpoints_5_1_resize_udc_func.txt
 place: $(BUILD)/5_place.odb $(PLACE_REPORTS)
 images: $(REPORTS)/congestion.png
 

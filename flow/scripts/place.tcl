@@ -1,25 +1,13 @@
 # ------------------------------------------------------------------------------
-# place.tcl : legal placement and timing repair before the clock tree
+# place.tcl : setup repair before the clock tree
 # ------------------------------------------------------------------------------
 
 source flow/scripts/settings.tcl
-load_stage 4_global_place
+load_stage 5_1_resize
 apply_dont_use
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Electrical repair
-# ------------------------------------------------------------------------------
-
 set_placement_padding -global -left 1 -right 1
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-
-# ------------------------------------------------------------------------------
-# Setup repair
-# ------------------------------------------------------------------------------
 
 # SLVT is allowed here and only here before the clock tree.
 foreach pattern $slvt_patterns {

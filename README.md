@@ -1,0 +1,74 @@
+# Heligoland-UDC
+
+Heligoland-UDC is the video up, down and cross converter of a 12G-SDI broadcast
+interface chip, one copy per SDI output. It takes four 4:2:2 10-bit pixels per
+148.5 MHz clock, deinterlaces 1080i with a motion-adaptive, edge-directed
+interpolator, scales vertically and horizontally with 64-phase polyphase
+filters, crops and places the picture between bars, and sends it out on the
+same four-pixel bus. Inside, one datapath on the 1.0625 GHz core clock handles
+one pixel per cycle. Field history sits in DRAM behind a 128-bit AXI4 master,
+and registers and coefficients are loaded over 32-bit AHB-Lite. The block is
+taken from SystemVerilog RTL to GDS in the ASAP7 PDK as one flat level, `udc`,
+with 13 SRAM macros on an L-shaped outline.
+
+![Placed design](doc/layout.png)
+
+The picture shows LAYOUT_RUN: the L outline with the SDI receiver's notch at the
+northeast corner, the 13 macros in blue and the standard-cell density in 4 um
+bins.
+
+## Targets and results
+
+The following table compares the specification's targets with the latest
+measured figures. Each figure names the run that made it (see `runs/`).
+
+TARGET_TABLE
+
+## Status
+
+The design is not signed off. The open items, each with its figure, are in
+`signoff/pending`. RTL freeze has not been declared.
+
+STATUS_TEXT
+
+## Use
+
+The test command, which CI runs on every landing, is
+
+    signoff run signoff/udc.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+followed by the flow through global placement and its checks (`.ci/run`).
+Other entry points:
+
+| Command | What it does |
+|---|---|
+| `make synth` | ORFS synthesis at the slow corner, netlist in `build/udc/1_synth.v` |
+| `make global_place` | floorplan, power grid and global placement on the L outline |
+| `make resize` | legal placement, electrical repair and a failing-endpoint report by unit |
+| `make place` | setup repair before the clock tree, with worst paths in func and capture |
+| `make ci-flow` | each mode's SDC on the placed design: no unconstrained endpoint, no unmatched name |
+| `make check-floorplan` | the floorplan and scan targets on the placed design |
+| `make check-floorplan-bad` | the same check, seen to fail on the kept bad case |
+
+`build/` is a scratch folder that every run may empty; nothing in it is
+committed. The flow needs the tools installed on the machine: OpenROAD,
+OpenROAD-flow-scripts (`$FLOW_HOME`, platform asap7), Yosys with read_slang,
+Verilator, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`),
+and `signoff`, the project's sign-off command, which judges everything the
+flow builds. Clock-tree synthesis, routing, GDS, the hand-off views and
+`make signoff` are not written yet.
+
+The block is flat, so no flat-timing script across a hierarchy is needed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` has behavioural models of the four SRAM macros |
+| `tb/` | top-level testbench and bit-exact reference model; `tb/unit/` has unit benches |
+| `doc/` | specification, interface, design review |
+| `flow/` | constraints by mode, ORFS synthesis settings, the Tcl stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | the run table and a record of each run that decided something |
+| `tests/` | test inputs the project writes (`tests/cases/`) |
