@@ -339,6 +339,14 @@ component, and each product is rounded before it is added::
     S(m) = saturate(S(m) + ((p + 16) >>> 5)),  saturate to [-32768, 32767]
     out  = Clip((S(m) + 8) >>> 4)
 
+Output line ``m`` is complete with the last input line ``i`` for which
+``floor(v_init + i * v_step) <= m + 1``. Its words are read as their last sums
+are written, so the first pixel of output line ``m`` leaves the vertical
+scaler about 17 core cycles after the first pixel of that input line reaches
+it. Software sets ``align_offset`` so that the raster takes the first word of
+each output line at least about 50 core cycles, plus the output FIFO crossing,
+after that input line arrives.
+
 4.5 Deinterlacer
 ----------------
 
@@ -351,7 +359,13 @@ is ``in_width``.
 Each field produces a whole frame of ``2 * Hf`` lines, with ``sof`` on its
 first pixel. The interpolated line leaves live, one pixel per input pixel, and
 the original line is replayed from the line bank in the horizontal blanking
-before the next field line overwrites it. The following table gives the output
+before the next field line overwrites it. Field line 0 is the exception. It is
+stored in the line bank and sent to the DRAM write stream as it arrives,
+without waiting for the two history streams, whose first pixels can take the
+whole DRAM latency. Once they deliver, line 0 is read back from the bank and
+processed as the live line, so the first frame lines of a field leave in the
+blanking after field line 0. The input FIFO (16 words, about 108 ns of input)
+could not otherwise cover a DRAM latency of up to 0.3 us. The following table gives the output
 order while field line ``k`` arrives.
 
 ==============  ===============  ==================================================================
