@@ -101,6 +101,11 @@ module udc_top
   output logic         ahb_hresp
 );
 
+  // Horizontal luma taps. The rule is the count, within 6 to 10, that comes
+  // nearest the planned 50,000 placed instances; the first synthesis gave
+  // about 108,000 cells at 8 taps, so the smallest count is used.
+  localparam int HTAPS = 6;
+
   // ---------------------------------------------------------------------------
   // Clock controllers
   // ---------------------------------------------------------------------------
@@ -287,7 +292,7 @@ module udc_top
   logic [15:0] dropped_gray;
   logic        raster_aligned;
 
-  udc_regs u_regs (
+  udc_regs #(.HTAPS(HTAPS)) u_regs (
     .clk              (fabric_clk),
     .rst_n            (fabric_rst_n),
     .reg_addr         (reg_addr),
@@ -648,7 +653,7 @@ module udc_top
 
   assign cfg_hscale = hs_side ? cfg_pull : cfg_push;
 
-  udc_hscale #(.HTAPS(8)) u_hscale (
+  udc_hscale #(.HTAPS(HTAPS)) u_hscale (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .cfg        (cfg_hscale),
