@@ -186,6 +186,71 @@ module udc_top
     .rst_n     (vout_rst_n)
   );
 
+  // Core reset copies, one register per unit
+  logic core_rst_settings_n;
+  logic core_rst_input_n;
+  logic core_rst_deint_n;
+  logic core_rst_streams_n;
+  logic core_rst_order_n;
+  logic core_rst_hscale_n;
+  logic core_rst_vscale_n;
+  logic core_rst_coef_n;
+  logic core_rst_output_n;
+
+  udc_reset_pipe u_reset_pipe_settings (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_settings_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_input (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_input_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_deint (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_deint_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_streams (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_streams_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_order (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_order_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_hscale (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_hscale_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_vscale (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_vscale_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_coef (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_coef_n)
+  );
+
+  udc_reset_pipe u_reset_pipe_output (
+    .clk      (core_clk),
+    .rst_in_n (core_rst_n),
+    .rst_n    (core_rst_output_n)
+  );
+
   // rst_fabric_n is the bus's HRESETn, released synchronously to clk_fabric,
   // so the fabric logic takes it directly and sees the first transfer after it.
   logic fabric_rst_n;
@@ -347,7 +412,7 @@ module udc_top
 
   udc_cfg_sync #(.MODE("core")) u_cfg_core (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_settings_n),
     .req_toggle  (req_toggle),
     .committed   (committed),
     .push_load   (push_frame),
@@ -427,7 +492,7 @@ module udc_top
     .wr_data  (in_fifo_wdata),
     .wr_full  (in_fifo_full),
     .rd_clk   (core_clk),
-    .rd_rst_n (core_rst_n),
+    .rd_rst_n (core_rst_input_n),
     .rd_en    (in_fifo_rd),
     .rd_data  (in_fifo_rdata),
     .rd_empty (in_fifo_empty)
@@ -444,7 +509,7 @@ module udc_top
 
   udc_pixel_unpack u_unpack (
     .clk          (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_input_n),
     .cfg          (cfg_push),
     .fifo_data    (in_fifo_rdata),
     .fifo_empty   (in_fifo_empty),
@@ -481,7 +546,7 @@ module udc_top
   /* verilator lint_off PINCONNECTEMPTY */
   udc_deint u_deint (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_deint_n),
     .cfg        (cfg_push),
     .in_valid   (unpack_valid),
     .in_ready   (unpack_ready),
@@ -513,7 +578,7 @@ module udc_top
 
   udc_field_streams u_field_streams (
     .clk_core    (core_clk),
-    .rst_core_n  (core_rst_n),
+    .rst_core_n  (core_rst_streams_n),
     .clk_mem     (mem_clk),
     .rst_mem_n   (mem_rst_n),
     .cfg_core    (cfg_push),
@@ -580,7 +645,7 @@ module udc_top
 
   udc_crop u_crop (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_order_n),
     .cfg       (cfg_push),
     .in_valid  (deint_valid),
     .in_ready  (deint_ready),
@@ -613,7 +678,7 @@ module udc_top
 
   udc_scale_order u_scale_order (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_order_n),
     .push_h_shrink   (cfg_push.h_shrink),
     .pull_h_shrink   (cfg_pull.h_shrink),
     .pull_pic_height (cfg_pull.pic_height),
@@ -655,7 +720,7 @@ module udc_top
 
   udc_hscale #(.HTAPS(HTAPS)) u_hscale (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_hscale_n),
     .cfg        (cfg_hscale),
     .in_valid   (hs_in_valid),
     .in_ready   (hs_in_ready),
@@ -672,7 +737,7 @@ module udc_top
 
   udc_vscale u_vscale (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_vscale_n),
     .cfg_push   (cfg_push),
     .cfg_pull   (cfg_pull),
     .in_valid   (vs_in_valid),
@@ -693,7 +758,7 @@ module udc_top
   // Coefficient writes cross from the fabric as a level request
   udc_sync u_coef_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_rst_settings_n),
     .d     (coef_wr_req),
     .q     (coef_wr_req_core)
   );
@@ -703,7 +768,7 @@ module udc_top
   /* verilator lint_off PINCONNECTEMPTY */
   udc_coef_store u_coef_store (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_coef_n),
     .push_swap (push_switch && cfg_push.swap),
     .pull_swap (pull_switch && cfg_pull.swap),
     .push_bank (push_bank),
@@ -738,7 +803,7 @@ module udc_top
 
   udc_aspect u_aspect (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_output_n),
     .cfg        (cfg_pull),
     .push_frame (push_frame),
     .pull_load  (pull_load),
@@ -755,7 +820,7 @@ module udc_top
 
   udc_frame_field u_frame_field (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_settings_n),
     .push_frame (push_frame),
     .push_field (unpack_field),
     .pull_load  (pull_load),
@@ -771,7 +836,7 @@ module udc_top
 
   udc_pixel_pack u_pack (
     .clk       (core_clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_output_n),
     .in_valid  (bar_valid),
     .in_ready  (bar_ready),
     .in_pixel  (bar_pixel),
@@ -784,7 +849,7 @@ module udc_top
 
   udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(5)) u_out_fifo (
     .wr_clk   (core_clk),
-    .wr_rst_n (core_rst_n),
+    .wr_rst_n (core_rst_output_n),
     .wr_en    (out_fifo_wr),
     .wr_data  (out_fifo_wdata),
     .wr_full  (out_fifo_full),

@@ -1,0 +1,26 @@
+==========
+Flow Runs
+==========
+
+The following table lists every flow run of the full design. Slack is setup
+slack at SS in the mode named, from OpenROAD's placement parasitics, before
+the clock tree. Hold, overflow and DRC columns are empty until a run reaches
+the clock tree, global route and detailed route. Area is the standard-cell
+design area that OpenROAD reports, macros included.
+
+=====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
+Run    RTL commit   Stage reached     Setup SDC    WNS (ps)    TNS (ns)    Hold  Overflow  DRC  Area (um2)   Cells
+=====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
+r1     e8b341f+     setup repair,     flow         -167        -216        \     \         \    38,940       108,506
+                    stopped
+r2     1a92c22      electrical        flow         -559        -139        \     \         \    39,411       106,817
+                    repair
+=====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
+
+A commit with ``+`` had uncommitted RTL changes in the work tree when the run
+started. The records of the runs that decided something are in this folder:
+
+- ``r1_first_placement.rst``: the first placement of the whole design, and why
+  its setup repair was stopped.
+- ``r2_failing_units.rst``: failing endpoints by unit after electrical repair,
+  which set the RTL timing work.
