@@ -35,7 +35,7 @@ STATUS_TEXT
 
 The test command, which CI runs on every landing, is
 
-    signoff run signoff/udc.toml --only lock,design,bench,mutants --out build/signoff-ci
+    signoff run signoff/udc.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 followed by the flow through global placement and its checks (`.ci/run`).
 Other entry points:
