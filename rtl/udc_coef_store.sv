@@ -102,10 +102,11 @@ module udc_coef_store
 
   // The write access takes whatever cycle the readers leave free on its bank.
   // Coefficient writes target the idle bank, so a collision only occurs
-  // while a swap is half applied.
+  // while a swap is half applied. A refused horizontal request leaves the
+  // bank to the vertical one, so the requests alone decide.
   assign write_go = write_wants &&
-                    !(v_grant && (v_bank == write_bank)) &&
-                    !(h_grant && (h_bank == write_bank));
+                    !(v_req && (v_bank == write_bank)) &&
+                    !(h_req && (h_bank == write_bank));
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin

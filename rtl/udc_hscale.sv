@@ -38,14 +38,15 @@ module udc_hscale
   localparam int LUMA_OFFSET   = LAG - HALF + 1;
   localparam int CHROMA_OFFSET = LAG - 3;
   localparam int CHAIN         = (LUMA_OFFSET + HTAPS > LAG + 6) ? LUMA_OFFSET + HTAPS : LAG + 6;
-  localparam int GROUPS        = (HTAPS + 3) / 4;
+  localparam int PAIRS         = (HTAPS + 1) / 2;
+  localparam int GROUPS        = (PAIRS + 1) / 2;
 
   // Sums wrap at SUM_BITS, so a result is exact whenever its final sum fits.
   localparam int SUM_BITS      = 28;
   localparam int SEGMENT_BITS  = 4;
   localparam int SEGMENTS      = SUM_BITS / SEGMENT_BITS;
 
-  // The output buffer covers the nine cycles from issue to the output at full rate.
+  // The output buffer covers the ten cycles from issue to the output at full rate.
   localparam int FIFO_DEPTH    = 12;
 
   localparam logic signed [13:0] AHEAD_INDEX = 14'(AHEAD);
@@ -169,7 +170,6 @@ module udc_hscale
   logic               line_sof;
   logic               line_fresh;
   logic               in_done;
-  logic [11:0]        out_count;
   logic signed [13:0] window_index;
   logic signed [13:0] base;
   logic               odd_input;
@@ -186,14 +186,11 @@ module udc_hscale
 
   logic signed [13:0] now_index;
   logic signed [13:0] next_index;
-  logic signed [13:0] anchor;
   logic signed [13:0] chroma_span;
   logic signed [13:0] width_index;
-  logic               credit_ok;
   logic               emit_issued;
   logic               pop;
 
-  logic               outputs_left;
   logic               want_issue;
   logic               issue;
   logic               want_shift;
@@ -202,8 +199,34 @@ module udc_hscale
   logic               base_in_range;
   logic               bubble;
   logic               step_base;
+  logic               prime;
 
   op_t                op;
+
+  // Decisions prepared a cycle ahead
+  logic               credit_ok;
+  logic               emit_counted;
+  logic               fetch_refused;
+  logic [5:0]         fetch_phase;
+  logic [11:0]        outputs_to_go;
+  logic               outputs_left;
+  logic               output_first;
+  logic               output_last;
+  logic               output_odd;
+  logic [6:0]         delta;
+  logic [6:0]         delta_next;
+  logic               fraction_carry;
+  logic signed [13:0] lead;
+  logic               lead_below_delta;
+  logic               window_low;
+  logic               window_second;
+  logic signed [13:0] window_start;
+  logic signed [13:0] gap;
+  logic               gap_one;
+  logic               gap_two;
+  logic               base_below;
+  logic               base_done;
+  logic signed [13:0] base_start;
 
   udc_phase_acc u_position (
     .clk      (clk),
@@ -217,144 +240,158 @@ module udc_hscale
 
   assign now_index     = {now_integer[12], now_integer};
   assign next_index    = {position_next[36], position_next[36:24]};
-  assign anchor        = now_index - LAG_INDEX;
   assign chroma_span   = even_floor - now_index + 14'sd2;
   assign width_index   = {2'b00, width_out};
-  assign credit_ok     = outstanding < 5'(FIFO_DEPTH);
-  assign base_in_range = (base >= 14'sd0) && (base < width_index);
+  assign base_in_range = !base_below && !base_done;
+
+  // Integer distance between the positions of two consecutive issues. The
+  // accumulator already holds the next position, so the distance after an
+  // issue is the step plus the carry out of the next fraction.
+  assign fraction_carry = (position_next[23:0] > ~step_line[23:0]);
+  assign delta_next     = {1'b0, step_line[29:24]} + 7'(fraction_carry);
+
+  // lead = window_index - now_index, gap = now_index - LAG - base
+  assign lead_below_delta = lead[13] || ((lead[12:7] == 6'd0) && (lead[6:0] < delta));
+  assign gap_one          = !gap[13] && (gap != 14'sd0);
+  assign gap_two          = !gap[13] && (gap[12:1] != 12'd0);
+
+  assign window_start = (now_index < 14'sd1 - AHEAD_INDEX) ? now_index : 14'sd1 - AHEAD_INDEX;
+  assign base_start   = (next_index < LAG_INDEX) ? next_index - LAG_INDEX : 14'sd0;
+
+  // The phase word of an issue is requested in the issue cycle, before the
+  // grant is known. A refused fetch freezes the control for a cycle, repeats
+  // the request and holds the issued operation in the first wait stage, so
+  // the grant reaches only registers.
+  assign coef_req   = fetch_refused || (credit_ok && ((state == DIRECT_RUN) || (state == SHRINK_RUN)));
+  assign coef_phase = fetch_refused ? fetch_phase : now_phase;
 
   // Direct form issues output j once the window is centred on floor(P_j),
   // and moves the window toward floor(P_j+1) in the same cycle.
-  // The phase word is requested in every running cycle with output credit,
-  // so that coef_req leaves early and the grant only gates the issue. A word
-  // fetched in a cycle without an issue meets no operation and is dropped.
   always_comb begin
-    outputs_left     = out_count < width_out;
     want_issue       = 1'b0;
     want_shift       = 1'b0;
     shift_source     = WINDOW_NONE;
     bubble           = 1'b0;
     step_base        = 1'b0;
     take             = 1'b0;
-    coef_req         = 1'b0;
     issue            = 1'b0;
     shift            = 1'b0;
+    prime            = 1'b0;
     position_start   = 1'b0;
     position_advance = 1'b0;
     emit_issued      = 1'b0;
     op               = '0;
 
-    case (state)
-      // A pixel without sol here is the remainder of a broken line and is dropped
-      LINE_WAIT: begin
-        position_start = head_valid && head.sol;
-        take           = head_valid && !head.sol;
-      end
-
-      LINE_PRIME: begin
-        position_advance = 1'b1;
-      end
-
-      DIRECT_FIRST: begin
-        take         = head_valid;
-        op.valid     = head_valid;
-        op.window_op = WINDOW_HOLD;
-      end
-
-      DIRECT_SECOND: begin
-        take             = head_valid;
-        op.valid         = head_valid;
-        op.window_op     = WINDOW_FILL;
-        op.newest_second = (now_index >= 14'sd1 - AHEAD_INDEX);
-        op.newest_odd    = op.newest_second || now_integer[0] ^ AHEAD_INDEX[0];
-      end
-
-      DIRECT_RUN: begin
-        want_issue = outputs_left && (window_index >= now_index);
-        coef_req   = credit_ok;
-        issue      = want_issue && coef_grant;
-        want_shift = outputs_left && (issue ? (window_index < next_index) : (window_index < now_index));
-
-        if (window_index < -AHEAD_INDEX) begin
-          shift_source = WINDOW_REPLICATE;
-        end else if (window_index == -AHEAD_INDEX) begin
-          shift_source = WINDOW_SECOND;
-        end else if (!in_done) begin
-          shift_source = WINDOW_INPUT;
-        end else begin
-          shift_source = WINDOW_REPLICATE;
+    if (!fetch_refused) begin
+      case (state)
+        // A pixel without sol here is the remainder of a broken line and is dropped
+        LINE_WAIT: begin
+          position_start = head_valid && head.sol;
+          take           = head_valid && !head.sol;
         end
 
-        shift = want_shift && ((shift_source != WINDOW_INPUT) || head_valid);
-        take  = (shift && (shift_source == WINDOW_INPUT)) || (!outputs_left && !in_done && head_valid);
-
-        position_advance = issue;
-        emit_issued      = issue;
-        op.valid         = issue || shift;
-        op.compute       = issue;
-        op.emit          = issue;
-        op.even          = !out_count[0];
-        op.parity        = now_integer[0];
-        if (shift) begin
-          op.window_op = shift_source;
+        LINE_PRIME: begin
+          prime            = 1'b1;
+          position_advance = 1'b1;
         end
-        op.sof = line_sof && (out_count == 12'd0);
-        op.sol = (out_count == 12'd0);
-        op.eol = (out_count == width_out - 12'd1);
-      end
 
-      // Output base is final once it lies below floor(Q_i) - LAG, out of reach
-      // of the luma and chroma taps of input i and every later input.
-      SHRINK_RUN: begin
-        if (!base_in_range && (base >= width_index)) begin
-          take = head_valid;
-        end else if (base < anchor - 14'sd1) begin
-          bubble = credit_ok || !base_in_range;
-        end else begin
-          want_issue = head_valid;
-          issue      = want_issue && coef_grant;
+        DIRECT_FIRST: begin
+          take         = head_valid;
+          op.valid     = head_valid;
+          op.window_op = WINDOW_HOLD;
         end
-        coef_req = credit_ok;
 
-        step_base        = bubble || (issue && (base < anchor));
-        take             = take || issue;
-        position_advance = issue;
-        emit_issued      = step_base && base_in_range;
+        DIRECT_SECOND: begin
+          take             = head_valid;
+          op.valid         = head_valid;
+          op.window_op     = WINDOW_FILL;
+          op.newest_second = (now_index >= 14'sd1 - AHEAD_INDEX);
+          op.newest_odd    = op.newest_second || now_integer[0] ^ AHEAD_INDEX[0];
+        end
 
-        op.valid       = bubble || issue;
-        op.add         = issue;
-        op.shift       = step_base;
-        op.clear       = line_fresh;
-        op.emit        = step_base && base_in_range;
-        op.even        = !odd_input;
-        op.parity      = now_integer[0];
-        op.chroma_rel  = odd_input ? chroma_span[1:0] : {1'b0, !now_integer[0]};
-        op.chroma_drop = odd_input && ((chroma_span < 14'sd0) || (chroma_span > 14'sd2));
-        op.sof         = line_sof && (base == 14'sd0);
-        op.sol         = (base == 14'sd0);
-        op.eol         = (base == width_index - 14'sd1);
-      end
+        DIRECT_RUN: begin
+          want_issue = outputs_left && !lead[13];
+          issue      = want_issue && credit_ok;
+          want_shift = outputs_left && (issue ? lead_below_delta : lead[13]);
 
-      SHRINK_FLUSH: begin
-        bubble    = (base < width_index) && (credit_ok || !base_in_range);
-        step_base = bubble;
+          if (window_low) begin
+            shift_source = WINDOW_REPLICATE;
+          end else if (window_second) begin
+            shift_source = WINDOW_SECOND;
+          end else if (!in_done) begin
+            shift_source = WINDOW_INPUT;
+          end else begin
+            shift_source = WINDOW_REPLICATE;
+          end
 
-        emit_issued = bubble && base_in_range;
-        op.valid    = bubble;
-        op.shift    = 1'b1;
-        op.clear    = line_fresh;
-        op.emit     = base_in_range;
-        op.sof      = line_sof && (base == 14'sd0);
-        op.sol      = (base == 14'sd0);
-        op.eol      = (base == width_index - 14'sd1);
-      end
+          shift = want_shift && ((shift_source != WINDOW_INPUT) || head_valid);
+          take  = (shift && (shift_source == WINDOW_INPUT)) || (!outputs_left && !in_done && head_valid);
 
-      default: begin
-      end
-    endcase
+          position_advance = issue;
+          emit_issued      = issue;
+          op.valid         = issue || shift;
+          op.compute       = issue;
+          op.emit          = issue;
+          op.even          = !output_odd;
+          op.parity        = now_integer[0];
+          if (shift) begin
+            op.window_op = shift_source;
+          end
+          op.sof = line_sof && output_first;
+          op.sol = output_first;
+          op.eol = output_last;
+        end
+
+        // Output base is final once it lies below floor(Q_i) - LAG, out of reach
+        // of the luma and chroma taps of input i and every later input.
+        SHRINK_RUN: begin
+          if (base_done) begin
+            take = head_valid;
+          end else if (gap_two) begin
+            bubble = credit_ok || !base_in_range;
+          end else begin
+            want_issue = head_valid;
+            issue      = want_issue && credit_ok;
+          end
+
+          step_base        = bubble || (issue && gap_one);
+          take             = take || issue;
+          position_advance = issue;
+          emit_issued      = step_base && base_in_range;
+
+          op.valid       = bubble || issue;
+          op.add         = issue;
+          op.shift       = step_base;
+          op.clear       = line_fresh;
+          op.emit        = step_base && base_in_range;
+          op.even        = !odd_input;
+          op.parity      = now_integer[0];
+          op.chroma_rel  = odd_input ? chroma_span[1:0] : {1'b0, !now_integer[0]};
+          op.chroma_drop = odd_input && ((chroma_span < 14'sd0) || (chroma_span > 14'sd2));
+          op.sof         = line_sof && (base == 14'sd0);
+          op.sol         = (base == 14'sd0);
+          op.eol         = (base == width_index - 14'sd1);
+        end
+
+        SHRINK_FLUSH: begin
+          bubble    = !base_done && (credit_ok || !base_in_range);
+          step_base = bubble;
+
+          emit_issued = bubble && base_in_range;
+          op.valid    = bubble;
+          op.shift    = 1'b1;
+          op.clear    = line_fresh;
+          op.emit     = base_in_range;
+          op.sof      = line_sof && (base == 14'sd0);
+          op.sol      = (base == 14'sd0);
+          op.eol      = (base == width_index - 14'sd1);
+        end
+
+        default: begin
+        end
+      endcase
+    end
   end
-
-  assign coef_phase = now_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -362,7 +399,7 @@ module udc_hscale
       line_fresh <= 1'b0;
       in_done    <= 1'b0;
       odd_input  <= 1'b0;
-    end else begin
+    end else if (!fetch_refused) begin
       case (state)
         LINE_WAIT: begin
           if (head_valid && head.sol) begin
@@ -420,7 +457,7 @@ module udc_hscale
           if (op.valid) begin
             line_fresh <= 1'b0;
           end
-          if (base >= width_index) begin
+          if (base_done) begin
             state <= LINE_WAIT;
           end
         end
@@ -432,7 +469,7 @@ module udc_hscale
     end
   end
 
-  // Line settings and counters
+  // Line settings and positions
   always_ff @(posedge clk) begin
     if (position_start) begin
       shrink_line <= cfg.h_shrink;
@@ -441,27 +478,10 @@ module udc_hscale
       line_sof    <= head.sof;
     end
 
-    if (state == LINE_PRIME) begin
-      out_count <= 12'd0;
-      base      <= (next_index < LAG_INDEX) ? next_index - LAG_INDEX : 14'sd0;
-    end else begin
-      if (issue && !shrink_line) begin
-        out_count <= out_count + 12'd1;
-      end
-      if (step_base) begin
-        base <= base + 14'sd1;
-      end
-    end
-
-    if (state == LINE_PRIME || position_advance) begin
+    if (prime || position_advance) begin
       now_integer <= position_next[36:24];
       now_phase   <= position_next[23:18];
-    end
-
-    if (state == DIRECT_SECOND) begin
-      window_index <= (now_index < 14'sd1 - AHEAD_INDEX) ? now_index : 14'sd1 - AHEAD_INDEX;
-    end else if (shift) begin
-      window_index <= window_index + 14'sd1;
+      delta       <= delta_next;
     end
 
     if (issue && shrink_line && !odd_input) begin
@@ -469,13 +489,87 @@ module udc_hscale
     end
   end
 
-  // Output credit
+  // Output count of a direct form line
+  always_ff @(posedge clk) begin
+    if (prime) begin
+      outputs_to_go <= width_out;
+      outputs_left  <= (width_out != 12'd0);
+      output_first  <= 1'b1;
+      output_last   <= (width_out == 12'd1);
+      output_odd    <= 1'b0;
+    end else if (issue && !shrink_line) begin
+      outputs_to_go <= outputs_to_go - 12'd1;
+      outputs_left  <= (outputs_to_go != 12'd1);
+      output_first  <= 1'b0;
+      output_last   <= (outputs_to_go == 12'd2);
+      output_odd    <= !output_odd;
+    end
+  end
+
+  // Direct form window position, also kept relative to the output position
+  // so that the issue and shift decisions read a sign bit and a short compare.
+  always_ff @(posedge clk) begin
+    if (state == DIRECT_SECOND && !fetch_refused) begin
+      window_index  <= window_start;
+      window_low    <= (window_start < -AHEAD_INDEX);
+      window_second <= (window_start == -AHEAD_INDEX);
+      lead          <= window_start - now_index;
+    end else begin
+      if (shift) begin
+        window_index  <= window_index + 14'sd1;
+        window_low    <= (window_index < -AHEAD_INDEX - 14'sd1);
+        window_second <= (window_index == -AHEAD_INDEX - 14'sd1);
+      end
+      case ({issue, shift})
+        2'b01:   lead <= lead + 14'sd1;
+        2'b10:   lead <= lead - 14'(delta);
+        2'b11:   lead <= lead - 14'(delta) + 14'sd1;
+        default: lead <= lead;
+      endcase
+    end
+  end
+
+  // Transposed form output base, also kept relative to the input position
+  always_ff @(posedge clk) begin
+    if (prime) begin
+      base       <= base_start;
+      base_below <= (next_index < LAG_INDEX);
+      base_done  <= (next_index >= LAG_INDEX) && (width_out == 12'd0);
+      gap        <= next_index - LAG_INDEX - base_start;
+    end else begin
+      if (step_base) begin
+        base       <= base + 14'sd1;
+        base_below <= (base < -14'sd1);
+        base_done  <= (base >= width_index - 14'sd1);
+      end
+      case ({issue, step_base})
+        2'b01:   gap <= gap - 14'sd1;
+        2'b10:   gap <= gap + 14'(delta);
+        2'b11:   gap <= gap + 14'(delta) - 14'sd1;
+        default: gap <= gap;
+      endcase
+    end
+  end
+
+  // Output credit and coefficient fetch. An issued output is counted one
+  // cycle late, and the credit flag assumes an output was issued in every
+  // cycle, so it is one slot short at worst and never waits for the issue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 5'd0;
+      emit_counted  <= 1'b0;
+      outstanding   <= 5'd0;
+      credit_ok     <= 1'b1;
+      fetch_refused <= 1'b0;
     end else begin
-      outstanding <= outstanding + 5'(emit_issued) - 5'(pop);
+      emit_counted  <= emit_issued;
+      outstanding   <= outstanding + 5'(emit_counted) - 5'(pop);
+      credit_ok     <= (outstanding + 5'(emit_counted) + 5'(!pop)) < 5'(FIFO_DEPTH);
+      fetch_refused <= (issue || fetch_refused) && !coef_grant;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_phase <= coef_phase;
   end
 
   // ---------------------------------------------------------------------------
@@ -485,20 +579,26 @@ module udc_hscale
   op_t         op_wait    [3];
   logic [19:0] pixel_wait [3];
 
+  // A refused fetch keeps its operation in the first stage for one more cycle
+  // and sends a bubble on, so that the operation meets its repeated fetch.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 3; s++) begin
         op_wait[s] <= '0;
       end
     end else begin
-      op_wait[0] <= op;
-      op_wait[1] <= op_wait[0];
+      if (!fetch_refused) begin
+        op_wait[0] <= op;
+      end
+      op_wait[1] <= fetch_refused ? '0 : op_wait[0];
       op_wait[2] <= op_wait[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    pixel_wait[0] <= head.data;
+    if (!fetch_refused) begin
+      pixel_wait[0] <= head.data;
+    end
     pixel_wait[1] <= pixel_wait[0];
     pixel_wait[2] <= pixel_wait[1];
   end
@@ -642,7 +742,9 @@ module udc_hscale
   // ---------------------------------------------------------------------------
 
   stage_t             op_partial;
+  /* verilator lint_off UNUSEDSIGNAL */
   stage_t             op_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] luma_low       [HTAPS];
   logic signed [15:0] luma_high      [HTAPS];
   logic signed [15:0] chroma_low     [4];
@@ -681,43 +783,51 @@ module udc_hscale
   end
 
   // ---------------------------------------------------------------------------
-  // Direct form adder tree, first level
+  // Direct form adder tree, pairs and groups
   // ---------------------------------------------------------------------------
 
   late_t              op_sum;
-  logic signed [22:0] group_sum   [GROUPS];
+  late_t              op_group;
+  logic signed [21:0] luma_pair   [PAIRS];
   logic signed [22:0] luma_group  [GROUPS];
   logic signed [22:0] chroma_pair [2];
+  logic signed [23:0] chroma_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_sum <= '0;
+      op_sum   <= '0;
+      op_group <= '0;
     end else begin
       op_sum.compute <= op_product.compute;
       op_sum.push    <= op_product.push;
       op_sum.sof     <= op_product.sof;
       op_sum.sol     <= op_product.sol;
       op_sum.eol     <= op_product.eol;
-    end
-  end
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_sum[g] = '0;
-      for (int t = 0; t < 4; t++) begin
-        if (4 * g + t < HTAPS) begin
-          group_sum[g] = group_sum[g] + 23'(luma_product[4 * g + t]);
-        end
-      end
+      op_group       <= op_sum;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < GROUPS; g++) begin
-      luma_group[g] <= group_sum[g];
+    for (int p = 0; p < PAIRS; p++) begin
+      if (2 * p + 1 < HTAPS) begin
+        luma_pair[p] <= 22'(luma_product[2 * p]) + 22'(luma_product[2 * p + 1]);
+      end else begin
+        luma_pair[p] <= 22'(luma_product[2 * p]);
+      end
     end
     chroma_pair[0] <= 23'(chroma_product[0]) + 23'(chroma_product[1]);
     chroma_pair[1] <= 23'(chroma_product[2]) + 23'(chroma_product[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (2 * g + 1 < PAIRS) begin
+        luma_group[g] <= 23'(luma_pair[2 * g]) + 23'(luma_pair[2 * g + 1]);
+      end else begin
+        luma_group[g] <= 23'(luma_pair[2 * g]);
+      end
+    end
+    chroma_sum <= 24'(chroma_pair[0]) + 24'(chroma_pair[1]);
   end
 
   // ---------------------------------------------------------------------------
@@ -776,48 +886,75 @@ module udc_hscale
     return entry.value + carries;
   endfunction
 
-  // The chain is written every cycle. Its selects are single registers decoded
-  // one stage earlier, and without an operation the addend is zero and the
-  // update keeps each value, so no enable reaches the chain.
-  always_comb begin
-    for (int e = 0; e < CHAIN; e++) begin
-      if (op_product.take_zero) begin
-        moved_luma[e]   = '0;
-        moved_chroma[e] = '0;
-      end else if (op_product.take_above) begin
-        moved_luma[e]   = (e + 1 < CHAIN) ? chain_luma[(e + 1) % CHAIN] : '0;
-        moved_chroma[e] = (e + 1 < CHAIN) ? chain_chroma[(e + 1) % CHAIN] : '0;
+  // Each select drives a whole entry, so it is registered once per entry and
+  // component. The copies are kept apart in synthesis, since a single
+  // register would drive about 600 loads.
+  for (genvar e = 0; e < CHAIN; e++) begin : g_entry
+    logic       zero_luma;
+    logic       zero_chroma;
+    logic       above_luma;
+    logic       above_chroma;
+    logic       add_luma;
+    logic [3:0] tap_chroma;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        zero_luma    <= 1'b0;
+        zero_chroma  <= 1'b0;
+        above_luma   <= 1'b0;
+        above_chroma <= 1'b0;
+        add_luma     <= 1'b0;
+        tap_chroma   <= 4'd0;
       end else begin
-        moved_luma[e]   = chain_luma[e];
-        moved_chroma[e] = chain_chroma[e];
+        zero_luma    <= op_partial.take_zero;
+        zero_chroma  <= op_partial.take_zero;
+        above_luma   <= op_partial.take_above;
+        above_chroma <= op_partial.take_above;
+        add_luma     <= op_partial.add && (e >= LUMA_OFFSET) && (e < LUMA_OFFSET + HTAPS);
+        for (int t = 0; t < 4; t++) begin
+          tap_chroma[t] <= op_partial.add && !op_partial.chroma_drop &&
+                           (e == CHROMA_OFFSET + 32'(op_partial.chroma_rel) + 2 * t);
+        end
       end
     end
-  end
 
-  always_comb begin
-    for (int e = 0; e < CHAIN; e++) begin
-      addend_luma[e]   = '0;
+    // The chain is written every cycle. Without an operation the addend is
+    // zero and the update keeps each value, so no enable reaches the chain.
+    always_comb begin
+      if (zero_luma) begin
+        moved_luma[e] = '0;
+      end else if (above_luma) begin
+        moved_luma[e] = (e + 1 < CHAIN) ? chain_luma[(e + 1) % CHAIN] : '0;
+      end else begin
+        moved_luma[e] = chain_luma[e];
+      end
+
+      if (zero_chroma) begin
+        moved_chroma[e] = '0;
+      end else if (above_chroma) begin
+        moved_chroma[e] = (e + 1 < CHAIN) ? chain_chroma[(e + 1) % CHAIN] : '0;
+      end else begin
+        moved_chroma[e] = chain_chroma[e];
+      end
+
+      addend_luma[e] = add_luma ? luma_product[(e + HTAPS - LUMA_OFFSET) % HTAPS] : '0;
+
       addend_chroma[e] = '0;
-      if (op_product.add) begin
-        if (e >= LUMA_OFFSET && e < LUMA_OFFSET + HTAPS) begin
-          addend_luma[e] = luma_product[e - LUMA_OFFSET];
-        end
-        if (!op_product.chroma_drop) begin
-          for (int t = 0; t < 4; t++) begin
-            if (e == CHROMA_OFFSET + 32'(op_product.chroma_rel) + 2 * t) begin
-              addend_chroma[e] = chroma_product[t];
-            end
-          end
+      for (int t = 0; t < 4; t++) begin
+        if (tap_chroma[t]) begin
+          addend_chroma[e] = addend_chroma[e] | chroma_product[t];
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      chain_luma[e]   <= accumulate(moved_luma[e], addend_luma[e]);
+      chain_chroma[e] <= accumulate(moved_chroma[e], addend_chroma[e]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < CHAIN; e++) begin
-      chain_luma[e]   <= accumulate(moved_luma[e], addend_luma[e]);
-      chain_chroma[e] <= accumulate(moved_chroma[e], addend_chroma[e]);
-    end
     if (op_product.step) begin
       head_luma   <= op_product.take_zero ? '0 : chain_luma[0];
       head_chroma <= op_product.take_zero ? '0 : chain_chroma[0];
@@ -832,6 +969,8 @@ module udc_hscale
   logic signed [SUM_BITS-1:0] total_luma;
   logic signed [SUM_BITS-1:0] total_chroma;
   logic signed [SUM_BITS-1:0] group_total;
+  logic signed [SUM_BITS-1:0] head_total_luma;
+  logic signed [SUM_BITS-1:0] head_total_chroma;
   logic [9:0]                 result_luma;
   logic [9:0]                 result_chroma;
   udc_pixel_t                 result;
@@ -847,16 +986,22 @@ module udc_hscale
     if (!rst_n) begin
       op_total <= '0;
     end else begin
-      op_total.push <= op_sum.push;
-      op_total.sof  <= op_sum.sof;
-      op_total.sol  <= op_sum.sol;
-      op_total.eol  <= op_sum.eol;
+      op_total.push <= op_group.push;
+      op_total.sof  <= op_group.sof;
+      op_total.sol  <= op_group.sol;
+      op_total.eol  <= op_group.eol;
     end
   end
 
+  // The head of the chain is resolved while the direct form sums its groups
   always_ff @(posedge clk) begin
-    total_luma   <= op_sum.compute ? group_total : resolve(head_luma);
-    total_chroma <= op_sum.compute ? SUM_BITS'(chroma_pair[0]) + SUM_BITS'(chroma_pair[1]) : resolve(head_chroma);
+    head_total_luma   <= resolve(head_luma);
+    head_total_chroma <= resolve(head_chroma);
+  end
+
+  always_ff @(posedge clk) begin
+    total_luma   <= op_group.compute ? group_total : head_total_luma;
+    total_chroma <= op_group.compute ? SUM_BITS'(chroma_sum) : head_total_chroma;
   end
 
   function automatic logic [9:0] round_clip(input logic signed [SUM_BITS-1:0] total);
