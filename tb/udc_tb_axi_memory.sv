@@ -154,7 +154,10 @@ module udc_tb_axi_memory (
   function automatic logic [127:0] read_word(longint addr);
     longint key;
     key = addr >> 4;
-    return memory.exists(key) ? memory[key] : '0;
+    if (memory.exists(key)) begin
+      return memory[key];
+    end
+    return '0;
   endfunction
 
   function automatic bit chance(int percent);
@@ -305,7 +308,10 @@ module udc_tb_axi_memory (
         logic [127:0] data;
         logic [15:0]  strobe;
         key    = (write_bursts[0].addr >> 4) + write_bursts[0].beat;
-        word   = memory.exists(key) ? memory[key] : '0;
+        word   = '0;
+        if (memory.exists(key)) begin
+          word = memory[key];
+        end
         data   = write_data.pop_front();
         strobe = write_strobe.pop_front();
         for (int b = 0; b < 16; b++) begin
