@@ -15,6 +15,8 @@ r1     e8b341f+     setup repair,     flow         -167        -216        \    
                     stopped
 r2     1a92c22      electrical        flow         -559        -139        \     \         \    39,411       106,817
                     repair
+r3     a516725      electrical        func         -337        \           \     \         \    39,257       105,852
+                    repair
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
@@ -24,3 +26,4 @@ started. The records of the runs that decided something are in this folder:
   its setup repair was stopped.
 - ``r2_failing_units.rst``: failing endpoints by unit after electrical repair,
   which set the RTL timing work.
+- ``r3_place.rst``: the reset copies and the horizontal scaler fix against r2.

@@ -13,7 +13,7 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows LAYOUT_RUN: the L outline with the SDI receiver's notch at the
+The picture shows run r3 after electrical repair: the L outline with the SDI receiver's notch at the
 northeast corner, the 13 macros in blue and the standard-cell density in 4 um
 bins.
 
@@ -22,14 +22,33 @@ bins.
 The following table compares the specification's targets with the latest
 measured figures. Each figure names the run that made it (see `runs/`).
 
-TARGET_TABLE
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | worst setup slack -337 ps after electrical repair, before setup repair and the clock tree (func SDC); capture not yet measured | r3 |
+| Memory clock 800 MHz | no memory-domain path among the failing endpoints after electrical repair | r3 |
+| About 50,000 placed instances (HTAPS 6 to 10) | 105,852 cells synthesized, 108,642 placed after electrical repair, at HTAPS 6 | r3 |
+| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 349.5 x 250.8 um, notch 120.8 x 98.6 um, 53.6% of the L's 73,183 um2 core area | r3 |
+| Signals on M1 to M7 | maximum signal layer M7, no pin above it | r3 |
+| Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1a92c22 |
+| Coverage 90% of lines and branches | 97.6% of lines, 95.5% of branches | sign-off run, commit 1a92c22 |
+| Setup and hold in every mode at SS and FF | not measured: no clock tree or routing yet | |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | not measured: no clock tree yet | |
+| SLVT at most 35% of cells | 0% before setup repair; not measured after it | r3 |
+| Static IR drop within 3% per rail | not measured: no final database yet | |
+| 16 scan chains within 10% of each other | not stitched yet; 24,196 flops swapped to scan flops | r3 |
+| One netlist simulation per OCC | both OCCs pass on RTL with the kit's cell models (unit bench); no netlist simulation yet | unit bench |
 
 ## Status
 
 The design is not signed off. The open items, each with its figure, are in
 `signoff/pending`. RTL freeze has not been declared.
 
-STATUS_TEXT
+The flow runs from RTL through placement on the L floorplan at the real
+clock, and `signoff run --early` passes on the placed design in every mode.
+The bench passes all twelve runs. Placed setup timing is not yet within the
+plan's 5% of the period: the vertical scaler and the deinterlacer hold most of
+the failing paths (`runs/r3_place.rst`). Clock trees, scan stitching, routing,
+GDS, the hand-off views and a whole sign-off run have not been done.
 
 ## Use
 
