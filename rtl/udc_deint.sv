@@ -80,7 +80,8 @@ module udc_deint
   );
 
   // Both field streams are flushed with their start pulse, so that no pixel of
-  // a field cut short is taken for one of the next field
+  // a field cut short is taken for one of the next field. The pulse falls in
+  // the first STORE cycle, in which neither stream is read.
   udc_deint_skid #(
     .WIDTH (20)
   ) u_weave_skid (
@@ -142,13 +143,16 @@ module udc_deint
   logic        deinterlace;
   logic [11:0] width;
   logic [12:0] width_last;
-  logic [12:0] tail_last;
+  logic [12:0] width_before_last;
+  logic [12:0] tail_before_last;
   logic [11:0] height;
   logic [11:0] height_last;
   logic        bottom;
   logic [2:0]  motion_shift;
   logic [11:0] line;
+  logic [11:0] line_step;
   logic        first_line;
+  logic        line_output;
   logic        from_bank;
   logic [12:0] column;
   logic        at_zero;
@@ -198,8 +202,10 @@ module udc_deint
   assign store_early_sof = live_valid && live_pixel.sof && !at_zero;
   assign store_fire      = live_valid && write_space && !store_early_sof;
 
+  // line_output is held as bottom || !first_line, so that the field parity
+  // stays off the issue decision
   assign source_valid   = from_bank ? upper_valid : live_valid;
-  assign live_out       = at_centre && (bottom || !first_line);
+  assign live_out       = at_centre && line_output;
   assign live_upper     = at_input && !first_line;
   assign live_prev      = at_centre && !first_line;
   assign live_early_sof = at_input && live_valid && live_pixel.sof && !first_line;
@@ -235,7 +241,11 @@ module udc_deint
   assign write_push  = (state == LIVE && live_fire && at_input && !from_bank) || (state == STORE && store_fire);
 
   // Column position with its comparisons decoded one cycle ahead, so that the
-  // issue decision only selects between them
+  // issue decision only selects between them. Each compares the present
+  // column, one short of the position decoded. The incremented column is kept
+  // as a net, because synthesis otherwise folds the late issue decision into
+  // the head of its carry chain.
+  (* keep *)
   logic [12:0] column_step;
   logic        column_advance;
   logic        column_restart;
@@ -257,11 +267,11 @@ module udc_deint
     end else if (column_advance) begin
       column        <= column_step;
       at_zero       <= 1'b0;
-      at_fourth     <= column_step == 13'd4;
-      at_input      <= column_step < {1'b0, width};
-      at_centre     <= column_step >= 13'd4;
-      at_width_last <= column_step == width_last;
-      at_tail_last  <= column_step == tail_last;
+      at_fourth     <= column == 13'd3;
+      at_input      <= column < width_last;
+      at_centre     <= column >= 13'd3;
+      at_width_last <= column == width_before_last;
+      at_tail_last  <= column == tail_before_last;
     end
   end
 
@@ -275,6 +285,7 @@ module udc_deint
       start_count <= 2'd0;
       line        <= '0;
       first_line  <= 1'b1;
+      line_output <= 1'b0;
       from_bank   <= 1'b0;
       repeat_line <= 1'b0;
       pass_first  <= 1'b0;
@@ -313,6 +324,7 @@ module udc_deint
             state       <= STORE;
             line        <= '0;
             first_line  <= 1'b1;
+            line_output <= bottom;
             repeat_line <= 1'b0;
             next_buffer <= next3(next_buffer);
             fw_start    <= 1'b1;
@@ -345,8 +357,9 @@ module udc_deint
           if (replay_fire && at_width_last) begin
             if (line != height_last) begin
               state       <= LIVE;
-              line        <= line + 12'd1;
+              line        <= line_step;
               first_line  <= 1'b0;
+              line_output <= 1'b1;
               upper_start <= 1'b1;
               prev_start  <= 1'b1;
             end else if (!bottom && !repeat_line) begin
@@ -384,10 +397,16 @@ module udc_deint
       bottom       <= live_field;
     end
     if (state == START && start_count == 2'd3) begin
-      width_last  <= {1'b0, width} - 13'd1;
-      tail_last   <= {1'b0, width} + 13'd3;
-      height_last <= height - 12'd1;
+      width_last        <= {1'b0, width} - 13'd1;
+      width_before_last <= {1'b0, width} - 13'd2;
+      tail_before_last  <= {1'b0, width} + 13'd2;
+      height_last       <= height - 12'd1;
     end
+  end
+
+  // Next line count, ready well before a replay ends
+  always_ff @(posedge clk) begin
+    line_step <= line + 12'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -682,16 +701,16 @@ module udc_deint
   } flags_t;
 
   // Indexed by the stage at which each is valid
-  logic [8:2]  out_stage;
-  flags_t      flags [2:8];
-  logic [19:0] weave [2:5];
-  logic        bypass [2:5];
+  logic [9:2]  out_stage;
+  flags_t      flags [2:9];
+  logic [19:0] weave [2:6];
+  logic        bypass [2:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_stage <= '0;
     end else begin
-      out_stage <= {out_stage[7:2], op_out};
+      out_stage <= {out_stage[8:2], op_out};
     end
   end
 
@@ -699,10 +718,10 @@ module udc_deint
     flags[2]  <= '{sof: op_sof, sol: op_sol, eol: op_eol, field: op_field};
     weave[2]  <= op_weave;
     bypass[2] <= op_bypass;
-    for (int s = 3; s <= 8; s++) begin
+    for (int s = 3; s <= 9; s++) begin
       flags[s] <= flags[s-1];
     end
-    for (int s = 3; s <= 5; s++) begin
+    for (int s = 3; s <= 6; s++) begin
       weave[s]  <= weave[s-1];
       bypass[s] <= bypass[s-1];
     end
@@ -716,8 +735,8 @@ module udc_deint
 
   udc_blend u_blend (
     .clk      (clk),
-    .bypass   (bypass[5]),
-    .weave    (weave[5]),
+    .bypass   (bypass[6]),
+    .weave    (weave[6]),
     .interp   (interp),
     .motion   (motion),
     .out_data (blended)
@@ -731,8 +750,8 @@ module udc_deint
   ) u_out_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
-    .write      (out_stage[8]),
-    .write_data ({flags[8].field, flags[8].sof, flags[8].sol, flags[8].eol, blended}),
+    .write      (out_stage[9]),
+    .write_data ({flags[9].field, flags[9].sof, flags[9].sol, flags[9].eol, blended}),
     .out_valid  (out_valid),
     .out_ready  (out_ready),
     .out_data   (out_word)

@@ -24,12 +24,14 @@ module udc_deint_skid #(
   logic             accept;
   logic             advance;
 
+  // A flush is not hidden from out_valid, to keep it off the reader's issue
+  // decision. The reader never takes a word in the cycle of a flush.
   assign in_ready  = !spare_valid;
-  assign out_valid = head_valid && !flush;
+  assign out_valid = head_valid;
   assign accept    = in_valid && !spare_valid;
   assign advance   = !head_valid || out_ready;
 
-  // Control, a flush hides the words held and drops one accepted meanwhile
+  // Control, a flush drops the words held and one accepted meanwhile
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       head_valid  <= 1'b0;

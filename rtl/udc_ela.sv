@@ -42,10 +42,6 @@ module udc_ela (
     return 10'((11'(a) + 11'(b) + 11'd1) >> 1);
   endfunction
 
-  function automatic logic [9:0] distance(logic [9:0] a, logic [9:0] b);
-    return (a > b) ? a - b : b - a;
-  endfunction
-
   // Windows, index 4 is the centre pixel. A line start fills a window with its
   // first pixel and each of the four tail operations repeats the last one,
   // which clamps every index to the line.
@@ -69,21 +65,39 @@ module udc_ela (
     end
   end
 
-  // Direction candidates in tie order 0, -1, +1, -2, +2, -3, +3, -4, +4
+  // Direction candidates in tie order 0, -1, +1, -2, +2, -3, +3, -4, +4.
+  // Both differences are registered, and the borrow of the first picks the
+  // magnitude one stage later, so that no stage holds a carry chain and a
+  // wide select behind it.
+  logic [10:0] ahead [9];
+  logic [9:0]  behind [9];
+  logic [9:0]  luma_sum [9];
+  logic [9:0]  chroma_sum [5];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 9; p++) begin
+      int d;
+      d = ((p + 1) / 2) * ((p % 2 == 1) ? -1 : 1);
+      ahead[p]    <= {1'b0, upper[4+d][9:0]} - {1'b0, lower[4-d][9:0]};
+      behind[p]   <= lower[4-d][9:0] - upper[4+d][9:0];
+      luma_sum[p] <= average(upper[4+d][9:0], lower[4-d][9:0]);
+    end
+    for (int c = 0; c < 5; c++) begin
+      chroma_sum[c] <= average(upper[2*c][19:10], lower[8-2*c][19:10]);
+    end
+  end
+
+  // Magnitudes
   logic [9:0] difference [9];
   logic [9:0] luma [9];
   logic [9:0] chroma [5];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 9; p++) begin
-      int d;
-      d = ((p + 1) / 2) * ((p % 2 == 1) ? -1 : 1);
-      difference[p] <= distance(upper[4+d][9:0], lower[4-d][9:0]);
-      luma[p]       <= average(upper[4+d][9:0], lower[4-d][9:0]);
+      difference[p] <= ahead[p][10] ? behind[p] : ahead[p][9:0];
     end
-    for (int c = 0; c < 5; c++) begin
-      chroma[c] <= average(upper[2*c][19:10], lower[8-2*c][19:10]);
-    end
+    luma   <= luma_sum;
+    chroma <= chroma_sum;
   end
 
   // Chroma offset is the direction rounded toward zero to even

@@ -42,6 +42,21 @@ module udc_motion (
   output logic [31:0] line_wdata
 );
 
+  // Operation inputs are registered beside the detector, because the line
+  // registers that drive them sit at the line bank. Both differences are
+  // formed next, and the borrow of the first picks one a stage later.
+  logic [9:0]  luma;
+  logic [9:0]  history;
+  logic [10:0] ahead;
+  logic [9:0]  behind;
+
+  always_ff @(posedge clk) begin
+    luma    <= op_luma;
+    history <= op_history;
+    ahead   <= {1'b0, luma} - {1'b0, history};
+    behind  <= history - luma;
+  end
+
   // Level of the two-field difference. Each difference is scaled and limited
   // before the three-pixel maximum, which gives the same value because both
   // steps are monotonic, and keeps the window four bits wide.
@@ -49,58 +64,68 @@ module udc_motion (
   logic [9:0] scaled;
   logic [3:0] level;
 
-  assign difference = (op_luma > op_history) ? op_luma - op_history : op_history - op_luma;
+  assign difference = ahead[10] ? behind : ahead[9:0];
   assign scaled     = difference >> motion_shift;
   assign level      = (scaled > 10'd15) ? 4'd15 : scaled[3:0];
+
+  // Operation delay, named by the stage at which each is valid
+  logic [3:2] shift;
+  logic [3:2] load;
+  logic [3:2] tail;
+  logic [4:2] centre;
+  logic [4:2] first;
+  logic [4:2] last;
+  logic [5:2] use_prev;
+  logic [3:0] prev_head;
+  logic [3:0] prev_s1;
+  logic [3:0] prev_s2;
+  logic [3:0] prev_s3;
+  logic [3:0] prev_s4;
+  logic [3:0] prev_s5;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift  <= '0;
+      centre <= '0;
+    end else begin
+      shift  <= {shift[2], op_shift};
+      centre <= {centre[3:2], op_centre};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load     <= {load[2], op_load};
+    tail     <= {tail[2], op_tail};
+    first    <= {first[3:2], op_first};
+    last     <= {last[3:2], op_last};
+    use_prev <= {use_prev[4:2], op_use_prev};
+    prev_s1  <= prev_head;
+    prev_s2  <= prev_s1;
+    prev_s3  <= prev_s2;
+    prev_s4  <= prev_s3;
+    prev_s5  <= prev_s4;
+  end
 
   // Window of levels, index 1 is the centre pixel
   logic [3:0] window [6];
 
   always_ff @(posedge clk) begin
-    if (op_shift) begin
+    if (shift[3]) begin
       for (int i = 0; i < 6; i++) begin
-        if (op_load) begin
+        if (load[3]) begin
           window[i] <= level;
         end else if (i < 5) begin
           window[i] <= window[i+1];
-        end else if (!op_tail) begin
+        end else if (!tail[3]) begin
           window[i] <= level;
         end
       end
     end
   end
 
-  // Operation delay, named by the stage at which each is valid
-  logic [3:2] centre;
-  logic [3:2] first;
-  logic [3:2] last;
-  logic [3:2] use_prev;
-  logic [3:0] prev_head;
-  logic [3:0] prev_s1;
-  logic [3:0] prev_s2;
-  logic [3:0] prev_s3;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      centre <= '0;
-    end else begin
-      centre <= {centre[2], op_centre};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first    <= {first[2], op_first};
-    last     <= {last[2], op_last};
-    use_prev <= {use_prev[2], op_use_prev};
-    prev_s1  <= prev_head;
-    prev_s2  <= prev_s1;
-    prev_s3  <= prev_s2;
-  end
-
   // Current and combined motion
-  logic [3:0] current;
   logic [3:0] peak;
-  logic [3:0] combined;
+  logic [3:0] current;
 
   assign peak = (window[0] > window[1]) ? ((window[0] > window[2]) ? window[0] : window[2])
                                         : ((window[1] > window[2]) ? window[1] : window[2]);
@@ -110,8 +135,7 @@ module udc_motion (
   end
 
   always_ff @(posedge clk) begin
-    combined <= (use_prev[3] && prev_s3 > current) ? prev_s3 : current;
-    motion   <= combined;
+    motion <= (use_prev[5] && prev_s5 > current) ? prev_s5 : current;
   end
 
   // Current line collection
@@ -121,13 +145,13 @@ module udc_motion (
   logic [7:0] word_now;
   logic       write_now;
 
-  assign slot_now  = first[3] ? 3'd0 : write_slot;
-  assign word_now  = first[3] ? 8'd0 : write_word;
-  assign write_now = centre[3] && (slot_now == 3'd7 || last[3]);
+  assign slot_now  = first[4] ? 3'd0 : write_slot;
+  assign word_now  = first[4] ? 8'd0 : write_word;
+  assign write_now = centre[4] && (slot_now == 3'd7 || last[4]);
 
   always_ff @(posedge clk) begin
-    if (centre[3]) begin
-      line_wdata[slot_now*4 +: 4] <= current;
+    if (centre[4]) begin
+      line_wdata[slot_now*4 +: 4] <= peak;
       write_slot                  <= slot_now + 3'd1;
       write_word                  <= write_now ? word_now + 8'd1 : word_now;
     end
@@ -162,8 +186,10 @@ module udc_motion (
   );
 
   // Line k is written to motion line k mod 2 while line k-1 is read from the
-  // other. The replay of line k, never shorter than four cycles, keeps its last
-  // write ahead of the first read for line k+1.
+  // other. The last write of line k leaves five cycles after its last issue,
+  // and the replay of line k, which first waits for a line bank read and then
+  // takes at least four cycles, keeps it ahead of both the line count change
+  // and the first read for line k+1.
   logic write0;
   logic write1;
 

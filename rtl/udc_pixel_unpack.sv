@@ -57,21 +57,35 @@ module udc_pixel_unpack
   logic        in_line;
   logic [9:0]  line_word;
   logic [9:0]  line_word_next;
-  logic [9:0]  last_word;
   logic        head_last;
   logic        frame_open;
   logic [11:0] line_count;
   logic [11:0] lines_before;
   logic        frame_last;
 
+  // Line and frame ends decoded from the present counts and settings. Two
+  // kept words are at least four cycles apart, and the push side loads new
+  // settings two cycles after the frame start leaves, so each decode is
+  // current whenever a kept word uses it.
+  logic        single_word;
+  logic        next_word_last;
+  logic        single_line;
+  logic        line_last;
+
+  always_ff @(posedge clk) begin
+    single_word    <= cfg.in_width[11:2] == 10'd1;
+    next_word_last <= line_word + 10'd2 == cfg.in_width[11:2];
+    single_line    <= cfg.in_height == 12'd1;
+    line_last      <= line_count + 12'd1 == cfg.in_height;
+  end
+
   assign head_sof       = !padding && fifo_data[81];
   assign head_sol       = padding ? !in_line : (fifo_data[80] || fifo_data[81]);
   assign keep           = padding || head_sof || (synced && (head_sol || in_line));
   assign line_word_next = head_sol ? 10'd0 : line_word + 10'd1;
-  assign last_word      = cfg.in_width[11:2] - 10'd1;
-  assign head_last      = (line_word_next == last_word);
+  assign head_last      = head_sol ? single_word : next_word_last;
   assign lines_before   = head_sof ? 12'd0 : line_count;
-  assign frame_last     = head_last && (lines_before == cfg.in_height - 12'd1);
+  assign frame_last     = head_last && (head_sof ? single_line : line_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -55,6 +55,8 @@ module udc_scale_order
   logic       hs_line_open;
   logic       hs_drained;
   logic [11:0] pull_lines_left;
+  logic [11:0] pull_lines_fewer;
+  logic        pull_lines_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,7 +231,7 @@ module udc_scale_order
 
   assign push_claim     = crop_take && push_start && push_h_shrink;
   assign pull_claim     = vs_out_take && pull_start && !pull_h_shrink;
-  assign pull_last_line = (hs_side == PULL) && hs_leave_end && (pull_lines_left == 12'd1);
+  assign pull_last_line = (hs_side == PULL) && hs_leave_end && pull_lines_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,18 +251,28 @@ module udc_scale_order
     end
   end
 
+  // The count one lower and its test against one are kept beside the line
+  // count, so that a line end only selects them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pull_via_hs     <= 1'b0;
-      pull_lines_left <= '0;
+      pull_via_hs      <= 1'b0;
+      pull_lines_left  <= '0;
+      pull_lines_fewer <= '0;
+      pull_lines_one   <= 1'b0;
     end else if (vs_out_take && pull_start) begin
-      pull_via_hs     <= !pull_h_shrink;
-      pull_lines_left <= pull_pic_height;
+      pull_via_hs      <= !pull_h_shrink;
+      pull_lines_left  <= pull_pic_height;
+      pull_lines_fewer <= pull_pic_height - 12'd1;
+      pull_lines_one   <= pull_pic_height == 12'd1;
     end else if (pull_last_line) begin
-      pull_via_hs     <= 1'b0;
-      pull_lines_left <= '0;
+      pull_via_hs      <= 1'b0;
+      pull_lines_left  <= '0;
+      pull_lines_fewer <= '0;
+      pull_lines_one   <= 1'b0;
     end else if ((hs_side == PULL) && hs_leave_end && pull_lines_left != '0) begin
-      pull_lines_left <= pull_lines_left - 12'd1;
+      pull_lines_left  <= pull_lines_fewer;
+      pull_lines_fewer <= pull_lines_fewer - 12'd1;
+      pull_lines_one   <= pull_lines_fewer == 12'd1;
     end
   end
 
