@@ -154,10 +154,9 @@ module udc_vscale
   } stage_tag_t;
 
   // Input buffer
-  logic [20:0] skid_entry [2];
-  logic [1:0]  skid_count;
-  logic        skid_write_index;
-  logic        skid_read_index;
+  logic [20:0] head_entry;
+  logic [20:0] spare_entry;
+  logic        spare_valid;
   logic        in_ready_q;
   logic        head_sof;
   logic [19:0] head_data;
@@ -181,9 +180,12 @@ module udc_vscale
   logic [15:0] push_base;
   logic [2:0]  push_base_bank;
   logic [11:0] push_line;
+  logic        push_line_last;
+  logic [11:0] push_height_less;
   logic [11:0] push_column;
   logic        push_column_last;
   logic        push_half_last;
+  logic        push_split_line;
   logic        direct_end_half;
   logic        direct_end_line;
   logic [1:0]  direct_advance;
@@ -273,6 +275,8 @@ module udc_vscale
   logic signed [10:0] tap_coefficient [4];
 
   // Shared multipliers
+  logic        direct_issue_late;
+  pixel_flags_t issue_flags;
   logic        multiply_valid;
   stage_tag_t  multiply_tag;
   logic [19:0] multiply_sample [4];
@@ -281,9 +285,10 @@ module udc_vscale
   logic        product_valid;
   stage_tag_t  product_tag;
   logic signed [20:0] product [8];
+  logic signed [15:0] product_rounded [8];
 
   // Partial sums into the banks
-  logic [4:0]  contribution_valid;
+  logic [4:0]  contribution_rotate;
   logic [4:0]  contribution_write;
   logic        contribution_any;
   logic        contribution_last;
@@ -294,8 +299,12 @@ module udc_vscale
   // Direct filter tail
   logic        pair_valid;
   pixel_flags_t pair_flags;
-  logic signed [21:0] pair_luma [2];
-  logic signed [21:0] pair_chroma [2];
+  logic [22:0] pair_luma [2];
+  logic [22:0] pair_chroma [2];
+  logic        total_valid;
+  pixel_flags_t total_flags;
+  logic signed [22:0] total_luma;
+  logic signed [22:0] total_chroma;
   logic        final_valid;
   udc_pixel_t  final_pixel;
 
@@ -317,7 +326,7 @@ module udc_vscale
   logic [11:0] pull_line;
   logic        pull_last_line;
   logic [2:0]  pull_frames_done;
-  logic [1:0]  pull_step_index;
+  logic [2:0]  pull_step_index;
 
   logic [15:0] release_seq;
   logic [15:0] release_limit;
@@ -329,6 +338,13 @@ module udc_vscale
   logic        pull_phase_start;
   logic        pull_phase_advance;
   logic [15:0] pull_end_seq;
+  logic [15:0] pull_top_seq;
+  logic [2:0]  pull_count_mod5;
+  logic [11:0] pull_width_last;
+  logic [11:0] pull_height_last;
+  logic        pull_split;
+  logic [11:0] pull_first_half;
+  logic [11:0] pull_second_half;
   logic        pull_tap_go;
 
   // Direct reader
@@ -350,6 +366,7 @@ module udc_vscale
   logic [11:0] direct_column;
   logic        direct_read_want;
   logic        direct_read_go;
+  logic        direct_read_done;
   logic        direct_issue;
   logic        direct_line_end;
   logic        direct_column_last;
@@ -366,6 +383,7 @@ module udc_vscale
   logic        shrink_line_open;
   logic        shrink_word_final;
   logic [11:0] single_count_next;
+  logic        single_segment_empty;
   logic        single_segment_end;
   logic        single_column_last;
   logic        single_last_word;
@@ -387,6 +405,7 @@ module udc_vscale
   logic [255:0] single_current_word;
   logic        single_read_want;
   logic        single_read_go;
+  logic        single_read_done;
   logic        single_issue;
   logic        single_out_valid;
   logic        single_out_kind_wide;
@@ -430,44 +449,48 @@ module udc_vscale
   // Input buffer
   // ---------------------------------------------------------------------------
 
-  assign in_ready   = in_ready_q;
-  assign head_sof   = skid_entry[skid_read_index][20];
-  assign head_data  = skid_entry[skid_read_index][19:0];
-  assign head_valid = skid_count != 2'd0;
+  assign in_ready  = in_ready_q;
+  assign head_sof  = head_entry[20];
+  assign head_data = head_entry[19:0];
 
-  logic [1:0] skid_count_next;
+  logic in_push;
+  logic head_valid_next;
+  logic spare_valid_next;
+
+  assign in_push = in_valid && in_ready_q;
 
   always_comb begin
-    skid_count_next = skid_count;
-    if (in_valid && in_ready_q) begin
-      skid_count_next = skid_count_next + 2'd1;
-    end
+    head_valid_next  = head_valid;
+    spare_valid_next = spare_valid;
     if (head_take) begin
-      skid_count_next = skid_count_next - 2'd1;
+      head_valid_next  = spare_valid || in_push;
+      spare_valid_next = spare_valid && in_push;
+    end else if (in_push) begin
+      head_valid_next  = 1'b1;
+      spare_valid_next = head_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_count       <= 2'd0;
-      skid_write_index <= 1'b0;
-      skid_read_index  <= 1'b0;
-      in_ready_q       <= 1'b0;
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready_q  <= 1'b0;
     end else begin
-      skid_count <= skid_count_next;
-      in_ready_q <= skid_count_next != 2'd2;
-      if (in_valid && in_ready_q) begin
-        skid_write_index <= !skid_write_index;
-      end
-      if (head_take) begin
-        skid_read_index <= !skid_read_index;
-      end
+      head_valid  <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      in_ready_q  <= !(head_valid_next && spare_valid_next);
     end
   end
 
+  // The oldest pixel always sits in the head register, so the push decision
+  // starts at flop outputs rather than behind a read pointer.
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready_q) begin
-      skid_entry[skid_write_index] <= {in_pixel.sof, in_pixel.data};
+    if (head_take || !head_valid) begin
+      head_entry <= spare_valid ? spare_entry : {in_pixel.sof, in_pixel.data};
+    end
+    if (in_push && head_valid && (!head_take || spare_valid)) begin
+      spare_entry <= {in_pixel.sof, in_pixel.data};
     end
   end
 
@@ -479,12 +502,26 @@ module udc_vscale
   // it in the same bank has been read past that word.
   logic [15:0] check_target;
   logic [7:0]  check_word;
+  logic        check_stale_late;
 
-  assign check_target = push_shrink ? check_seq : accept_seq - 16'd5;
-  assign check_word   = push_shrink ? shrink_word : accept_word;
-  assign check_ok     = !check_stale &&
-                        ((push_shrink && check_none) || check_free ||
-                         (check_partial && (word_moved ? word_free_next : word_free_current)));
+  assign check_word = push_shrink ? shrink_word : accept_word;
+  assign check_ok   = !check_stale && !check_stale_late &&
+                      ((push_shrink && check_none) || check_free ||
+                       (check_partial && (word_moved ? word_free_next : word_free_current)));
+
+  // The target line is registered ahead of the compares, so the flags trail a
+  // change of line by two cycles and the stale mark covers both.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_stale_late <= 1'b1;
+    end else begin
+      check_stale_late <= check_stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_target <= push_shrink ? check_seq : accept_seq - 16'd5;
+  end
 
   // The flags lag one cycle, which only delays a release, since the reader
   // never takes one back. Both the word and the one after it are kept so a
@@ -544,7 +581,7 @@ module udc_vscale
 
   always_comb begin
     direct_advance = 2'd0;
-    if (direct_end_line && (push_mode == MODE_WIDE) && (push_width <= WIDE_SPLIT)) begin
+    if (direct_end_line && push_split_line) begin
       direct_advance = 2'd2;
     end else if (direct_end_line || direct_end_half) begin
       direct_advance = 2'd1;
@@ -560,23 +597,29 @@ module udc_vscale
                      contribution_any || (prefetch_pipe != 2'd0);
 
   // Shrink line setup values
+  // The first setup step registers the lowest line and the margins of the
+  // whole line number to the line count and to the previous top line, so the
+  // second step compares against constants only.
   logic signed [13:0] shrink_candidate [4];
   logic signed [13:0] shrink_low;
+  logic signed [14:0] shrink_lines_margin;
+  logic signed [14:0] shrink_top_margin;
+  logic signed [12:0] position_whole;
   logic [3:0]  candidate_valid;
   logic [3:0]  candidate_new;
   logic [12:0] candidate_finished;
 
+  assign position_whole = $signed(push_position[36:24]);
+
   always_comb begin
-    shrink_low = 14'(shrink_whole) - 14'sd1;
     for (int t = 0; t < 4; t++) begin
       shrink_candidate[t] = shrink_low + 14'(t);
-      candidate_valid[t]  = (shrink_candidate[t] >= 0) &&
-                            (shrink_candidate[t] < $signed({2'b00, push_lines}));
-      candidate_new[t]    = shrink_first_line || (shrink_candidate[t] > shrink_previous_top);
+      candidate_valid[t]  = (shrink_whole >= 13'sd1 - 13'(t)) && (shrink_lines_margin < 15'sd1 - 15'(t));
+      candidate_new[t]    = shrink_first_line || (shrink_top_margin > 15'sd1 - 15'(t));
     end
-    if (shrink_low < 0) begin
+    if (shrink_whole < 13'sd1) begin
       candidate_finished = 13'd0;
-    end else if (shrink_low > $signed({2'b00, push_lines})) begin
+    end else if (shrink_lines_margin > 15'sd1) begin
       candidate_finished = {1'b0, push_lines};
     end else begin
       candidate_finished = 13'(shrink_low);
@@ -627,6 +670,7 @@ module udc_vscale
       shrink_word       <= 8'd0;
       sum_word          <= 8'd0;
       push_line         <= 12'd0;
+      push_line_last    <= 1'b0;
       push_column       <= 12'd0;
       push_column_last  <= 1'b0;
       push_half_last    <= 1'b0;
@@ -667,6 +711,9 @@ module udc_vscale
           push_base_bank    <= write_bank;
           push_count_mod5   <= mod5(push_count);
           push_line         <= 12'd0;
+          push_line_last    <= push_height == 12'd1;
+          push_height_less  <= push_height - 12'd2;
+          push_split_line   <= (push_mode == MODE_WIDE) && (push_width <= WIDE_SPLIT);
           push_column       <= 12'd0;
           push_column_last  <= push_width == 12'd1;
           push_half_last    <= 1'b0;
@@ -689,9 +736,12 @@ module udc_vscale
         PUSH_SETUP: begin
           case (setup_step)
             2'd0: begin
-              shrink_whole <= $signed(push_position[36:24]);
-              shrink_phase <= push_position[23:18];
-              setup_step   <= 2'd1;
+              shrink_whole        <= position_whole;
+              shrink_low          <= 14'(position_whole) - 14'sd1;
+              shrink_lines_margin <= 15'(position_whole) - $signed({3'b000, push_lines});
+              shrink_top_margin   <= 15'(position_whole) - 15'(shrink_previous_top);
+              shrink_phase        <= push_position[23:18];
+              setup_step          <= 2'd1;
             end
             2'd1: begin
               for (int t = 0; t < 4; t++) begin
@@ -701,8 +751,8 @@ module udc_vscale
               shrink_line_new   <= candidate_new;
               shrink_finished   <= candidate_finished;
               shrink_closes     <= candidate_valid[0] &&
-                                   (($signed(push_position[36:24]) != shrink_whole) ||
-                                    (push_line == push_height - 12'd1));
+                                   ((position_whole != shrink_whole) ||
+                                    push_line_last);
               setup_step        <= 2'd2;
             end
             2'd2: begin
@@ -772,7 +822,8 @@ module udc_vscale
               push_column_last <= push_width == 12'd1;
               push_half_last   <= 1'b0;
               push_line        <= push_line + 12'd1;
-              if (push_line == push_height - 12'd1) begin
+              push_line_last   <= push_line == push_height_less;
+              if (push_line_last) begin
                 push_state <= PUSH_FINISH;
               end
             end else begin
@@ -811,9 +862,10 @@ module udc_vscale
 
         PUSH_DRAIN: begin
           if (!push_busy) begin
-            push_line  <= push_line + 12'd1;
-            setup_step <= 2'd0;
-            if (push_line == push_height - 12'd1) begin
+            push_line      <= push_line + 12'd1;
+            push_line_last <= push_line == push_height_less;
+            setup_step     <= 2'd0;
+            if (push_line_last) begin
               push_state <= PUSH_FINISH;
             end else begin
               push_state <= PUSH_SETUP;
@@ -869,7 +921,7 @@ module udc_vscale
       end else if (push_loading && taps_loaded && (!any_old || prefetch_ready)) begin
         push_running <= 1'b1;
       end else if (push_running && (push_early_sof || ((push_accept_direct || push_accept_shrink) && direct_end_line &&
-                                                       (push_shrink || (push_line == push_height - 12'd1))))) begin
+                                                       (push_shrink || push_line_last)))) begin
         push_running <= 1'b0;
       end
 
@@ -988,7 +1040,7 @@ module udc_vscale
   // Tap fetch
   // ---------------------------------------------------------------------------
 
-  assign pull_tap_go = (pull_state == PULL_DIRECT_SETUP) && (pull_step_index == 2'd3) && !tap_busy &&
+  assign pull_tap_go = (pull_state == PULL_DIRECT_SETUP) && (pull_step_index == 3'd4) && !tap_busy &&
                        !((push_state == PUSH_SETUP) && (setup_step == 2'd3));
 
   always_comb begin
@@ -1042,13 +1094,25 @@ module udc_vscale
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      multiply_valid <= 1'b0;
-      half_valid     <= 1'b0;
-      product_valid  <= 1'b0;
+      direct_issue_late <= 1'b0;
+      multiply_valid    <= 1'b0;
+      half_valid        <= 1'b0;
+      product_valid     <= 1'b0;
     end else begin
-      multiply_valid <= push_accept_shrink || push_accept_pad || direct_issue;
-      half_valid     <= multiply_valid;
-      product_valid  <= half_valid;
+      direct_issue_late <= direct_issue;
+      multiply_valid    <= push_accept_shrink || push_accept_pad || direct_issue_late;
+      half_valid        <= multiply_valid;
+      product_valid     <= half_valid;
+    end
+  end
+
+  // The bank heads are registered beside the banks, so the filter takes the
+  // pixels of an issue one cycle later, with its flags kept until then.
+  always_ff @(posedge clk) begin
+    if (direct_issue) begin
+      issue_flags.sof <= (pull_line == 12'd0) && (direct_column == 12'd0);
+      issue_flags.sol <= direct_column == 12'd0;
+      issue_flags.eol <= direct_column == pull_width_last;
     end
   end
 
@@ -1063,16 +1127,16 @@ module udc_vscale
       multiply_tag.sof  <= 1'b0;
       multiply_tag.sol  <= 1'b0;
       multiply_tag.eol  <= 1'b0;
-    end else if (direct_issue) begin
+    end else if (direct_issue_late) begin
       for (int t = 0; t < 4; t++) begin
         multiply_sample[t] <= bank_head[direct_bank[t]];
       end
       multiply_tag.push <= 1'b0;
       multiply_tag.last <= 1'b0;
       multiply_tag.word <= 8'd0;
-      multiply_tag.sof  <= (pull_line == 12'd0) && (direct_column == 12'd0);
-      multiply_tag.sol  <= direct_column == 12'd0;
-      multiply_tag.eol  <= direct_column == pull_width - 12'd1;
+      multiply_tag.sof  <= issue_flags.sof;
+      multiply_tag.sol  <= issue_flags.sol;
+      multiply_tag.eol  <= issue_flags.eol;
     end
     half_tag    <= multiply_tag;
     product_tag <= half_tag;
@@ -1083,14 +1147,16 @@ module udc_vscale
       .clk         (clk),
       .coefficient (tap_coefficient[t]),
       .sample      (multiply_sample[t][9:0]),
-      .product     (product[2 * t])
+      .product     (product[2 * t]),
+      .rounded     (product_rounded[2 * t])
     );
 
     udc_vscale_multiplier u_chroma (
       .clk         (clk),
       .coefficient (tap_coefficient[t]),
       .sample      (multiply_sample[t][19:10]),
-      .product     (product[2 * t + 1])
+      .product     (product[2 * t + 1]),
+      .rounded     (product_rounded[2 * t + 1])
     );
   end
 
@@ -1098,26 +1164,16 @@ module udc_vscale
   // Partial sums into the banks
   // ---------------------------------------------------------------------------
 
-  logic signed [20:0] rounding [8];
-  logic        [15:0] rounded [8];
-
-  always_comb begin
-    for (int n = 0; n < 8; n++) begin
-      rounding[n] = product[n] + 21'sd16;
-      rounded[n]  = rounding[n][20:5];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      contribution_valid <= 5'd0;
-      contribution_write <= 5'd0;
-      contribution_any   <= 1'b0;
+      contribution_rotate <= 5'd0;
+      contribution_write  <= 5'd0;
+      contribution_any    <= 1'b0;
     end else begin
       contribution_any <= product_valid && product_tag.push;
       for (int b = 0; b < 5; b++) begin
-        contribution_valid[b] <= product_valid && product_tag.push && bank_active[b];
-        contribution_write[b] <= product_valid && product_tag.push && bank_active[b] && product_tag.last;
+        contribution_rotate[b] <= product_valid && product_tag.push && bank_active[b] && !product_tag.last;
+        contribution_write[b]  <= product_valid && product_tag.push && bank_active[b] && product_tag.last;
       end
     end
   end
@@ -1127,8 +1183,8 @@ module udc_vscale
       contribution_last <= product_tag.last;
       contribution_word <= product_tag.word;
       for (int b = 0; b < 5; b++) begin
-        contribution_luma[b]   <= rounded[2 * bank_tap[b]];
-        contribution_chroma[b] <= rounded[2 * bank_tap[b] + 1];
+        contribution_luma[b]   <= product_rounded[2 * bank_tap[b]];
+        contribution_chroma[b] <= product_rounded[2 * bank_tap[b] + 1];
       end
     end
   end
@@ -1139,7 +1195,7 @@ module udc_vscale
       bank_live <= 5'd0;
     end else begin
       for (int b = 0; b < 5; b++) begin
-        if (contribution_valid[b] && contribution_last && bank_fresh[b] && (contribution_word == 8'd0)) begin
+        if (contribution_write[b] && bank_fresh[b] && (contribution_word == 8'd0)) begin
           bank_tag[b]  <= bank_line_seq[b];
           bank_live[b] <= 1'b1;
         end else if (single_segment_end && (pull_mode == MODE_SHRINK) && (single_bank == 3'(b)) &&
@@ -1157,34 +1213,60 @@ module udc_vscale
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid  <= 1'b0;
+      total_valid <= 1'b0;
       final_valid <= 1'b0;
     end else begin
       pair_valid  <= product_valid && !product_tag.push;
-      final_valid <= pair_valid;
+      total_valid <= pair_valid;
+      final_valid <= total_valid;
     end
   end
 
-  logic signed [22:0] sum_luma;
-  logic signed [22:0] sum_chroma;
-  logic signed [13:0] scaled_luma;
-  logic signed [13:0] scaled_chroma;
+  function automatic logic [45:0] compress (input logic [22:0] a, input logic [22:0] b, input logic [22:0] c);
+    logic [22:0] sum;
+    logic [22:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
 
-  assign sum_luma      = 23'(pair_luma[0]) + 23'(pair_luma[1]) + 23'sd256;
-  assign sum_chroma    = 23'(pair_chroma[0]) + 23'(pair_chroma[1]) + 23'sd256;
-  assign scaled_luma   = 14'(sum_luma >>> 9);
-  assign scaled_chroma = 14'(sum_chroma >>> 9);
+  // Four products and the rounding constant in carry-save form
+  logic [22:0] luma_level [4];
+  logic [22:0] chroma_level [4];
+
+  always_comb begin
+    {luma_level[0], luma_level[1]}     = compress(23'(product[0]), 23'(product[2]), 23'd256);
+    {luma_level[2], luma_level[3]}     = compress(luma_level[0], luma_level[1], 23'(product[4]));
+    {chroma_level[0], chroma_level[1]} = compress(23'(product[1]), 23'(product[3]), 23'd256);
+    {chroma_level[2], chroma_level[3]} = compress(chroma_level[0], chroma_level[1], 23'(product[5]));
+  end
 
   always_ff @(posedge clk) begin
     pair_flags.sof <= product_tag.sof;
     pair_flags.sol <= product_tag.sol;
     pair_flags.eol <= product_tag.eol;
-    pair_luma[0]   <= 22'(product[0]) + 22'(product[2]);
-    pair_luma[1]   <= 22'(product[4]) + 22'(product[6]);
-    pair_chroma[0] <= 22'(product[1]) + 22'(product[3]);
-    pair_chroma[1] <= 22'(product[5]) + 22'(product[7]);
-    final_pixel.sof  <= pair_flags.sof;
-    final_pixel.sol  <= pair_flags.sol;
-    final_pixel.eol  <= pair_flags.eol;
+    {pair_luma[0], pair_luma[1]}     <= compress(luma_level[2], luma_level[3], 23'(product[6]));
+    {pair_chroma[0], pair_chroma[1]} <= compress(chroma_level[2], chroma_level[3], 23'(product[7]));
+  end
+
+  // Carry-propagate sum
+  always_ff @(posedge clk) begin
+    total_flags  <= pair_flags;
+    total_luma   <= $signed(pair_luma[0] + pair_luma[1]);
+    total_chroma <= $signed(pair_chroma[0] + pair_chroma[1]);
+  end
+
+  // Scale and clip
+  logic signed [13:0] scaled_luma;
+  logic signed [13:0] scaled_chroma;
+
+  assign scaled_luma   = 14'(total_luma >>> 9);
+  assign scaled_chroma = 14'(total_chroma >>> 9);
+
+  always_ff @(posedge clk) begin
+    final_pixel.sof  <= total_flags.sof;
+    final_pixel.sol  <= total_flags.sol;
+    final_pixel.eol  <= total_flags.eol;
     final_pixel.data <= {clip(scaled_chroma), clip(scaled_luma)};
   end
 
@@ -1193,31 +1275,40 @@ module udc_vscale
   // ---------------------------------------------------------------------------
 
 
-  assign pull_end_seq = pull_base + 16'(pull_count);
 
   // Line bounds of one output line
+  // Each bound is tested on the whole line number and on its margin to the
+  // height, both registered, so the clamp compares against constants only.
   logic signed [13:0] direct_whole;
+  logic signed [14:0] direct_margin;
   logic signed [13:0] direct_next_whole;
+  logic signed [14:0] direct_next_margin;
   logic [11:0] direct_candidate [4];
   logic [11:0] direct_candidate_next;
+  logic signed [13:0] pull_whole;
+  logic signed [14:0] pull_margin;
 
-  function automatic logic [11:0] clamp_line (input logic signed [13:0] line, input logic [11:0] height);
-    if (line < 0) begin
-      return 12'd0;
-    end
-    if (line > $signed({2'b00, height}) - 14'sd1) begin
-      return height - 12'd1;
-    end
-    return line[11:0];
-  endfunction
+  assign pull_whole  = $signed({pull_position[36], pull_position[36:24]});
+  assign pull_margin = 15'(pull_whole) - $signed({3'b000, pull_height});
 
   always_comb begin
-    direct_whole      = $signed({direct_position[36], direct_position[36:24]});
-    direct_next_whole = $signed({pull_position[36], pull_position[36:24]});
+    direct_whole = $signed({direct_position[36], direct_position[36:24]});
     for (int t = 0; t < 4; t++) begin
-      direct_candidate[t] = clamp_line(direct_whole - 14'sd1 + 14'(t), pull_height);
+      if (direct_whole < 14'sd1 - 14'(t)) begin
+        direct_candidate[t] = 12'd0;
+      end else if (direct_margin >= 15'sd1 - 15'(t)) begin
+        direct_candidate[t] = pull_height_last;
+      end else begin
+        direct_candidate[t] = 12'(direct_whole - 14'sd1 + 14'(t));
+      end
     end
-    direct_candidate_next = clamp_line(direct_next_whole - 14'sd1, pull_height);
+    if (direct_next_whole < 14'sd1) begin
+      direct_candidate_next = 12'd0;
+    end else if (direct_next_margin >= 15'sd1) begin
+      direct_candidate_next = pull_height_last;
+    end else begin
+      direct_candidate_next = 12'(direct_next_whole - 14'sd1);
+    end
   end
 
   assign pull_phase_start   = (pull_state == PULL_BEGIN) && (inflight == 4'd0) && (pull_mode == MODE_DIRECT);
@@ -1255,7 +1346,7 @@ module udc_vscale
       end
     end
   end
-  assign pull_phase_advance = (pull_state == PULL_DIRECT_SETUP) && (pull_step_index == 2'd0);
+  assign pull_phase_advance = (pull_state == PULL_DIRECT_SETUP) && (pull_step_index == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1266,7 +1357,7 @@ module udc_vscale
       pull_base        <= '0;
       pull_base_bank   <= 3'd0;
       pull_line        <= 12'd0;
-      pull_step_index  <= 2'd0;
+      pull_step_index  <= 3'd0;
       release_seq      <= '0;
       release_limit    <= '0;
       release_words    <= 8'd0;
@@ -1280,7 +1371,7 @@ module udc_vscale
         pull_pending <= 1'b1;
       end
 
-      if (direct_read_go || single_read_go) begin
+      if (direct_read_done || single_read_done) begin
         release_words <= release_words + 8'd1;
       end
 
@@ -1301,9 +1392,17 @@ module udc_vscale
         end
 
         PULL_BEGIN: begin
+          pull_end_seq     <= pull_base + 16'(pull_count);
+          pull_top_seq     <= pull_base + 16'(pull_height);
+          pull_count_mod5  <= mod5(pull_count);
+          pull_width_last  <= pull_width - 12'd1;
+          pull_height_last <= pull_height - 12'd1;
+          pull_split       <= pull_width > WIDE_SPLIT;
+          pull_first_half  <= (pull_width > WIDE_SPLIT) ? WIDE_SPLIT : pull_width;
+          pull_second_half <= pull_width - WIDE_SPLIT;
           if (inflight == 4'd0) begin
             pull_line         <= 12'd0;
-            pull_step_index   <= 2'd0;
+            pull_step_index   <= 3'd0;
             single_seq        <= pull_base;
             single_bank       <= pull_base_bank;
             single_half       <= 1'b0;
@@ -1318,38 +1417,47 @@ module udc_vscale
 
         PULL_DIRECT_SETUP: begin
           case (pull_step_index)
-            2'd0: begin
+            3'd0: begin
               direct_position <= pull_position[36:18];
-              pull_step_index <= 2'd1;
+              direct_margin   <= pull_margin;
+              pull_step_index <= 3'd1;
             end
-            2'd1: begin
+            3'd1: begin
               for (int t = 0; t < 4; t++) begin
                 direct_line[t] <= direct_candidate[t];
               end
-              direct_next_low <= direct_candidate_next;
-              direct_phase    <= direct_position[23:18];
-              pull_step_index <= 2'd2;
+              direct_next_whole  <= pull_whole;
+              direct_next_margin <= pull_margin;
+              direct_phase       <= direct_position[23:18];
+              pull_step_index    <= 3'd2;
             end
-            2'd2: begin
+            3'd2: begin
+              direct_next_low <= direct_candidate_next;
               direct_low_mod5 <= mod5({1'b0, direct_line[0]});
               direct_top_seq  <= pull_base + 16'(direct_line[3]);
               release_seq     <= pull_base + 16'(direct_line[0]);
+              release_words   <= 8'd0;
+              pull_step_index <= 3'd3;
+            end
+            3'd3: begin
+              // The limit follows the start of the window by a cycle, which
+              // only holds back the writer for that cycle.
               if (pull_last_line) begin
-                release_limit <= pull_base + 16'(pull_height);
+                release_limit <= pull_top_seq;
               end else begin
                 release_limit <= pull_base + 16'(direct_next_low);
               end
-              release_words   <= 8'd0;
-              pull_step_index <= 2'd3;
+              for (int t = 0; t < 4; t++) begin
+                direct_bank[t] <= wrap5({1'b0, pull_base_bank} + {1'b0, direct_low_mod5} +
+                                        4'(direct_line[t] - direct_line[0]));
+              end
+              pull_step_index <= 3'd4;
             end
             default: begin
               if (pull_tap_go) begin
                 direct_mask <= 5'd0;
                 for (int t = 0; t < 4; t++) begin
-                  direct_bank[t] <= wrap5({1'b0, pull_base_bank} + {1'b0, direct_low_mod5} +
-                                          4'(direct_line[t] - direct_line[0]));
-                  direct_mask[wrap5({1'b0, pull_base_bank} + {1'b0, direct_low_mod5} +
-                                    4'(direct_line[t] - direct_line[0]))] <= 1'b1;
+                  direct_mask[direct_bank[t]] <= 1'b1;
                 end
                 pull_state <= PULL_DIRECT_RUN;
               end
@@ -1362,7 +1470,7 @@ module udc_vscale
             release_seq     <= release_limit;
             release_words   <= 8'd0;
             pull_line       <= pull_line + 12'd1;
-            pull_step_index <= 2'd0;
+            pull_step_index <= 3'd0;
             if (pull_last_line) begin
               pull_state <= PULL_END;
             end else begin
@@ -1372,7 +1480,7 @@ module udc_vscale
         end
 
         PULL_SINGLE_SETUP: begin
-          if (single_count_next == 12'd0) begin
+          if (single_segment_empty) begin
             release_seq   <= single_seq + 16'd1;
             release_limit <= single_seq + 16'd1;
             release_words <= 8'd0;
@@ -1435,7 +1543,7 @@ module udc_vscale
         PULL_END: begin
           if (inflight == 4'd0) begin
             pull_base        <= pull_end_seq;
-            pull_base_bank   <= wrap5({1'b0, pull_base_bank} + {1'b0, mod5(pull_count)});
+            pull_base_bank   <= wrap5({1'b0, pull_base_bank} + {1'b0, pull_count_mod5});
             release_seq      <= pull_end_seq;
             release_limit    <= pull_end_seq;
             release_words    <= 8'd0;
@@ -1453,13 +1561,19 @@ module udc_vscale
 
 
   // Pixels of the next segment: a whole line, or one half of a wide line
+  // The halves are worked out once per frame. Only the second half of a wide
+  // line can be empty, which the setup state tests without the count.
+  assign single_segment_empty = (pull_mode == MODE_WIDE) && single_half && !pull_split;
+
   always_comb begin
     if (pull_mode != MODE_WIDE) begin
       single_count_next = pull_width;
     end else if (!single_half) begin
-      single_count_next = (pull_width > WIDE_SPLIT) ? WIDE_SPLIT : pull_width;
+      single_count_next = pull_first_half;
+    end else if (pull_split) begin
+      single_count_next = pull_second_half;
     end else begin
-      single_count_next = (pull_width > WIDE_SPLIT) ? pull_width - WIDE_SPLIT : 12'd0;
+      single_count_next = 12'd0;
     end
   end
 
@@ -1468,11 +1582,39 @@ module udc_vscale
   // ---------------------------------------------------------------------------
 
   logic direct_available;
-  assign direct_available = precedes(direct_top_seq, write_seq) ||
-                            ((direct_top_seq == write_seq) && (direct_read_word < write_words));
-  assign direct_read_want = direct_running && (direct_read_column < pull_width) &&
+  logic direct_more;
+
+  // The admission flags trail the counters by one cycle. Reads are at least
+  // three cycles apart, since a read waits for its pipe to empty, so a flag
+  // always describes the word that it admits, and the writer only moves on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_available <= 1'b0;
+      direct_more      <= 1'b0;
+    end else begin
+      direct_available <= precedes(direct_top_seq, write_seq) ||
+                          ((direct_top_seq == write_seq) && (direct_read_word < write_words));
+      direct_more      <= direct_read_column < pull_width;
+    end
+  end
+
+  assign direct_read_want = direct_running && direct_more &&
                             !direct_next_ready && (direct_pipe == 2'd0) && direct_available;
   assign direct_read_go   = direct_read_want && ((write_now & direct_mask) == 5'd0);
+
+  // Read counters
+  // The counters step in the cycle after a read, off a register, so the bank
+  // arbitration does not reach their adders. The next read of either reader is
+  // at least three cycles away, and no segment starts or ends in between.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_read_done <= 1'b0;
+      single_read_done <= 1'b0;
+    end else begin
+      direct_read_done <= direct_read_go;
+      single_read_done <= single_read_go;
+    end
+  end
 
   // Word loads depend on registers only, never on the issue of this cycle
   assign direct_slot_end      = direct_slot_full || direct_column_last;
@@ -1512,7 +1654,7 @@ module udc_vscale
         direct_hold_active   <= 1'b0;
         direct_slot_full     <= 1'b0;
       end else begin
-        if (direct_read_go) begin
+        if (direct_read_done) begin
           direct_read_column <= direct_read_column + 12'd12;
           direct_read_word   <= direct_read_word + 8'd1;
         end
@@ -1552,6 +1694,7 @@ module udc_vscale
   // ---------------------------------------------------------------------------
 
   logic        single_available;
+  logic        single_more;
   logic        single_slot_end;
   logic        single_slot_full;
   logic [3:0]  single_slot_limit;
@@ -1568,16 +1711,31 @@ module udc_vscale
   // output waits one word of sums rather than a whole input line.
   assign shrink_line_open  = precedes(single_seq, finished_seq) ||
                              (closing && (single_seq == finished_seq) && (sum_word != 8'd0));
+  // The registered flag counts the word whose last sum is written in this
+  // cycle, so a read behind the accumulator loses no cycle to the register.
+  // The count only falls to zero while no line is closing.
+  logic [7:0] sum_word_next;
+
+  assign sum_word_next     = sum_word + 8'(contribution_any && contribution_last);
   assign shrink_word_final = precedes(single_seq, finished_seq) ||
-                             (closing && (single_seq == finished_seq) && (single_read_word < sum_word));
+                             (closing && (single_seq == finished_seq) && (single_read_word < sum_word_next));
 
   assign single_slots     = pull_shrink ? 4'd8 : 4'd12;
   assign single_step      = 12'(single_slots);
-  assign single_available = pull_shrink ? shrink_word_final :
-                            (precedes(single_seq, write_seq) ||
-                             ((single_seq == write_seq) && (single_read_word < write_words)));
-  assign single_read_want = single_running && !single_zero &&
-                            (single_read_column < single_count) && !single_next_ready &&
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_available <= 1'b0;
+      single_more      <= 1'b0;
+    end else begin
+      single_available <= pull_shrink ? shrink_word_final :
+                          (precedes(single_seq, write_seq) ||
+                           ((single_seq == write_seq) && (single_read_word < write_words)));
+      single_more      <= single_read_column < single_count;
+    end
+  end
+
+  assign single_read_want = single_running && !single_zero && single_more && !single_next_ready &&
                             (single_pipe == 2'd0) && single_available;
   // The line being completed is also an old line of the window, so the
   // prefetch and this reader can meet on its bank. The prefetch goes first,
@@ -1589,7 +1747,7 @@ module udc_vscale
   assign single_slot_end    = single_slot_full || single_column_last;
   assign single_issue       = single_running && credit_ok && (single_zero || single_current_ready);
   assign single_segment_end = single_issue && single_column_last;
-  assign single_line_end    = single_out_column == pull_width - 12'd1;
+  assign single_line_end    = single_out_column == pull_width_last;
 
   logic single_word_load;
 
@@ -1628,7 +1786,7 @@ module udc_vscale
         single_hold_active   <= 1'b0;
         single_slot_full     <= 1'b0;
       end else begin
-        if (single_read_go) begin
+        if (single_read_done) begin
           single_read_column <= single_read_column + single_step;
           single_read_word   <= single_read_word + 8'd1;
         end
@@ -1755,7 +1913,9 @@ module udc_vscale
 
   assign fifo_write = final_valid || single_out_valid;
   assign fifo_data  = final_valid ? final_pixel : single_pixel;
-  assign credit_ok  = occupancy < 4'(OUT_DEPTH);
+  // The output register holds one pixel beyond the buffer, so the count of
+  // pixels issued and not yet taken may reach one more than its depth.
+  assign credit_ok  = occupancy <= 4'(OUT_DEPTH);
 
   logic out_take;
   logic out_refill;
@@ -1861,8 +2021,8 @@ module udc_vscale
       .serial_step    (direct_issue),
       .serial_wrap    (direct_slot_end),
       .serial_pixel   (bank_head[b]),
-      .sum_valid      (contribution_valid[b]),
-      .sum_last       (contribution_last),
+      .sum_rotate     (contribution_rotate[b]),
+      .sum_close      (contribution_write[b]),
       .sum_luma       (contribution_luma[b]),
       .sum_chroma     (contribution_chroma[b])
     );

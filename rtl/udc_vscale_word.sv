@@ -34,8 +34,8 @@ module udc_vscale_word (
   output logic [19:0]  serial_pixel,
 
   // Partial-sum accumulator
-  input  logic         sum_valid,
-  input  logic         sum_last,
+  input  logic         sum_rotate,
+  input  logic         sum_close,
   input  logic [15:0]  sum_luma,
   input  logic [15:0]  sum_chroma
 );
@@ -113,7 +113,7 @@ module udc_vscale_word (
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (sum_valid && !sum_last) begin
+    if (sum_rotate) begin
       current_word <= rotated_word;
     end else if (word_load) begin
       current_word <= word_zero ? '0 : next_word;
@@ -151,20 +151,28 @@ module udc_vscale_word (
     end
   end
 
+  logic [19:0] serial_next;
+
   always_comb begin
-    serial_pixel = '0;
+    serial_next = '0;
     for (int slot = 0; slot < 12; slot++) begin
-      serial_pixel = serial_pixel | (current_word[20 * slot +: 20] & {20{slot_select[slot]}});
+      serial_next = serial_next | (current_word[20 * slot +: 20] & {20{slot_select[slot]}});
     end
     if (hold_select) begin
-      serial_pixel = hold_pixel;
+      serial_next = hold_pixel;
     end
+  end
+
+  // The pixel is registered here, beside the bank, and crosses to the filter
+  // in a cycle of its own.
+  always_ff @(posedge clk) begin
+    serial_pixel <= serial_next;
   end
 
   // The last sum of a word goes to the write register while the next word
   // moves up, so the accumulator never waits for the port.
   always_ff @(posedge clk) begin
-    if (sum_valid && sum_last) begin
+    if (sum_close) begin
       sram_wdata <= rotated_word;
     end else if (pixel_load) begin
       for (int slot = 0; slot < 12; slot++) begin
