@@ -39,10 +39,6 @@ export ADDER_MAP_FILE      =
 export SYNTH_ARGS          = -noabc -booth
 export SYNTH_SCRIPT        = $(FLOW_ROOT)/flow/synth/udc_synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
-
-# Logic target of a core cycle: 941 ps less clock-to-output, setup,
-# uncertainty and 5% OCV leaves about 745 ps, and wires take a share of it.
-export ABC_DELAY_TARGET_PS = 650
 export SYNTH_HIERARCHICAL  = 0
 
 export CLOCK_GATE_CELL     = ICGx1_ASAP7_75t_R

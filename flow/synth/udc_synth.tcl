@@ -52,16 +52,6 @@ puts "Inferred clock gates: [llength [split [string trim $inferred] "\n"]]"
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-
-# ABC maps all clock domains in one network. Without a delay target its area
-# recovery slows every path to the slowest one, which is a 1.25 ns memory path,
-# so core adders came out as ripple chains. Every mapping pass gets the target.
-set abc_index [lsearch -exact $abc_args -D]
-if { $abc_index >= 0 } {
-  set abc_args [lreplace $abc_args $abc_index [expr {$abc_index + 1}]]
-}
-lset abc_args [expr {[lsearch -exact $abc_args -script] + 1}] $::env(FLOW_ROOT)/flow/synth/abc_speed.script
-lappend abc_args -D $::env(ABC_DELAY_TARGET_PS)
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
