@@ -41,3 +41,27 @@ The worst slack under the implementation SDC was -678 ps. That figure comes
 from the falling-edge ``scan_enable`` sampler of the clock controllers, which
 that SDC times against half a ``core_clk`` cycle because it leaves
 ``scan_enable`` free; the mode SDCs do not time that path.
+
+Setup repair (``make place``) then ran to completion from these lines::
+
+    [INFO RSZ-0094] Found 935 endpoints with setup violations.
+           0* | ... | -677.553 |  -190763.5 |  -111022.8 |    935 | u_occ_mem.shift_sampled$_DFF_N_/D
+        final | ... |    0.063 |  -130080.0 |        0.0 |      0 | u_vscale.g_tap\[1\].u_chroma.low_part\[15\]$_DFF_P_/D
+    [INFO RSZ-0051] Resized 2193 instances: 618 up, 0 up match, 0 down, 1575 VT
+    [INFO RSZ-0040] Inserted 62 buffers.
+
+The reports of the placed database under the mode SDCs, at SS with placement
+parasitics and ideal clocks, give these worst slacks.
+
+==========  ==================  ==================  ==================
+Mode        core_clk setup      mem_clk setup       hold (ideal)
+==========  ==================  ==================  ==================
+func        +0.8 ps             +51.2 ps            +13.4 ps
+capture     +0.8 ps             +51.2 ps            +13.4 ps
+==========  ==================  ==================  ==================
+
+Placed timing therefore meets the core and memory periods in func and
+capture before the clock tree. The design has 108,666 placed instances, of
+which 1,417 (1.3%) are SLVT from the setup repair's threshold swaps. Hold is
+not meaningful before the clock tree. What was not run: the clock tree,
+routing, and timing with extracted parasitics or at the FF corner.

@@ -17,6 +17,7 @@ r2     1a92c22      electrical        flow         -559        -139        \    
                     repair
 r3     a516725      electrical        func         -337        \           \     \         \    39,257       105,852
                     repair
+r3     a516725      setup repair      func         +0.8        0           \     \         \    39,273       105,852
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run

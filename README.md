@@ -24,16 +24,16 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | worst setup slack -337 ps after electrical repair, before setup repair and the clock tree (func SDC); capture not yet measured | r3 |
-| Memory clock 800 MHz | no memory-domain path among the failing endpoints after electrical repair | r3 |
-| About 50,000 placed instances (HTAPS 6 to 10) | 105,852 cells synthesized, 108,642 placed after electrical repair, at HTAPS 6 | r3 |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met after setup repair at placement: worst setup slack +0.8 ps in func and in capture (placement parasitics, ideal clocks, before the clock tree) | r3 |
+| Memory clock 800 MHz | met after setup repair at placement: +51.2 ps in func and capture | r3 |
+| About 50,000 placed instances (HTAPS 6 to 10) | 105,852 cells synthesized, 108,666 placed after setup repair, at HTAPS 6 | r3 |
 | Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 349.5 x 250.8 um, notch 120.8 x 98.6 um, 53.6% of the L's 73,183 um2 core area | r3 |
 | Signals on M1 to M7 | maximum signal layer M7, no pin above it | r3 |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1a92c22 |
 | Coverage 90% of lines and branches | 97.6% of lines, 95.5% of branches | sign-off run, commit 1a92c22 |
 | Setup and hold in every mode at SS and FF | not measured: no clock tree or routing yet | |
 | Skew within 80 ps, insertion within 350 ps per domain and mode | not measured: no clock tree yet | |
-| SLVT at most 35% of cells | 0% before setup repair; not measured after it | r3 |
+| SLVT at most 35% of cells | 1.3% (1,417 of 108,666) after setup repair at placement | r3 |
 | Static IR drop within 3% per rail | not measured: no final database yet | |
 | 16 scan chains within 10% of each other | not stitched yet; 24,196 flops swapped to scan flops | r3 |
 | One netlist simulation per OCC | both OCCs pass on RTL with the kit's cell models (unit bench); no netlist simulation yet | unit bench |
@@ -45,9 +45,10 @@ The design is not signed off. The open items, each with its figure, are in
 
 The flow runs from RTL through placement on the L floorplan at the real
 clock, and `signoff run --early` passes on the placed design in every mode.
-The bench passes all twelve runs. Placed setup timing is not yet within the
-plan's 5% of the period: the vertical scaler and the deinterlacer hold most of
-the failing paths (`runs/r3_place.rst`). Clock trees, scan stitching, routing,
+The bench passes all twelve runs. Placed setup timing meets the core and
+memory periods in func and capture after setup repair, with scan flops, clock
+gates, 5% OCV and the locked uncertainty in (`runs/r3_place.rst`); that is
+before the clock tree and with placement parasitics only. Clock trees, scan stitching, routing,
 GDS, the hand-off views and a whole sign-off run have not been done.
 
 ## Use
