@@ -598,8 +598,14 @@ module udc_deint
 
   always_ff @(posedge clk) begin
     bank_address <= op_write_end ? op_write_word : upper_address;
-    if (op_write) begin
-      bank_wdata[op_write_slot*20 +: 20] <= op_lower;
+
+    // Each slot is written under its own compare. A variable part-select as
+    // the target becomes a negative-offset shift in the Yosys netlist, which
+    // a Verilator build reads as wholly out of range.
+    for (int index = 0; index < 12; index++) begin
+      if (op_write && op_write_slot == 4'(index)) begin
+        bank_wdata[20 * index +: 20] <= op_lower;
+      end
     end
   end
 

@@ -151,9 +151,17 @@ module udc_motion (
 
   always_ff @(posedge clk) begin
     if (centre[4]) begin
-      line_wdata[slot_now*4 +: 4] <= peak;
-      write_slot                  <= slot_now + 3'd1;
-      write_word                  <= write_now ? word_now + 8'd1 : word_now;
+      write_slot <= slot_now + 3'd1;
+      write_word <= write_now ? word_now + 8'd1 : word_now;
+    end
+
+    // Each slot is written under its own compare. A variable part-select as
+    // the target becomes a negative-offset shift in the Yosys netlist, which
+    // a Verilator build reads as wholly out of range.
+    for (int index = 0; index < 8; index++) begin
+      if (centre[4] && slot_now == 3'(index)) begin
+        line_wdata[4 * index +: 4] <= peak;
+      end
     end
   end
 

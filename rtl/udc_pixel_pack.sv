@@ -91,9 +91,15 @@ module udc_pixel_pack
   end
 
   always_ff @(posedge clk) begin
-    if (take && !completes) begin
-      gathered[20 * slot +: 20] <= pixel.data;
+    // Each slot is written under its own compare. A variable part-select as
+    // the target becomes a negative-offset shift in the Yosys netlist, which
+    // a Verilator build reads as wholly out of range.
+    for (int index = 0; index < 3; index++) begin
+      if (take && slot == 2'(index)) begin
+        gathered[20 * index +: 20] <= pixel.data;
+      end
     end
+
     if (take && slot == 2'd0) begin
       gathered_sol   <= pixel.sol;
       gathered_sof   <= pixel.sof;
