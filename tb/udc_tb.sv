@@ -438,6 +438,7 @@ module udc_tb;
   int              min_checked;
   bit              print_figure;
   logic [4:0]      flags_expected;
+  bit              clock_check;
 
   function automatic void fail(string text);
     if (errors < 60) begin
@@ -1272,6 +1273,9 @@ module udc_tb;
     realtime       frame_end;
     bit            raster_steady;
 
+    if (test_mode !== 1'b0) begin
+      return;
+    end
     outputs_seen = outputs_seen + 1;
     name         = $sformatf("output_frame=%0d", out.index);
 
@@ -1328,6 +1332,10 @@ module udc_tb;
         fail($sformatf("%s: input frame %0d appears a second time", name, frame.index));
       end
     end else if (frame_clean(frame)) begin
+      if (out.field != frame.parity[0]) begin
+        fail($sformatf("%s: vout_field %0d, expected parity %0d of input frame %0d", name, out.field,
+                       frame.parity, frame.index));
+      end
       compare_frame(out, frame, name);
     end else if (inside_core_reset(out.sof_time, frame_end)) begin
       check_bars(out, frame.cfg, name);
@@ -1425,6 +1433,87 @@ module udc_tb;
     read_register(REG_STATUS, value);
     if (value[bit_index] !== expected) begin
       fail($sformatf("%s: STATUS[%0d] is %b", when, bit_index, value[bit_index]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Memory domain clocking in the test modes
+  // ---------------------------------------------------------------------------
+
+  // axi_bready is 0 while the memory domain is in reset and 1 after it, so the
+  // test clock edges that it takes to rise after rst_mem_n is released count
+  // the clock edges that reach the domain.
+  task automatic wait_bready(int edges, output int taken);
+    taken = -1;
+    for (int n = 1; n <= edges; n++) begin
+      @(posedge clk_test);
+      #(EDGE_DELAY);
+      if (axi_bready === 1'b1) begin
+        taken = n;
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_mem_clocking();
+    int depth;
+    int after_capture;
+
+    // Functional reset, then shift with the domain on clk_test
+    assert_reset("mem");
+    #(20.0);
+    if (axi_bready !== 1'b0 || axi_rready !== 1'b0 || axi_awvalid !== 1'b0 || axi_arvalid !== 1'b0 ||
+        axi_wvalid !== 1'b0) begin
+      fail("AXI outputs not idle while rst_mem_n is low");
+    end
+    @(posedge clk_test);
+    #(EDGE_DELAY);
+    test_mode   = 1;
+    scan_enable = 1;
+    repeat (4) @(posedge clk_test);
+
+    // Release in shift, with a check between two test clock edges
+    #(EDGE_DELAY);
+    rst_mem_n = 1;
+    #(0.8 * TEST_PERIOD);
+    if (axi_bready !== 1'b0) begin
+      fail("memory domain clocked between clk_test edges in shift");
+    end
+    wait_bready(8, depth);
+    $display("NOTE axi_bready rises on clk_test edge %0d after rst_mem_n in shift", depth);
+    if (depth < 2) begin
+      fail($sformatf("axi_bready rose on clk_test edge %0d after rst_mem_n in shift", depth));
+      return;
+    end
+
+    // Reset again, release and drop scan_enable in one high phase of clk_test.
+    // Capture then gives exactly two memory clock pulses.
+    assert_reset("mem");
+    repeat (4) @(posedge clk_test);
+    #(EDGE_DELAY);
+    if (axi_bready !== 1'b0) begin
+      fail("axi_bready not low after rst_mem_n in shift");
+    end
+    rst_mem_n = 1;
+    #(1.0);
+    scan_enable = 0;
+    #(5.0 * TEST_PERIOD);
+    if (depth > 2 && axi_bready !== 1'b0) begin
+      fail("axi_bready rose in capture, more than two memory clock pulses");
+    end
+
+    // Back to shift in the high phase, so that the next test edge passes
+    @(posedge clk_test);
+    #(EDGE_DELAY);
+    scan_enable = 1;
+    if (axi_bready === 1'b1) begin
+      after_capture = 0;
+    end else begin
+      wait_bready(8, after_capture);
+    end
+    $display("NOTE capture gave %0d memory clock pulses", depth - after_capture);
+    if (after_capture < 0 || depth - after_capture != 2) begin
+      fail($sformatf("capture gave %0d memory clock pulses, expected 2", depth - after_capture));
     end
   endtask
 
@@ -1573,6 +1662,9 @@ module udc_tb;
     end
     if (frames_checked < min_checked) begin
       fail($sformatf("%0d frames compared with the model, at least %0d expected", frames_checked, min_checked));
+    end
+    if (clock_check) begin
+      check_mem_clocking();
     end
 
     $display("SUMMARY test=%s inputs=%0d outputs=%0d mapped=%0d compared=%0d failed=%0d bar_frames=%0d dram_fields=%0d",
@@ -2073,6 +2165,7 @@ module udc_tb;
     s            = base_settings();
     set_raster(s, 48, 24, 55, 27, 2.0, -1);
     min_checked  = 8;
+    clock_check  = 1;
 
     start_video(s, coefs_for(s), null);
     settle();
@@ -2287,6 +2380,7 @@ module udc_tb;
     min_checked         = 1;
     print_figure        = 0;
     flags_expected      = 5'b00000;
+    clock_check         = 0;
     banks[0]            = new();
     banks[1]            = new();
     for (int b = 0; b < 3; b++) begin
