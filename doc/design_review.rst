@@ -140,7 +140,7 @@ The following table gives the findings of the first review.
        registers placed within about 40 um of the pins.
      - ``+test=workload``, ``+test=reset_core`` and ``+test=reset_mem`` with a
        randomly stalling AXI slave and its protocol checks, unit
-       ``udc_field_streams_tb``. Placed timing at SS in flow run r3, where
+       ``udc_field_streams_tb``. Placed timing at SS in flow runs r3 and r4a, where
        every memory-domain path meets 1.25 ns before the clock tree; the
        routed check is not yet covered.
    * - DR-13
@@ -163,9 +163,9 @@ The following table gives the findings of the first review.
        repair. SRAM clock pins hang on the register tree beside their
        drivers, and hold is fixed with delay cells. If 10 taps fall short,
        the planned size is corrected and never padded.
-     - Flow runs r1 to r3 record the counts: about 108,000 cells at the
-       first synthesis with 8 taps, and 105,852 synthesized and 108,666
-       placed with 6 taps. The block is about twice the planned size at the
+     - Flow runs r1 to r4 record the counts: about 108,000 cells at the
+       first synthesis with 8 taps, and 107,178 synthesized and 109,857
+       placed with 6 taps (run r4a). The block is about twice the planned size at the
        smallest tap count, which the plan's rule then fixes at 6.
 
 Two figures of the first plan were corrected without a failing case. Each

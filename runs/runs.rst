@@ -18,6 +18,11 @@ r2     1a92c22      electrical        flow         -559        -139        \    
 r3     a516725      electrical        func         -337        \           \     \         \    39,257       105,852
                     repair
 r3     a516725      setup repair      func         +0.8        0           \     \         \    39,273       105,852
+r4a    638ac51      electrical        func         -318        \           \     \         \    39,617       107,178
+                    repair
+r4a    638ac51      setup repair      func         +0.25       0           \     \         \    39,627       107,178
+r4b    71e8e2d      global place,     \            \           \           \     \         \    39,004       107,178
+                    stopped
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
@@ -28,3 +33,5 @@ started. The records of the runs that decided something are in this folder:
 - ``r2_failing_units.rst``: failing endpoints by unit after electrical repair,
   which set the RTL timing work.
 - ``r3_place.rst``: the reset copies and the horizontal scaler fix against r2.
+- ``r4_place.rst``: the pipelined vertical scaler and deinterlacer, and the ABC
+  delay target that changed nothing.

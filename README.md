@@ -13,7 +13,7 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows run r3 after electrical repair: the L outline with the SDI receiver's notch at the
+The picture shows run r4a after setup repair at placement: the L outline with the SDI receiver's notch at the
 northeast corner, the 13 macros in blue and the standard-cell density in 4 um
 bins.
 
@@ -24,18 +24,18 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met after setup repair at placement: worst setup slack +0.8 ps in func and in capture (placement parasitics, ideal clocks, before the clock tree) | r3 |
-| Memory clock 800 MHz | met after setup repair at placement: +51.2 ps in func and capture | r3 |
-| About 50,000 placed instances (HTAPS 6 to 10) | 105,852 cells synthesized, 108,666 placed after setup repair, at HTAPS 6 | r3 |
-| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 349.5 x 250.8 um, notch 120.8 x 98.6 um, 53.6% of the L's 73,183 um2 core area | r3 |
-| Signals on M1 to M7 | maximum signal layer M7, no pin above it | r3 |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met after setup repair at placement: worst setup slack +0.25 ps in func and in capture (placement parasitics, ideal clocks, before the clock tree) | r4a |
+| Memory clock 800 MHz | met after setup repair at placement: +9.5 ps in func and capture | r4a |
+| About 50,000 placed instances (HTAPS 6 to 10) | 107,178 cells synthesized, 109,857 placed after setup repair, at HTAPS 6 | r4a |
+| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 351.1 x 251.9 um, notch 121.3 x 99.1 um, 53.7% of the L's 73,824 um2 core area after setup repair | r4a |
+| Signals on M1 to M7 | maximum signal layer M7, no pin above it | r4a |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1a92c22 |
 | Coverage 90% of lines and branches | 97.6% of lines, 95.5% of branches | sign-off run, commit 1a92c22 |
 | Setup and hold in every mode at SS and FF | not measured: no clock tree or routing yet | |
 | Skew within 80 ps, insertion within 350 ps per domain and mode | not measured: no clock tree yet | |
-| SLVT at most 35% of cells | 1.3% (1,417 of 108,666) after setup repair at placement | r3 |
+| SLVT at most 35% of cells | 0.7% (815 of 109,857) after setup repair at placement | r4a |
 | Static IR drop within 3% per rail | not measured: no final database yet | |
-| 16 scan chains within 10% of each other | not stitched yet; 24,196 flops swapped to scan flops | r3 |
+| 16 scan chains within 10% of each other | not stitched yet; every flop outside the clock controllers is swapped to a scan flop | r4a |
 | One netlist simulation per OCC | both OCCs pass on RTL with the kit's cell models (unit bench); no netlist simulation yet | unit bench |
 
 ## Status
@@ -47,7 +47,7 @@ The flow runs from RTL through placement on the L floorplan at the real
 clock, and `signoff run --early` passes on the placed design in every mode.
 The bench passes all twelve runs. Placed setup timing meets the core and
 memory periods in func and capture after setup repair, with scan flops, clock
-gates, 5% OCV and the locked uncertainty in (`runs/r3_place.rst`); that is
+gates, 5% OCV and the locked uncertainty in (`runs/r4_place.rst`); that is
 before the clock tree and with placement parasitics only. Clock trees, scan stitching, routing,
 GDS, the hand-off views and a whole sign-off run have not been done.
 
