@@ -38,7 +38,7 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 $(STAMPS)/synth: FORCE
 	$(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth/udc_synth.tcl flow/constraints/udc_flow.sdc,$(DONT_USE))
 $(STAMPS)/floorplan: FORCE
-	$(call stamp,floorplan,$(COMMON_TCL) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl $(FLOW_SDC),)
+	$(call stamp,floorplan,$(COMMON_TCL) flow/scripts/floorplan.tcl flow/scripts/clock_gate_cleanup.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl $(FLOW_SDC),)
 $(STAMPS)/pdn: FORCE
 	$(call stamp,pdn,$(COMMON_TCL) flow/scripts/pdn.tcl,)
 $(STAMPS)/global_place: FORCE

@@ -8,6 +8,7 @@ read_verilog $build_dir/1_synth.v
 link_design $top_module
 read_sdc $flow_sdc
 
+source flow/scripts/clock_gate_cleanup.tcl
 source flow/scripts/scan_swap.tcl
 
 # ------------------------------------------------------------------------------
