@@ -54,4 +54,14 @@ memory-domain path. It gave the same netlist as r4a (107,178 cells and
 36,492.6 um2 both), so the change was reverted and r4b was stopped after
 global placement.
 
+A caveat found after these runs: synthesis had left three inferred clock gates
+on ``core_clk`` with their enable tied high, and OpenSTA passes no edge
+through such a gate. The registers behind them (the horizontal scaler's
+coefficient wait stage among them) were therefore untimed in runs r3 and r4a,
+and so were the paths that start at them, so the slacks above leave those
+paths out. The floorplan
+stage now bypasses such gates (``flow/scripts/clock_gate_cleanup.tcl``), and
+the next placement times them. The flow check showed it as five unconstrained
+gate enables under the implementation SDC.
+
 Not run: the clock tree, routing, extraction and the FF corner.

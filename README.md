@@ -48,7 +48,9 @@ clock, and `signoff run --early` passes on the placed design in every mode.
 The bench passes all twelve runs. Placed setup timing meets the core and
 memory periods in func and capture after setup repair, with scan flops, clock
 gates, 5% OCV and the locked uncertainty in (`runs/r4_place.rst`); that is
-before the clock tree and with placement parasitics only. Clock trees, scan stitching, routing,
+before the clock tree and with placement parasitics only, and the registers
+behind three clock gates with a tied-high enable were untimed in that run. The floorplan stage now bypasses such gates; no placement has been
+run since. Clock trees, scan stitching, routing,
 GDS, the hand-off views and a whole sign-off run have not been done.
 
 ## Use
