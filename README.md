@@ -24,7 +24,7 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met after setup repair at placement: worst setup slack +0.25 ps in func and in capture (placement parasitics, ideal clocks, before the clock tree) | r4a |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met after setup repair at placement: worst setup slack +0.25 ps in func and in capture (placement parasitics, ideal clocks, before the clock tree; registers behind three tied-high clock gates untimed) | r4a |
 | Memory clock 800 MHz | met after setup repair at placement: +9.5 ps in func and capture | r4a |
 | About 50,000 placed instances (HTAPS 6 to 10) | 107,178 cells synthesized, 109,857 placed after setup repair, at HTAPS 6 | r4a |
 | Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 351.1 x 251.9 um, notch 121.3 x 99.1 um, 53.7% of the L's 73,824 um2 core area after setup repair | r4a |
