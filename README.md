@@ -45,7 +45,8 @@ The design is not signed off. The open items, each with its figure, are in
 
 The flow runs from RTL through placement on the L floorplan at the real
 clock, and `signoff run --early` passes on the placed design in every mode.
-The bench passes all twelve runs. Placed setup timing meets the core and
+The bench passes all twelve runs. The mutant check catches 23 of 30 mutants
+over all modules (26 are needed) and 14 of 20 in control logic (enough). Placed setup timing meets the core and
 memory periods in func and capture after setup repair, with scan flops, clock
 gates, 5% OCV and the locked uncertainty in (`runs/r4_place.rst`); that is
 before the clock tree and with placement parasitics only, and the registers
