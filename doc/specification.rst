@@ -680,9 +680,12 @@ edge.
 - The west and centre hold the scalers. Four vertical banks stand in two
   mirrored pairs in the west column, with their pin edges facing a 20 um logic
   channel that holds each bank's word register and serializer. The fifth bank
-  stands east of the upper pair across a 30 um channel for the tap rotation and
-  vertical filter. The two coefficient banks are stacked below the fifth bank,
-  beside the horizontal scaler.
+  stands east of the upper pair across a 30.6 um channel for the tap rotation
+  and vertical filter. The two coefficient banks are stacked below the fifth
+  bank, beside the horizontal scaler. The channel's extra 0.594 um puts the
+  pin edges of that column 1.57 um inside one of the detailed router's 3.99 um
+  boxes, as those of the bank that routed in runs r6 and r7 stand; at 0.98 um
+  the fifth bank's edge stopped the router (runs r6 and r7).
 - Bar insertion, packing, the output FIFO and ``udc_vout`` sit along the west
   edge.
 - The AHB slave and register file sit at the south centre, and each OCC sits

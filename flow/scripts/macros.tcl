@@ -45,7 +45,7 @@ set ring_height   21.6
 set west_strip    30.0
 set pair_channel  20.0
 set pair_gap      30.0
-set tap_channel   30.0
+set tap_channel   30.594
 set edge_keepout  14.0
 
 set site_width 0.054
@@ -81,6 +81,14 @@ put [lindex $line_banks 1] $pair_east_x $pair_top    R0
 put [lindex $line_banks 2] $west_strip  $pair_bottom MY
 put [lindex $line_banks 3] $pair_east_x $pair_bottom R0
 
+# The detailed router works in boxes of seven 0.57 um routing cells (3.99 um)
+# from the die's origin. With the fifth bank's pin edge 0.98 um inside such a
+# box (x = 148.608 um), runs r6 and r7 and a repeat on r7's global route
+# stopped with DRT-0255 on 11 nets along that edge, each entering its box on
+# M4 one routing cell before the pin; vbank1, with the same SRAM and its pin
+# edge 1.58 um inside a box, routed. The channel is therefore 0.594 um (11
+# sites) wider than the 30 um planned, which puts this column's pin edges
+# 1.57 um inside a box.
 set centre_x [expr { $pair_east_x + $bank_width + $tap_channel }]
 put [lindex $line_banks 4] $centre_x $pair_top R0
 
