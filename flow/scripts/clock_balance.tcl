@@ -2,11 +2,14 @@
 # clock_balance.tcl : one insertion target for the five domains
 # ------------------------------------------------------------------------------
 
-# The tree builder balances the branches behind clock gates only coarsely
-# against the free branch of the same domain. Each branch root (a gate's
-# output or the domain's own root) whose sinks arrive early on average is
-# therefore delayed by buffers until it meets the latest branch of its
-# domain.
+# The tree is built without the tree builder's latency balancing, so the
+# branches behind clock gates arrive later than the free registers of the
+# same domain. Each branch (the sinks behind one gate, or the free registers
+# on one leaf net of the domain's own tree) whose sinks arrive early on
+# average is therefore delayed by buffers until it meets the domain's target:
+# the latest branch mean below which 97% of the domain's sinks lie. Branches
+# later than that are left as they are and listed, so that one far branch
+# does not set the insertion of the whole domain.
 #
 # In shift every domain runs on test_clk, so each functional crossing becomes
 # a same-clock hold path. The smaller domains are then delayed at their root,
@@ -95,13 +98,41 @@ proc branch_root {iterm} {
   return $net
 }
 
-proc branch_sinks {clock} {
+# A sink whose branch root is the domain's root is a free register. Free
+# registers share leaf nets with the gates, so each leaf's free registers
+# form a branch of their own, keyed 'free:' and the leaf net's name.
+proc branch_sinks {clock root_net} {
   set branches [dict create]
   foreach pin [domain_sinks $clock] {
     set iterm [sta::sta_to_db_pin $pin]
-    dict lappend branches [[branch_root $iterm] getName] $pin
+    set top [branch_root $iterm]
+    if { [$top getName] eq $root_net } {
+      dict lappend branches "free:[[$iterm getNet] getName]" $pin
+    } else {
+      dict lappend branches [$top getName] $pin
+    }
   }
   return $branches
+}
+
+# The latest branch mean that 97% of the domain's sinks reach.
+proc domain_target {means branches} {
+  set rows {}
+  set total 0
+  dict for {net mean} $means {
+    set count [llength [dict get $branches $net]]
+    lappend rows [list $mean $count]
+    incr total $count
+  }
+  set covered 0
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row mean count
+    incr covered $count
+    if { $covered >= 0.97 * $total } {
+      return $mean
+    }
+  }
+  return [lindex [lsort -real -index 0 $rows] end 0]
 }
 
 proc mean_arrival {pins} {
@@ -113,6 +144,34 @@ proc mean_arrival {pins} {
 }
 
 # Buffers go in at the branch root, between the gate and the branch's tree.
+# A free branch gets its first buffer between its leaf net and its own
+# registers only; the buffer's output net is then the branch's net, and
+# later buffers go in at its root like those of a gated branch.
+proc delay_free_branch {leaf_name pins tag} {
+  global balance_cell
+  set block [ord::get_db_block]
+  set leaf [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  if { [$leaf getName] ne $leaf_name } {
+    error "clock_balance: free branch of $leaf_name now hangs on [$leaf getName]"
+  }
+  set driver [$leaf getFirstOutput]
+  if { $driver eq "NULL" } {
+    error "clock_balance: leaf $leaf_name has no driving cell"
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer \
+    -buffer_cell $balance_cell \
+    -net [$leaf getName] \
+    -load_pins $pins \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name "clock_balance_${tag}" \
+    -net_name "clock_balance_${tag}_net"
+  # insert_buffer may append a number to the net name, so the new net is
+  # read back from the registers' pins.
+  return [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getName]
+}
+
 proc delay_branch {net_name count tag} {
   global balance_cell
   set block [ord::get_db_block]
@@ -141,27 +200,31 @@ proc delay_branch {net_name count tag} {
 set branch_buffers 0
 set branch_index 0
 foreach {clock root} $domain_roots {
-  set branches [branch_sinks $clock]
+  set root_net [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]
+  set branches [branch_sinks $clock [$root_net getName]]
   set means [dict create]
-  set latest 0.0
   dict for {net pins} $branches {
-    set mean [mean_arrival $pins]
-    dict set means $net $mean
-    set latest [expr { max($latest, $mean) }]
+    dict set means $net [mean_arrival $pins]
+  }
+  set latest [domain_target $means $branches]
+  dict for {net mean} $means {
+    if { $mean > $latest + $balance_tolerance } {
+      utl::report [format "  %-10s late branch %-28s %5d sinks, %6.1f ps, left as built" \
+        $clock $net [llength [dict get $branches $net]] $mean]
+    }
   }
 
-  # The branch at the domain's root holds the whole domain, which is
-  # balanced against the other domains below.
-  set root_net [[[[ord::get_db_block] findInst $root] findITerm Y] getNet]
   set delayed 0
   dict for {net mean} $means {
-    if { $net eq [$root_net getName] } {
-      continue
-    }
     set pins [dict get $branches $net]
     set added 0
+    set branch_net $net
     while { $latest - [mean_arrival $pins] > $balance_tolerance && $added < $balance_limit } {
-      delay_branch $net 1 "b${branch_index}_$added"
+      if { [string match free:* $branch_net] } {
+        set branch_net [delay_free_branch [string range $branch_net 5 end] $pins "b${branch_index}_$added"]
+      } else {
+        delay_branch $branch_net 1 "b${branch_index}_$added"
+      }
       incr added
     }
     if { $added > 0 } {

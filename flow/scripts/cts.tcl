@@ -41,6 +41,45 @@ utl::report "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# Clock cells are SLVT, as the plan asks. Synthesis maps every clock gate to
+# ICGx1 RVT, whose slow edge (some 60 ps and 110 ps of slew behind the
+# controllers) starts each gated branch; each gate becomes ICGx2 SLVT, and
+# the controllers' gates and merge gates, which drive a whole domain,
+# ICGx4 and OR2x6 SLVT. The masters keep their pins, and the widths are
+# legalized with the rest in the repair stage.
+set clock_gate_swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set controller [regexp {^u_(occ|mux)_} [$inst getName]]
+  if { $master eq "ICGx1_ASAP7_75t_R" } {
+    set new_master [expr { $controller ? "ICGx4_ASAP7_75t_SL" : "ICGx2_ASAP7_75t_SL" }]
+  } elseif { $controller && $master eq "OR2x2_ASAP7_75t_R" } {
+    set new_master OR2x6_ASAP7_75t_SL
+  } else {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new_master]
+  incr clock_gate_swaps
+}
+utl::report "Clock gates and merge gates moved to SLVT: $clock_gate_swaps"
+
+# The wider cells are made legal now, with the repair stage's padding, since
+# the controllers' cells are fixed below and the later legalization cannot
+# move them off their neighbours.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# The tree builder moves the cell that drives a tree to the middle of its
+# sinks, and repair then buffers the wire back to the controller in LVT
+# (runs r6 and r7: the core merge gate moved about 160 um and the wire took
+# some 130 ps). The controllers' cells stay at their pins instead, and the
+# tree's own SLVT buffers carry the trunk.
+foreach inst [$block getInsts] {
+  if { [regexp {^u_(occ|mux)_} [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set root_buffer   BUFx16f_ASAP7_75t_SL
 foreach cell [concat $clock_buffers $root_buffer] {
@@ -53,25 +92,27 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
   -sink_clustering_max_diameter 50 \
-  -balance_levels \
+  -no_insertion_delay \
   -repair_clock_nets
 
 # ------------------------------------------------------------------------------
 # Controller flops off the delay chains
 # ------------------------------------------------------------------------------
 
-# The tree builder counts everything behind a clock gate as the gate's own
-# insertion delay and pads the free registers of the same net to match. That
-# balances each domain's gated and free registers, but at the clock ports it
-# puts some 740 ps of delay buffers in front of the controllers' own flops,
-# whose only partner is the gate they drive. Those chains are taken out.
+# With its latency balancing on, the tree builder counts everything behind a
+# clock gate as the gate's own insertion delay and pads the free registers of
+# the same net to match: in runs r6 and r7 that put some 740 ps of delay
+# buffers in front of the controllers' own flops and about 170 ps in front of
+# the gates of the core tree. The tree is now built with -no_insertion_delay
+# and the branches are balanced by clock_balance.tcl in the repair stage;
+# any delay chain in front of a controller's flop is still taken out here.
 set bypassed 0
 foreach inst [$block getInsts] {
   if { ![regexp {^u_(occ|mux)_} [$inst getName]] } {
     continue
   }
   set clock_pin [$inst findITerm CLK]
-  if { $clock_pin eq "NULL" || [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" } {
+  if { $clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set net [$clock_pin getNet]
