@@ -12,9 +12,12 @@ apply_dont_use
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# A quarter of each layer is held back, as the platform does, so that the
-# detailed router has room at pins and around the SRAMs.
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
+# Part of each layer is held back so that the detailed router has room at
+# pins and around the SRAMs. With a quarter held back, as the platform does,
+# run r8's tree database (21,090 hold and 3,778 balance buffers) still had
+# overflow after 26 of the 50 extra iterations, about 30 minutes in; with
+# 0.15 it routed with no overflow after 6, at 18.5% of the resources.
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.15
 
 global_route \
   -congestion_iterations 50 \
