@@ -52,7 +52,7 @@ $(STAMPS)/cts: FORCE
 $(STAMPS)/cts_repair: FORCE
 	$(call stamp,cts_repair,$(COMMON_TCL) flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/clock_balance.tcl $(FLOW_SDC),)
 $(STAMPS)/global_route: FORCE
-	$(call stamp,global_route,$(COMMON_TCL) flow/scripts/global_route.tcl $(FLOW_SDC),)
+	$(call stamp,global_route,$(COMMON_TCL) flow/scripts/global_route.tcl flow/scripts/sram_pin_tracks.tcl $(FLOW_SDC),)
 $(STAMPS)/detail_route: FORCE
 	$(call stamp,detail_route,$(COMMON_TCL) flow/scripts/detail_route.tcl,)
 $(STAMPS)/eco: FORCE

@@ -12,6 +12,8 @@ apply_dont_use
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
+source flow/scripts/sram_pin_tracks.tcl
+
 # Part of each layer is held back so that the detailed router has room at
 # pins and around the SRAMs. With a quarter held back, as the platform does,
 # run r8's tree database (21,090 hold and 3,778 balance buffers) still had
