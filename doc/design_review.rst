@@ -156,7 +156,10 @@ The following table gives the findings of the first review.
        the common target comes from a trial tree at the floorplan stage.
      - ``make clock-report`` (``scripts/clock_report.tcl``) per domain in
        ``func``, ``shift`` and ``capture`` at SS and FF after the tree. The
-       check fails in run r6: insertion is about 900 ps, against 350 ps.
+       check fails in run r6: insertion is about 900 ps, against 350 ps. In
+       run r8 (tree built without the builder's padding, estimated
+       parasitics) skew passes everywhere (at most 73.9 ps) and insertion
+       still fails: 410 to 594 ps at SS in func, 573 to 747 ps in shift.
    * - DR-14
      - medium
      - Hold buffering on the 2,427 data and control inputs of the SRAMs adds

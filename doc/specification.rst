@@ -823,17 +823,19 @@ together near x = 110 um. The SRAM clock pins hang on the register tree beside
 the registers that drive them, not on a separate macro tree.
 
 The trees are built by OpenROAD's tree builder from SLVT buffers (BUFx4,
-BUFx8 and BUFx12f, with BUFx16f at the roots). Each clock controller and test
-mux is placed inside the core edge at its functional clock pin. The tree
-builder pads the free registers of a domain to match the branches behind its
-clock gates, and the padding that it also puts in front of the controllers'
-own flops is removed. After the tree, each gated branch whose mean arrival is
-more than 12 ps early is delayed at its root, and each domain is delayed at
-its root to the common target, which is the slowest domain's mean
-insertion. The SRAM clock pins are taken off before the tree and then each
-gets a copy of the leaf buffer that clocks the registers driving it, placed
-beside the pin. The scan chains are regrouped by clock leaf once the tree
-exists, so that most links join two flops of one leaf.
+BUFx8 and BUFx12f, with BUFx16f at the roots), without its latency
+balancing. Every clock gate is ICGx2 SLVT, and each clock controller's and
+test mux's gates and merge gate are ICGx4 and OR2x6 SLVT, placed inside the
+core edge at the functional clock pin and fixed there before the tree. After
+the tree, each branch of a domain (the sinks behind one clock gate, or the
+free registers on one leaf net) whose mean arrival is more than 12 ps early
+is delayed by SLVT buffers to the latest branch mean that 97% of the domain's
+sinks reach, and each domain is then delayed at its root to the common
+target, which is the slowest domain's mean insertion. The SRAM clock pins are
+taken off before the tree and then each gets a copy of the leaf buffer that
+clocks the registers driving it, placed beside the pin. The scan chains are
+regrouped by clock leaf once the tree exists, so that most links join two
+flops of one leaf.
 
 The double-width rule on the core trunk is not applied yet, and the router
 chooses the trunk's layers.

@@ -31,6 +31,10 @@ r6     2959a0b      global route      flow         -213.9      -7.06       -294 
 r6     2a3126a      detailed route,   flow         \           \           \     \         \    43,030       106,628
                     stopped
 r7     b59edde      global route      flow         -208.4      -6.19       -297  0         \    42,470       106,628
+r8     3ef558e      setup repair      func         +0.70       0           \     \         \    39,582       106,466
+r8     4c3b344      global route      flow         -47.1       -6.08       -108  0         \    42,521       106,466
+r8     4c3b344      detailed route,   flow         \           \           \     \         \    42,521       106,466
+                    stopped
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
@@ -48,3 +52,6 @@ started. The records of the runs that decided something are in this folder:
 - ``r6_first_pass.rst``: the first pass through scan, clock trees and
   routing, where detailed routing stopped at an SRAM pin edge, and run r7,
   which regrouped the chains and buffered the SRAM clock pins.
+- ``r8_full_pass.rst``: the trees rebuilt without the tree builder's padding,
+  with SLVT gates and balanced free registers, global routing with 15% held
+  back, and the SRAM pin edges that stop detailed routing.

@@ -1,0 +1,109 @@
+==================================================
+Run r8: Clock Trees Rebuilt and First Routed Pass
+==================================================
+
+Run r8 ran the whole flow in a clean checkout of commit 1bcde34's RTL with the
+flow of commits b8f72fc, 3ef558e and 4c3b344: synthesis through placement and
+the clock tree from the first two, global routing (and everything after it)
+from the third, whose only change is the layer adjustment of global routing.
+Threads were pinned at 4 up to global routing and 14 for detailed routing.
+
+1 Synthesis and placement
+=========================
+
+Synthesis gave 106,466 cells (36,433 um2). The floorplan inserted 4,746
+endcaps and 3,004 tap cells. The stitch gave 16 chains of 1,574 and 1,575
+flops (25,187 scan flops) with four lockup latches, as in r6. After setup
+repair at placement the func and capture SDCs gave +0.70 ps of setup slack
+and +13.21 ps of hold slack (placement parasitics, ideal clocks), at a design
+area of 39,582 um2.
+
+2 Clock trees
+=============
+
+The tree was built with ``-no_insertion_delay``, with every clock gate as
+ICGx2 SLVT and the controllers' gates and merge gates as ICGx4 and OR2x6 SLVT,
+fixed at their pins (396 cells changed). No delay chain was found in front of
+the controllers' own flops.
+
+The scan links were regrouped by clock leaf (15,937 links moved), and
+``clock_balance.tcl`` then delayed the early branches of each domain, now
+with the free registers of each leaf as branches of their own::
+
+    core_clk    578 branches,  575 delayed, latest mean 685.8 ps
+    mem_clk      88 branches,   85 delayed, latest mean 464.3 ps
+    Balance buffers on branches: 3778
+    Common insertion target 684.0 ps
+    Balance buffers on mem_clk: 10, vin_clk: 8, vout_clk: 9, fabric_clk: 12
+
+These means are the later of the functional and test clock arrivals at SS on
+placement parasitics, with the 5% derate; the test clock's path to a
+controller is some 120 ps longer than the functional one. On run r7's
+placement the same cells without the tree builder's padding had given a core
+path from ``clk_core`` to the merge gate's output of 94 ps against 316 ps,
+and a mean core arrival of 666 ps against 892 ps before root balancing.
+
+Setup repair after the tree started from 440 failing endpoints and left one,
+the memory controller's falling-edge ``scan_enable`` sampler at -73.8 ps.
+Hold repair started from 17,497 failing endpoints (worst -129.6 ps, at the
+video-in pin registers) and inserted 21,090 hold buffers before it stopped at
+its limit with -87.6 ps (RSZ-0064). After legalization the stage reported
+setup WNS -20.6 ps (TNS -23 ps) and hold WNS -90.9 ps at a design area of
+42,521 um2 (50%).
+
+The project's own measurements on this tree database (parasitics estimated
+from placement, since no routed SPEF exists yet; ``runs/r8_clock_report.txt``
+holds the whole clock report):
+
+- Skew is within 80 ps in every domain, mode and corner: at most 73.9 ps
+  (``vout`` in shift at SS), against 207 ps in run r6.
+- Insertion still misses 350 ps: at SS 410 to 594 ps in func and capture and
+  573 to 747 ps in shift, where the test clock's longer path counts; at FF
+  273 to 385 ps in func (fabric, mem and vin pass) and 390 to 490 ps in shift.
+  Run r6 gave 566 to 1,077 ps.
+- SLVT is 5.95% of the logic cells (8,227 of 138,341), against 35%.
+- Utilization over the L's core is 57.65% (cells, taps and macros,
+  42,521 um2), in a die of 350.784 x 251.910 um.
+
+The netlist simulations ran on a netlist written from this tree database
+(taps left out), since the new clock cells and the regrouped chains are in
+it: both OCC simulations passed (32 captures each, first pulse at most 14.1
+and 15.6 ns after ``scan_enable`` falls), the four-state reset simulation
+passed, and the scan shift simulation passed through all 16 chains (lengths
+1,574 and 1,575, 6,775 shift cycles, seed 1).
+
+3 Global route
+==============
+
+With a quarter of each layer held back, global routing still had overflow
+after 26 of its 50 extra iterations, some 30 minutes in, and was stopped.
+With 15% held back (commit 4c3b344) it routed with no overflow after six
+extra iterations in four minutes::
+
+    Total         10040853       1860418           18.53%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1310513 um
+
+On global-route parasitics the implementation SDC gave setup WNS -47.1 ps
+(TNS -6.08 ns) and hold WNS -107.9 ps at SS and FF.
+
+4 Detailed route, first attempt
+===============================
+
+Detailed routing with 14 threads passed the fifth vertical bank's pin edge,
+which had stopped runs r6 and r7, but stopped at the end of the first
+iteration with DRT-0255 on 11 nets at the line bank's pin edge, all in the
+routing boxes starting at x = 315.21 um, about 40 minutes in::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net u_deint.bank_rdata\[3\] in worker of routeBox ( 315210 63840 ) ( 319200 67830 ).
+    [ERROR DRT-0255] Maze Route cannot find path of net net9034 in worker of routeBox ( 315210 143640 ) ( 319200 147630 ).
+
+Run r7 had routed that edge, so the offset of a pin edge inside the router's
+boxes, which commit b8f72fc changed for the fifth bank, is not the cause by
+itself. What the failing edges share is the 256x256 SRAM's pin pattern: its
+24 nm M4 pins lie off the M4 tracks (6 nm at the vertical banks, 36 nm at
+the line bank) and 24 nm in front of the macro's own M4 supply stripes, so
+each pin needs a jog right at the edge, and the nets that fail enter their
+box on M4 one routing cell before the pin. Commit 71f5291 moves each SRAM by
+at most half a track pitch in y before global routing so that its pins lie
+on tracks (9 of the 13 moved, by 6 to 18 nm), and global and detailed
+routing were run again from the tree database.

@@ -24,20 +24,20 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met at placement (+1.08 ps, ideal clocks); after the clock tree and on global-route parasitics -208 ps under the implementation SDC, 383 failing setup endpoints | r6, r7 |
-| Memory clock 800 MHz | met at placement (+41.8 ps); -23 ps on global-route parasitics | r6, r7 |
-| Hold at SS and FF | 2,417 failing endpoints on global-route parasitics, worst -297 ps (video-in pin registers), after 24,353 hold buffers | r7 |
-| About 50,000 placed instances (HTAPS 6 to 10) | 106,628 cells synthesized and 109,621 placed at HTAPS 6; 148,683 after the clock tree and hold repair | r6, r7 |
-| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 350.9 x 251.9 um; L core area 73,790 um2; 58.3% utilization after the clock tree | r6 |
-| Signals on M1 to M7 | global route on M2 to M7 with no overflow, 20.9% of the tracks used | r7 |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met at placement (+0.70 ps, ideal clocks); after the tree one failing setup endpoint (the memory controller's scan_enable sampler, -73.8 ps); -49.1 ps on global-route parasitics under the implementation SDC (TNS -3.23 ns) | r8 |
+| Memory clock 800 MHz | met at placement; see the core clock row for global route | r8 |
+| Hold at SS and FF | -107.9 ps on global-route parasitics, after 21,090 hold buffers | r8 |
+| About 50,000 placed instances (HTAPS 6 to 10) | 106,466 cells synthesized; 148,125 cells with taps after the clock tree and hold repair | r8 |
+| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 350.784 x 251.910 um; 57.65% utilization over the L's core after the clock tree (42,521 um2 of cells, taps and macros) | r8 |
+| Signals on M1 to M7 | global route on M2 to M7 with no overflow, 18.5% of the resources used | r8 |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1bcde34 |
 | Coverage 90% of lines and branches | 97.6% of lines, 95.8% of branches | sign-off run, commit 1bcde34 |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | missed: insertion 566 to 1,077 ps in every domain, mode and corner; core skew 207 ps, set by one SRAM clock pin (fixed in r7) | r6 |
-| SLVT at most 35% of cells | 3.6% (5,295 of 146,626 logic cells) after the clock tree | r6 |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | skew met everywhere (at most 73.9 ps); insertion missed: 410 to 594 ps at SS in func, 573 to 747 ps in shift, 273 to 385 ps at FF in func (estimated parasitics, `runs/r8_clock_report.txt`) | r8 |
+| SLVT at most 35% of cells | 5.95% (8,227 of 138,341 logic cells) after the clock tree | r8 |
 | Static IR drop within 3% per rail | not measured: no final database | |
-| 16 scan chains within 10% of each other | 16 chains of 1,574 and 1,575 flops; the shift simulation passes through every chain | r6 |
-| One netlist simulation per OCC | both pass, 32 drops each in both halves of `test_clk` at eight PLL phases | r6 stitched netlist |
-| No control output unknown after reset | passes on the netlist of commit 1bcde34; r6's netlist predates the fix and shows `axi_wlast` unknown | commit 1bcde34 |
+| 16 scan chains within 10% of each other | 16 chains of 1,574 and 1,575 flops; the shift simulation passes through every chain (6,775 shift cycles, seed 1) | r8, tree netlist |
+| One netlist simulation per OCC | both pass on run r8's tree netlist, 32 captures each in both halves of `test_clk` | r8, tree netlist |
+| No control output unknown after reset | passes on run r8's tree netlist | r8, tree netlist |
 
 ## Status
 
