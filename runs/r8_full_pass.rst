@@ -107,3 +107,47 @@ box on M4 one routing cell before the pin. Commit 71f5291 moves each SRAM by
 at most half a track pitch in y before global routing so that its pins lie
 on tracks (9 of the 13 moved, by 6 to 18 nm), and global and detailed
 routing were run again from the tree database.
+
+5 Detailed route, second attempt
+================================
+
+With the SRAMs moved onto the M4 tracks (9 of 13, by 6 to 18 nm; commit
+71f5291), global routing again had no overflow after six extra iterations
+(18.53% of the resources; setup WNS -49.1 ps, TNS -3.23 ns, hold WNS
+-107.9 ps at SS and FF). Detailed routing with 14 threads then completed its
+first iteration in 46 minutes with no DRT-0255 at any SRAM edge, the first
+run to do so. It left 43,110 violations, most of them on M2, where the hold
+buffers and the cells' pins crowd the lowest routing layer::
+
+    [INFO DRT-0199]   Number of violations = 43110.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    486      0    367      0     35      0      6      0
+    EOL                  0   2198      0    482      0    244      0     13      0      3      0      0
+    Metal Spacing      229   1095      0   3000      0    817      0    261      0     27      0      0
+    Recheck             21   6755      0   4264      0   1038      0    194      0     30      0      3
+    Short                0   4200    138   1311     33    651     46    277     10    104      4      5
+    eolKeepOut           0  11730      0   1663      0   1239      0    111      0     18      0      0
+    Total wire length = 1070515 um.
+
+The second iteration reached a fifth of its boxes in 17 minutes and 30% in
+21 minutes (32,278 violations), with the router at 44.3 GB of the machine's
+47 GB. With tens of thousands of violations left the route needed several
+more such iterations, and the final database, GDS, views and the whole
+sign-off run after it, so the run was stopped there, 67 minutes into
+detailed routing.
+
+6 What r8 leaves for the next run
+=================================
+
+- The SRAM edge fault is gone from the first iteration; whether the route
+  converges is open. The next run starts detailed routing early and lets it
+  run to the end.
+- Most violations sit on M2 (eolKeepOut, shorts, end-of-line and rechecks).
+  The block carries 21,090 hold buffers and 3,778 balance buffers at 57.65%
+  utilization of the L, and 15% instead of 25% of each layer was held back
+  in global routing to remove overflow. Fewer hold buffers (the video-in and
+  scan paths' budgets), or room at M2 by a layer-specific adjustment, are the
+  causes to work on; neither was tried in r8.
+- Insertion is still 410 to 594 ps at SS in func against 350 ps, set by the
+  depth of the domain tree above each clock gate's own branch.
+

@@ -45,17 +45,23 @@ The design is not signed off, and RTL freeze has not been declared. The open
 items, each with its figure, are in `signoff/pending`.
 
 The flow runs from RTL through scan stitching, clock trees, timing repair and
-global routing with no overflow. Detailed routing stops with DRT-0255 at the
-pin edge of one 256x256 bank, `u_vscale.u_vbank4`, in runs r6 and r7; cutting
-the M5 straps beside that edge did not cure it, and the cause is not yet
-known (`runs/r6_first_pass.rst`). No routed GDS exists yet, so neither the
-whole sign-off run nor the hand-off views have been made, and the IR drop is
-not measured.
+global routing with no overflow (run r8, `runs/r8_full_pass.rst`). Detailed
+routing had stopped with DRT-0255 at the pin edge of a 256x256 bank in every
+run before: at `u_vscale.u_vbank4` in runs r6 and r7 and, with that bank
+moved, at the line bank in r8's first route. The banks' M4 pins lay off the
+M4 tracks; since commit 71f5291 each SRAM is moved onto the tracks before
+global routing, and r8's second route then finished its first iteration with
+no DRT-0255, leaving 43,110 violations, most of them on M2. Its second
+iteration was stopped after 17 minutes at about a fifth of its boxes, with
+the router at 43.7 GB of the machine's 47 GB, so no routed database, GDS,
+hand-off views or whole sign-off run exist yet, and the IR drop is not
+measured.
 
-The clock trees miss the specification. Every domain's insertion is about
-900 ps against 350 ps, because the tree builder stacks the clock gates' tree
-and their branches, and the 5% derate over that depth costs about 24,000 hold
-buffers. Bringing the insertion down is the next work on the tree.
+The clock trees are now built without the tree builder's latency padding,
+from SLVT clock gates, with the free registers of each leaf balanced as
+branches of their own. On r8's tree database skew is within 80 ps in every
+domain, mode and corner (at most 73.9 ps), but insertion still misses
+350 ps (410 to 594 ps at SS in func); hold repair inserted 21,090 buffers.
 
 The bench passes all twelve runs, and the mutant check catches 26 of 30
 mutants over all modules and 15 of 20 in control logic. `signoff run --early`
