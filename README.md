@@ -13,9 +13,11 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows run r7 after the clock tree and hold repair: the L outline
-with the SDI receiver's notch at the northeast corner, the 13 macros in blue
-and the standard-cell density in 4 um bins.
+The picture shows run r8's global-route database, after the clock tree and
+hold repair and with the SRAMs on the M4 tracks: the L outline with the SDI
+receiver's notch at the northeast corner, the 13 macros in blue and the
+standard-cell density in 4 um bins, drawn by `flow/scripts/layout_picture.py`
+from its DEF.
 
 ## Targets and results
 
