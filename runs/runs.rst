@@ -35,7 +35,13 @@ r8     3ef558e      setup repair      func         +0.70       0           \    
 r8     4c3b344      global route      flow         -47.1       -6.08       -108  0         \    42,521       106,466
 r8     4c3b344      detailed route,   flow         \           \           \     \         \    42,521       106,466
                     stopped
+r8     71f5291      global route      flow         -49.1       -3.23       -108  0         \    42,521       106,466
+r8     71f5291      detailed route,   flow         \           \           \     \         \    42,521       106,466
+                    stopped
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
+
+Run r8's second detailed route was stopped in its second iteration; its
+first iteration left 43,110 violations and no DRT-0255.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
