@@ -150,4 +150,10 @@ detailed routing.
   causes to work on; neither was tried in r8.
 - Insertion is still 410 to 594 ps at SS in func against 350 ps, set by the
   depth of the domain tree above each clock gate's own branch.
+- Of the 21,162 hold buffers in the tree database, 10,858 drive a scan flop's
+  SI pin directly and 2,275 drive another hold buffer, against 1,891 at SRAM
+  inputs, 1,532 at D pins and 4,605 at other logic (counted by what each
+  buffer's output net drives). The scan links, already grouped by clock leaf,
+  carry most of them, so the SI path's hold at FF against the repair's 15 ps
+  margin is the first thing to measure.
 
