@@ -31,7 +31,12 @@ foreach pattern $slvt_patterns {
 }
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+# Hold is repaired to 5 ps above the SDC's 10 ps hold uncertainty, as in the
+# routed ECO. On run r8's tree database a 15 ps margin flagged 17,497
+# endpoints, most of them scan links a few ps short, and stopped at the
+# buffer limit after 21,090 buffers with -87.6 ps left; 5 ps flagged 5,549
+# and repaired them all with 11,403 buffers (-5.1 ps after legalization).
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 apply_dont_use
 
 detailed_placement
