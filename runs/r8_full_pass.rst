@@ -155,8 +155,7 @@ detailed routing.
   inputs, 1,532 at D pins and 4,605 at other logic (counted by what each
   buffer's output net drives). The scan links, already grouped by clock leaf,
   carry most of them. A repeat of the repair stage on r8's tree database
-  with a hold margin of 5 ps instead of 15 (commit after this record's
-  first version) flagged 5,549 endpoints instead of 17,497 and repaired all
+  with a hold margin of 5 ps instead of 15 (commit 401012f) flagged 5,549 endpoints instead of 17,497 and repaired all
   of them with 11,403 buffers, leaving -5.07 ps after legalization (against
   21,090 buffers and -90.9 ps), at a design area of 41,816 um2 against
   42,521; setup was unchanged at -20.6 ps. The next run takes that margin.

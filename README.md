@@ -28,7 +28,7 @@ measured figures. Each figure names the run that made it (see `runs/`).
 |---|---|---|
 | Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met at placement (+0.70 ps, ideal clocks); after the tree one failing setup endpoint (the memory controller's scan_enable sampler, -73.8 ps); -49.1 ps on global-route parasitics under the implementation SDC (TNS -3.23 ns) | r8 |
 | Memory clock 800 MHz | met at placement; see the core clock row for global route | r8 |
-| Hold at SS and FF | -107.9 ps on global-route parasitics, after 21,090 hold buffers | r8 |
+| Hold at SS and FF | -107.9 ps on global-route parasitics, after 21,090 hold buffers at a 15 ps margin; a repeat of the repair with a 5 ps margin (commit 401012f) repaired every endpoint with 11,403 buffers, -5.07 ps after legalization | r8 |
 | About 50,000 placed instances (HTAPS 6 to 10) | 106,466 cells synthesized; 148,125 cells with taps after the clock tree and hold repair | r8 |
 | Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 350.784 x 251.910 um; 57.65% utilization over the L's core after the clock tree (42,521 um2 of cells, taps and macros) | r8 |
 | Signals on M1 to M7 | global route on M2 to M7 with no overflow, 18.5% of the resources used | r8 |
@@ -63,7 +63,8 @@ The clock trees are now built without the tree builder's latency padding,
 from SLVT clock gates, with the free registers of each leaf balanced as
 branches of their own. On r8's tree database skew is within 80 ps in every
 domain, mode and corner (at most 73.9 ps), but insertion still misses
-350 ps (410 to 594 ps at SS in func); hold repair inserted 21,090 buffers.
+350 ps (410 to 594 ps at SS in func). Hold repair inserted 21,090 buffers and
+stopped at its limit; with its margin cut from 15 to 5 ps it needs 11,403.
 
 The bench passes all twelve runs, and the mutant check catches 26 of 30
 mutants over all modules and 15 of 20 in control logic. `signoff run --early`
