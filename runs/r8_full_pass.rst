@@ -159,4 +159,11 @@ detailed routing.
   of them with 11,403 buffers, leaving -5.07 ps after legalization (against
   21,090 buffers and -90.9 ps), at a design area of 41,816 um2 against
   42,521; setup was unchanged at -20.6 ps. The next run takes that margin.
+  Routed globally with the committed script (15% held back), that database
+  had no overflow after six extra iterations (18.36% of the resources,
+  1,293,740 um of wire, 1,092,770 vias against 1,141,673), with setup WNS
+  -39.3 ps (TNS -4.90 ns) and hold WNS -20.4 ps at SS and FF, against
+  -49.1 ps and -107.9 ps. With a quarter held back it still had overflow
+  after 12 extra iterations and was stopped, so the fewer hold buffers alone
+  do not bring back the platform's adjustment.
 
