@@ -685,7 +685,10 @@ edge.
   bank, beside the horizontal scaler. The channel's extra 0.594 um puts the
   pin edges of that column 1.57 um inside one of the detailed router's 3.99 um
   boxes, as those of the bank that routed in runs r6 and r7 stand; at 0.98 um
-  the fifth bank's edge stopped the router (runs r6 and r7).
+  the fifth bank's edge stopped the router (runs r6 and r7). Run r8 showed
+  that this offset is not the whole cause, since the line bank's edge then
+  stopped the router; before global routing each SRAM is also moved by at
+  most 24 nm in y so that its M4 pins lie on the M4 tracks.
 - Bar insertion, packing, the output FIFO and ``udc_vout`` sit along the west
   edge.
 - The AHB slave and register file sit at the south centre, and each OCC sits

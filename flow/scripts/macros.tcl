@@ -88,7 +88,9 @@ put [lindex $line_banks 3] $pair_east_x $pair_bottom R0
 # M4 one routing cell before the pin; vbank1, with the same SRAM and its pin
 # edge 1.58 um inside a box, routed. The channel is therefore 0.594 um (11
 # sites) wider than the 30 um planned, which puts this column's pin edges
-# 1.57 um inside a box.
+# 1.57 um inside a box. Run r8 then stopped at the line bank's edge instead,
+# so the offset is not the whole cause: sram_pin_tracks.tcl also moves each
+# SRAM onto the M4 tracks before global routing.
 set centre_x [expr { $pair_east_x + $bank_width + $tap_channel }]
 put [lindex $line_banks 4] $centre_x $pair_top R0
 
