@@ -145,11 +145,16 @@ $(FINAL)/klayout.lyt: $(FINAL)/udc.odb
 	  --reference-dir $(abspath $(FINAL)) \
 	  --map-files $(wildcard $(PLATFORM_DIR)/*map)
 
+# KLayout loses the end extension of a wire that the router ends with a
+# short zero-extension step, so the GDS is streamed from a cleaned copy.
+$(FINAL)/udc_gds.def: $(FINAL)/udc.def flow/scripts/def_for_gds.py
+	python3 flow/scripts/def_for_gds.py $(FINAL)/udc.def $@
+
 # The fakeram cells have no layout, so their GDS cells are left empty.
-$(FINAL)/udc.gds: $(FINAL)/udc.odb $(FINAL)/klayout.lyt
+$(FINAL)/udc.gds: $(FINAL)/udc_gds.def $(FINAL)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 	  -rd design_name=udc_top \
-	  -rd in_def=$(FINAL)/udc.def \
+	  -rd in_def=$(FINAL)/udc_gds.def \
 	  -rd in_files="$(KLAYOUT_GDS)" \
 	  -rd seal_file="" \
 	  -rd out_file=$@ \
@@ -228,8 +233,8 @@ include tests/measure.mk
 include tests/netlist_sims.mk
 
 .PHONY: measure-all checks-bad
-measure-all: clock-report slvt-share utilization ir-sources
-checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad
+measure-all: clock-report slvt-share utilization ir-sources v1-endcap
+checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad v1-endcap-bad netlist-sims-bad
 
 # The whole flow from a clean checkout, the hand-off views, the project's own
 # checks and the sign-off command. It takes hours, so it is not part of CI.

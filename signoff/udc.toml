@@ -176,3 +176,13 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]",
           "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
           "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "word registers in a 4 KB window selected by HSEL; burst, protection and lock are not used by an AHB-Lite slave"
+
+# BRESP and RRESP are not examined (Heligoland-UDC Interface Specification,
+# 3.2 Order and flow control). Bits 62 and 126 of a read beat are bit 62 of
+# a ring-buffer word, which is 0 in DRAM (Heligoland-UDC Converter Block
+# Specification, 5.2 Word layouts), and the read stream puts its own
+# first-word-of-field mark there.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp", "axi_rresp", "axi_rdata[62]", "axi_rdata[126]"]
+reason = "AXI responses are not examined; read-beat bits 62 and 126 are zero in DRAM and replaced by the read stream's field mark"
