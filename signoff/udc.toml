@@ -186,3 +186,140 @@ reason = "word registers in a 4 KB window selected by HSEL; burst, protection an
 what   = "unread_input"
 names  = ["axi_bresp", "axi_rresp", "axi_rdata[62]", "axi_rdata[126]"]
 reason = "AXI responses are not examined; read-beat bits 62 and 126 are zero in DRAM and replaced by the read stream's field mark"
+
+# ------------------------------------------------------------------------------
+# Clock-domain and reset crossings
+# ------------------------------------------------------------------------------
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mem_n", "rst_vin_n", "rst_vout_n"]
+modes  = ["func"]
+reason = "Each asynchronous reset pin is sampled only by the two-flop reset synchronizer of its own domain."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_mem_n", "rst_vin_n", "rst_vout_n"]
+modes  = ["shift", "capture"]
+reason = "In the test modes each reset pin still reaches only its own two-flop synchronizer, which then runs on test_clk or on the clock controller's pulses."
+
+# Bus reset
+[[crossing]]
+scheme = "other"
+from   = ["rst_fabric_n"]
+reason = "HRESETn is released by the bus on a rising edge of clk_fabric, and the fabric logic uses it directly as a synchronous reset. It is held inactive in shift and capture."
+
+# Test mode
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "The chip test controller sets test_mode for a whole mode and changes it only while every domain is idle."
+
+# Scan chain ends
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+reason = "The last flop of each chain drives scan_out, which the tester samples only while shifting, when every chain runs on test_clk."
+
+# Clock controllers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_occ_mem.shift_sampled"]
+stages = 3
+reason = "scan_enable, sampled on the falling edge of test_clk, enters each PLL domain through three flops. Synthesis merged the two controllers' samplers into this one flop."
+
+# Reset status
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_core.stage[1]", "u_reset_mem.stage[1]", "u_reset_vin.stage[1]",
+          "u_reset_vout.stage[1]", "u_reset_pipe_input.rst_n", "u_reset_pipe_output.rst_n",
+          "u_reset_pipe_streams.rst_n"]
+reason = "The reset state of a domain is a level that every domain it talks to takes through its own udc_sync."
+
+# Settings commit
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_toggle", "u_cfg_core.ack_toggle", "u_cfg_vout.ack_toggle", "u_cfg_mem.ack_toggle"]
+reason = "Four-phase request and acknowledge levels of the settings commit."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.committed"]
+to     = ["u_cfg_core.cfg_push", "u_cfg_core.cfg_pull", "u_cfg_core.g_core.push_bank",
+          "u_cfg_core.g_core.pull_bank", "u_cfg_vout.cfg_pull", "u_cfg_mem.cfg_pull"]
+reason = "Between GO and the last acknowledge only a fabric reset can change the committed set, because the slave refuses GO while the request or any acknowledge is high. Each domain loads the set on its synchronized request, or during and after its own reset while its acknowledge is held high."
+
+# Coefficient writes
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.wr_req", "u_coef_store.wr_ack"]
+reason = "Four-phase request and acknowledge levels of a coefficient write."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.wr_data", "u_regs.wr_word", "u_regs.wr_phase"]
+to     = ["u_coef_store.bank_wdata", "u_coef_store.bank_addr"]
+reason = "The coefficient word, word select and phase are loaded only while the request and the synchronized acknowledge are both low. The core reads them after its synchronized request rises and before it raises the acknowledge."
+
+# Field read commands
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_field_streams.u_weave_reader.cmd_req", "u_field_streams.u_motion_reader.cmd_req",
+          "u_field_streams.u_axi_master.u_weave.cmd_ack", "u_field_streams.u_axi_master.u_motion.cmd_ack"]
+reason = "Four-phase request and acknowledge levels of the field read commands."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_field_streams.u_weave_reader.cmd_buffer", "u_field_streams.u_weave_reader.cmd_lines",
+          "u_field_streams.u_weave_reader.cmd_width", "u_field_streams.u_motion_reader.cmd_buffer",
+          "u_field_streams.u_motion_reader.cmd_lines", "u_field_streams.u_motion_reader.cmd_width"]
+to     = ["u_field_streams.u_axi_master.u_weave.buffer", "u_field_streams.u_axi_master.u_weave.width",
+          "u_field_streams.u_axi_master.u_weave.pixels_left", "u_field_streams.u_axi_master.u_weave.lines_left",
+          "u_field_streams.u_axi_master.u_weave.line_address", "u_field_streams.u_axi_master.u_weave.ar_address",
+          "u_field_streams.u_axi_master.u_motion.buffer", "u_field_streams.u_axi_master.u_motion.width",
+          "u_field_streams.u_axi_master.u_motion.pixels_left", "u_field_streams.u_axi_master.u_motion.lines_left",
+          "u_field_streams.u_axi_master.u_motion.line_address", "u_field_streams.u_axi_master.u_motion.ar_address"]
+reason = "A field command is loaded at the edge that raises the request and is held while the request is high. The memory side takes it once, when it accepts its synchronized request."
+
+# FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo.wr_gray", "u_in_fifo.wr_binary[4]", "u_in_fifo.rd_gray",
+          "u_out_fifo.wr_gray", "u_out_fifo.wr_binary[5]", "u_out_fifo.rd_gray",
+          "u_field_streams.u_write_fifo.wr_gray", "u_field_streams.u_write_fifo.rd_gray",
+          "u_field_streams.u_write_fifo.rd_binary[3]",
+          "u_field_streams.u_weave_fifo.wr_gray", "u_field_streams.u_weave_fifo.rd_gray",
+          "u_field_streams.u_weave_fifo.rd_binary[3]",
+          "u_field_streams.u_motion_fifo.wr_gray", "u_field_streams.u_motion_fifo.rd_gray",
+          "u_field_streams.u_motion_fifo.rd_binary[3]"]
+reason = "Gray-coded FIFO pointers change by one bit per write or read. The top bit equals that of the binary count, so synthesis may keep it under the binary name."
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from   = ["u_in_fifo.storage", "u_out_fifo.storage", "u_field_streams.u_write_fifo.storage",
+          "u_field_streams.u_weave_fifo.storage", "u_field_streams.u_motion_fifo.storage"]
+to     = ["u_in_fifo.rd_data", "u_out_fifo.rd_data", "u_field_streams.u_write_fifo.rd_data",
+          "u_field_streams.u_weave_fifo.rd_data", "u_field_streams.u_motion_fifo.rd_data"]
+reason = "A FIFO word is written at the edge that advances the write pointer and is read into rd_data only once the synchronized pointer shows it."
+
+# Events and status into fabric
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_vin.overflow_toggle", "u_vin.dropped_gray", "u_vout.underflow_toggle",
+          "u_vout.drift_toggle", "u_vout.aligned", "u_coef_store.pull_bank"]
+reason = "Event toggles that change at most once per line, the Gray count of dropped words, the aligned level and the pull side's coefficient bank."
+
+# Input frame starts into vout
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_vin.frame_toggle"]
+reason = "The input frame start toggle changes once per input frame and paces the raster alignment."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_vin.frame_field"]
+to     = ["u_vout.input_start"]
+reason = "The field bit changes at the same edge as the frame start toggle, and vout reads it only in the cycle in which the synchronized toggle shows a change, two cycles after the bit has settled."
