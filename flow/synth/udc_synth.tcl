@@ -7,11 +7,27 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # ------------------------------------------------------------------------------
+# Registers as written
+# ------------------------------------------------------------------------------
+
+# Arrays are mapped to flip-flops word by word before generic synthesis. The
+# memory passes would otherwise widen and renumber them and move some read
+# registers, and the netlist could no longer be compared with the RTL by name.
+memory_collect
+memory_map
+
+# Each synchronizer keeps its own chain. Chains that sample the same signal in
+# one domain are otherwise merged across instances, and the middle stage of the
+# three-stage chain then also drives the FIFO flush logic.
+setattr -set keep 1 {udc_sync$*/t:$dff}
+
+# ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
 
+# State registers keep the RTL's encoding (-nofsm) for the same comparison.
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS) -extra-map $kogge_stone
+synth -flatten -run :fine {*}$::env(SYNTH_ARGS) -nofsm -extra-map $kogge_stone
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS) -extra-map $kogge_stone
 
 chformal -remove
