@@ -5,6 +5,7 @@
 module udc_tb_ahb_master (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        hsel,
   output logic [31:0] haddr,
   output logic [1:0]  htrans,
@@ -141,11 +142,19 @@ module udc_tb_ahb_master (
 
   always @(posedge clk) begin
     bit running;
-    running = rst_n || first_cycle_armed;
+    bit testing;
+    testing = test_mode !== 1'b0;
+    running = (rst_n || first_cycle_armed) && !testing;
 
-    // Slave outputs during reset
-    if (!rst_n) begin
-      reset_cycles = reset_cycles + 1;
+    // Slave outputs during reset. In scan test they show chain contents, so
+    // transfers end as in reset, nothing is judged, and the reset count starts
+    // again when test_mode falls.
+    if (!rst_n || testing) begin
+      if (testing) begin
+        reset_cycles = 0;
+      end else begin
+        reset_cycles = reset_cycles + 1;
+      end
       if (reset_cycles > 2 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
         complain($sformatf("HREADYOUT %b HRESP %b while HRESETn is low", hreadyout, hresp));
       end

@@ -5,6 +5,7 @@
 module udc_tb_axi_memory (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [3:0]   awid,
   input  logic [39:0]  awaddr,
   input  logic [7:0]   awlen,
@@ -228,8 +229,15 @@ module udc_tb_axi_memory (
     w_payload  = {wdata, wstrb, wlast};
     ar_payload = {arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot, arqos};
 
-    if (!rst_n) begin
-      reset_cycles = reset_cycles + 1;
+    // No bus protocol applies in scan test, where the outputs show chain
+    // contents. The slave drops its bursts as in reset and judges nothing, and
+    // the reset count starts again when test_mode falls.
+    if (!rst_n || test_mode !== 1'b0) begin
+      if (test_mode !== 1'b0) begin
+        reset_cycles = 0;
+      end else begin
+        reset_cycles = reset_cycles + 1;
+      end
       if (reset_cycles > 3 && (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0)) begin
         complain($sformatf("VALID while ARESETn is low (AW %b W %b AR %b)", awvalid, wvalid, arvalid));
       end

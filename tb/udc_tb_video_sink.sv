@@ -7,6 +7,7 @@ module udc_tb_video_sink
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [79:0] vout_data,
   input  logic        vout_valid,
   input  logic        vout_sol,
@@ -43,8 +44,15 @@ module udc_tb_video_sink
   always @(posedge clk) begin
     cycle = cycle + 1;
 
-    if (!rst_n) begin
-      reset_cycles = reset_cycles + 1;
+    // In scan test the outputs show chain contents. The frame in progress is
+    // dropped as in reset, nothing is judged, and the reset count starts again
+    // when test_mode falls.
+    if (!rst_n || test_mode !== 1'b0) begin
+      if (test_mode !== 1'b0) begin
+        reset_cycles = 0;
+      end else begin
+        reset_cycles = reset_cycles + 1;
+      end
       if (reset_cycles > 3 && (vout_data !== '0 || vout_valid !== 1'b0 || vout_sol !== 1'b0 ||
                                vout_sof !== 1'b0 || vout_field !== 1'b0)) begin
         complain("video outputs not low while rst_vout_n is low");
