@@ -92,6 +92,26 @@ utl::report [format "Outline: core %.3f x %.3f um, notch %.3f x %.3f um, L core 
 utl::report [format "Area: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+
+# Synthesis leaves one TIEHI and one TIELO for the whole design, and their
+# nets would span the die. Each constant pin gets a tie cell of its own.
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [string match TIE* $master] && $master ni $tie_masters } {
+    lappend tie_masters $master
+  }
+}
+
+set tie_separation 1.0
+foreach master $tie_masters {
+  set output [expr { [string match TIEHI* $master] ? "H" : "L" }]
+  repair_tie_fanout -separation $tie_separation [get_lib_pins */$master/$output]
+}
+
+# ------------------------------------------------------------------------------
 # Macros, pins and taps
 # ------------------------------------------------------------------------------
 
