@@ -124,10 +124,11 @@ name      = ["scan_*"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# In shift the tester also drives test_mode and scan_enable on test_clk, with
-# the scan ports' budget. In the other modes they are held or bounded.
+# In shift the tester also drives scan_enable on test_clk, with the scan
+# ports' budget. In the other modes it is held. test_mode is set before a test
+# and held through it, so every mode bounds it like a reset instead.
 [[timing.port]]
-name     = ["test_mode", "scan_enable"]
+name     = ["scan_enable"]
 modes    = ["shift"]
 input_ns = [0.0, 4.0]
 

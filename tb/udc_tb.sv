@@ -1514,6 +1514,21 @@ module udc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode changes
+  // ---------------------------------------------------------------------------
+
+  // The mode SDCs release hold from test_mode, which the interface
+  // specification lets change only while the domains are idle. Every change
+  // that the bench makes is held to that here.
+  always @(test_mode) begin
+    if ($realtime > 0.0 && (vin_valid !== 1'b0 || ahb_htrans[1] !== 1'b0 || axi_awvalid !== 1'b0 ||
+                            axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0)) begin
+      fail($sformatf("test_mode changed to %b while a port was active (vin_valid %b, HTRANS %b, AW %b W %b AR %b)",
+                     test_mode, vin_valid, ahb_htrans, axi_awvalid, axi_wvalid, axi_arvalid));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Memory domain clocking in the test modes
   // ---------------------------------------------------------------------------
 

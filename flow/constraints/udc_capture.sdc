@@ -147,9 +147,12 @@ set_input_delay 0 -clock test_clk $async_resets
 set_max_delay 941 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
-# test_mode is left free above. It is static within a mode and changes only
-# while the domains are idle, so it is bounded like a reset, by one core
-# period from the tester's test_clk.
+# test_mode is left free above. It is set before a test and held through
+# it, and the Interface Specification (10 Integration Requirements) lets it
+# change only while the domains are idle. It is bounded like a reset, by one
+# core period from a nominal test_clk edge. Its hold checks are released: a
+# change that reaches a clock gate late can merge or drop one pulse of an
+# idle domain, which that requirement already allows.
 set_input_delay 0 -clock test_clk [get_ports test_mode]
 set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]

@@ -127,8 +127,11 @@ set_output_delay {*}$test_outside -min 0    [get_ports scan_out*]
 # carries data. The scan flop's SI arcs are timed whatever scan_enable is, so
 # the paths from scan_in, which cross from test_clk to a functional clock,
 # are bounded like any crossing: the tester's 4.0 ns plus about one core
-# period. The paths to scan_out are released for setup. All hold checks stay.
+# period. Their hold is released with the crossing, since no SI is selected
+# while scan_enable is low. The paths to scan_out are released for setup and
+# keep their hold checks.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {core_clk mem_clk vin_clk vout_clk fabric_clk}]
 set_false_path -setup -to [get_ports scan_out*]
 
 # The lockup latches sit only where a chain passes from one domain to the
@@ -151,9 +154,12 @@ set_input_delay 0 -clock test_clk $async_resets
 set_max_delay 941 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
-# test_mode is left free above. It is static within a mode and changes only
-# while the domains are idle, so it is bounded like a reset, by one core
-# period from the tester's test_clk.
+# test_mode is left free above. It is set before a test and held through
+# it, and the Interface Specification (10 Integration Requirements) lets it
+# change only while the domains are idle. It is bounded like a reset, by one
+# core period from a nominal test_clk edge. Its hold checks are released: a
+# change that reaches a clock gate late can merge or drop one pulse of an
+# idle domain, which that requirement already allows.
 set_input_delay 0 -clock test_clk [get_ports test_mode]
 set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]

@@ -93,12 +93,22 @@ set_output_delay {*}$test_outside -min 0    $functional_outputs
 # Test ports
 # ------------------------------------------------------------------------------
 
-# scan_in and scan_out, test_mode and scan_enable belong to the test
-# controller on test_clk, with the same 40% of the period on each side.
-set_input_delay  {*}$test_outside -max 4000 [get_ports {scan_in* test_mode scan_enable}]
-set_input_delay  {*}$test_outside -min 0    [get_ports {scan_in* test_mode scan_enable}]
+# scan_in, scan_out and scan_enable belong to the test controller on
+# test_clk, with the same 40% of the period on each side.
+set_input_delay  {*}$test_outside -max 4000 [get_ports {scan_in* scan_enable}]
+set_input_delay  {*}$test_outside -min 0    [get_ports {scan_in* scan_enable}]
 set_output_delay {*}$test_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$test_outside -min 0    [get_ports scan_out*]
+
+# test_mode is set before a test and held through shift and capture, and the
+# Interface Specification (10 Integration Requirements) lets it change only
+# while the domains are idle. It is bounded like a reset, by one core period
+# from a nominal test_clk edge. Its hold checks are released: a change that
+# reaches a clock gate late can merge or drop one pulse of an idle domain,
+# which that requirement already allows.
+set_input_delay 0 -clock test_clk [get_ports test_mode]
+set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
