@@ -111,6 +111,15 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   set runs {}
   set run {}
   set run_input [$port getNet]
+
+  # The port's own buffer stays, so the walk starts behind it.
+  set port_loads [$run_input getITerms]
+  if { [llength $port_loads] == 1 } {
+    set port_buffer [[lindex $port_loads 0] getInst]
+    if { [string match BUF* [[$port_buffer getMaster] getName]] } {
+      set run_input [[$port_buffer getFirstOutput] getNet]
+    }
+  }
   set inputs [list $run_input]
   set net $run_input
   set length 0
