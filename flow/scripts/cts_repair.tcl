@@ -36,7 +36,21 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # endpoints, most of them scan links a few ps short, and stopped at the
 # buffer limit after 21,090 buffers with -87.6 ps left; 5 ps flagged 5,549
 # and repaired them all with 11,403 buffers (-5.1 ps after legalization).
+#
+# The port buffers are held against removal by setup repair, but hold
+# repair must insert its delay between a port and its buffer (RSZ-3009 on
+# a held buffer), so they are released for it and held again after.
+set held_buffers {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held_buffers $inst
+    $inst setDoNotTouch 0
+  }
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+foreach inst $held_buffers {
+  $inst setDoNotTouch 1
+}
 apply_dont_use
 
 detailed_placement
