@@ -68,3 +68,7 @@ started. The records of the runs that decided something are in this folder:
   in global routing, the final database, GDS and views, the project's own
   checks on them and the first whole sign-off run; ``r9_clock_report.txt``
   holds its clock report.
+- ``r9_signoff_verdict.rst``: the whole sign-off run on run r9 to its
+  verdict, the cause found for each open group and the changes since.
+  ``signoff.csv`` holds that run's figures, written by ``signoff run
+  --record``.
