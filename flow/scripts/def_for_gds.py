@@ -10,12 +10,20 @@ steps into one path and applies the last point's zero extension to all of
 it, so the previous step's own extension is lost from the GDS. A step
 shorter than the half width lies inside that extension, so it is dropped
 and the path keeps its default end.
+
+The router also leaves single-point wires, such as NEW M2 ( 132810 18243 ),
+which stand for a square of the wire's width. KLayout draws nothing for
+them, so each becomes the same square as a RECT.
 """
 
 import re
 import sys
 
 HALF_WIDTH = 9
+
+HALF_WIDTHS = {"M1": 9, "M2": 9, "M3": 9, "M4": 12, "M5": 12, "M6": 16, "M7": 16, "M8": 20, "M9": 20}
+
+POINT = re.compile(r"^(\s+(?:NEW|\+ ROUTED) (M\d) \( -?\d+ -?\d+ \))(\s*;?)$", re.M)
 
 STEP = re.compile(r"\( (\*|-?\d+) (\*|-?\d+) \)(\s+)\( (\*|-?\d+) (\*|-?\d+) 0 \)")
 
@@ -40,6 +48,13 @@ def main():
             return "( %s %s )" % (match.group(1), match.group(2))
         return match.group(0)
 
+    def square(match):
+        nonlocal squares
+        squares += 1
+        half = HALF_WIDTHS[match.group(2)]
+        return "%s RECT ( -%d -%d %d %d )%s" % (match.group(1), half, half, half, half, match.group(3))
+
+    squares = 0
     with open(source) as infile, open(target, "w") as outfile:
         in_nets = False
         statement = []
@@ -56,10 +71,11 @@ def main():
                 text = "".join(statement)
                 if " 0 )" in text:
                     text = STEP.sub(replace, text)
+                text = POINT.sub(square, text)
                 outfile.write(text)
                 statement = []
         outfile.write("".join(statement))
-    print("def_for_gds: %d zero-extension steps inside a wire end dropped" % dropped)
+    print("def_for_gds: %d zero-extension steps inside a wire end dropped, %d single-point wires drawn as squares" % (dropped, squares))
 
 
 if __name__ == "__main__":
