@@ -40,6 +40,8 @@ r8     71f5291      detailed route,   flow         \           \           \    
                     stopped
 r9     3106c75      global route      flow         -48.6       -5.05       -21   0         \    41,816       106,466
 r9     892a81f      detailed route    flow         -52.4       -2.09       -45   0         0    41,816       106,466
+r10    72dba24      setup repair      flow         +0.05       0           \     \         \    39,671       107,814
+r10    ea370c9      global route      flow         -120.9      -11.81      -20   0         \    41,798       107,814
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -72,3 +74,5 @@ started. The records of the runs that decided something are in this folder:
   verdict, the cause found for each open group and the changes since.
   ``signoff.csv`` holds that run's figures, written by ``signoff run
   --record``.
+- ``r10_global_route.rst``: the fixes that run r9's sign-off run called for,
+  through global route, where setup came out 72 ps worse than in run r9.
