@@ -114,7 +114,10 @@ $(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb $(STAMPS)/global_route
 $(BUILD)/8_route.odb: $(BUILD)/7_global_route.odb $(STAMPS)/detail_route
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(LOGS)/8_route.log
 
-$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(STAMPS)/eco
+$(BUILD)/8_route.spef: $(BUILD)/8_route.odb flow/scripts/extract.tcl
+	$(STAGE_ENV) $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
+
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
 FINAL := $(BUILD)/final

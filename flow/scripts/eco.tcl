@@ -19,15 +19,24 @@ set_placement_padding -global -left 1 -right 1
 # ------------------------------------------------------------------------------
 
 # The kit has one set of extraction rules. The SPEF is read for each corner,
-# since a single read leaves the fast corner unannotated.
+# since a single read leaves the fast corner unannotated. extract_parasitics
+# drops the router's patches from the database in memory (run r9 lost its
+# 202,191 patches that way, and the router's checker then found 37,491 M2
+# min-area markers), so the routed database comes with the SPEF of its own
+# session (extract.tcl), and extraction here follows the save.
+proc read_corners {spef} {
+  global udc_corners
+  foreach corner $udc_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc extract_routed {name} {
-  global platform_dir build_dir udc_corners
+  global platform_dir build_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
-  foreach corner $udc_corners {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
+  read_corners $build_dir/$name.spef
 }
 
 # The timer returns slack in seconds; the reports give it in ps.
@@ -35,7 +44,7 @@ proc worst_slacks {} {
   return [list [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
 }
 
-extract_routed 9_eco_before
+read_corners $build_dir/8_route.spef
 lassign [worst_slacks] worst_setup worst_hold
 set setup_count [sta::endpoint_violation_count max]
 set hold_count  [sta::endpoint_violation_count min]
@@ -138,9 +147,10 @@ if { $worst_hold < 0 } {
     -droute_end_iter 64 \
     -verbose 1
 
+  save_stage 9_eco
   extract_routed 9_eco_after
   lassign [worst_slacks] worst_setup worst_hold
   utl::report [format "After the ECO worst setup slack %.1f ps, worst hold slack %.1f ps" $worst_setup $worst_hold]
+} else {
+  save_stage 9_eco
 }
-
-save_stage 9_eco
