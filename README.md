@@ -25,9 +25,9 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | missed on the routed database: setup WNS -52.4 ps on 189 endpoints (TNS -2.09 ns) under the implementation SDC at SS and FF on extracted parasitics; the routed ECO is switched off | r9 |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | missed on the routed database: setup WNS -52.4 ps on 189 endpoints (TNS -2.09 ns) in func and capture at SS in the whole sign-off run; the routed ECO is switched off. Run r10 reached -120.9 ps at global route (r9: -48.6 ps), see `runs/r10_global_route.rst` | r9, r10 |
 | Memory clock 800 MHz | see the core clock row | r9 |
-| Hold at SS and FF | missed on the routed database: -45.3 ps on 366 endpoints; 11,403 hold buffers from the tree stage | r9 |
+| Hold at SS and FF | missed on the routed database: -222 ps at SS and -141 ps at FF in func in the whole sign-off run, from scan_in paths that the mode SDCs of commit 7a452e3 no longer time; with those SDCs (OpenSTA on the same database) -8.4 ps at SS and -18.4 ps on 312 endpoints at FF in func, -40.3 ps at SS in shift | r9 |
 | About 50,000 placed instances (HTAPS 6 to 10) | 138,458 placed instances in the final database (128,661 logic cells, 9,784 taps and endcaps, 13 macros), 248,152 fillers and decaps besides; 106,466 cells synthesized | r9 |
 | Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 350.784 x 251.910 um (88,366.0 um2); the L's core 73,763.0 um2; 56.69% utilization (41,815.7 um2 of cells, taps and macros) | r9 |
 | Signals on M1 to M7 | routed on M2 to M7 with no violation after 31 iterations of the detailed router, 1,059,841 um of wire and 1,338,387 vias | r9 |
@@ -35,7 +35,7 @@ measured figures. Each figure names the run that made it (see `runs/`).
 | Coverage 90% of lines and branches | passes in run r9's whole sign-off run and in CI | r9 |
 | Skew within 80 ps, insertion within 350 ps per domain and mode | skew met except vout in shift and capture at SS (84.7 ps); insertion missed: 494.7 to 562.4 ps at SS in func, 648.3 to 706.1 ps in shift, 354.2 to 376.6 ps at FF in func for core, mem and vout (routed parasitics, `runs/r9_clock_report.txt`) | r9 |
 | SLVT at most 35% of cells | 6.39% (8,227 of 128,661 logic cells) | r9 |
-| Static IR drop within 3% per rail | missed: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps | r9 |
+| Static IR drop within 3% per rail | missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
 | 16 scan chains within 10% of each other | 16 chains of 1,574 and 1,575 flops; the shift simulation passes through every chain on the final netlist (6,775 shift cycles, seed 1) | r9 |
 | One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r9 |
 | No control output unknown after reset | passes on the final netlist | r9 |
@@ -52,30 +52,43 @@ that core by cells, taps and macros in run r9's final database. From here an
 RTL change needs a reason from a report, a review or a failing test.
 
 Run r9 (`runs/r9_routed_pass.rst`, flow scripts of commit 892a81f, RTL of
-commit 1bcde34, sign-off configuration of commit cd460b0) is the first to
-route the design: detailed
-routing finished with no violation, and the final database, GDS, hand-off
-views (LEF, Liberty for each mode and corner), the project's own checks and
-the whole sign-off run followed. The run (section 7 of the record) fails:
-timing misses setup by 52.4 ps and hold by up to 222 ps, insertion and IR
-drop miss their limits, the configuration lists no clock-domain crossing
-yet, the DRC deck finds via-enclosure and corner-spacing markers that the
-router does not see, and the AXI master's netlist differs from the RTL and
-fails the gate-level memory-reset test. Its last groups (routing, clocks,
-the SDC audits, activity and the run record) had not reported when this was
-written, so no verdict line is recorded.
+commit 1bcde34) is the first to route the design: detailed routing finished
+with no violation, and the final database, GDS, hand-off views, the
+project's own checks and a whole sign-off run followed. That run went to its
+verdict with the configuration of commit 3fc1504
+(`runs/r9_signoff_verdict.rst`, figures in `runs/signoff.csv`):
 
-Closed by run r9: routing with no violation and no overflow, GDS, the scan
-shift, OCC and reset simulations on the final netlist, SLVT share,
-utilization of the L, and in the sign-off run placement, macros, power grid,
-power, parasitics, corners, and equivalence with the synthesised netlist
-(with the scan declared, in a separate run). Open, with their figures in
-`signoff/pending`: setup and hold on the routed database (the routed ECO is
-switched off), insertion delay everywhere and skew in one domain, IR drop,
-crossings (none listed yet), the AXI master's netlist against the RTL and
-its gate-level reset test, DRC markers and 13 M2 shapes missing from the
-GDS, constant nets on a single tie cell, unbuffered ports, and the bench
-gaps.
+    SIGNOFF FAIL udc (not signed off): 13 passed; failed: sdc, constrained,
+    exceptions, record; open: gatesim, rtl, structure, crossings, routing,
+    ir, drc, lvs, slack, clocks, electrical
+
+The four failed groups failed only on stale open rows. The causes of the
+open groups were found, and most have a fix on main since: the bench's
+monitors read scan data in test mode (gatesim), synthesis restructured
+registers (rtl), the AXI responses and two spare read bits were not listed
+(structure), no crossing was listed (all are now), KLayout lost short wire
+ends and single-point wires (lvs, now passing on run r9's DEF), the ECO
+stage saved its database after extraction and so dropped the router's
+202,191 patches (routing passes on the routed database itself, and the same
+unpatched via pads are the DRC deck's V1.M2.EN.2 markers), a single tie cell
+and no port buffers (electrical), and test_mode's tester budget and scan_in
+hold in the mode SDCs (slack). Open without a fix: the routed setup and hold
+misses, since the routed ECO is still switched off, the clock slew at the
+scan_enable samplers, corner-spacing markers on M2 and M3, and the IR limit,
+which counts the SRAMs above the specification's figures.
+
+Run r10 (`runs/r10_global_route.rst`) took the fixes that act before
+routing through global route from a clean work tree: no overflow, hold
+-20.4 ps, but setup -120.9 ps, 72 ps worse than run r9, at the vertical
+scaler's bank pointer, which drives its 256-bit select through seven
+repeater levels. It was not routed. A clean `make` through to the GDS has
+not been run end to end on one commit yet.
+
+Open, with their figures in `signoff/pending`: setup and hold on the routed
+database, insertion delay everywhere and skew in one domain, the clock slew
+at the scan_enable samplers, DRC corner spacing, the IR limit as counted,
+a fabric reset in the middle of a commit (the core and vout can end up on
+different settings), and the bench gaps.
 
 The bench passes all twelve runs, and the mutant check catches 26 of 30
 mutants over all modules and 15 of 20 in control logic. `signoff run --early`
@@ -102,7 +115,7 @@ Other entry points:
 | `make signoff` | everything above from a clean checkout, the project's own checks, and the whole sign-off run |
 | `make ci-flow` | each mode's SDC on the placed design: no unconstrained endpoint, no unmatched name |
 | `make check-floorplan` | the floorplan and scan chain targets on the placed design |
-| `make clock-report`, `make slvt-share`, `make utilization`, `make ir-sources` | the targets that `signoff` does not measure (`DB=` another database) |
+| `make clock-report`, `make slvt-share`, `make utilization`, `make ir-sources`, `make v1-endcap` | the targets that `signoff` does not measure, and the M2 end cap of every V1 in the GDS (`DB=` another database) |
 | `make scan-sim`, `make reset-sim`, `make occ-sim` | the netlist simulations (`NETLIST=` another netlist) |
 | `make checks-bad`, `make check-floorplan-bad` | each of the project's own checks, seen to fail on its kept bad case |
 
