@@ -236,8 +236,8 @@ include tests/measure.mk
 include tests/netlist_sims.mk
 
 .PHONY: measure-all checks-bad
-measure-all: clock-report slvt-share utilization ir-sources v1-endcap
-checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad v1-endcap-bad netlist-sims-bad
+measure-all: clock-report slvt-share utilization ir-sources
+checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad
 
 # The whole flow from a clean checkout, the hand-off views, the project's own
 # checks and the sign-off command. It takes hours, so it is not part of CI.

@@ -47,11 +47,10 @@ crossings      8,707 / 1,030 / 8,553 unlisted             no [[crossing]] entrie
                                                                                                                        crossing listed
 lvs            13 M2 shapes missing from the GDS          KLayout drops the end extension of a wire ending in a        def_for_gds.py (0b8a96e); lvs
                                                           short zero-extension step                                    passes on r9's DEF
-routing        Min_Area M2 37,491, Corner_Spacing         the ECO stage saved its database after extract_parasitics,   open
-               M2 to M6 10,319, 48 more                   which drops the router's patches
-drc            V1.M2.EN.2 41,554, M3.S.6 2,850,           M2 pads of stacked vias left without the router's            open (with routing)
-               M2.S.6 472, 33 more                        min-area patches; the deck also flags an end cap of
-                                                          exactly 5 nm
+routing        Min_Area M2 37,491, Corner_Spacing         the ECO stage saved its database after extract_parasitics,   extraction in its own session
+               M2 to M6 10,319, 48 more                   which drops the router's patches                             (f6e1bd6), to run
+drc            V1.M2.EN.2 41,554, M3.S.6 2,850,           the same dropped patches: M2 pads of stacked vias and        extraction in its own session
+               M2.S.6 472, 33 more                        line ends left without them                                  (f6e1bd6), to run
 electrical     147 slew pins, worst 3.58 ns;              one TIELO and one TIEHI for the whole design; no port        tie cells per pin, port buffers
                74 bare ports                              buffers                                                      (72dba24, c1de4e2), to run
 slack          setup -52.4 ps; hold -222 ps;              test_mode's 4 ns budget against a 941 ps bound; scan_in      mode SDCs (7a452e3); shift
@@ -62,6 +61,13 @@ clocks         slew 79.4 ps at 2 pins (TT)                the test clock's net t
 ir             VDD 4.04%, VSS 4.48%                       the limits add the specification's SRAM figures to the       open; limit misstates the
                                                           Liberty power (3.28 mW for a 1.0 mW 128x64)                  requirement
 =============  =========================================  ===========================================================  ====================================
+
+The final stage was run again on r9's routed database itself, which keeps
+its 202,191 patches, and the GDS streamed from it. ``signoff run --only
+routing,drc,lvs`` then passed every routing item, and the DRC deck found no
+marker in the 188 windows it drew. The only failing item of drc and lvs was
+3 single-point M2 wires that KLayout does not draw; ``def_for_gds.py`` now
+writes them as squares (commit 0b3a626), and lvs then passes all 7 items.
 
 The mode SDCs of commit 7a452e3 were read on the same database with
 OpenSTA, one corner a session. Shift setup went from -5,303 ps to +15.7 ps

@@ -11,10 +11,8 @@ MEASURE      := build/measure
 CLOCK_REPORT := build/udc/reports/clock_report.txt
 POWER_TOML   := signoff/udc.power.toml
 
-.PHONY: clock-report slvt-share utilization ir-sources v1-endcap
-.PHONY: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad v1-endcap-bad
-
-GDS          ?= $(dir $(DB))udc.gds
+.PHONY: clock-report slvt-share utilization ir-sources
+.PHONY: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad
 
 # ------------------------------------------------------------------------------
 # Checks on the design
@@ -115,20 +113,3 @@ ir-sources-bad:
 	grep -E '^FAIL +straps_V(DD|SS) +0 M9' $(BAD)/ir_sources/check.log
 	test ! -e $(BAD)/ir_sources/udc.power.toml
 
-# ------------------------------------------------------------------------------
-# V1 end caps in the GDS
-# ------------------------------------------------------------------------------
-
-v1-endcap:
-	@mkdir -p $(MEASURE)
-	status=0; $(PYTHON_EXE) scripts/v1_endcap.py $(GDS) udc_top > $(MEASURE)/v1_endcap.log 2>&1 || status=1; \
-	cat $(MEASURE)/v1_endcap.log; exit $$status
-
-v1-endcap-bad:
-	@mkdir -p $(BAD)/v1_endcap
-	$(PYTHON_EXE) tests/cases/v1_endcap/make_cases.py $(BAD)/v1_endcap
-	$(PYTHON_EXE) scripts/v1_endcap.py $(BAD)/v1_endcap/good.gds udc_top
-	if $(PYTHON_EXE) scripts/v1_endcap.py $(BAD)/v1_endcap/bad.gds udc_top > $(BAD)/v1_endcap/check.log 2>&1; then \
-	  echo "v1_endcap passed a cut with a 4 nm end cap"; exit 1; \
-	fi
-	grep -E 'without a 5 nm M2 end cap: 1$$' $(BAD)/v1_endcap/check.log

@@ -69,12 +69,13 @@ registers (rtl), the AXI responses and two spare read bits were not listed
 (structure), no crossing was listed (all are now), KLayout lost short wire
 ends and single-point wires (lvs, now passing on run r9's DEF), the ECO
 stage saved its database after extraction and so dropped the router's
-202,191 patches (routing passes on the routed database itself, and the same
-unpatched via pads are the DRC deck's V1.M2.EN.2 markers), a single tie cell
+202,191 patches (with the final stage run again on the routed database
+itself, the routing check passes and the DRC deck finds no marker in the
+windows it drew), a single tie cell
 and no port buffers (electrical), and test_mode's tester budget and scan_in
 hold in the mode SDCs (slack). Open without a fix: the routed setup and hold
 misses, since the routed ECO is still switched off, the clock slew at the
-scan_enable samplers, corner-spacing markers on M2 and M3, and the IR limit,
+scan_enable samplers, and the IR limit,
 which counts the SRAMs above the specification's figures.
 
 Run r10 (`runs/r10_global_route.rst`) took the fixes that act before
@@ -86,7 +87,7 @@ not been run end to end on one commit yet.
 
 Open, with their figures in `signoff/pending`: setup and hold on the routed
 database, insertion delay everywhere and skew in one domain, the clock slew
-at the scan_enable samplers, DRC corner spacing, the IR limit as counted,
+at the scan_enable samplers, the IR limit as counted,
 a fabric reset in the middle of a commit (the core and vout can end up on
 different settings), and the bench gaps.
 
@@ -115,7 +116,7 @@ Other entry points:
 | `make signoff` | everything above from a clean checkout, the project's own checks, and the whole sign-off run |
 | `make ci-flow` | each mode's SDC on the placed design: no unconstrained endpoint, no unmatched name |
 | `make check-floorplan` | the floorplan and scan chain targets on the placed design |
-| `make clock-report`, `make slvt-share`, `make utilization`, `make ir-sources`, `make v1-endcap` | the targets that `signoff` does not measure, and the M2 end cap of every V1 in the GDS (`DB=` another database) |
+| `make clock-report`, `make slvt-share`, `make utilization`, `make ir-sources` | the targets that `signoff` does not measure (`DB=` another database) |
 | `make scan-sim`, `make reset-sim`, `make occ-sim` | the netlist simulations (`NETLIST=` another netlist) |
 | `make checks-bad`, `make check-floorplan-bad` | each of the project's own checks, seen to fail on its kept bad case |
 
