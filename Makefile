@@ -56,7 +56,7 @@ $(STAMPS)/global_route: FORCE
 $(STAMPS)/detail_route: FORCE
 	$(call stamp,detail_route,$(COMMON_TCL) flow/scripts/detail_route.tcl,)
 $(STAMPS)/eco: FORCE
-	$(call stamp,eco,$(COMMON_TCL) flow/scripts/eco.tcl $(FLOW_SDC),)
+	$(call stamp,eco,$(COMMON_TCL) flow/scripts/eco.tcl flow/scripts/eco_changes.tcl $(FLOW_SDC),)
 $(STAMPS)/final: FORCE
 	$(call stamp,final,$(COMMON_TCL) flow/scripts/final.tcl $(FLOW_SDC),)
 
@@ -211,7 +211,7 @@ $(REPORTS)/congestion.png: $(BUILD)/5_place.odb flow/scripts/images.tcl
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn global_place resize place cts global_route route eco final gds views signoff images ci-flow check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan pdn global_place resize place cts global_route route eco final gds views signoff images ci-flow check-floorplan check-floorplan-bad eco-guard-bad clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -237,7 +237,7 @@ include tests/netlist_sims.mk
 
 .PHONY: measure-all checks-bad
 measure-all: clock-report slvt-share utilization ir-sources
-checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad
+checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad eco-guard-bad
 
 # The whole flow from a clean checkout, the hand-off views, the project's own
 # checks and the sign-off command. It takes hours, so it is not part of CI.
@@ -274,6 +274,13 @@ check-floorplan-bad:
 	fi
 	grep -c '^FAIL' build/check-bad/check.log
 	grep -q '^FAIL  chain' build/check-bad/check.log
+
+# The ECO guard must refuse a resized, moved, new and removed cell on a small
+# design.
+eco-guard-bad:
+	@mkdir -p build/check-bad
+	$(OPENROAD) tests/cases/eco_swap_bad/check.tcl 2>&1 | tee build/check-bad/eco_guard.log
+	grep -q '^eco guard: 4 bad edits refused' build/check-bad/eco_guard.log
 
 clean:
 	rm -rf $(BUILD) build/check-bad

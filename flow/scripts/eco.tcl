@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database
+# eco.tcl : threshold-voltage ECO on the routed database
 # ------------------------------------------------------------------------------
 
 set udc_corners {SS FF}
@@ -11,8 +11,6 @@ set_parasitics
 apply_dont_use
 
 set block [ord::get_db_block]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-set_placement_padding -global -left 1 -right 1
 
 # ------------------------------------------------------------------------------
 # Extracted parasitics
@@ -21,136 +19,114 @@ set_placement_padding -global -left 1 -right 1
 # The kit has one set of extraction rules. The SPEF is read for each corner,
 # since a single read leaves the fast corner unannotated. extract_parasitics
 # drops the router's patches from the database in memory (run r9 lost its
-# 202,191 patches that way, and the router's checker then found 37,491 M2
-# min-area markers), so the routed database comes with the SPEF of its own
-# session (extract.tcl), and extraction here follows the save.
-proc read_corners {spef} {
-  global udc_corners
+# 202,191 patches that way), so the SPEF comes from a session of its own
+# (extract.tcl) and none is made here.
+proc read_corners {} {
+  global udc_corners build_dir
   foreach corner $udc_corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $build_dir/8_route.spef
   }
-}
-
-proc extract_routed {name} {
-  global platform_dir build_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  read_corners $build_dir/$name.spef
 }
 
 # The timer returns slack in seconds; the reports give it in ps.
-proc worst_slacks {} {
-  return [list [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+proc slack_summary {} {
+  return [format "setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" \
+    [expr { [sta::worst_slack_cmd max] * 1e12 }] [sta::endpoint_violation_count max] \
+    [expr { [sta::worst_slack_cmd min] * 1e12 }] [sta::endpoint_violation_count min]]
 }
 
-read_corners $build_dir/8_route.spef
-lassign [worst_slacks] worst_setup worst_hold
-set setup_count [sta::endpoint_violation_count max]
-set hold_count  [sta::endpoint_violation_count min]
-utl::report [format "Routed worst setup slack %.1f ps on %d endpoints, worst hold slack %.1f ps on %d endpoints" \
-  $worst_setup $setup_count $worst_hold $hold_count]
-
-# The ECO is meant for the last few violations. Thousands of endpoints mean
-# the tree or the placement must change, and a routed repair of that size
-# would take hours, so the round is then left out and the database passes on
-# unchanged.
-set eco_limit 2000
-if { $setup_count + $hold_count > $eco_limit } {
-  utl::warn UDC 2 "ECO left out: [expr { $setup_count + $hold_count }] violating endpoints, over the limit of $eco_limit"
-  set worst_setup 0
-  set worst_hold 0
-}
-
-# The repair round is switched off, so this stage reports the routed slack
-# and passes the database on unchanged. In run r9 (189 setup and 366 hold
-# endpoints failing, -52.4 and -45.3 ps) neither half worked: repair_timing
-# -setup stopped with RSZ-0074 (below), and after hold repair (135 buffers,
-# 1,089 cells marked changed, 2,162 nets rerouted) the detailed router's
-# first iteration counted 315,545 violations at 40% of its boxes, 13 minutes
-# in, and was stopped. The routed ECO is open until the cause of both is
-# found.
-set eco_repair 0
-if { !$eco_repair && ($worst_setup < 0 || $worst_hold < 0) } {
-  utl::warn UDC 4 [format "Routed repair round switched off: setup %.1f ps on %d endpoints and hold %.1f ps on %d endpoints stay" \
-    $worst_setup $setup_count $worst_hold $hold_count]
-  set worst_setup 0
-  set worst_hold 0
-}
+read_corners
+utl::report "Routed slack: [slack_summary]"
 
 # ------------------------------------------------------------------------------
-# Repair round
+# Threshold-voltage swaps
 # ------------------------------------------------------------------------------
 
-if { $worst_hold < 0 } {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# The RVT, LVT and SLVT views of a cell have the same size and pins and
+# differ only in their implant layers, so a swap between them leaves every
+# wire of the routed database in place and needs no routing. Earlier rounds
+# that resized cells or added buffers broke the routing (run r9: the
+# router's ECO pass never converged), so this stage swaps flavours only.
+proc slower_flavour {master} {
+  if { [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] || [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower] } {
+    return $slower
   }
-
-  global_route -start_incremental
-  foreach pattern $slvt_patterns {
-    unset_dont_use [get_lib_cells */$pattern]
-  }
-  # Setup is not repaired on the routed database. In run r9 repair_timing
-  # -setup stopped the stage with RSZ-0074 (a net's global route reaching one
-  # of its two pins), with and without -skip_buffering: the resizer rebuilds
-  # each net's tree from the global routes, and the router's tree for that
-  # net was incomplete. Routed setup misses are therefore left to the stages
-  # before routing and are listed in the reports below.
-  if { $worst_setup < 0 } {
-    utl::warn UDC 3 [format "Setup not repaired on the routed database: worst slack %.1f ps on %d endpoints" $worst_setup $setup_count]
-  }
-  if { $worst_hold < 0 } {
-    repair_timing -hold -hold_margin 5
-  }
-  apply_dont_use
-
-  # Only new and resized cells may move, and only their nets are rerouted.
-  set changed {}
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-      lappend changed $inst
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      lappend unchanged $inst
-    }
-  }
-  foreach inst $unchanged {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-
-  set rerouted [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]] } {
-        continue
-      }
-      dict set rerouted [$net getName] 1
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  utl::report "ECO: [llength $changed] new or resized cells, [dict size $rerouted] nets rerouted"
-
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $report_dir/eco_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-
-  save_stage 9_eco
-  extract_routed 9_eco_after
-  lassign [worst_slacks] worst_setup worst_hold
-  utl::report [format "After the ECO worst setup slack %.1f ps, worst hold slack %.1f ps" $worst_setup $worst_hold]
-} else {
-  save_stage 9_eco
+  return ""
 }
+
+source flow/scripts/eco_changes.tcl
+set cells [record_cells $block]
+
+# The resizer's swap reports each changed net to the global router, which
+# must therefore hold the routed design's guides.
+global_route -start_incremental
+
+# Hold first: the cells on a failing hold path go one step slower (SLVT to
+# LVT, LVT to RVT) where their output on the path keeps this much setup
+# slack. Setup repair below may take some of them back.
+set hold_setup_margin 25
+set hold_swaps 0
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+
+  # Path objects die once the timer runs again (a slack query is enough), so
+  # the pins are gathered before any is judged.
+  set path_pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      lappend path_pins [get_property $point pin]
+    }
+  }
+
+  set candidates [dict create]
+  foreach pin $path_pins {
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    if { [catch { sta::sta_to_db_pin $pin } iterm] || $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if { [$inst isDoNotTouch] || $net eq "NULL" || [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set slower [slower_flavour [[$inst getMaster] getName]]
+    if { $slower eq "" } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack eq "INF" || $slack < $hold_setup_margin } {
+      continue
+    }
+    dict set candidates [$inst getName] [list $inst $slower]
+  }
+
+  dict for {name candidate} $candidates {
+    lassign $candidate inst slower
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+  }
+  utl::report "Hold pass $pass: [dict size $candidates] cells one flavour slower; [slack_summary]"
+  incr hold_swaps [dict size $candidates]
+  if { [dict size $candidates] == 0 } {
+    break
+  }
+}
+
+# Setup: the resizer's flavour swaps alone.
+foreach pattern $slvt_patterns {
+  unset_dont_use [get_lib_cells */$pattern]
+}
+repair_timing -setup -sequence vt_swap -skip_last_gasp
+apply_dont_use
+
+# Anything but a flavour swap in place would need routing, so it stops the
+# stage before the database is saved.
+set swaps [check_flavour_swaps $block $cells]
+
+save_stage 9_eco
+
+# The nets are unchanged, so the routed SPEF still holds.
+read_corners
+utl::report "ECO: $swaps flavour swaps ($hold_swaps for hold); slack after: [slack_summary]"
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -format end > $report_dir/eco_hold.txt

@@ -111,14 +111,14 @@ Other entry points:
 | `make place` | electrical and setup repair before the clock tree |
 | `make cts` | clock trees, branch and domain balancing, chain regrouping, timing repair at SS and FF |
 | `make global_route`, `make route` | global and detailed routing |
-| `make eco`, `make final` | routed slack report (its repair round is switched off, see `signoff/pending`), fillers, final database, netlist, DEF and SPEF |
+| `make eco`, `make final` | cell-flavour swaps for setup and hold on the routed database (no routing change), fillers, final database, netlist, DEF and SPEF |
 | `make gds`, `make views` | GDS by KLayout, then LEF, Liberty per mode and corner, and the mode SDCs |
 | `make signoff` | everything above from a clean checkout, the project's own checks, and the whole sign-off run |
 | `make ci-flow` | each mode's SDC on the placed design: no unconstrained endpoint, no unmatched name |
 | `make check-floorplan` | the floorplan and scan chain targets on the placed design |
 | `make clock-report`, `make slvt-share`, `make utilization`, `make ir-sources` | the targets that `signoff` does not measure (`DB=` another database) |
 | `make scan-sim`, `make reset-sim`, `make occ-sim` | the netlist simulations (`NETLIST=` another netlist) |
-| `make checks-bad`, `make check-floorplan-bad` | each of the project's own checks, seen to fail on its kept bad case |
+| `make checks-bad`, `make check-floorplan-bad`, `make eco-guard-bad` | each of the project's own checks, seen to fail on its kept bad case |
 
 `build/` is a scratch folder that every run may empty; nothing in it is
 committed. The flow needs the tools installed on the machine: OpenROAD,
