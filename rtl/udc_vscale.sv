@@ -389,6 +389,9 @@ module udc_vscale
   logic        single_last_word;
   logic        single_line_end;
   logic [2:0]  single_bank;
+  logic        single_bank_restart;
+  logic        single_bank_advance;
+  logic [4:0]  single_mask [4];
   logic        single_half;
   logic        single_zero;
   logic [11:0] single_count;
@@ -401,6 +404,7 @@ module udc_vscale
   logic [3:0]  single_slot;
   logic [11:0] single_column;
   logic [11:0] single_out_column;
+  logic [255:0] single_bank_word;
   logic [255:0] single_next_word;
   logic [255:0] single_current_word;
   logic        single_read_want;
@@ -1560,6 +1564,30 @@ module udc_vscale
   end
 
 
+  // Bank mask of the single-bank reader
+  // The 256-bit word select takes a one-hot copy of single_bank for each
+  // 64-bit slice, and synthesis keeps the copies apart. Decoded from the
+  // 3-bit pointer, the select needed seven levels of repeaters in run r10.
+  // Every copy moves in the same cycles as single_bank.
+  assign single_bank_restart = (pull_state == PULL_BEGIN) && (inflight == 4'd0);
+  assign single_bank_advance = ((pull_state == PULL_SINGLE_SETUP) && single_segment_empty) ||
+                               ((pull_state == PULL_SINGLE_RUN) && single_segment_end);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_mask <= '{default: 5'd1};
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (single_bank_restart) begin
+          single_mask[slice] <= 5'd1 << pull_base_bank;
+        end else if (single_bank_advance) begin
+          single_mask[slice] <= {single_mask[slice][3:0], single_mask[slice][4]};
+        end
+      end
+    end
+  end
+
   // Pixels of the next segment: a whole line, or one half of a wide line
   // The halves are worked out once per frame. Only the second half of a wide
   // line can be empty, which the setup state tests without the count.
@@ -1821,9 +1849,20 @@ module udc_vscale
     end
   end
 
+  // Word select by slice
+  always_comb begin
+    single_bank_word = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int b = 0; b < 5; b++) begin
+        single_bank_word[64 * slice +: 64] = single_bank_word[64 * slice +: 64] |
+                                             (sram_rdata[b][64 * slice +: 64] & {64{single_mask[slice][b]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (single_pipe[1]) begin
-      single_next_word <= sram_rdata[single_bank];
+      single_next_word <= single_bank_word;
     end
     if (single_word_load) begin
       single_current_word <= single_next_word;

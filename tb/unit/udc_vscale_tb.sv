@@ -683,6 +683,15 @@ module udc_vscale_tb;
         end
         copy_errors++;
       end
+      for (int slice = 0; slice < 4; slice++) begin
+        if (u_vscale.single_mask[slice] !== 5'(5'd1 << u_vscale.single_bank)) begin
+          if (copy_errors < 5) begin
+            $display("ERROR bank mask %0d is %b for single_bank %0d, at %0t", slice, u_vscale.single_mask[slice],
+                     u_vscale.single_bank, $time);
+          end
+          copy_errors++;
+        end
+      end
     end
   end
 
