@@ -38,6 +38,29 @@ foreach inst [$block getInsts] {
 utl::report "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
 # ------------------------------------------------------------------------------
+# Test clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# clk_test clocks only the controllers' test gates and the scan_enable
+# sampler, six pins spread along the edges of the L. The tree builder roots
+# an H-tree for them at the middle of the die, so every controller is reached
+# over some 100 um of wire up and back (run r9: root buffer at (121, 113) um,
+# 79.4 ps of slew at the sampler's clock pin at TT). Their pins are taken
+# off before the tree and driven from a buffer beside each controller
+# afterwards.
+set test_clock_net [[$block findBTerm clk_test] getNet]
+set test_clock_pins [dict create]
+foreach iterm [$test_clock_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if { ![regexp {^(u_(?:occ|mux)_[a-z]+)\.} $name -> controller] } {
+    error "cts: clk_test reaches $name outside the clock controllers"
+  }
+  dict lappend test_clock_pins $controller $iterm
+  $iterm disconnect
+}
+utl::report "Test clock pins taken off the tree: [llength [concat {*}[dict values $test_clock_pins]]]"
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -140,6 +163,59 @@ foreach inst [$block getInsts] {
   }
 }
 utl::report "Delay buffers taken off the controllers' flops: $bypassed"
+
+# ------------------------------------------------------------------------------
+# Test clock to the controllers
+# ------------------------------------------------------------------------------
+
+# Each controller's test clock pins hang on a buffer of their own, placed on
+# the test gate and legalized beside the controller in the repair stage. The
+# long wires from the clk_test port to these buffers are then repeated.
+#
+# The controllers are not balanced against each other on the test clock,
+# although the one beside the port sees it well before the one in the notch.
+# clock_balance.tcl delays each domain at its root until all five meet in
+# shift, so an early test clock lowers their common target instead.
+set test_clock_buffer BUFx4_ASAP7_75t_SL
+set test_clock_master [[ord::get_db] findMaster $test_clock_buffer]
+foreach controller [lsort [dict keys $test_clock_pins]] {
+  set pins [dict get $test_clock_pins $controller]
+  set gate [$block findInst $controller.u_test_gate.u_icg]
+  if { $gate eq "NULL" } {
+    error "cts: no test gate in $controller"
+  }
+  set domain [lindex [split $controller _] end]
+  set buffer [odb::dbInst_create $block $test_clock_master test_clock_buffer_$domain]
+  set net [odb::dbNet_create $block test_clock_$domain]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $test_clock_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::report "Test clock buffer beside $controller: [llength $pins] pins"
+}
+
+# At its default length repair_clock_nets finds no other long clock wire
+# after the tree. A shorter length also splits the domains' trunks.
+repair_clock_nets
+
+# Repeater nets as clock nets, like the tree's own
+set pending [list $test_clock_net]
+while { [llength $pending] } {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match BUFx* [[$inst getMaster] getName]] } {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
