@@ -233,11 +233,12 @@ views: $(VIEWS)
 # ------------------------------------------------------------------------------
 
 include tests/measure.mk
+include tests/unit.mk
 include tests/netlist_sims.mk
 
 .PHONY: measure-all checks-bad
 measure-all: clock-report slvt-share utilization ir-sources
-checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad eco-guard-bad
+checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad eco-guard-bad unit-bad
 
 # The whole flow from a clean checkout, the hand-off views, the project's own
 # checks and the sign-off command. It takes hours, so it is not part of CI.

@@ -117,6 +117,7 @@ Other entry points:
 | `make ci-flow` | each mode's SDC on the placed design: no unconstrained endpoint, no unmatched name |
 | `make check-floorplan` | the floorplan and scan chain targets on the placed design |
 | `make clock-report`, `make slvt-share`, `make utilization`, `make ir-sources` | the targets that `signoff` does not measure (`DB=` another database) |
+| `make unit`, `make unit-<bench>` | the unit testbenches in `tb/unit/`, built by Verilator one after another |
 | `make scan-sim`, `make reset-sim`, `make occ-sim` | the netlist simulations (`NETLIST=` another netlist) |
 | `make checks-bad`, `make check-floorplan-bad`, `make eco-guard-bad` | each of the project's own checks, seen to fail on its kept bad case |
 
