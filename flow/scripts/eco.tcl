@@ -120,13 +120,35 @@ repair_timing -setup -sequence vt_swap -skip_last_gasp
 apply_dont_use
 
 # Anything but a flavour swap in place would need routing, so it stops the
-# stage before the database is saved.
+# stage before the database is written.
 set swaps [check_flavour_swaps $block $cells]
 
-save_stage 9_eco
+# Once the global router is attached, the timing session's database loses the
+# wires of every net on a swapped cell (run r11: 1,594 nets). The
+# swaps are therefore made again on a copy of the routed database that no
+# tool is attached to, and that copy is saved.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/8_route.odb
+set routed_block [[$routed getChip] getBlock]
+set unrouted_before [unrouted_nets $routed_block]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master ne [lindex [dict get $cells [$inst getName]] 0] } {
+    [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+  }
+}
+if { [check_flavour_swaps $routed_block [record_cells $block]] != 0 } {
+  error "eco: the routed copy differs from the repaired design"
+}
+set unrouted_after [unrouted_nets $routed_block]
+if { $unrouted_after != $unrouted_before } {
+  error "eco: $unrouted_after signal nets without wires after the swaps, $unrouted_before before"
+}
+odb::write_db $routed $build_dir/9_eco.odb.tmp
+file rename -force $build_dir/9_eco.odb.tmp $build_dir/9_eco.odb
 
 # The nets are unchanged, so the routed SPEF still holds.
 read_corners
-utl::report "ECO: $swaps flavour swaps ($hold_swaps for hold); slack after: [slack_summary]"
+utl::report "ECO: $swaps flavour swaps ($hold_swaps for hold), $unrouted_after signal nets without wires; slack after: [slack_summary]"
 report_checks -path_delay max -group_path_count 5 -format end > $report_dir/eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -format end > $report_dir/eco_hold.txt

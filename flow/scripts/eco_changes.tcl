@@ -41,3 +41,17 @@ proc check_flavour_swaps {block cells} {
   }
   return $swaps
 }
+
+# Signal nets with more than one pin and no wire
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [$net getWire] eq "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
