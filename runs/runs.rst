@@ -42,11 +42,16 @@ r9     3106c75      global route      flow         -48.6       -5.05       -21  
 r9     892a81f      detailed route    flow         -52.4       -2.09       -45   0         0    41,816       106,466
 r10    72dba24      setup repair      flow         +0.05       0           \     \         \    39,671       107,814
 r10    ea370c9      global route      flow         -120.9      -11.81      -20   0         \    41,798       107,814
+r11    abc34f1      global route      flow         -120.9      -11.81      -20   0         \    41,798       107,814
+r11    db1f1a3      detailed route    flow         -152.8      \           -33   0         0    41,798       107,814
+r11    66b28b9      ECO, final        func         +0.2        0           -14   0         0    41,798       107,814
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
 first iteration left 43,110 violations and no DRT-0255. Run r9's routed row
 is timed on extracted parasitics, with the routed ECO's repair round off.
+Run r11's final row is timed by OpenSTA with the func SDC on the final SPEF,
+one corner per session (hold at FF).
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -76,3 +81,6 @@ started. The records of the runs that decided something are in this folder:
   --record``.
 - ``r10_global_route.rst``: the fixes that run r9's sign-off run called for,
   through global route, where setup came out 72 ps worse than in run r9.
+- ``r11_clean_make.rst``: the first run built with ``make`` from a clean
+  checkout to the GDS, the ECO that swaps cell flavours only, the wires its
+  first database lost, and the sign-off groups run on it.

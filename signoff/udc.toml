@@ -287,15 +287,12 @@ reason = "A field command is loaded at the edge that raises the request and is h
 # FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_in_fifo.wr_gray", "u_in_fifo.wr_binary[4]", "u_in_fifo.rd_gray",
-          "u_out_fifo.wr_gray", "u_out_fifo.wr_binary[5]", "u_out_fifo.rd_gray",
+from   = ["u_in_fifo.wr_gray", "u_in_fifo.wr_binary[4]", "u_in_fifo.rd_gray", "u_in_fifo.rd_binary[4]",
+          "u_out_fifo.wr_gray", "u_out_fifo.wr_binary[5]", "u_out_fifo.rd_gray", "u_out_fifo.rd_binary[5]",
           "u_field_streams.u_write_fifo.wr_gray", "u_field_streams.u_write_fifo.rd_gray",
-          "u_field_streams.u_write_fifo.rd_binary[3]",
           "u_field_streams.u_weave_fifo.wr_gray", "u_field_streams.u_weave_fifo.rd_gray",
-          "u_field_streams.u_weave_fifo.rd_binary[3]",
-          "u_field_streams.u_motion_fifo.wr_gray", "u_field_streams.u_motion_fifo.rd_gray",
-          "u_field_streams.u_motion_fifo.rd_binary[3]"]
-reason = "Gray-coded FIFO pointers change by one bit per write or read. The top bit equals that of the binary count, so synthesis may keep it under the binary name."
+          "u_field_streams.u_motion_fifo.wr_gray", "u_field_streams.u_motion_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers change by one bit per write or read. The top bit equals that of the binary count, so synthesis keeps it under the binary name where it merges the two flops (the names here are those of run r11's netlist)."
 
 # FIFO words
 [[crossing]]

@@ -13,10 +13,10 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows run r9's final DEF, the first routed database: the L
-outline with the SDI receiver's notch at the northeast corner, the 13 macros
-in blue and the standard-cell density in 4 um bins (fillers and decaps left
-out), drawn by `flow/scripts/layout_picture.py`.
+The picture shows run r11's final DEF, the first database built by `make` from a
+clean checkout: the L outline with the SDI receiver's notch at the northeast
+corner, the 13 macros in blue and the standard-cell density in 4 um bins
+(fillers and decaps left out), drawn by `flow/scripts/layout_picture.py`.
 
 ## Targets and results
 
@@ -25,75 +25,68 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | missed on the routed database: setup WNS -52.4 ps on 189 endpoints (TNS -2.09 ns) in func and capture at SS in the whole sign-off run; the routed ECO is switched off. Run r10 reached -120.9 ps at global route (r9: -48.6 ps), see `runs/r10_global_route.rst` | r9, r10 |
-| Memory clock 800 MHz | see the core clock row | r9 |
-| Hold at SS and FF | missed on the routed database: -222 ps at SS and -141 ps at FF in func in the whole sign-off run, from scan_in paths that the mode SDCs of commit 7a452e3 no longer time; with those SDCs (OpenSTA on the same database) -8.4 ps at SS and -18.4 ps on 312 endpoints at FF in func, -40.3 ps at SS in shift | r9 |
-| About 50,000 placed instances (HTAPS 6 to 10) | 138,458 placed instances in the final database (128,661 logic cells, 9,784 taps and endcaps, 13 macros), 248,152 fillers and decaps besides; 106,466 cells synthesized | r9 |
-| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 350.784 x 251.910 um (88,366.0 um2); the L's core 73,763.0 um2; 56.69% utilization (41,815.7 um2 of cells, taps and macros) | r9 |
-| Signals on M1 to M7 | routed on M2 to M7 with no violation after 31 iterations of the detailed router, 1,059,841 um of wire and 1,338,387 vias | r9 |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met on run r11's final database by the project's own OpenSTA run (mode SDCs, final SPEF, one corner per session): +0.2 ps at SS in func and capture, +4.7 ps in shift, after the ECO's 521 flavour swaps (-152.8 ps on 406 endpoints before it, flow SDC); signoff's slack check has not run on it | r11 |
+| Memory clock 800 MHz | see the core clock row | r11 |
+| Hold at SS and FF | missed: in func -10.7 ps on 4 endpoints at SS and -14.2 ps on 62 at FF, in shift -56.7 ps on 100 endpoints at SS and -45.3 ps on 210 at FF (same OpenSTA run); the paths left need delay cells, which the routed ECO does not add | r11 |
+| About 50,000 placed instances (HTAPS 6 to 10) | 139,116 placed instances before fill (129,307 logic cells, 9,796 taps and endcaps, 13 macros); 107,814 cells synthesized | r11 |
+| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 351.162 x 252.180 um (88,556.0 um2); the L's core 73,939.5 um2; 56.53% utilization (41,797.6 um2 of cells, taps and macros) | r11 |
+| Signals on M1 to M7 | routed on M2 to M7 with no violation after 8 iterations of the detailed router (2 h 58 min at 14 threads), 1,075,346 um of wire and 1,356,362 vias; signoff's lvs passes all 7 items on its GDS | r11 |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1bcde34 |
 | Coverage 90% of lines and branches | passes in run r9's whole sign-off run and in CI | r9 |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | skew met except vout in shift and capture at SS (84.7 ps); insertion missed: 494.7 to 562.4 ps at SS in func, 648.3 to 706.1 ps in shift, 354.2 to 376.6 ps at FF in func for core, mem and vout (routed parasitics, `runs/r9_clock_report.txt`) | r9 |
-| SLVT at most 35% of cells | 6.39% (8,227 of 128,661 logic cells) | r9 |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | missed: insertion 343.8 to 543.5 ps at SS in func and capture, 490.4 to 667.5 ps in shift; skew over 80 ps only for core (84.6 ps in func and capture, 91.0 ps in shift, at a scan lockup latch) (`scripts/clock_report.tcl` on the final database) | r11 |
+| SLVT at most 35% of cells | 6.03% (7,800 of 129,307 logic cells) | r11 |
 | Static IR drop within 3% per rail | missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
 | 16 scan chains within 10% of each other | 16 chains of 1,574 and 1,575 flops; the shift simulation passes through every chain on the final netlist (6,775 shift cycles, seed 1) | r9 |
-| One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r9 |
-| No control output unknown after reset | passes on the final netlist | r9 |
+| One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r11 |
+| No control output unknown after reset | passes on the final netlist | r11 |
 
 ## Status
 
 The design is not signed off. The open items, each with its figure, are in
 `signoff/pending`.
 
-**RTL freeze** is declared on the RTL of commit 1bcde34 (`rtl/` unchanged
-since), with the outline it was taken to: a die of 350.784 x 251.910 um
-(88,366.0 um2), an L-shaped core of 73,763.0 um2, and 56.69% utilization of
-that core by cells, taps and macros in run r9's final database. From here an
-RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared on the RTL of commit 1bcde34. One change has been
+made since, with its reason from a report: the vertical scaler's word select
+takes one-hot copies of its bank pointer (commit be9a9cd, from run r10's
+worst path at global route). The outline, from run r11's final database, is
+a die of 351.162 x 252.180 um (88,556.0 um2) and an L-shaped core of
+73,939.5 um2, of which cells, taps and macros use 56.53%. From here an RTL
+change needs a reason from a report, a review or a failing test.
 
-Run r9 (`runs/r9_routed_pass.rst`, flow scripts of commit 892a81f, RTL of
-commit 1bcde34) is the first to route the design: detailed routing finished
-with no violation, and the final database, GDS, hand-off views, the
-project's own checks and a whole sign-off run followed. That run went to its
-verdict with the configuration of commit 3fc1504
+Run r11 (`runs/r11_clean_make.rst`) is the first to build the design with
+`make` from a clean checkout through detailed routing, the ECO, the final
+database, the GDS and the views: synthesis to detailed routing from commit
+db1f1a3 (whose stages up to routing equal those of abc34f1), and the ECO,
+final and GDS stages with the ECO scripts of commit 66b28b9. Detailed
+routing ended with no violation. The ECO stage now swaps cell flavours only,
+which keeps every wire, and it took routed setup from -152.8 ps to +0.2 ps.
+On its GDS and netlist, signoff passed lvs, crossings (with the pointer
+names of this netlist), structure, equiv, placement and macros, each run
+with `--only`. The project's own checks gave the figures in the table above.
+The whole sign-off run was not made on run r11; the last one is run r9's
 (`runs/r9_signoff_verdict.rst`, figures in `runs/signoff.csv`):
 
     SIGNOFF FAIL udc (not signed off): 13 passed; failed: sdc, constrained,
     exceptions, record; open: gatesim, rtl, structure, crossings, routing,
     ir, drc, lvs, slack, clocks, electrical
 
-The four failed groups failed only on stale open rows. The causes of the
-open groups were found, and most have a fix on main since: the bench's
-monitors read scan data in test mode (gatesim), synthesis restructured
-registers (rtl), the AXI responses and two spare read bits were not listed
-(structure), no crossing was listed (all are now), KLayout lost short wire
-ends and single-point wires (lvs, now passing on run r9's DEF), the ECO
-stage saved its database after extraction and so dropped the router's
-202,191 patches (with the final stage run again on the routed database
-itself, the routing check passes and the DRC deck finds no marker in the
-windows it drew), a single tie cell
-and no port buffers (electrical), and test_mode's tester budget and scan_in
-hold in the mode SDCs (slack). Open without a fix: the routed setup and hold
-misses, since the routed ECO is still switched off, the clock slew at the
-scan_enable samplers, and the IR limit,
-which counts the SRAMs above the specification's figures.
+Two changes on main came after run r11 and have not been through layout:
+the bank-mask select above and the tree stage's test-clock buffers (commit
+d9013f4), which on run r10's placed database brought the scan_enable
+sampler's clock slew from 160.9 to 11.8 ps. A clean `make` of main
+therefore builds a design that differs from run r11 from synthesis on.
 
-Run r10 (`runs/r10_global_route.rst`) took the fixes that act before
-routing through global route from a clean work tree: no overflow, hold
--20.4 ps, but setup -120.9 ps, 72 ps worse than run r9, at the vertical
-scaler's bank pointer, which drives its 256-bit select through seven
-repeater levels. It was not routed. A clean `make` through to the GDS has
-not been run end to end on one commit yet.
+Open, with their figures in `signoff/pending`: hold on the routed database
+(the paths left need delay cells), insertion delay everywhere and skew in
+the core domain, the clock slew at the scan_enable samplers until the tree
+change has been routed, slew at the output port buffers, the IR limit as
+counted, a fabric reset in the middle of a commit (the core and vout can end
+up on different settings), and the bench gaps.
 
-Open, with their figures in `signoff/pending`: setup and hold on the routed
-database, insertion delay everywhere and skew in one domain, the clock slew
-at the scan_enable samplers, the IR limit as counted,
-a fabric reset in the middle of a commit (the core and vout can end up on
-different settings), and the bench gaps.
-
-The bench passes all twelve runs, and the mutant check catches 26 of 30
-mutants over all modules and 15 of 20 in control logic. `signoff run --early`
-and the floorplan and scan checks run in CI on the placed design.
+The bench passes all twelve runs, the eleven unit benches pass (`make
+unit`), and the mutant check catches 26 of 30 mutants over all modules and
+15 of 20 in control logic. `signoff run --early`, the floorplan and scan
+checks, the unit benches and the ECO guard run in CI.
 
 ## Use
 
