@@ -83,4 +83,5 @@ started. The records of the runs that decided something are in this folder:
   through global route, where setup came out 72 ps worse than in run r9.
 - ``r11_clean_make.rst``: the first run built with ``make`` from a clean
   checkout to the GDS, the ECO that swaps cell flavours only, the wires its
-  first database lost, and the sign-off groups run on it.
+  first database lost, and the sign-off groups run on it;
+  ``r11_clock_report.txt`` holds its clock report.

@@ -36,7 +36,7 @@ measured figures. Each figure names the run that made it (see `runs/`).
 | Skew within 80 ps, insertion within 350 ps per domain and mode | missed: insertion 343.8 to 543.5 ps at SS in func and capture, 490.4 to 667.5 ps in shift; skew over 80 ps only for core (84.6 ps in func and capture, 91.0 ps in shift, at a scan lockup latch) (`scripts/clock_report.tcl` on the final database) | r11 |
 | SLVT at most 35% of cells | 6.03% (7,800 of 129,307 logic cells) | r11 |
 | Static IR drop within 3% per rail | missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
-| 16 scan chains within 10% of each other | 16 chains of 1,574 and 1,575 flops; the shift simulation passes through every chain on the final netlist (6,775 shift cycles, seed 1) | r9 |
+| 16 scan chains within 10% of each other | 16 chains of 1,572 and 1,573 flops; the shift simulation passes through every chain on the final netlist (6,767 shift cycles, seed 1) | r11 |
 | One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r11 |
 | No control output unknown after reset | passes on the final netlist | r11 |
 
