@@ -9,9 +9,13 @@ apply_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # The target density sits a little above the 53% start, so the placer spreads
-# the logic evenly and leaves the halos their room.
+# the logic evenly and leaves the halos their room. The pins are placed in the
+# floorplan, so the placer reads them: with -skip_io it ran no timing-driven
+# or routability iteration and left port logic far from its pins (run r11: a
+# constant output's buffer 263 um from axi_araddr[6], 440.8 ps of slew at SS).
+# Without it, on run r11's supply-grid database, worst setup slack after the
+# resize stage went from -525.7 ps to -125.5 ps and TNS from -44.8 to -15.6 ns.
 global_placement \
-  -skip_io \
   -density 0.60 \
   -pad_left 1 \
   -pad_right 1 \
