@@ -114,6 +114,21 @@ set_input_delay  {*}$test_outside -min 0    $test_inputs
 set_output_delay {*}$test_outside -max 4000 $test_outputs
 set_output_delay {*}$test_outside -min 0    $test_outputs
 
+# In scan shift every functional port, and in capture the video and bus
+# ports, are launched and sampled by the neighbouring blocks' scan flops on
+# test_clk, with the same 40% of the period on each side as the mode SDCs
+# give them. The budgets are added beside the functional ones, so that the
+# tree stage and the routed repair see these hold paths too: on run r11's
+# final database they held 88 of the 100 shift-mode hold misses at SS
+# (axi_rdata into the AXI read-data registers, whose test clock arrives up to
+# 95 ps after the mean).
+set test_functional_inputs  [get_ports -filter "direction == input"  {vin_* ahb_* axi_*}]
+set test_functional_outputs [get_ports -filter "direction == output" {vout_* ahb_* axi_*}]
+set_input_delay  {*}$test_outside -max 4000 -add_delay $test_functional_inputs
+set_input_delay  {*}$test_outside -min 0    -add_delay $test_functional_inputs
+set_output_delay {*}$test_outside -max 4000 -add_delay $test_functional_outputs
+set_output_delay {*}$test_outside -min 0    -add_delay $test_functional_outputs
+
 # ------------------------------------------------------------------------------
 # Asynchronous resets
 # ------------------------------------------------------------------------------
