@@ -23,7 +23,21 @@ foreach flavour {R L SL} {
   }
 }
 filler_placement $fillers
+
+# global_connect skips a dont_touch cell (ODB-0383), and the port buffers are
+# held from the resize stage on: run r11's final database left the supply
+# pins of all 650 of them on no net. The held cells are released for it.
+set held_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held_cells {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 # The database and DEF are written before extraction, which drops the
