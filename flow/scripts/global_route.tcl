@@ -33,6 +33,63 @@ global_route \
   -congestion_report_file $report_dir/congestion_7_global_route.rpt \
   -verbose
 
+# ------------------------------------------------------------------------------
+# Repair on the global routes
+# ------------------------------------------------------------------------------
+
+# The tree stage repairs on placement parasitics. On run r11 setup fell from
+# +0.05 ps there to -120.9 ps at global route, and hold endpoints that met
+# at the tree (AXI read-data inputs, SRAM write-data pins) failed on the
+# routed parasitics; the routed ECO can only swap cell flavours. The design
+# is therefore repaired once more on the global routes, as the platform
+# flow does. The router follows each round's changed nets incrementally.
+set block [ord::get_db_block]
+set_placement_padding -global -left 1 -right 1
+foreach pattern $slvt_patterns {
+  unset_dont_use [get_lib_cells */$pattern]
+}
+
+# The port buffers are held against removal by setup repair. Electrical and
+# hold repair must size them or insert next to them (ODB-1211 and RSZ-3006 on
+# run r11's tree database, RSZ-3009 in the tree stage), so they are released
+# for those two.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held_cells $inst
+  }
+}
+proc set_held {value} {
+  global held_cells
+  foreach inst $held_cells {
+    $inst setDoNotTouch $value
+  }
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+set_held 0
+repair_design -slew_margin 20 -cap_margin 20
+set_held 1
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $report_dir/congestion_7_repair_setup.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_held 0
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_held 1
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $report_dir/congestion_7_repair_hold.rpt
+apply_dont_use
+check_placement -verbose
+
 # Antenna repair runs on the global routes, before the detailed router. The
 # kit's technology LEF carries no antenna rules, so it is expected to find
 # nothing to mend; the check after detailed routing says what it found.
