@@ -76,12 +76,15 @@ started. The records of the runs that decided something are in this folder:
   checks on them and the first whole sign-off run; ``r9_clock_report.txt``
   holds its clock report.
 - ``r9_signoff_verdict.rst``: the whole sign-off run on run r9 to its
-  verdict, the cause found for each open group and the changes since.
-  ``signoff.csv`` holds that run's figures, written by ``signoff run
-  --record``.
+  verdict, the cause found for each open group and the changes since; its
+  figures were in ``signoff.csv`` until run r11's whole run replaced them.
 - ``r10_global_route.rst``: the fixes that run r9's sign-off run called for,
   through global route, where setup came out 72 ps worse than in run r9.
 - ``r11_clean_make.rst``: the first run built with ``make`` from a clean
   checkout to the GDS, the ECO that swaps cell flavours only, the wires its
   first database lost, and the sign-off groups run on it;
   ``r11_clock_report.txt`` holds its clock report.
+- ``r11_signoff_verdict.rst``: the whole sign-off run on run r11 to its
+  verdict, the cause found for each open group and the changes since.
+  ``signoff.csv`` now holds that run's figures, written by ``signoff run
+  --record``.
