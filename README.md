@@ -25,17 +25,17 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met on run r11's final database by the project's own OpenSTA run (mode SDCs, final SPEF, one corner per session): +0.2 ps at SS in func and capture, +4.7 ps in shift, after the ECO's 521 flavour swaps (-152.8 ps on 406 endpoints before it, flow SDC); signoff's slack check has not run on it | r11 |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met in signoff's whole run on run r11 in func and capture at SS, TT and FF, after the ECO's 521 flavour swaps (-152.8 ps on 406 endpoints before it, flow SDC); in shift one endpoint misses by 8.9 ps at SS (`scan_enable` into the memory controller's falling-edge sampler) | r11 |
 | Memory clock 800 MHz | see the core clock row | r11 |
-| Hold at SS and FF | missed: in func -10.7 ps on 4 endpoints at SS and -14.2 ps on 62 at FF, in shift -56.7 ps on 100 endpoints at SS and -45.3 ps on 210 at FF (same OpenSTA run); the paths left need delay cells, which the routed ECO does not add | r11 |
+| Hold at SS and FF | missed in signoff's whole run: func -6.2 ps at SS (3 endpoints) and -10.9 ps at FF (55), shift -42.5 ps at SS (57) and -39.9 ps at FF (202), capture -11.7 ps at FF (69); the shift misses are `axi_rdata` paths that the flow's hold repair never saw (`runs/r11_signoff_verdict.rst`) | r11 |
 | About 50,000 placed instances (HTAPS 6 to 10) | 139,116 placed instances before fill (129,307 logic cells, 9,796 taps and endcaps, 13 macros); 107,814 cells synthesized | r11 |
 | Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 351.162 x 252.180 um (88,556.0 um2); the L's core 73,939.5 um2; 56.53% utilization (41,797.6 um2 of cells, taps and macros) | r11 |
-| Signals on M1 to M7 | routed on M2 to M7 with no violation after 8 iterations of the detailed router (2 h 58 min at 14 threads), 1,075,346 um of wire and 1,356,362 vias; signoff's lvs passes all 7 items on its GDS | r11 |
+| Signals on M1 to M7 | routed on M2 to M7 with no violation after 8 iterations of the detailed router (2 h 58 min at 14 threads), 1,075,346 um of wire and 1,356,362 vias; signoff's routing, drc and lvs items all pass on it | r11 |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1bcde34 |
-| Coverage 90% of lines and branches | passes in run r9's whole sign-off run and in CI | r9 |
+| Coverage 90% of lines and branches | passes in run r11's whole sign-off run and in CI | r11 |
 | Skew within 80 ps, insertion within 350 ps per domain and mode | missed: insertion 343.8 to 543.5 ps at SS in func and capture, 490.4 to 667.5 ps in shift; skew over 80 ps only for core (84.6 ps in func and capture, 91.0 ps in shift, at a scan lockup latch) (`scripts/clock_report.tcl` on the final database) | r11 |
 | SLVT at most 35% of cells | 6.03% (7,800 of 129,307 logic cells) | r11 |
-| Static IR drop within 3% per rail | missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
+| Static IR drop within 3% per rail | not computed in run r11's whole run (650 port buffers had no supply net); in run r9's, missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
 | 16 scan chains within 10% of each other | 16 chains of 1,572 and 1,573 flops; the shift simulation passes through every chain on the final netlist (6,767 shift cycles, seed 1) | r11 |
 | One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r11 |
 | No control output unknown after reset | passes on the final netlist | r11 |
@@ -58,30 +58,40 @@ Run r11 (`runs/r11_clean_make.rst`) is the first to build the design with
 database, the GDS and the views: synthesis to detailed routing from commit
 db1f1a3 (whose stages up to routing equal those of abc34f1), and the ECO,
 final and GDS stages with the ECO scripts of commit 66b28b9. Detailed
-routing ended with no violation. The ECO stage now swaps cell flavours only,
+routing ended with no violation. The ECO stage swaps cell flavours only,
 which keeps every wire, and it took routed setup from -152.8 ps to +0.2 ps.
-On its GDS and netlist, signoff passed lvs, crossings (with the pointer
-names of this netlist), structure, equiv, placement and macros, each run
-with `--only`. The project's own checks gave the figures in the table above.
-The whole sign-off run was not made on run r11; the last one is run r9's
-(`runs/r9_signoff_verdict.rst`, figures in `runs/signoff.csv`):
+The whole sign-off run on it (`runs/r11_signoff_verdict.rst`, figures in
+`runs/signoff.csv`), every mode at SS, TT and FF, with the sign-off
+configuration of commit 497486d, ended:
 
-    SIGNOFF FAIL udc (not signed off): 13 passed; failed: sdc, constrained,
-    exceptions, record; open: gatesim, rtl, structure, crossings, routing,
-    ir, drc, lvs, slack, clocks, electrical
+    SIGNOFF FAIL udc (not signed off): 18 passed; failed: gatesim, grid,
+    routing, drc; open: rtl, ir, slack, clocks, electrical; not applicable:
+    lock, frozen, antenna, rebuilt, levels, faults, record
 
-Two changes on main came after run r11 and have not been through layout:
-the bank-mask select above and the tree stage's test-clock buffers (commit
-d9013f4), which on run r10's placed database brought the scan_enable
-sampler's clock slew from 160.9 to 11.8 ps. A clean `make` of main
-therefore builds a design that differs from run r11 from synthesis on.
+Every item of gatesim, routing and drc passed; those groups failed only on
+their stale open rows, since removed. grid failed on the supply pins of the
+650 port buffers, which global_connect skipped as dont_touch, and so ir
+could not count their current. slack, clocks, electrical and rtl are open
+with the figures in `signoff/pending`.
 
-Open, with their figures in `signoff/pending`: hold on the routed database
-(the paths left need delay cells), insertion delay everywhere and skew in
-the core domain, the clock slew at the scan_enable samplers until the tree
-change has been routed, slew at the output port buffers, the IR limit as
-counted, a fabric reset in the middle of a commit (the core and vout can end
-up on different settings), and the bench gaps.
+The changes made since for what that run showed, each measured on one of
+run r11's databases but none yet through a whole run: global placement
+reads the placed pins (commit 3710373; it had run with -skip_io, which also
+turned off its timing-driven iterations, and left port logic far from its
+pins), the flow SDC carries the test-clock port budgets of shift and
+capture so that hold repair sees them (28134bb), the final stage connects
+the held cells' supplies (4036628), and the global-route stage repairs
+slew, setup and hold on its own parasitics (893a247). The bank-mask select
+and the tree stage's test-clock buffers (commit d9013f4) also came after
+run r11, so a clean `make` of main builds a design that differs from run
+r11 from synthesis on.
+
+Open, with their figures in `signoff/pending`: hold in every mode, insertion
+delay everywhere and skew in the core domain, clock slew at 52 register
+pins, slew at 123 pins around the ports, the rtl check's differing and
+unmatched registers, the IR limit as counted, a fabric reset in the middle
+of a commit (the core and vout can end up on different settings), and the
+bench gaps.
 
 The bench passes all twelve runs, the eleven unit benches pass (`make
 unit`), and the mutant check catches 26 of 30 mutants over all modules and
