@@ -45,6 +45,8 @@ r10    ea370c9      global route      flow         -120.9      -11.81      -20  
 r11    abc34f1      global route      flow         -120.9      -11.81      -20   0         \    41,798       107,814
 r11    db1f1a3      detailed route    flow         -152.8      \           -33   0         0    41,798       107,814
 r11    66b28b9      ECO, final        func         +0.2        0           -14   0         0    41,798       107,814
+r12    4036628      setup repair      flow         0.00        0           \     \         \    39,167       104,570
+r12    893a247      global route      flow         -15.73      -0.16       -0.5  0         \    41,442       104,570
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -52,6 +54,8 @@ first iteration left 43,110 violations and no DRT-0255. Run r9's routed row
 is timed on extracted parasitics, with the routed ECO's repair round off.
 Run r11's final row is timed by OpenSTA with the func SDC on the final SPEF,
 one corner per session (hold at FF).
+Run r12's global-route row is taken after the stage's own repair (commit
+893a247); before it the same routes gave -49.90 ps and -21.42 ps.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -88,3 +92,6 @@ started. The records of the runs that decided something are in this folder:
   verdict, the cause found for each open group and the changes since.
   ``signoff.csv`` now holds that run's figures, written by ``signoff run
   --record``.
+- ``r12_clean_make.rst``: the changes that run r11's whole run called for,
+  from a clean clone through global route: placement that reads the pins,
+  and repair on the global routes.

@@ -1,0 +1,54 @@
+=======================================================
+Run r12: Placement That Reads the Pins, Repair at Route
+=======================================================
+
+1 The run
+=========
+
+Run r12 is a clean clone of main built with ``make``, 8 threads up to and
+including global route. Synthesis to the tree stage ran from commit 4036628,
+which holds everything that run r11's whole sign-off run called for before
+global route: the bank-mask select (be9a9cd), the tree stage's test-clock
+buffers (d9013f4), global placement without -skip_io (3710373), the
+test-clock port budgets in the flow SDC (28134bb) and the final stage's
+supply connection (4036628). The clone was brought to commit 893a247 while
+the tree stage ran, before the global-route stage started, so that stage
+ran with its repair on the global routes; the content stamps of the earlier
+stages did not change. It shared the machine with run r11's whole sign-off
+run and a CI run, so its times are not those of a quiet machine.
+
+2 Through global route
+======================
+
+=============================  ======================  ======================
+Figure                         Run r11                 Run r12
+=============================  ======================  ======================
+Cells synthesized              107,814                 104,570
+Synthesized area (um2)         36,517.3                36,330.5
+Global placement               -skip_io, no timing-    two timing-driven
+                               driven iteration        iterations, 30 min
+Setup after resize (ps)        -525.65 (TNS -44.8 ns)  -198.65 (TNS -27.3 ns)
+Setup after repair (ps)        +0.05 at 39,671 um2     0.00 at 39,167 um2
+Hold buffers at the tree       7,940                   4,170
+After the tree (ps)            setup -38.47,           setup -14.14,
+                               hold -57.74             hold -17.76
+Global route, first pass       -120.92 / -20.4 ps,     -49.90 / -21.42 ps,
+                               19.79% usage, 5 min     18.61% usage, 42 s
+Repair at global route         none                    45 buffers for 30 slew
+                                                       violations; setup
+                                                       +0.12 ps (379 resizes,
+                                                       297 flavour swaps, 12
+                                                       buffers); 1,723 hold
+                                                       buffers for 1,591
+                                                       endpoints
+Global route, saved            -120.92 / -20.4 ps      -15.73 / -0.49 ps
+                                                       (TNS -0.16 ns)
+Design area (um2)              41,798                  41,442
+Overflow                       0                       0 in the first pass;
+                                                       the incremental
+                                                       reroutes printed no
+                                                       congestion
+=============================  ======================  ======================
+
+Setup and hold are worst slack at SS and FF with the flow SDC on each stage's
+own parasitics.
