@@ -86,6 +86,13 @@ and the tree stage's test-clock buffers (commit d9013f4) also came after
 run r11, so a clean `make` of main builds a design that differs from run
 r11 from synthesis on.
 
+Run r12 (`runs/r12_clean_make.rst`) builds main with these changes from a
+clean clone. Through global route it repeats none of run r11's figures: the
+tree stage needed 4,170 hold buffers against 7,940, and after the
+global-route stage's own repair setup is -15.73 ps (TNS -0.16 ns) and hold
+-0.49 ps at 41,442 um2, against -120.92 ps and -20.4 ps in run r11 with no
+repair there.
+
 Open, with their figures in `signoff/pending`: hold in every mode, insertion
 delay everywhere and skew in the core domain, clock slew at 52 register
 pins, slew at 123 pins around the ports, the rtl check's differing and
