@@ -52,3 +52,27 @@ Overflow                       0                       0 in the first pass;
 
 Setup and hold are worst slack at SS and FF with the flow SDC on each stage's
 own parasitics.
+
+3 Detailed route
+================
+
+``make route THREADS=14`` with the machine to itself but for one-thread
+trials: no violation after 7 iterations (37,961, 4,838, 3,268, 112, 7, 1,
+0), 2 h 36 min 47 s, peak memory 45.7 GB, 1,022,064 um of wire and
+1,329,113 vias (run r11: 8 iterations, 2 h 58 min, 44.6 GB, 1,075,346 um,
+1,356,362 vias).
+
+4 ECO and final database
+========================
+
+The ECO stage timed the routed database with the flow SDC at SS and FF:
+setup +3.1 ps with no failing endpoint, hold -33.8 ps on 96 endpoints (run
+r11: setup -152.8 ps on 406 endpoints, hold -32.5 ps on 448). Its hold pass
+made 93 cells one flavour slower, which left hold at -14.4 ps on 18
+endpoints; setup repair found nothing to do. No signal net lost its wire.
+
+The final stage's report (flow SDC, SS and FF, extracted parasitics read for
+each corner): setup +3.08 ps, hold -14.39 ps, design area 41,442 um2, and 9
+pins over the 320 ps slew limit at SS, the worst 335.3 ps at ``wire1155/A``
+and the scan-enable pins of vertical scaler word registers (run r11: 123
+pins, worst 440.8 ps).

@@ -47,6 +47,8 @@ r11    db1f1a3      detailed route    flow         -152.8      \           -33  
 r11    66b28b9      ECO, final        func         +0.2        0           -14   0         0    41,798       107,814
 r12    4036628      setup repair      flow         0.00        0           \     \         \    39,167       104,570
 r12    893a247      global route      flow         -15.73      -0.16       -0.5  0         \    41,442       104,570
+r12    893a247      detailed route    flow         +3.1        0           -34   0         0    41,442       104,570
+r12    893a247      ECO, final        flow         +3.08       0           -14   0         0    41,442       104,570
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its

@@ -91,7 +91,12 @@ clean clone. Through global route it repeats none of run r11's figures: the
 tree stage needed 4,170 hold buffers against 7,940, and after the
 global-route stage's own repair setup is -15.73 ps (TNS -0.16 ns) and hold
 -0.49 ps at 41,442 um2, against -120.92 ps and -20.4 ps in run r11 with no
-repair there.
+repair there. Detailed routing ended with no violation after 7 iterations
+(2 h 37 min at 14 threads). The routed database met setup before the ECO
+(+3.1 ps, flow SDC at SS and FF; run r11: -152.8 ps), and the ECO's 93
+flavour swaps left hold at -14.4 ps on 18 endpoints. The final report has 9
+pins over the slew limit, the worst at 335.3 ps (run r11: 123, 440.8 ps).
+signoff has not yet judged run r12.
 
 Open, with their figures in `signoff/pending`: hold in every mode, insertion
 delay everywhere and skew in the core domain, clock slew at 52 register
