@@ -76,3 +76,26 @@ each corner): setup +3.08 ps, hold -14.39 ps, design area 41,442 um2, and 9
 pins over the 320 ps slew limit at SS, the worst 335.3 ps at ``wire1155/A``
 and the scan-enable pins of vertical scaler word registers (run r11: 123
 pins, worst 440.8 ps).
+
+5 Own checks on the final database
+==================================
+
+``make -k -j3 measure-all netlist-sims THREADS=2`` on run r12's final
+database and netlist:
+
+- Outline: die 350.352 x 251.370 um (88,068.0 um2), smaller than run r11's
+  since the floorplan sizes the die from the synthesized area; the L's core
+  73,517.9 um2; utilization 56.37% (41,441.7 um2 of cells, taps and macros;
+  124,424 logic cells, 9,768 taps and endcaps, 13 macros).
+- SLVT: 6.46% of logic cells (8,040 of 124,424), 7.80% of their area.
+- IR feed points: 39 on VDD and 44 on VSS, all on their own M9 straps;
+  ``signoff/udc.power.toml`` was written again by ``make ir-sources`` for
+  this die.
+- Reset simulation and both OCC simulations pass.
+- Clock report (``r12_clock_report.txt``, written by ``make
+  clock-report``): insertion misses 350 ps in every domain but the
+  controllers' own flops, 358.2 to 553.8 ps at SS in func (run r11: 446.6 to
+  543.5) and 511.9 to 554.8 ps in shift (run r11: 609.3 to 667.5); skew
+  misses 80 ps only for core, 106.7 ps in func and 103.9 ps in shift at SS
+  (in func the latest sink is a scan lockup latch and the earliest a
+  coefficient-store register; run r11: 84.6 and 91.0 ps).

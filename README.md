@@ -13,8 +13,8 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows run r11's final DEF, the first database built by `make` from a
-clean checkout: the L outline with the SDI receiver's notch at the northeast
+The picture shows run r12's final DEF, built by `make` from a clean clone of
+main: the L outline with the SDI receiver's notch at the northeast
 corner, the 13 macros in blue and the standard-cell density in 4 um bins
 (fillers and decaps left out), drawn by `flow/scripts/layout_picture.py`.
 
@@ -28,17 +28,17 @@ measured figures. Each figure names the run that made it (see `runs/`).
 | Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met in signoff's whole run on run r11 in func and capture at SS, TT and FF, after the ECO's 521 flavour swaps (-152.8 ps on 406 endpoints before it, flow SDC); in shift one endpoint misses by 8.9 ps at SS (`scan_enable` into the memory controller's falling-edge sampler) | r11 |
 | Memory clock 800 MHz | see the core clock row | r11 |
 | Hold at SS and FF | missed in signoff's whole run: func -6.2 ps at SS (3 endpoints) and -10.9 ps at FF (55), shift -42.5 ps at SS (57) and -39.9 ps at FF (202), capture -11.7 ps at FF (69); the shift misses are `axi_rdata` paths that the flow's hold repair never saw (`runs/r11_signoff_verdict.rst`) | r11 |
-| About 50,000 placed instances (HTAPS 6 to 10) | 139,116 placed instances before fill (129,307 logic cells, 9,796 taps and endcaps, 13 macros); 107,814 cells synthesized | r11 |
-| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 351.162 x 252.180 um (88,556.0 um2); the L's core 73,939.5 um2; 56.53% utilization (41,797.6 um2 of cells, taps and macros) | r11 |
-| Signals on M1 to M7 | routed on M2 to M7 with no violation after 8 iterations of the detailed router (2 h 58 min at 14 threads), 1,075,346 um of wire and 1,356,362 vias; signoff's routing, drc and lvs items all pass on it | r11 |
+| About 50,000 placed instances (HTAPS 6 to 10) | 134,205 placed instances before fill (124,424 logic cells, 9,768 taps and endcaps, 13 macros); 104,570 cells synthesized | r12 |
+| Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 350.352 x 251.370 um (88,068.0 um2); the L's core 73,517.9 um2; 56.37% utilization (41,441.7 um2 of cells, taps and macros) | r12 |
+| Signals on M1 to M7 | routed on M2 to M7 with no violation after 7 iterations of the detailed router (2 h 37 min at 14 threads), 1,022,064 um of wire and 1,329,113 vias; in run r11, signoff's routing, drc and lvs items all passed | r12, r11 |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1bcde34 |
 | Coverage 90% of lines and branches | passes in run r11's whole sign-off run and in CI | r11 |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | missed: insertion 343.8 to 543.5 ps at SS in func and capture, 490.4 to 667.5 ps in shift; skew over 80 ps only for core (84.6 ps in func and capture, 91.0 ps in shift, at a scan lockup latch) (`scripts/clock_report.tcl` on the final database) | r11 |
-| SLVT at most 35% of cells | 6.03% (7,800 of 129,307 logic cells) | r11 |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | missed: latest insertion per domain 358.2 to 553.8 ps at SS in func, 511.9 to 554.8 ps in shift; skew over 80 ps only for core (106.7 ps in func, 103.9 ps in shift, at SS) (`scripts/clock_report.tcl` on the final database, `runs/r12_clock_report.txt`) | r12 |
+| SLVT at most 35% of cells | 6.46% (8,040 of 124,424 logic cells) | r12 |
 | Static IR drop within 3% per rail | not computed in run r11's whole run (650 port buffers had no supply net); in run r9's, missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
 | 16 scan chains within 10% of each other | 16 chains of 1,572 and 1,573 flops; the shift simulation passes through every chain on the final netlist (6,767 shift cycles, seed 1) | r11 |
-| One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r11 |
-| No control output unknown after reset | passes on the final netlist | r11 |
+| One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r12 |
+| No control output unknown after reset | passes on the final netlist | r12 |
 
 ## Status
 
@@ -48,9 +48,9 @@ The design is not signed off. The open items, each with its figure, are in
 **RTL freeze** is declared on the RTL of commit 1bcde34. One change has been
 made since, with its reason from a report: the vertical scaler's word select
 takes one-hot copies of its bank pointer (commit be9a9cd, from run r10's
-worst path at global route). The outline, from run r11's final database, is
-a die of 351.162 x 252.180 um (88,556.0 um2) and an L-shaped core of
-73,939.5 um2, of which cells, taps and macros use 56.53%. From here an RTL
+worst path at global route). The outline, from run r12's final database, is
+a die of 350.352 x 251.370 um (88,068.0 um2) and an L-shaped core of
+73,517.9 um2, of which cells, taps and macros use 56.37%. From here an RTL
 change needs a reason from a report, a review or a failing test.
 
 Run r11 (`runs/r11_clean_make.rst`) is the first to build the design with
