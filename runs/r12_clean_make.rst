@@ -99,3 +99,5 @@ database and netlist:
   misses 80 ps only for core, 106.7 ps in func and 103.9 ps in shift at SS
   (in func the latest sink is a scan lockup latch and the earliest a
   coefficient-store register; run r11: 84.6 and 91.0 ps).
+- Scan shift simulation: passes through all 16 chains of 1,573 and 1,574
+  flops on the final netlist (6,771 shift cycles, seed 1).

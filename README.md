@@ -36,7 +36,7 @@ measured figures. Each figure names the run that made it (see `runs/`).
 | Skew within 80 ps, insertion within 350 ps per domain and mode | missed: latest insertion per domain 358.2 to 553.8 ps at SS in func, 511.9 to 554.8 ps in shift; skew over 80 ps only for core (106.7 ps in func, 103.9 ps in shift, at SS) (`scripts/clock_report.tcl` on the final database, `runs/r12_clock_report.txt`) | r12 |
 | SLVT at most 35% of cells | 6.46% (8,040 of 124,424 logic cells) | r12 |
 | Static IR drop within 3% per rail | not computed in run r11's whole run (650 port buffers had no supply net); in run r9's, missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
-| 16 scan chains within 10% of each other | 16 chains of 1,572 and 1,573 flops; the shift simulation passes through every chain on the final netlist (6,767 shift cycles, seed 1) | r11 |
+| 16 scan chains within 10% of each other | 16 chains of 1,573 and 1,574 flops; the shift simulation passes through every chain on the final netlist (6,771 shift cycles, seed 1) | r12 |
 | One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r12 |
 | No control output unknown after reset | passes on the final netlist | r12 |
 
