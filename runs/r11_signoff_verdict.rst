@@ -16,7 +16,8 @@ and the open-item list of that commit). signoff 1.6d took 1 h 42 min at
     routing, drc; open: rtl, ir, slack, clocks, electrical; not applicable:
     lock, frozen, antenna, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` holds the figures that ``--record`` wrote: setup slack
+The figures that ``--record`` wrote to ``runs/signoff.csv`` (since replaced
+by run r12's): setup slack
 -8.9 ps, hold slack -42.5 ps, 87.9 mW, 1,075,350 um of wire, 185,901 timed
 endpoints, 80 exceptions, 107,801 cells synthesized.
 

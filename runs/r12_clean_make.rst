@@ -101,3 +101,56 @@ database and netlist:
   coefficient-store register; run r11: 84.6 and 91.0 ps).
 - Scan shift simulation: passes through all 16 chains of 1,573 and 1,574
   flops on the final netlist (6,771 shift cycles, seed 1).
+
+6 Whole sign-off run
+====================
+
+``signoff run signoff/udc.toml -j 12 --record --out build/signoff-full``
+ran to its verdict on run r12's final database, netlist, SPEF and GDS, every
+mode at SS, TT and FF, with the sign-off configuration of commit 35e2400
+and the feed points that ``make ir-sources`` wrote for this die. signoff
+1.6d took 1 h 04 min, with the own checks of section 5 on the machine too.
+The verdict line was::
+
+    SIGNOFF FAIL udc (not signed off): 21 passed; failed: grid; open: rtl,
+    ir, slack, clocks, electrical; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+grid passed all its items and failed only on its open row, which run r11's
+whole run had called for and which is now removed. ``runs/signoff.csv``
+holds the figures that ``--record`` wrote: setup slack +3.1 ps, hold slack
+-14.4 ps, 88.2 mW, 1,022,060 um of wire, 186,041 timed endpoints, 80
+exceptions, 104,557 cells synthesized.
+
+=============  ======  ===========================================================
+Group          Items   Result
+=============  ======  ===========================================================
+18 groups      all     pass: size, placement, structure, design, bench,
+                       coverage, crossings, lvs, equiv, power, parasitics,
+                       corners, constrained, exceptions, sdc, macros, mutants
+                       and goals
+routing        5/5     pass
+gatesim        24/24   pass
+drc            3/3     pass
+grid           7/8     every grid item passes; fails only on the stale row
+slack          47/54   setup met in every mode and corner; hold -1.3 ps at FF in
+                       func on one endpoint, and in shift and capture -10.1 ps
+                       (SS), -13.1 ps (TT), -14.4 ps (FF) on 12 to 18 endpoints,
+                       all the Gray count ``u_vin.dropped_gray`` into the first
+                       stage of its synchronizer in the register file
+electrical     10/19   8 pins over the 320 ps slew limit at SS, 4 at TT, 10 at
+                       FF, the worst ``wire1155/A`` at 331.5 ps
+clocks         24/27   clock slew 74.4 ps at TT at ``u_reset_vin.stage[0]``, 2 of
+                       25,193 pins over 60 ps, in every mode
+ir             0/2     VDD 4.15% and VSS 3.87% against 3%, at the southeast ring
+                       buffer SRAM (the limit as counted misstates the
+                       requirement, see ``udc:ir``)
+rtl            4/6     14 of 406 outputs and 2,547 of 25,340 registers' next
+                       states differ from the RTL or have no partner
+=============  ======  ===========================================================
+
+Against run r11's whole run: slack from 44 to 47 items (shift setup now
+met; the worst hold from -42.5 ps to -14.4 ps, and 202 shift endpoints at FF
+to 18), electrical from 123 slew pins at SS to 8, clocks from 52 pins over
+60 ps (158.8 ps) to 2 (74.4 ps); grid's items, routing, drc and gatesim
+pass, and ir computes the drop again.

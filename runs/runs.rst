@@ -91,9 +91,10 @@ started. The records of the runs that decided something are in this folder:
   first database lost, and the sign-off groups run on it;
   ``r11_clock_report.txt`` holds its clock report.
 - ``r11_signoff_verdict.rst``: the whole sign-off run on run r11 to its
-  verdict, the cause found for each open group and the changes since.
-  ``signoff.csv`` now holds that run's figures, written by ``signoff run
-  --record``.
+  verdict, the cause found for each open group and the changes since; its
+  figures were in ``signoff.csv`` until run r12's whole run replaced them.
 - ``r12_clean_make.rst``: the changes that run r11's whole run called for,
-  from a clean clone through global route: placement that reads the pins,
-  and repair on the global routes.
+  built with ``make`` from a clean clone to the GDS: placement that reads
+  the pins, repair on the global routes, the own checks and the whole
+  sign-off run on it; ``r12_clock_report.txt`` holds its clock report and
+  ``signoff.csv`` the figures that its whole run wrote with ``--record``.

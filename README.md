@@ -25,17 +25,17 @@ measured figures. Each figure names the run that made it (see `runs/`).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met in signoff's whole run on run r11 in func and capture at SS, TT and FF, after the ECO's 521 flavour swaps (-152.8 ps on 406 endpoints before it, flow SDC); in shift one endpoint misses by 8.9 ps at SS (`scan_enable` into the memory controller's falling-edge sampler) | r11 |
+| Core clock 1.0625 GHz at SS with 5% OCV, func and capture | met in signoff's whole run on run r12 in every mode at SS, TT and FF (+3.1 ps worst, no ECO swap needed for setup) | r12 |
 | Memory clock 800 MHz | see the core clock row | r11 |
-| Hold at SS and FF | missed in signoff's whole run: func -6.2 ps at SS (3 endpoints) and -10.9 ps at FF (55), shift -42.5 ps at SS (57) and -39.9 ps at FF (202), capture -11.7 ps at FF (69); the shift misses are `axi_rdata` paths that the flow's hold repair never saw (`runs/r11_signoff_verdict.rst`) | r11 |
+| Hold at SS and FF | missed in signoff's whole run on run r12: func -1.3 ps at FF on one endpoint; shift and capture -10.1 ps at SS (12 endpoints) and -14.4 ps at FF (18 and 17), all the Gray count `u_vin.dropped_gray` into its synchronizer's first stage (run r11: -42.5 ps on 57 endpoints in shift at SS) | r12 |
 | About 50,000 placed instances (HTAPS 6 to 10) | 134,205 placed instances before fill (124,424 logic cells, 9,768 taps and endcaps, 13 macros); 104,570 cells synthesized | r12 |
 | Outline an L, 1.4:1, notch 35% x 40%, 53% utilization | die 350.352 x 251.370 um (88,068.0 um2); the L's core 73,517.9 um2; 56.37% utilization (41,441.7 um2 of cells, taps and macros) | r12 |
-| Signals on M1 to M7 | routed on M2 to M7 with no violation after 7 iterations of the detailed router (2 h 37 min at 14 threads), 1,022,064 um of wire and 1,329,113 vias; in run r11, signoff's routing, drc and lvs items all passed | r12, r11 |
+| Signals on M1 to M7 | routed on M2 to M7 with no violation after 7 iterations of the detailed router (2 h 37 min at 14 threads), 1,022,064 um of wire and 1,329,113 vias; signoff's routing, drc and lvs groups pass on it | r12 |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run | bench, commit 1bcde34 |
-| Coverage 90% of lines and branches | passes in run r11's whole sign-off run and in CI | r11 |
+| Coverage 90% of lines and branches | passes in run r12's whole sign-off run and in CI | r12 |
 | Skew within 80 ps, insertion within 350 ps per domain and mode | missed: latest insertion per domain 358.2 to 553.8 ps at SS in func, 511.9 to 554.8 ps in shift; skew over 80 ps only for core (106.7 ps in func, 103.9 ps in shift, at SS) (`scripts/clock_report.tcl` on the final database, `runs/r12_clock_report.txt`) | r12 |
 | SLVT at most 35% of cells | 6.46% (8,040 of 124,424 logic cells) | r12 |
-| Static IR drop within 3% per rail | not computed in run r11's whole run (650 port buffers had no supply net); in run r9's, missed as signoff counts it: VDD 4.04%, VSS 4.48%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% (`runs/r9_signoff_verdict.rst`) | r9 |
+| Static IR drop within 3% per rail | missed as signoff counts it: VDD 4.15%, VSS 3.87%, worst at the southeast ring buffer SRAM, with the feed points at the chip's bumps; the limits add the specification's SRAM figures to the Liberty power, and with the SRAMs at those figures alone signoff's ir script gave 1.42% and 1.46% on run r9 (`runs/r9_signoff_verdict.rst`) | r12 |
 | 16 scan chains within 10% of each other | 16 chains of 1,573 and 1,574 flops; the shift simulation passes through every chain on the final netlist (6,771 shift cycles, seed 1) | r12 |
 | One netlist simulation per OCC | both pass on the final netlist, 32 captures each in both halves of `test_clk` | r12 |
 | No control output unknown after reset | passes on the final netlist | r12 |
@@ -60,8 +60,7 @@ db1f1a3 (whose stages up to routing equal those of abc34f1), and the ECO,
 final and GDS stages with the ECO scripts of commit 66b28b9. Detailed
 routing ended with no violation. The ECO stage swaps cell flavours only,
 which keeps every wire, and it took routed setup from -152.8 ps to +0.2 ps.
-The whole sign-off run on it (`runs/r11_signoff_verdict.rst`, figures in
-`runs/signoff.csv`), every mode at SS, TT and FF, with the sign-off
+The whole sign-off run on it (`runs/r11_signoff_verdict.rst`), every mode at SS, TT and FF, with the sign-off
 configuration of commit 497486d, ended:
 
     SIGNOFF FAIL udc (not signed off): 18 passed; failed: gatesim, grid,
@@ -96,14 +95,26 @@ repair there. Detailed routing ended with no violation after 7 iterations
 (+3.1 ps, flow SDC at SS and FF; run r11: -152.8 ps), and the ECO's 93
 flavour swaps left hold at -14.4 ps on 18 endpoints. The final report has 9
 pins over the slew limit, the worst at 335.3 ps (run r11: 123, 440.8 ps).
-signoff has not yet judged run r12.
+The whole sign-off run on run r12, every mode at SS, TT and FF, with the
+sign-off configuration of commit 35e2400, ended:
 
-Open, with their figures in `signoff/pending`: hold in every mode, insertion
-delay everywhere and skew in the core domain, clock slew at 52 register
-pins, slew at 123 pins around the ports, the rtl check's differing and
-unmatched registers, the IR limit as counted, a fabric reset in the middle
-of a commit (the core and vout can end up on different settings), and the
-bench gaps.
+    SIGNOFF FAIL udc (not signed off): 21 passed; failed: grid; open: rtl,
+    ir, slack, clocks, electrical; not applicable: lock, frozen, antenna,
+    rebuilt, levels, faults, record
+
+grid passed every item and failed only on its open row, now removed. Setup
+is met everywhere; what stays open is hold on one Gray-count crossing in the
+test modes (-14.4 ps) and on one func path at FF (-1.3 ps), 8 slew pins, 2
+clock pins over the clock slew limit, the IR limit as counted, and the rtl
+check's differing and unmatched registers (`runs/r12_clean_make.rst`,
+figures in `runs/signoff.csv`).
+
+Open, with their figures in `signoff/pending`: the hold misses above,
+insertion delay everywhere and skew in the core domain (own clock report),
+the clock slew at the vin reset synchronizer, 8 slew pins, the rtl check's
+differing and unmatched registers, the IR limit as counted, a fabric reset
+in the middle of a commit (the core and vout can end up on different
+settings), and the bench gaps.
 
 The bench passes all twelve runs, the eleven unit benches pass (`make
 unit`), and the mutant check catches 26 of 30 mutants over all modules and
