@@ -86,7 +86,9 @@ run r11, so a clean `make` of main builds a design that differs from run
 r11 from synthesis on.
 
 Run r12 (`runs/r12_clean_make.rst`) builds main with these changes from a
-clean clone. Through global route it repeats none of run r11's figures: the
+clean clone: its flow is that of commit 893a247, which main's flow, RTL and
+constraints still equal, built with `make` at 8 threads through global route
+and 14 for detailed routing, the ECO, the final database and the GDS. Through global route it repeats none of run r11's figures: the
 tree stage needed 4,170 hold buffers against 7,940, and after the
 global-route stage's own repair setup is -15.73 ps (TNS -0.16 ns) and hold
 -0.49 ps at 41,442 um2, against -120.92 ps and -20.4 ps in run r11 with no
