@@ -326,11 +326,22 @@ checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netli
 
 # The whole flow from a clean checkout, the hand-off views, the project's own
 # checks and the sign-off command. It takes hours, so it is not part of CI.
+# The sign-off run reads only the synthesized netlist, the final database and
+# the GDS, so it starts once the GDS is written and runs beside the views and
+# the own checks (SIGNOFF_JOBS plus two sessions of two threads fit the
+# machine's 15 cores). --record writes the run's figures to runs/signoff.csv.
 # Every check runs even after one has failed, and the target fails at the end.
-signoff: views
+SIGNOFF_JOBS ?= 10
+SIGNOFF_OUT  ?= build/signoff-full
+
+signoff: $(FINAL)/udc.gds
+	@mkdir -p $(LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory -k measure-all netlist-sims views-read || status=1; \
-	signoff run signoff/udc.toml --out build/signoff-full || status=1; \
+	signoff run signoff/udc.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k -j 2 views THREADS=2 || status=1; \
+	$(MAKE) --no-print-directory -k measure-all netlist-sims views-read THREADS=2 || status=1; \
+	wait $$run || status=1; \
+	cat $(LOGS)/signoff.log; \
 	exit $$status
 
 # Each SDC is read alone on the placed database, in parallel under make -j.
