@@ -24,8 +24,17 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # On a routed block the detailed router can stop about ten minutes in with
 # DRT-1231 on a pin of a net that the ECO did not touch. The wire of that
 # net is dropped and the router runs again.
+#
+# The router reads the guides of every net and works over the whole die even
+# when only a few nets lack wires (on a copy of run r12's routed database with
+# 1,831 such nets, 40% of its first iteration took 27 minutes at 5 threads and
+# 39 GB). When the ECO added no delay cell, every net keeps its wire and the
+# router is not started.
 set route_attempts 0
-while { [catch {
+if { $unrouted_before == 0 } {
+  utl::report "ECO route: every signal net has its wire, the detailed router is not run"
+}
+while { $unrouted_before > 0 && [catch {
   detailed_route \
     -output_drc $report_dir/eco_route_drc.rpt \
     -droute_end_iter 64 \
@@ -72,7 +81,7 @@ write_spef $build_dir/9_eco.spef
 foreach corner $udc_corners {
   read_spef -corner $corner $build_dir/9_eco.spef
 }
-set delay_cells [llength [get_cells $delay_cell_prefix*]]
+set delay_cells [llength [get_cells -quiet $delay_cell_prefix*]]
 utl::report [format "ECO: %d delay cells; slack after the route: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" $delay_cells \
   [expr { [sta::worst_slack_cmd max] * 1e12 }] [sta::endpoint_violation_count max] \
   [expr { [sta::worst_slack_cmd min] * 1e12 }] [sta::endpoint_violation_count min]]
