@@ -199,6 +199,17 @@ foreach {port group} {clk_test test clk_core core_pll clk_mem mem_pll clk_vin vi
   walk $group [$bterm getNet]
 }
 
+# The test clock port reaches the scan_enable sampler of each clock
+# controller ahead of its merge. The samplers of different controllers
+# exchange no data, so each controller's registers on the test clock are a
+# group of their own, as its pulse registers on its PLL clock are (core_pll,
+# mem_pll). A test clock sink outside a controller stays in the group test.
+dict for {iterm group} $group_of {
+  if { $group eq "test" && [regexp {^u_(?:occ|mux)_([a-z]+)\.} [[$iterm getInst] getName] -> owner] } {
+    dict set group_of $iterm ${owner}_test
+  }
+}
+
 # ------------------------------------------------------------------------------
 # SPEF coverage of the clock nets
 # ------------------------------------------------------------------------------
