@@ -183,6 +183,15 @@ slow domains and func for core and mem. The margin to the limit is 3.2 ps in
 the worst case (video-in in shift and capture), against the 30 ps that the
 stage budget keeps for routed wire, so detailed routing decides it.
 
+The report itself failed, however, in every mode at SS: besides the five
+domains it judged a group ``test`` of the two controllers' ``scan_enable``
+samplers on the test clock (``u_occ_core.shift_sampled`` at 8.3 ps and
+``u_occ_mem.shift_sampled`` at 109.4 ps, 97.3 ps apart; 63.5 ps at FF,
+``runs/r13c_clock_report.txt``). The two samplers exchange no data. Since
+commit d339169 the report groups each controller's test-clock registers by
+controller (``core_test``, ``mem_test``), as it groups their PLL-clock
+registers.
+
 The tree stage inserted 10,155 hold buffers (11,741 hold cells after global
 route, run r12: 12,314), and 1,087 balance buffers on branches. Global route
 had no overflow (17.22%), repaired 94 slew violations with 160 buffers and
@@ -212,7 +221,8 @@ Design area (um2)                  40,650                  40,650
 =================================  ======================  ======================
 
 The clock trees are those of run r13c, whose clock report on the global
-routes passes in every mode at SS and FF. Detailed routing, the ECO and the
+routes has every domain within its limits in every mode at SS and FF (the
+report's mixed ``test`` group failed, section 5). Detailed routing, the ECO and the
 whole sign-off run have not been made on these trees. The next run is a
 clean ``make signoff`` of main, which carries every change of this record.
 
