@@ -105,10 +105,23 @@ global_route -end_incremental \
 # The reroute after the hold round can detour a net that met setup before.
 # On run r13c's tree database one such net (a vertical-scaler mux output,
 # 45 um from its load, 46.5 fF after the reroute) left setup at -110.4 ps
-# after -7.4 ps in run r13b's. A last setup round keeps the hold buffers.
+# after -7.4 ps in run r13b's. A last round repairs slew and setup again and
+# keeps the hold buffers: in run r14, whose last round mended setup alone,
+# that net still had 705 ps of slew at TT on the saved global routes, and a
+# scan flop's output 497 ps, against the 320 ps limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_held 0
+repair_design -slew_margin 30 -cap_margin 20
+set_held 1
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+# The resizes of this round speed up some short paths too: on run r14's
+# placed database hold went from -4.65 to -16.42 ps (an SRAM address input)
+# with the round's slew repair, so hold is repaired once more in the same
+# session, before its reroute.
+set_held 0
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_held 1
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $report_dir/congestion_7_repair_final.rpt
