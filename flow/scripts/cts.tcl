@@ -179,6 +179,48 @@ foreach controller [lsort [dict keys $test_clock_pins]] {
 }
 
 # ------------------------------------------------------------------------------
+# A buffer at each clock port
+# ------------------------------------------------------------------------------
+
+# Every port that switches meets a buffer or a clock gate first. The
+# controllers' own registers on clk_core and clk_mem (their synchronizers and
+# pulse registers) and the core controller's scan_enable sampler on clk_test
+# hung on the port's net itself in run r14, which the electrical check
+# failed for clk_core and clk_mem. They get a small SLVT buffer beside them;
+# the clock gates and the test clock's fan-out buffer stay on the port.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+foreach port {clk_core clk_mem clk_test clk_vin clk_vout clk_fabric} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] || [string match ICG* [$master getName]] || [string match BUF* [$master getName]] } {
+      continue
+    }
+    lappend loads $iterm
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [new_buffer $port_buffer_master clock_port_buffer_$port \
+    [expr { $sum_x / [llength $loads] }] [expr { $sum_y / [llength $loads] }]]
+  [$buffer findITerm A] connect $port_net
+  set buffer_net [[$buffer findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  utl::report "Clock port $port: [llength $loads] register pins behind [$buffer getName]"
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ------------------------------------------------------------------------------
 
