@@ -18,6 +18,16 @@ set root_fanout  2
 set direct_taps  6
 set leaf_size    24
 set leaf_limit   8
+# The clock-pin slew limit is 60 ps at TT. Leaf nets run on M2 to M4, whose
+# resistance makes the far pins' slew grow with the net's extent: on run
+# r14's global routes every leaf net over 60 ps at TT spanned 45.9 to
+# 76.2 um (half-perimeter, 19 to 29 registers), and none that spanned 40 um
+# or less exceeded 47.7 ps. A leaf cluster is split until it spans 40 um at
+# most. Tap nets, on M6 and M7, reach clock gates' pins directly: video-out's
+# single tap spanned 175 um and gave 63.6 ps at a gate, while taps and hubs
+# of up to 157 um stayed under 52 ps. A tap cluster spans 120 um at most.
+set leaf_spread  40.0
+set tap_spread   120.0
 set domain_roots {
   core   u_occ_core.u_merge.u_or
   mem    u_occ_mem.u_merge.u_or
@@ -82,8 +92,62 @@ proc free_point {x y} {
   return [list [expr { round($x) }] [expr { round($y) }]]
 }
 
+# The trunk's vertical spans run on M7 at the x of a trunk buffer's pins. On
+# run r14 the core's roots stood beside the controller at x = 110 um, right
+# on an M7 supply strap (VDD, 110.0 to 110.544 um), so the global router's
+# M7 guide for the root nets lay on the strap: the detailed router could not
+# fit the double-width wire there and ran 136 um of it on single-width M5,
+# and the routed root net added 54 ps to its half of the core tree
+# (clock_root_core_2_out: 80.8 ps of wire against 27.1 at global route).
+# Trunk buffers (roots, hubs, taps) are therefore kept clear of the M7
+# straps by strap_clearance on either side.
+set strap_clearance [expr { round(1.5 * $dbu) }]
+set m7_straps {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ne "M7" || [$box getDX] >= [$box getDY] } {
+        continue
+      }
+      lappend m7_straps [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set m7_straps [lsort -unique -integer -index 0 $m7_straps]
+utl::report "M7 supply straps kept clear of the trunk buffers: [llength $m7_straps]"
+
+# The nearest x, for a cell of the given width at x, whose middle lies at
+# least strap_clearance from every M7 strap.
+proc clear_of_straps {x width} {
+  global m7_straps strap_clearance
+  set middle [expr { $x + $width / 2 }]
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set moved 0
+    foreach strap $m7_straps {
+      lassign $strap x1 x2
+      set low  [expr { $x1 - $strap_clearance }]
+      set high [expr { $x2 + $strap_clearance }]
+      if { $middle > $low && $middle < $high } {
+        set middle [expr { $middle - $low < $high - $middle ? $low : $high }]
+        set moved 1
+      }
+    }
+    if { !$moved } {
+      break
+    }
+  }
+  return [expr { $middle - $width / 2 }]
+}
+
 proc place_at {inst x y} {
+  global trunk_buffer
   lassign [free_point $x $y] x y
+  if { [[$inst getMaster] getName] eq $trunk_buffer } {
+    set x [clear_of_straps $x [[$inst getMaster] getWidth]]
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
@@ -170,13 +234,31 @@ proc cluster_points {points count} {
 }
 
 # Clusters of about size points: a k-means cluster that comes out more than
-# half as large again is split again.
-proc bounded_clusters {points size} {
+# half as large again is split again, and so is one whose points span more
+# than spread (a half-perimeter in database units, 0 for no bound).
+proc half_perimeter {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+proc bounded_clusters {points size {spread 0}} {
   set result {}
   foreach group [cluster_points $points [expr { int(ceil([llength $points] / double($size))) }]] {
     lassign $group centre members
     if { [llength $members] > 1.5 * $size && [llength $members] < [llength $points] } {
-      lappend result {*}[bounded_clusters $members $size]
+      lappend result {*}[bounded_clusters $members $size $spread]
+    } elseif { $spread > 0 && [llength $members] > 1 && [half_perimeter $members] > $spread } {
+      set halves [cluster_points $members 2]
+      if { [llength $halves] < 2 } {
+        lappend result $group
+        continue
+      }
+      foreach half $halves {
+        lassign $half half_centre half_members
+        lappend result {*}[bounded_clusters $half_members $size $spread]
+      }
     } else {
       lappend result $group
     }
@@ -235,11 +317,11 @@ proc new_buffer {master name x y} {
 # A buffer for each cluster of about size loads, at its centroid, driving
 # the loads.
 # Loads are {x y weight iterm}; returns {x y weight input-iterm} per buffer.
-proc buffer_level {loads size master name {trunk 0}} {
+proc buffer_level {loads size master name {trunk 0} {spread 0}} {
   global trunk_nets trunk_rule
   set drivers {}
   set index 0
-  foreach group [bounded_clusters $loads $size] {
+  foreach group [bounded_clusters $loads $size $spread] {
     lassign $group centre members
     lassign $centre x y
     set inst [new_buffer $master ${name}_$index $x $y]
@@ -302,7 +384,7 @@ proc relocate_below {inst} {
 # One level of leaf buffers below every head, also below a head with few
 # registers, so that every branch has the same number of stages.
 proc leaf_level {net name} {
-  global leaf_size leaf_limit
+  global leaf_size leaf_limit leaf_spread dbu
   set loads {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -313,7 +395,7 @@ proc leaf_level {net name} {
   }
   set leaves 0
   set size [expr { max($leaf_size, int(ceil([llength $loads] / double($leaf_limit)))) }]
-  foreach group [bounded_clusters $loads $size] {
+  foreach group [bounded_clusters $loads $size [expr { $leaf_spread * $dbu }]] {
     lassign $group centre members
     lassign $centre x y
     set size [llength $members]
@@ -396,7 +478,7 @@ foreach {domain root} $domain_roots {
   # nets, which reach up to eight heads among dense cells, the global
   # router could not remove its overflow on run r13's tree database and
   # dropped the rule net by net.
-  set nodes [buffer_level $heads $tap_fanout $trunk_master clock_tap_$domain]
+  set nodes [buffer_level $heads $tap_fanout $trunk_master clock_tap_$domain 0 [expr { $tap_spread * $dbu }]]
   set taps [llength $nodes]
   set hubs 0
   if { [llength $nodes] > $direct_taps } {
