@@ -1,0 +1,127 @@
+==========================================================
+Run r14: The Flow's Own Trees Through Detailed Routing
+==========================================================
+
+1 The run
+=========
+
+Run r14 is a clean clone of main at commit aa032e1, built with ``make
+global_route THREADS=8`` and ``make route`` (10 threads), on a machine that
+also ran a one-stage trial of 5 threads for part of the time. It is the
+first whole run of the clock trees that the flow builds itself (run record
+``r13_clock_trees.rst``).
+
+========================  ==========================================
+Step                      Time (UTC, 22 December)
+========================  ==========================================
+Synthesis to placement    04:52 to about 05:40
+Tree stage, global route  to 05:54
+Detailed route            05:56 to 06:24 (27 min 53 s)
+ECO, flavour swaps        to about 06:30
+ECO, delay cells placed   to 06:35; the route of its delay cells was
+                          not started (section 5)
+========================  ==========================================
+
+2 Through global route
+======================
+
+The stages to global route gave the figures of run r13d exactly (same
+scripts, same placement): setup +0.05 ps and hold -4.65 ps in the flow SDC
+at SS and FF, no overflow at 17.22% usage, 1,162,515 um of global routes,
+40,650 um2, 10,155 hold buffers at the tree stage and 1,586 at global
+route.
+
+Two probes on the saved global routes (OpenSTA at TT with the stage's SPEF,
+scripts kept outside the repository) found misses that the clock report at
+SS and FF does not measure:
+
+- Clock-pin slew: 42 register and gate clock pins over the 60 ps that
+  sign-off allows at TT, worst 81.3 ps at a vertical-scaler word register.
+  Nine leaf nets caused them: BUFx16f leaves of 19 to 29 registers whose
+  nets, routed on M2 to M4, spanned 45.9 to 76.2 um (half-perimeter). No
+  leaf net spanning 40 um or less exceeded 47.7 ps. Video-out's single tap
+  spanned 175 um and gave 63.6 ps at a clock gate.
+- Data slew: 705.5 ps at ``place7979/A`` and 497.5 ps at ``_120993_/A2`` at
+  TT, against 320 ps. The first is the vertical-scaler mux output that the
+  reroute after the hold round detoured in run r13c (46 fF of wire for a
+  load 42 um away); the last setup round mended its timing but nothing
+  repaired its slew.
+
+The project's clock report on the global routes passed every domain in
+every mode at SS and FF, as in run r13c; its group ``test`` of the two
+controllers' test-clock samplers failed, a grouping fault of the report
+that commit d339169 corrects (``r13_clock_trees.rst``, section 5).
+
+3 Detailed route
+================
+
+The detailed router ran at 10 threads with the machine nearly to itself:
+34,422 violations after the first iteration, 4,305, 2,640, 166, 57, 6 and
+3 after the next, and none after the tenth. It took 27 min 53 s (4 h 3 min
+of CPU) with a peak of 19.75 GB, against 2 h 37 min at 14 threads and
+45.7 GB in run r12. Wire: 957,791 um, 1,247,993 vias. The antenna check
+found no violation.
+
+4 Routed timing and the cause of its misses
+===========================================
+
+On the extracted routes (the ECO stage's first report, flow SDC at SS and
+FF):
+
+::
+
+    Routed slack: setup -30.1 ps on 54 endpoints, hold -61.8 ps on 1780 endpoints
+
+The clock report on the routed database (func and shift at SS) found the
+cause: the core's latest insertion rose from 339.1 to 396.9 ps and its skew
+from 52.0 to 109.1 ps, while every other domain stayed within a few ps of
+its global-route figure (video-in in shift 362.9 ps, against 346.8).
+
+Tracing the latest sink (the clock pin of SRAM ``u_vscale.u_vbank1``) stage
+by stage on both parasitics put the whole difference on one net, the
+output of the core's root buffer ``clock_root_core_2``:
+
+===========================  ==============  ==============
+clock_root_core_2_out        Global route    Routed
+===========================  ==============  ==============
+Wire delay to the hub (ps)   27.1            80.8
+Slew at the hub (ps)         87.0            244.7
+Net resistance (SPEF)        1.78 kOhm       4.58 kOhm
+===========================  ==============  ==============
+
+The global router had guided the net's vertical run up M7 in the column
+x = 110.01 to 110.58 um, which lies on the VDD supply strap at x = 110.0 to
+110.544 um: the core controller, and so the core's four root buffers, sit
+at the clk_core pin at x = 110 um. The detailed router could not fit the
+double-width wire on the strap and ran 135.9 um of it on single-width M5
+(19.1 um of M4, 65.0 um of M6, 1.7 um of M7). The root ``clock_root_core_0``
+lost half its M7 run the same way (99.8 um of M5). The SRAMs and registers
+below these roots arrived 50 to 60 ps later than at global route, which
+the ECO's hold report shows as SRAM write-data and scan-input misses of
+-41 and -57 ps.
+
+Commit 6c9b0b5 keeps every trunk buffer (root, hub, tap) 1.5 um clear of
+the M7 straps; on run r14's placed database 1 of 102 trunk buffers stood
+within 1 um of a strap after legalisation, against 22 of 100.
+
+5 The ECO
+=========
+
+The flavour swaps (1,651 cells, 1,638 of them for hold) left hold at
+-56.8 ps on 1,241 endpoints, with setup at +2.4 ps. The delay pass then
+placed 2,288 BUFx2 cells on 1,221 endpoints; 100 endpoints were refused for
+their setup slack and stayed at -27.4 ps. The incremental detailed route of
+those 3,507 nets was not started: a trial on run r12's database had shown it
+working over the whole die at 39 GB with 5 threads (``eco_delay_cells.rst``),
+and the misses it would cure come from the clock fault of section 4, which
+needs a new tree and route rather than delay cells.
+
+6 A diagnostic sign-off run
+===========================
+
+To see the groups that do not depend on the hold fix, the flavour-swapped
+database (``9_1_eco_swap.odb``, no delay cells) was copied as the ECO's
+output and taken through ``final`` and ``gds`` (``make -o
+build/udc/9_eco.odb final gds``), then through ``signoff run -j 6`` with
+an output folder of its own. This run is not a release and its verdict is
+not a sign-off.
