@@ -90,19 +90,22 @@ Net resistance (SPEF)        1.78 kOhm       4.58 kOhm
 ===========================  ==============  ==============
 
 The global router had guided the net's vertical run up M7 in the column
-x = 110.01 to 110.58 um, which lies on the VDD supply strap at x = 110.0 to
-110.544 um: the core controller, and so the core's four root buffers, sit
-at the clk_core pin at x = 110 um. The detailed router could not fit the
-double-width wire on the strap and ran 135.9 um of it on single-width M5
-(19.1 um of M4, 65.0 um of M6, 1.7 um of M7). The root ``clock_root_core_0``
-lost half its M7 run the same way (99.8 um of M5). The SRAMs and registers
-below these roots arrived 50 to 60 ps later than at global route, which
-the ECO's hold report shows as SRAM write-data and scan-input misses of
--41 and -57 ps.
+x = 110.01 to 110.58 um, from the root buffer's output pin at x = 110.41 um
+beside the core controller, at the clk_core pin. The detailed router ran
+135.9 um of it on single-width M5 instead (19.1 um of M4, 65.0 um of M6,
+1.7 um of M7). The root ``clock_root_core_0`` lost half its M7 run the same
+way (99.8 um of M5). The SRAMs and registers below these roots arrived 50 to
+60 ps later than at global route, which the ECO's hold report shows as SRAM
+write-data and scan-input misses of -41 and -57 ps.
 
-Commit 6c9b0b5 keeps every trunk buffer (root, hub, tap) 1.5 um clear of
-the M7 straps; on run r14's placed database 1 of 102 trunk buffers stood
-within 1 um of a strap after legalisation, against 22 of 100.
+The first reading put an M7 supply strap under that column, and commit
+6c9b0b5 keeps every trunk buffer 1.5 um clear of the M7 straps. A look at
+the supply wires afterwards showed that reading wrong: the nearest M7
+straps lie at x = 111.888 um (VSS) and 112.976 um (VDD), while the M5 strap
+pair at x = 110.4 to 110.712 um stands right over the root buffers' output
+pins. Run r14b (section 7) shows the detour again with the clearance in
+place, so its cause is open; the M5 straps over the pins and the
+double-width rule are the leading suspects.
 
 5 The ECO
 =========
@@ -125,3 +128,71 @@ output and taken through ``final`` and ``gds`` (``make -o
 build/udc/9_eco.odb final gds``), then through ``signoff run -j 6`` with
 an output folder of its own. This run is not a release and its verdict is
 not a sign-off.
+
+7 Run r14b: the fixes tried on run r14's placed database
+========================================================
+
+Run r14b takes run r14's ``5_place.odb`` through the tree stage, global
+route, detailed route, extraction and the ECO's flavour swaps, with the stage
+scripts run directly (5 to 10 threads) from a clone of commit 92d42ed that
+holds, uncommitted, what commits 6c9b0b5 (leaf clusters within 40 um, tap
+clusters within 120 um, trunk buffers clear of the M7 straps) and c0c91c6
+(slew repair in global route's last round, without the hold repair that
+the commit adds) then committed. The clock-port buffers of commit be4fa0f
+were not in it.
+
+=================================  ==================  ==================
+Figure                             Run r14             Run r14b
+=================================  ==================  ==================
+Leaf buffers                       1,233               1,485
+Taps (video-in, video-out)         5, 1                6, 2
+Hold buffers at the tree stage     10,155              11,047
+Global route: setup, hold (ps)     +0.05, -4.65        +0.05, -16.42
+Clock pins over 60 ps at TT, GR    42 (worst 81.3 ps)  0 (worst 54.5 ps)
+Data pins over 320 ps at TT, GR    2 (705.5 ps)        0
+Core insertion, skew, func SS, GR  339.1, 52.0 ps      339.9, 54.4 ps
+Video-in insertion, shift SS, GR   346.8 ps            363.8 ps
+Detailed route                     27 min 53 s, 0      33 min 12 s, 0
+                                   violations          violations
+Core insertion, skew, routed       396.9, 109.1 ps     371.7, 85.2 ps
+Video-in insertion, shift, routed  362.9 ps            380.2 ps
+Routed hold (flow SDC)             -61.8 ps, 1,780     -32.3 ps, 1,521
+                                   endpoints           endpoints
+After the flavour swaps            -56.8 ps, 1,241     -24.9 ps, 1,130
+=================================  ==================  ==================
+
+The leaf and tap bounds removed every clock-pin slew miss at TT, and the
+slew repair in the last round every data-pin miss. Global route's worst hold
+(-16.42 ps, the address input of SRAM ``u_vscale.u_vbank1`` behind its
+copy of a leaf buffer) came from the last round's resizing; commit c0c91c6
+therefore repairs hold once more in that round. Video-in in shift rose by
+17 ps at global route: its branch balancing delayed 18 of 19 branches,
+against 2 in run r14, to a latest branch mean 10 ps later.
+
+The core still lost 32 ps between global and detailed route. The trace of
+the latest sink gave the same net: ``clock_root_core_2_out`` had 27.3 ps of
+wire delay at global route and 57.5 ps routed, with 144.5 um of its run on
+M5. The extraction also shows that the global-route estimate of the
+double-width nets is low even where the router kept them on M7:
+
+=========================  ==================  ==================  ============
+Net                        Global route (R)    Routed (R)          Routed wire
+=========================  ==================  ==================  ============
+clock_root_core_0_out      1.8 kOhm            3.27 kOhm           218.8 um M7,
+(double width)                                                     28.7 um M6
+clock_root_core_3_out      2.3 kOhm            4.30 kOhm           116.4 um M7,
+(double width)                                                     154.5 um M6
+clock_tap_core_9_out       1.67 kOhm           1.46 kOhm           26.7 um M7,
+(default width)                                                    24.0 um M6
+clock_head_core_15_out     3.01 kOhm           2.80 kOhm           124.2 um M7,
+(default width)                                                    28.3 um M6
+=========================  ==================  ==================  ============
+
+For nets of default width the estimate comes within 12% of the extraction;
+for the double-width trunk nets the extraction gives 1.8 times the
+estimate, about 13 ohm per um on M6 and M7 against the 6.3 ohm per um of the
+specification's stage budget (section 8.4). The trunk is therefore slower
+than every stage before routing sees it, and its hold repair works on
+arrivals that routing moves by up to 30 ps. What remains open is a trunk
+whose routed delay the earlier stages predict: shorter root and hub nets,
+and a wire model of the double-width nets taken from the extraction.
