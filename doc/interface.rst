@@ -278,6 +278,18 @@ during field ``n``, read for weave during field ``n+1`` and for motion during
 field ``n+2``, and is written again from field ``n+3``, so its last reader
 finishes in the field before the writer returns to it.
 
+3.3 Reset
+---------
+
+``rst_mem_n`` reaches the AXI master two ``clk_mem`` edges after the pin
+(section 9.2), and AWVALID, WVALID and ARVALID are registers that
+clear on the next edge, so each is 0 from the third ``clk_mem`` edge after
+``rst_mem_n`` falls while functional clocking runs, as ARESETn requires of a
+master in reset. The memory domain's clock controller opens its gate with a
+register that has no reset, so the edge count starts one edge later after
+the clock first runs and after ``test_mode`` falls: VALID is then 0 from the
+fourth edge. Before that the outputs show the power-up state of their flops.
+
 4 AHB-Lite Slave
 ================
 

@@ -130,3 +130,6 @@ started. The records of the runs that decided something are in this folder:
   ``scan_enable`` repeaters, the designed tree that replaces them, tried on
   run r12's global placement database through the tree repair stage, and
   the slew margin of the global-route repair.
+- ``gatesim_reset_trace.rst``: the gatesim failure of run r14 from the
+  second random start traced to the bench's AXI model, which judged VALID
+  one clock edge before the reset could act after the clock's start.

@@ -88,6 +88,7 @@ module udc_tb_axi_memory (
   int           read_current;
   longint       cycle;
   int           reset_cycles;
+  bit           clock_starting;
   int           write_beat_count;
   int           stall;
   int           aw_count;
@@ -120,6 +121,7 @@ module udc_tb_axi_memory (
     errors            = 0;
     cycle             = 0;
     reset_cycles      = 0;
+    clock_starting    = 1;
     write_beat_count  = 0;
     stall             = 0;
     read_current      = -1;
@@ -232,13 +234,23 @@ module udc_tb_axi_memory (
     // No bus protocol applies in scan test, where the outputs show chain
     // contents. The slave drops its bursts as in reset and judges nothing, and
     // the reset count starts again when test_mode falls.
+    //
+    // The reset reaches the AXI master two domain clock edges after the pin,
+    // and the VALID registers clear on the third, so VALID must be 0 when the
+    // fourth edge samples it. The memory domain's clock controller opens its
+    // gate with a register that has no reset (Interface Specification,
+    // section 3.3): from the clock's first edge, and after test_mode falls,
+    // it may hold back one edge, and VALID must then be 0 from the fifth. A
+    // reset that starts while functional clocking runs gets no such edge.
     if (!rst_n || test_mode !== 1'b0) begin
       if (test_mode !== 1'b0) begin
-        reset_cycles = 0;
+        reset_cycles   = 0;
+        clock_starting = 1;
       end else begin
         reset_cycles = reset_cycles + 1;
       end
-      if (reset_cycles > 3 && (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0)) begin
+      if (reset_cycles > (clock_starting ? 4 : 3) &&
+          (awvalid !== 1'b0 || wvalid !== 1'b0 || arvalid !== 1'b0)) begin
         complain($sformatf("VALID while ARESETn is low (AW %b W %b AR %b)", awvalid, wvalid, arvalid));
       end
       write_bursts.delete();
@@ -259,7 +271,8 @@ module udc_tb_axi_memory (
       rvalid          <= 0;
       rlast           <= 0;
     end else begin
-      reset_cycles = 0;
+      reset_cycles   = 0;
+      clock_starting = 0;
 
       // VALID held and payload stable until READY
       if (last_awvalid && !last_awready && (awvalid !== 1'b1 || aw_payload !== last_aw)) begin
