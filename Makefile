@@ -139,7 +139,7 @@ $(BUILD)/9_2_eco_placed.odb: $(BUILD)/9_1_eco_swap.odb $(BUILD)/8_route.spef $(S
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/eco_delay.tcl 2>&1 | tee $(LOGS)/9_2_eco_placed.log
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_2_eco_placed.odb $(STAMPS)/eco_route
-	$(STAGE_ENV) $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	$(STAGE_ENV) UDC_ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
 FINAL := $(BUILD)/final
 

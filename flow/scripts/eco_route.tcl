@@ -2,8 +2,8 @@
 # eco_route.tcl : detailed route of the ECO's delay cells
 # ------------------------------------------------------------------------------
 
-# A detailed route of this block takes 30 to 45 GB, so it runs apart from
-# the timing session that placed the cells.
+# A detailed route of this block takes about 20 GB at 10 threads, so it runs
+# apart from the timing session that placed the cells.
 set udc_corners {SS FF}
 source flow/scripts/settings.tcl
 read_db $build_dir/9_2_eco_placed.odb
@@ -21,42 +21,47 @@ utl::report "ECO route: $unrouted_before signal nets without wires"
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# On a routed block the detailed router can stop about ten minutes in with
-# DRT-1231 on a pin of a net that the ECO did not touch. The wire of that
-# net is dropped and the router runs again.
-#
-# The router reads the guides of every net and works over the whole die even
-# when only a few nets lack wires (on a copy of run r12's routed database with
-# 1,831 such nets, 40% of its first iteration took 27 minutes at 5 threads and
-# 39 GB). When the ECO added no delay cell, every net keeps its wire and the
-# router is not started.
-set route_attempts 0
+# The detailed router reads the guides of every net and works over the
+# whole die even when only a few nets lack wires. On a copy of run r12's
+# routed database with 1,831 such nets, 40% of its first iteration took 27
+# minutes at 5 threads and 39 GB, against 28 to 34 minutes and about 20 GB at
+# 10 threads for the whole route from the global routes (runs r14 and r14b).
+# The ECO therefore routes the block again from its guides: the wire of every
+# signal and clock net is dropped, and the router runs as in the route stage,
+# at the route stage's thread count. The guides are those of global route,
+# with the delay cells' nets added by the incremental global route of the
+# placing session. A net without a guide stops the stage, since the router
+# would leave it open. When the ECO added no delay cell, every net keeps its
+# wire and the router is not started.
+set route_threads [expr { [info exists ::env(UDC_ROUTE_THREADS)] ? $::env(UDC_ROUTE_THREADS) : 10 }]
 if { $unrouted_before == 0 } {
   utl::report "ECO route: every signal net has its wire, the detailed router is not run"
-}
-while { $unrouted_before > 0 && [catch {
+} else {
+  set no_guide {}
+  set dropped 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      continue
+    }
+    if { [llength [$net getGuides]] == 0 } {
+      lappend no_guide [$net getName]
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  if { [llength $no_guide] } {
+    error "eco: [llength $no_guide] nets have no global-route guide, among them [lrange $no_guide 0 4]"
+  }
+  utl::report "ECO route: wires of $dropped nets dropped, the block is routed again from its guides at $route_threads threads"
+  set_thread_count $route_threads
   detailed_route \
     -output_drc $report_dir/eco_route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-} message] } {
-  incr route_attempts
-  set nets {}
-  foreach word [regexp -all -inline {\S+} $message] {
-    set iterm [$block findITerm [string trim $word "()."]]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-      lappend nets [$iterm getNet]
-    }
-  }
-  if { ![string match *1231* $message] || [llength $nets] == 0 || $route_attempts > 3 } {
-    error $message
-  }
-  foreach net $nets {
-    utl::report "ECO route: wire of [$net getName] dropped after DRT-1231"
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  check_antennas -report_file $report_dir/eco_antenna.rpt
 }
 
 # The router may change wires only.
