@@ -878,7 +878,13 @@ The core tree sets the common target. Its farthest registers lie at the
 deinterlacer corner under the notch, about 391 um of routing from
 ``clk_core`` at x = 110 um on the south edge. Every stage is a strong SLVT
 cell, and the nets between clock buffers run on M6 and M7, the trunk nets at
-double width and spacing (about 6.3 ohm and 0.18 fF per um). The following
+double width and spacing. The kit's extraction rules give M6 and M7 one
+resistance per length whatever the width, so a trunk net extracts at about
+12.5 ohm and 0.18 fF per um, like a single-width wire (run r16: 3.27 kOhm on
+the 247 um root net ``clock_root_core_0_out``), and the tree is built and
+balanced with those figures. A trunk net therefore reaches no load farther
+than 130 um from its driver: a longer one gets evenly spaced repeaters,
+since 130 um of such wire has about one buffer's delay of its own. The following
 table gives the stage budget of the core tree at SS with the 5% late derate,
 against one late register of a trial of the structure on run r12's placed
 database with placement parasitics.
@@ -902,11 +908,19 @@ Routed wire                                                           30
 Limit                                                                 350
 ===================================  ===============================  ===========  ================
 
+The budget and its trial took the trunk at half its extracted resistance.
+At the extracted figure the hub's 250 um of trunk alone has some 70 ps of
+wire delay, and the routed core tree of run r16 reached 363.3 ps with 84.3 ps
+of skew at SS in func, so the budget's routed-wire margin of 30 ps does not
+hold; the repeaters above are the response, measured so far at global route
+only (Run r16: Release Run, section 7).
+
 The structure is built by the flow's own script, not by a tree builder. Each
 domain's merge gate drives root buffers beside its controller. A root
 buffer drives two hubs, or up to six taps where a domain has no more than
 six, hubs drive about eight taps, and each hub and tap sits at the Steiner
-point of its driver and its loads. The root and hub nets carry the
+point of its driver and its loads. A root or hub load more than 130 um away
+is driven through repeaters placed evenly on the way. The root and hub nets carry the
 double-width rule, and the tap nets, which reach their heads among dense
 cells, do not. A tap drives about 8 branch heads. A branch head
 is a clock gate, moved to the centroid of its registers, or a BUFx16f that
@@ -919,7 +933,7 @@ head, with BUFx2 cells chained ahead of it, to the latest branch mean that
 
 In ``func`` each domain keeps its own tree. The test clock reaches each
 controller from a root buffer of its own at ``clk_test`` over a
-double-width branch, and the core's controller takes the port's net
+double-width branch, repeated every 130 um at most, and the core's controller takes the port's net
 directly. The branch roots hang on one buffer at the pin, so that the
 port's net carries about the load of ``clk_core``'s. The delay that brings a domain toward the common target in
 ``shift`` and ``capture`` goes on its test branch, ahead of the test gate,

@@ -58,6 +58,12 @@ r13    2c6cec9      global route,     \            \           \           \    
 r13b   61d242c      global route      flow         -7.40       -0.09       -4.9  0         \    40,717       105,525
 r13c   a2b87be      global route      flow         -110.38     -0.18       -4.7  0         \    40,650       105,525
 r13d   9b314ab      global route      flow         +0.05       0           -4.7  0         \    40,650       105,525
+r14    aa032e1      global route      flow         +0.05       0           -4.7  0         \    40,650       105,525
+r14    aa032e1      detailed route    flow         -30.1       \           -62   0         0    40,650       105,525
+r14    aa032e1      ECO swaps         flow         +2.4        \           -57   0         0    40,650       105,525
+r14b   92d42ed+     global route      flow         +0.05       0           -16   0         \    \            105,525
+r14b   92d42ed+     ECO swaps         flow         \           \           -25   0         0    \            105,525
+r15    \            lost              \            \           \           \     \         \    \            \
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -75,6 +81,13 @@ double-width rule net by net. Runs r13b, r13c and r13d take run r13's placed
 database through the tree stage and global route with the stage scripts of
 their commits, run directly rather than by ``make``; their hold column is
 the flow SDC's, which asks 30 ps on every crossing (``r13_clock_trees.rst``).
+
+Runs r14 and r14b are recorded in ``r14_clean_make.rst``; their routed
+rows are timed on the extracted routes with the flow SDC at SS and FF, as
+the ECO stage reports them, and run r14b's hold after detailed routing was
+-32.3 ps; its ``+`` marks flow scripts that commits 6c9b0b5 and c0c91c6
+then committed, not RTL. Run r15 was lost with its machine, and none of its
+figures is kept.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:

@@ -93,14 +93,14 @@ proc free_point {x y} {
 }
 
 # The trunk's vertical spans run on M7 at the x of a trunk buffer's pins. On
-# run r14 the core's roots stood beside the controller at x = 110 um, right
-# on an M7 supply strap (VDD, 110.0 to 110.544 um), so the global router's
-# M7 guide for the root nets lay on the strap: the detailed router could not
-# fit the double-width wire there and ran 136 um of it on single-width M5,
-# and the routed root net added 54 ps to its half of the core tree
-# (clock_root_core_2_out: 80.8 ps of wire against 27.1 at global route).
-# Trunk buffers (roots, hubs, taps) are therefore kept clear of the M7
-# straps by strap_clearance on either side.
+# run r14 the router ran 136 um of the core root net clock_root_core_2_out
+# on single-width M5 (80.8 ps of wire against 27.1 at global route). The
+# M5 supply strap pair at x = 110.4 to 110.712 um stands right over the root
+# buffers' output pins there, and no M7 strap does (Run r14: The Flow's Own
+# Trees Through Detailed Routing, section 4); the detour came back in run
+# r14b with the buffers moved off the M7 straps, so its cause is open. Trunk buffers (roots, hubs, taps) are kept
+# clear of the M7 straps by strap_clearance on either side all the same,
+# since an M7 guide on a strap cannot take the double-width wire.
 set strap_clearance [expr { round(1.5 * $dbu) }]
 set m7_straps {}
 foreach net [$block getNets] {
@@ -433,6 +433,64 @@ foreach inst [$block getInsts] {
 utl::report "Clock gates with a leaf level: $gate_total, leaf buffers: $leaf_total"
 
 # ------------------------------------------------------------------------------
+# Trunk repeaters
+# ------------------------------------------------------------------------------
+
+# The root buffers stand beside the controller, and on run r16's tree stage
+# the core's root nets reached hubs up to 271 um away on one buffer each. A
+# wire's own delay grows with the square of its length, and the kit's
+# extraction rules give M6 and M7 one resistance per length whatever the
+# width (about 12.5 ohm per um), while the estimate before routing halves it
+# for the double-width rule: on run r14b the root nets routed up to 30 ps
+# slower than global route had them. A trunk load farther than
+# repeater_reach from its driver is therefore reached through repeaters
+# spaced evenly on the way, each a trunk buffer driving the next on a
+# double-width net. At about 0.17 fF per um a 130 um span has some 15 ps of
+# wire delay at the extracted resistance, about one buffer's delay, where
+# repeating pays.
+set repeater_reach 130.0
+
+proc repeat_far_loads {net name} {
+  global block dbu trunk_master trunk_rule trunk_nets repeater_reach
+  set driver {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $driver eq "" } {
+    return 0
+  }
+  lassign [[$driver getInst] getLocation] drive_x drive_y
+  set added 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    set distance [expr { (abs($x - $drive_x) + abs($y - $drive_y)) / double($dbu) }]
+    set count [expr { int(ceil($distance / $repeater_reach)) - 1 }]
+    if { $count < 1 } {
+      continue
+    }
+    set from $net
+    for { set k 1 } { $k <= $count } { incr k } {
+      set share [expr { double($k) / ($count + 1) }]
+      set inst [new_buffer $trunk_master ${name}_$added \
+        [expr { $drive_x + $share * ($x - $drive_x) }] [expr { $drive_y + $share * ($y - $drive_y) }]]
+      [$inst findITerm A] connect $from
+      set from [[$inst findITerm Y] getNet]
+      $from setNonDefaultRule $trunk_rule
+      lappend trunk_nets $from
+      incr added
+    }
+    $load disconnect
+    $load connect $from
+  }
+  return $added
+}
+
+# ------------------------------------------------------------------------------
 # Heads, taps, hubs and roots per domain
 # ------------------------------------------------------------------------------
 
@@ -495,9 +553,14 @@ foreach {domain root} $domain_roots {
   foreach root $roots {
     relocate_below [[lindex $root 3] getInst]
   }
+  set repeaters 0
+  foreach node [concat $roots [expr { $hubs ? $nodes : {} }]] {
+    set inst [[lindex $node 3] getInst]
+    incr repeaters [repeat_far_loads [[$inst findITerm Y] getNet] clock_repeater_[$inst getName]]
+  }
   lappend trunk_nets $root_net
   $root_net setNonDefaultRule $trunk_rule
-  utl::report [format "Clock tree %-7s %4d gates, %5d free registers, %3d heads, %3d taps, %2d hubs, %d roots" \
-    $domain $gate_count [llength $free] [llength $heads] $taps $hubs [llength $roots]]
+  utl::report [format "Clock tree %-7s %4d gates, %5d free registers, %3d heads, %3d taps, %2d hubs, %d roots, %d repeaters" \
+    $domain $gate_count [llength $free] [llength $heads] $taps $hubs [llength $roots] $repeaters]
 }
 utl::report "Trunk nets with the double-width rule: [llength $trunk_nets], leaf buffers: $leaf_total"

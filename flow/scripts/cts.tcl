@@ -11,9 +11,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
 # The platform estimates clock wires at 51 ohm/um. The nets between clock
-# buffers are routed on M6 and M7, the trunks at double width, so they take
-# half of M7's resistance and M6's capacitance per um.
-set_wire_rc -clock -resistance 6.3e-3 -capacitance 0.176
+# buffers are routed on M6 and M7, and the kit's extraction rules give
+# those layers one resistance per length whatever the width (M7 12.5 ohm per
+# um), so the double-width trunk extracts like a single-width wire: on run
+# r16 the root net clock_root_core_0_out extracted at 3.27 kOhm for about
+# 247 um. The tree is built and balanced with M7's extracted resistance and
+# M6's capacitance per um; at half that resistance (run r16) the routed
+# core tree came out 31 ps later than at global route.
+set_wire_rc -clock -resistance 12.5e-3 -capacitance 0.176
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -108,7 +113,7 @@ foreach inst [$block getInsts] {
 
 # The test clock has a trunk of its own: a root buffer at the clk_test pin
 # for each controller but the core's, a double-width branch to it, repeated
-# every 400 um, and a buffer beside the controller's test gate that drives
+# at the trunk's repeater reach (clock_trunk.tcl), and a buffer beside the controller's test gate that drives
 # its test clock pins. A root of its own keeps each branch off the others'
 # load, which on run r12's placement took the test clock at the video-in
 # controller from 161 to about 100 ps. The branches are not balanced against
@@ -124,7 +129,7 @@ set root_y [$core yMin]
 set test_fanout [new_buffer $trunk_master test_clock_fanout $root_x $root_y]
 [$test_fanout findITerm A] connect $test_clock_net
 set test_fanout_net [[$test_fanout findITerm Y] getNet]
-set repeat_distance [expr { 400.0 * $dbu }]
+set repeat_distance [expr { $repeater_reach * $dbu }]
 set test_clock_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach controller [lsort [dict keys $test_clock_pins]] {
   set gate [$block findInst $controller.u_test_gate.u_icg]
@@ -434,7 +439,7 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_parasitics
-set_wire_rc -clock -resistance 6.3e-3 -capacitance 0.176
+set_wire_rc -clock -resistance 12.5e-3 -capacitance 0.176
 estimate_parasitics -placement
 
 report_clock_skew -setup

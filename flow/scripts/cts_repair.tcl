@@ -8,7 +8,8 @@ read_db $build_dir/6_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_parasitics
-set_wire_rc -clock -resistance 6.3e-3 -capacitance 0.176
+# Clock wires at M7's extracted resistance, as in cts.tcl
+set_wire_rc -clock -resistance 12.5e-3 -capacitance 0.176
 apply_dont_use
 
 set block [ord::get_db_block]
