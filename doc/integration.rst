@@ -372,15 +372,19 @@ estimate.
 
 The release has the following limits.
 
-- The block is not signed off. The whole sign-off run on run r12 met setup in
-  every mode at SS, TT and FF, but hold misses by up to 14.4 ps in ``shift``
-  and ``capture`` on the Gray count of dropped words into its synchronizer,
-  and by 1.3 ps at FF in ``func`` on one endpoint. Eight pins exceed the
-  320 ps slew limit at SS (10 at FF), and two clock pins exceed the 60 ps
-  clock slew limit at TT.
-- Insertion delay misses 350 ps at SS in every domain, and core skew is
-  106.7 ps at SS against 80 ps (section 2).
-- Static IR drop misses 3% as the sign-off analysis counts it (section 7).
+- The block is not signed off. In release 1.0 (run r16) sign-off's slack
+  group misses setup by 15.8 ps at SS in ``func`` and ``capture`` on 20
+  endpoints, and hold by up to 10.9 ps at FF in ``func`` and ``capture`` and
+  14.4 ps at FF in ``shift``, all in the vertical scaler; its electrical
+  group passes. Its sign-off run was stopped before the drc, clocks, rtl,
+  ir and other groups ended.
+- Insertion delay misses 350 ps in the core (363.9 ps at SS in ``func``,
+  370.8 ps in ``shift``) and in video-in in ``shift`` and ``capture``
+  (380.6 ps), and core skew is 84.7 ps at SS against 80 ps (run r16's clock
+  report); every other domain meets both limits.
+- Static IR drop: run r12 missed 3% as the sign-off analysis counts it
+  (section 7); with the grid of commit c46d8e1 run r14's diagnostic sign-off
+  run measured 1.98% on VDD and 1.81% on VSS.
 - A vertical crop or a letterbox that changes the picture's share of the frame
   height, such as 1080p to 1920 x 810 between bars, is refused as an illegal
   setting, and the output shows bars. Such a conversion needs a picture store
@@ -389,9 +393,5 @@ The release has the following limits.
   wider than 1920 pixels is filtered vertically (specification, section 2.4).
 - ``rst_mem_n`` must be asserted together with the NoC port's ARESETn
   (section 3).
-- A fabric reset while a commit is between the core's load and video out's
-  load leaves the core on the new settings and video out on the old. To
-  avoid it, ``rst_fabric_n`` is asserted only while COMMIT does not read as
-  pending.
 - The SRAMs have typical-only Liberty, so every figure that rests on them is
   an estimate.

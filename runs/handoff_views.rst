@@ -203,3 +203,34 @@ and the Liberty views were not timed against the port budgets in a chip-level
 session. The GDS was read but not checked for DRC or LVS here, since the
 sign-off run checks the block's own GDS. The views have not yet been built by
 a full ``make`` from a clean checkout.
+
+6 Release run r16
+=================
+
+Run r16's ``make signoff`` built every view from its final database (the
+GDS, the LEF, the six Liberty views of func, shift and capture at SS and
+FF, each written in a session of its own, the hand-off SDCs and the pin
+order). ``make views-read`` ran on them in the run's clone with an output
+folder of its own, beside the sign-off run, and printed:
+
+::
+
+    lef   udc_top class BLOCK, 350.352 x 251.370 um
+    lef   supply pin VSS (ground) on M8, M9, 55 shapes
+    lef   supply pin VDD (power) on M8, M9, 55 shapes
+    lef   170 signal pins on M4
+    lef   591 signal pins on M5
+    lib   udc_func_SS: 763 pins, arcs 371 Reg Clk to Q, 273 hold, 6 max clock tree path, 6 min clock tree path, 300 setup
+    lib   udc_shift_SS: 763 pins, arcs 371 Reg Clk to Q, 291 hold, 3 max clock tree path, 3 min clock tree path, 302 setup
+    lib   udc_capture_SS: 763 pins, arcs 371 Reg Clk to Q, 289 hold, 3 max clock tree path, 3 min clock tree path, 300 setup
+    PASS  LEF and Liberty views read back
+    gds   udc_top bbox (0.000, 0.000) to (350.352, 251.370) um
+    PASS  GDS read back
+    DONE  udc_capture.sdc read
+    DONE  udc_func.sdc read
+    DONE  udc_shift.sdc read
+
+The FF views have the same pins and arcs as the SS views of their mode. The
+obstructions cover the L on M1 to M7 (76,098.7 um2 each), and each SDC's
+check found no unconstrained endpoint, unclocked register, loop or
+generated clock. What section 5 lists as not checked still stands.

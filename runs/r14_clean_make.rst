@@ -129,6 +129,21 @@ build/udc/9_eco.odb final gds``), then through ``signoff run -j 6`` with
 an output folder of its own. This run is not a release and its verdict is
 not a sign-off.
 
+Its results, as read from its log before its machine was replaced (the
+run's folder did not survive): size, placement, structure, grid, design,
+crossings, equiv, bench, lvs, coverage, parasitics, corners, power,
+exceptions, sdc, routing, macros and ir passed, ir with a drop of 1.98% on
+VDD and 1.81% on VSS. Open were electrical (data slew 526.7 ps at SS at
+``_120993_/A2``, and no buffer at the ``clk_core`` and ``clk_mem`` ports),
+slack (hold -41 ps at FF in func on 1,153 endpoints, without the delay
+cells), clocks (no buffer at the clock ports; clock slew 78.2 ps at TT),
+rtl (the 14 ``axi_wstrb`` outputs and 21 registers without a partner, among
+them ``u_hscale.chroma_sum[22]``, ``u_hscale.total_luma[22]`` to ``[27]``
+and ``u_vscale.direct_next_low[0]`` to ``[11]``) and gatesim (12 of 24
+items, every run on the synthesized netlist from the second random start,
+traced in ``gatesim_reset_trace.rst``). The port buffers and the data slew
+were answered by commits be4fa0f and c0c91c6 before run r16.
+
 7 Run r14b: the fixes tried on run r14's placed database
 ========================================================
 

@@ -30,7 +30,7 @@ Global route with its repair rounds       to 17:25
 Detailed route (10 threads)               17:25 to 18:22 (56 min 44 s)
 Extraction, ECO flavour swaps             to about 18:30
 ECO delay cells placed                    to about 18:41
-ECO route (10 threads)                    from 18:42
+ECO route (10 threads)                    18:45 to 19:44
 ========================================  ==================================
 
 2 Through global route
@@ -112,6 +112,83 @@ placed 1,351 delay cells on 1,050 endpoints; 39 endpoints were left at
 endpoint was at -1.8 ps of setup. These are the timer's figures before the
 route of the 2,401 nets that the cells opened.
 
+The ECO's route session (commit 09e854b) dropped every signal and clock
+wire and routed the block again from its guides at 10 threads: 33,843
+violations after the first iteration, 4,144, 2,450, 129, 37, 10, 10 and 6
+after the next, and none after the eleventh, in 58 min 47 s with a peak of
+22.3 GB (18:45 to 19:44). Wire: 959,202 um, 1,261,408 vias. On its own
+extraction::
+
+    ECO: 1351 delay cells; slack after the route: setup -15.8 ps on 20 endpoints, hold -10.9 ps on 73 endpoints
+
+The new route took back the setup that the swaps had won (the routed
+database before the swaps had -16.8 ps on 20 endpoints), since the router
+laid the whole block again rather than only the cells' nets, and hold
+ended at -10.9 ps on 73 endpoints, against -14.3 ps on 39 before the
+route. The release run keeps
+this result; a route of only the opened nets, or a setup round after the
+route, is what would mend it.
+
+6 Final database, views and the sign-off run
+============================================
+
+The final stage wrote the database at 19:53 (40,880 um2 of design area),
+and the GDS followed. ``make signoff`` then started ``signoff run -j 10
+--record`` beside the hand-off views and the project's own checks, from
+about 19:55.
+
+The project's checks on the final database:
+
+- Clock report (``r16_clock_report.txt``): the core misses insertion and
+  skew in every mode (363.9 ps and 84.7 ps at SS in func and capture,
+  370.8 ps in shift; 81.4 ps of skew at FF), video-in misses insertion in
+  shift and capture (380.6 ps at SS); every other domain passes.
+- SLVT share 3.42% (4,174 of 121,961 logic cells); utilization 55.61%
+  (40,880.1 um2 of cells, taps and macros over the L's core of 73,517.9
+  um2); the IR feed points as before (39 on VDD, 44 on VSS).
+- Views: every view was built and read back (``handoff_views.rst``,
+  section 6).
+
+- Netlist simulations on the final netlist: the scan simulation flushed
+  16 chains of 1,582 and 1,583 flops with random bits (6,809 shift cycles,
+  seed 1, no wrong bit), and the reset simulation and both OCC simulations
+  (32 captures each) passed.
+
+The sign-off run (signoff 1.6d) was stopped by hand at 21:45, after 1 h 50
+min, so that the release could land within its session; it printed no
+verdict and did not reach ``--record``, so ``signoff.csv`` keeps run r12's
+figures. The groups that had ended:
+
+=============  ==========================================================
+Group          Result
+=============  ==========================================================
+size           pass, 2 of 2
+placement      pass, 4 of 4
+structure      pass, 7 of 7
+design         pass, 14 of 14
+grid           pass, 7 of 7
+bench          pass, 20 of 20
+coverage       pass, 3 of 3
+equiv          pass, 6 of 6
+crossings      pass, 24 of 24
+lvs            pass, 7 of 7
+macros         pass, 19 of 19
+parasitics     pass, 3 of 3
+corners        pass, 14 of 14
+power          pass, 8 of 8
+electrical     fail, 19 of 20: every limit met; the failing item is the
+               pending row ``udc:electrical``, which named nothing that
+               fails and is removed since
+slack          open, 48 of 54: setup -15.8 ps at SS in func and capture
+               (20 endpoints), hold -10.9 ps at FF in func and capture (73),
+               -8.5 ps at TT (1) and -14.4 ps at FF (75) in shift
+=============  ==========================================================
+
+Not ended: drc (103 of 188 windows), gatesim (all 48 runs on the
+synthesized netlist and 47 of 48 on the final netlist passed, none failed,
+one was running), rtl, clocks, ir, mutants and the groups that print after
+them. Release 1.0 therefore has no sign-off verdict.
+
 7 Trials on run r16's placed database
 =====================================
 
@@ -152,6 +229,12 @@ about 367 ps and video-in in shift at 394 ps, so the common target of
 350 ps is still missed. The tree stage's own balancing, now on the
 extracted wire model, aims at 353.8 ps before any routed wire.
 
+A detailed route of r16t2 at 4 threads, started beside run r16's ECO,
+ended its first iteration with 33,184 violations after some 50 minutes and
+was stopped in its second, when the two routers left 7 GB of the machine's
+memory free, so that the release run's route kept its memory. No routed
+figure of the trials exists.
+
 8 The rtl check on the stage databases
 ======================================
 
@@ -175,4 +258,5 @@ synthesized netlist          every item passes; 79 of 79,118 points rest
 In each run the only failing item was the pending list's, since the row
 ``udc:rtl`` then names nothing that fails. Scan insertion, placement
 repair, the trees and the tree stage's hold repair therefore keep the
-netlist equal to the RTL. The final database is judged in section 6.
+netlist equal to the RTL. The rtl check on the final database did not end
+before the sign-off run was stopped (section 6).

@@ -64,6 +64,11 @@ r14    aa032e1      ECO swaps         flow         +2.4        \           -57  
 r14b   92d42ed+     global route      flow         +0.05       0           -16   0         \    \            105,525
 r14b   92d42ed+     ECO swaps         flow         \           \           -25   0         0    \            105,525
 r15    \            lost              \            \           \           \     \         \    \            \
+r16    61d6811      global route      flow         +0.05       0           -16   0         \    40,782       105,525
+r16    61d6811      detailed route    flow         -16.8       \           -33   0         0    40,782       105,525
+r16    09e854b      ECO, routed       flow         -15.8       \           -11   0         0    40,880       105,525
+r16t1  e674f93-     global route      flow         +0.01       \           +4.4  0         \    \            105,525
+r16t2  e674f93      global route      flow         +0.01       \           +3.5  0         \    \            105,525
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -88,6 +93,14 @@ the ECO stage reports them, and run r14b's hold after detailed routing was
 -32.3 ps; its ``+`` marks flow scripts that commits 6c9b0b5 and c0c91c6
 then committed, not RTL. Run r15 was lost with its machine, and none of its
 figures is kept.
+Run r16 is the release run (``r16_release.rst``); its routed rows are the
+ECO stage's reports on the extracted routes, and its ECO row comes after
+the delay cells and the new route of the block. Runs r16t1 and r16t2 take
+run r16's placed database through the tree stage and global route with the
+trunk repeaters, r16t1 without the extracted clock wire model that commit
+e674f93 also holds (the ``-``); their global-route hold is the stage's own
+estimate, which run r16 showed to be optimistic for the double-width trunk
+nets (the record's sections 4 and 7).
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -146,3 +159,8 @@ started. The records of the runs that decided something are in this folder:
 - ``gatesim_reset_trace.rst``: the gatesim failure of run r14 from the
   second random start traced to the bench's AXI model, which judged VALID
   one clock edge before the reset could act after the clock's start.
+- ``r16_release.rst``: the release run, ``make signoff`` from a clean clone
+  to the whole sign-off run, the routed ECO that routes the block again, the
+  rtl check on the stage databases, and the trunk-repeater trials r16t1
+  and r16t2 on its placed database; ``r16_clock_report.txt`` holds its
+  clock report on the final database.
