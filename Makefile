@@ -64,6 +64,8 @@ $(STAMPS)/eco_delay: FORCE
 	$(call stamp,eco_delay,$(COMMON_TCL) flow/scripts/eco_delay.tcl flow/scripts/eco_changes.tcl $(FLOW_SDC),)
 $(STAMPS)/eco_route: FORCE
 	$(call stamp,eco_route,$(COMMON_TCL) flow/scripts/eco_route.tcl flow/scripts/eco_changes.tcl $(FLOW_SDC),)
+$(STAMPS)/eco_trim: FORCE
+	$(call stamp,eco_trim,flow/scripts/settings.tcl flow/scripts/eco_trim.sh flow/scripts/eco_trim.tcl flow/scripts/eco_changes.tcl $(foreach mode,func shift capture,flow/constraints/udc_$(mode).sdc),$(TRIM_ROUNDS))
 $(STAMPS)/final: FORCE
 	$(call stamp,final,$(COMMON_TCL) flow/scripts/final.tcl $(FLOW_SDC),)
 
@@ -141,9 +143,18 @@ $(BUILD)/9_2_eco_placed.odb: $(BUILD)/9_1_eco_swap.odb $(BUILD)/8_route.spef $(S
 $(BUILD)/9_eco.odb: $(BUILD)/9_2_eco_placed.odb $(STAMPS)/eco_route
 	$(STAGE_ENV) UDC_ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
+# Flavour swaps judged in every mode at SS, TT and FF, one timing session a
+# mode and corner (eco_trim.tcl and eco_trim.sh say why), in rounds until one
+# finds nothing to swap (reports/eco_trim.txt).
+TRIM_ROUNDS ?= 4
+TRIM_JOBS   ?= 9
+
+$(BUILD)/9_3_eco_trim.odb: $(BUILD)/9_eco.odb $(STAMPS)/eco_trim
+	flow/scripts/eco_trim.sh $(BUILD) $(TRIM_ROUNDS) $(TRIM_JOBS)
+
 FINAL := $(BUILD)/final
 
-$(FINAL)/udc.odb: $(BUILD)/9_eco.odb $(STAMPS)/final
+$(FINAL)/udc.odb: $(BUILD)/9_3_eco_trim.odb $(STAMPS)/final
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(FINAL)/udc.v $(FINAL)/udc_pg.v $(FINAL)/udc.spef $(FINAL)/udc.def: $(FINAL)/udc.odb
@@ -295,7 +306,7 @@ $(REPORTS)/congestion.png: $(BUILD)/5_place.odb flow/scripts/images.tcl
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn global_place resize place cts global_route route eco final gds views signoff images ci-flow check-floorplan check-floorplan-bad eco-guard-bad clean
+.PHONY: synth floorplan pdn global_place resize place cts global_route route eco final gds views signoff images ci-flow check-floorplan check-floorplan-bad eco-guard-bad eco-trim-bad clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -307,7 +318,7 @@ images: $(REPORTS)/congestion.png
 cts: $(BUILD)/6_cts.odb
 global_route: $(BUILD)/7_global_route.odb
 route: $(BUILD)/8_route.odb
-eco: $(BUILD)/9_eco.odb
+eco: $(BUILD)/9_3_eco_trim.odb
 final: $(FINAL)/udc.odb
 gds: $(FINAL)/udc.gds
 views: $(VIEWS)
@@ -322,7 +333,7 @@ include tests/netlist_sims.mk
 
 .PHONY: measure-all checks-bad
 measure-all: clock-report slvt-share utilization ir-sources
-checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad eco-guard-bad unit-bad views-read-bad
+checks-bad: clock-report-bad slvt-share-bad utilization-bad ir-sources-bad netlist-sims-bad eco-guard-bad eco-trim-bad unit-bad views-read-bad
 
 # The whole flow from a clean checkout, the hand-off views, the project's own
 # checks and the sign-off command. It takes hours, so it is not part of CI.
@@ -379,6 +390,31 @@ eco-guard-bad:
 	grep -q '^eco guard: 4 bad edits refused' build/check-bad/eco_guard.log
 	$(OPENROAD) tests/cases/eco_delay_bad/check.tcl 2>&1 | tee build/check-bad/eco_delay_guard.log
 	grep -q '^eco delay guard: 6 bad edits refused' build/check-bad/eco_delay_guard.log
+
+# The flavour trim must refuse a sequential view that lacks one of the clock
+# gates' arc conditions, a set of lists that misses a mode or corner, and a
+# list with a line it does not know.
+TRIM_BAD := build/check-bad/trim
+
+eco-trim-bad:
+	@rm -rf $(TRIM_BAD) && mkdir -p $(TRIM_BAD)/kit $(TRIM_BAD)/lists
+	for flavour in LVT RVT SLVT; do cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${flavour}_SS_nldm_220123.lib $(TRIM_BAD)/kit/; done
+	awk '/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && !done { done = 1; next } { print }' \
+	  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib > $(TRIM_BAD)/kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+	if flow/scripts/seq_views.sh $(TRIM_BAD)/kit $(TRIM_BAD)/lib SS > $(TRIM_BAD)/seq_views.log 2>&1; then \
+	  echo "seq_views.sh passed a view without one clock gate condition"; exit 1; fi
+	grep -q '^seq_views: 9 arc conditions dropped from .*SEQ_RVT_SS' $(TRIM_BAD)/seq_views.log
+	for list in 1 2 3 4 5 6 7 8; do printf 'worst\tfunc\tSS\t0\t0\t0\t0\ncell\tu1\tINVx1_ASAP7_75t_R\t1e-11\t1e-11\n' > $(TRIM_BAD)/lists/$$list.tsv; done
+	if UDC_TRIM_STEP=apply UDC_TRIM_TSV="$$(ls $(TRIM_BAD)/lists/*.tsv)" UDC_TRIM_DB=none UDC_TRIM_OUT_DB=$(TRIM_BAD)/out.odb \
+	  $(OPENROAD) flow/scripts/eco_trim.tcl > $(TRIM_BAD)/lists.log 2>&1; then \
+	  echo "eco_trim.tcl passed eight lists"; exit 1; fi
+	grep -q 'eco trim: 8 lists, one for each of 3 modes at 3 corners expected' $(TRIM_BAD)/lists.log
+	printf 'worst\tfunc\tSS\t0\t0\t0\t0\nslack\tu1\t0\n' > $(TRIM_BAD)/lists/9.tsv
+	if UDC_TRIM_STEP=apply UDC_TRIM_TSV="$$(ls $(TRIM_BAD)/lists/*.tsv)" UDC_TRIM_DB=none UDC_TRIM_OUT_DB=$(TRIM_BAD)/out.odb \
+	  $(OPENROAD) flow/scripts/eco_trim.tcl > $(TRIM_BAD)/line.log 2>&1; then \
+	  echo "eco_trim.tcl passed a list with an unknown line"; exit 1; fi
+	grep -q 'eco trim: .*9.tsv has an unknown line' $(TRIM_BAD)/line.log
+	@echo "eco trim guard: 3 bad inputs refused"
 
 clean:
 	rm -rf $(BUILD) build/check-bad

@@ -4,7 +4,7 @@
 
 set udc_corners {SS FF}
 source flow/scripts/settings.tcl
-read_db $build_dir/9_eco.odb
+read_db $build_dir/9_3_eco_trim.odb
 set ::clock_tree_built 1
 set ::udc_routed 1
 read_sdc $flow_sdc
