@@ -878,10 +878,14 @@ The core tree sets the common target. Its farthest registers lie at the
 deinterlacer corner under the notch, about 391 um of routing from
 ``clk_core`` at x = 110 um on the south edge. Every stage is a strong SLVT
 cell, and the nets between clock buffers run on M6 and M7, the trunk nets at
-double width and spacing. The kit's extraction rules give M6 and M7 one
+the minimum width of 0.032 um and double spacing. The kit's width table
+allows 0.032 or 0.16 um on these layers; the double width of 0.064 um that
+the plan first asked for broke M6.W.3 and M7.W.3 (no wrong-way width that is
+an even multiple of the minimum) in 82 jogs of run r16's trunk nets in the
+sign-off drc group. The kit's extraction rules give M6 and M7 one
 resistance per length whatever the width, so a trunk net extracts at about
-12.5 ohm and 0.18 fF per um, like a single-width wire (run r16: 3.27 kOhm on
-the 247 um root net ``clock_root_core_0_out``), and the tree is built and
+12.5 ohm and 0.18 fF per um (run r16: 3.27 kOhm on the 247 um root net
+``clock_root_core_0_out`` at double width), and the tree is built and
 balanced with those figures. A trunk net therefore reaches no load farther
 than 130 um from its driver: a longer one gets evenly spaced repeaters,
 since 130 um of such wire has about one buffer's delay of its own. The following
@@ -921,7 +925,7 @@ buffer drives two hubs, or up to six taps where a domain has no more than
 six, hubs drive about eight taps, and each hub and tap sits at the Steiner
 point of its driver and its loads. A root or hub load more than 130 um away
 is driven through repeaters placed evenly on the way. The root and hub nets carry the
-double-width rule, and the tap nets, which reach their heads among dense
+trunk rule, and the tap nets, which reach their heads among dense
 cells, do not. A tap drives about 8 branch heads. A branch head
 is a clock gate, moved to the centroid of its registers, or a BUFx16f that
 stands in for a gate in front of about 96 free registers. Every head drives
@@ -933,7 +937,7 @@ head, with BUFx2 cells chained ahead of it, to the latest branch mean that
 
 In ``func`` each domain keeps its own tree. The test clock reaches each
 controller from a root buffer of its own at ``clk_test`` over a
-double-width branch, repeated every 130 um at most, and the core's controller takes the port's net
+branch with the trunk rule, repeated every 130 um at most, and the core's controller takes the port's net
 directly. The branch roots hang on one buffer at the pin, so that the
 port's net carries about the load of ``clk_core``'s. The delay that brings a domain toward the common target in
 ``shift`` and ``capture`` goes on its test branch, ahead of the test gate,

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 # Each domain's root (the merge gate of its controller) drives a trunk of
-# strong SLVT buffers on M6 and M7 with the double-width rule: root buffers
+# strong SLVT buffers on M6 and M7 with the trunk rule (double spacing): root buffers
 # beside the controller, hubs and taps, each placed at the centroid of what
 # it drives. Every register then sees the same stages below its tap: a
 # branch head and a leaf buffer. A branch head is a clock gate, placed beside
@@ -43,7 +43,13 @@ set db      [ord::get_db]
 set trunk_master [$db findMaster $trunk_buffer]
 set head_master  [$db findMaster $head_buffer]
 
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Trunk nets keep their neighbours at double spacing, at the minimum width.
+# The kit's width table allows 0.032 or 0.16 um on M6 and M7, and the double
+# width of 0.064 um that the rule had before broke M6.W.3 and M7.W.3 (no
+# wrong-way width that is an even multiple of the minimum) in 82 jogs of
+# the trunk nets in run r16's sign-off drc. The extraction rules give these
+# layers one resistance whatever the width, so the tree's model is unchanged.
+create_ndr -name clock_trunk -width {M6 0.032 M7 0.032} -spacing {M6 0.064 M7 0.064}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets {}
 
@@ -100,7 +106,7 @@ proc free_point {x y} {
 # Trees Through Detailed Routing, section 4); the detour came back in run
 # r14b with the buffers moved off the M7 straps, so its cause is open. Trunk buffers (roots, hubs, taps) are kept
 # clear of the M7 straps by strap_clearance on either side all the same,
-# since an M7 guide on a strap cannot take the double-width wire.
+# since an M7 guide on a strap cannot take the trunk rule's spacing.
 set strap_clearance [expr { round(1.5 * $dbu) }]
 set m7_straps {}
 foreach net [$block getNets] {
@@ -440,12 +446,12 @@ utl::report "Clock gates with a leaf level: $gate_total, leaf buffers: $leaf_tot
 # the core's root nets reached hubs up to 271 um away on one buffer each. A
 # wire's own delay grows with the square of its length, and the kit's
 # extraction rules give M6 and M7 one resistance per length whatever the
-# width (about 12.5 ohm per um), while the estimate before routing halves it
-# for the double-width rule: on run r14b the root nets routed up to 30 ps
+# width (about 12.5 ohm per um), while the estimate before routing halved it
+# for the double width that the rule had then: on run r14b the root nets routed up to 30 ps
 # slower than global route had them. A trunk load farther than
 # repeater_reach from its driver is therefore reached through repeaters
 # spaced evenly on the way, each a trunk buffer driving the next on a
-# double-width net. At about 0.17 fF per um a 130 um span has some 15 ps of
+# net with the trunk rule. At about 0.17 fF per um a 130 um span has some 15 ps of
 # wire delay at the extracted resistance, about one buffer's delay, where
 # repeating pays.
 set repeater_reach 130.0
@@ -532,7 +538,7 @@ foreach {domain root} $domain_roots {
   # Taps over the heads, hubs over the taps where a domain has more than
   # direct_taps of them, and root buffers beside the controller, each driving
   # root_fanout hubs or up to direct_taps taps. The
-  # double-width rule goes on the trunk down to the taps only: on the tap
+  # trunk rule goes on the trunk down to the taps only: on the tap
   # nets, which reach up to eight heads among dense cells, the global
   # router could not remove its overflow on run r13's tree database and
   # dropped the rule net by net.
@@ -563,4 +569,4 @@ foreach {domain root} $domain_roots {
   utl::report [format "Clock tree %-7s %4d gates, %5d free registers, %3d heads, %3d taps, %2d hubs, %d roots, %d repeaters" \
     $domain $gate_count [llength $free] [llength $heads] $taps $hubs [llength $roots] $repeaters]
 }
-utl::report "Trunk nets with the double-width rule: [llength $trunk_nets], leaf buffers: $leaf_total"
+utl::report "Trunk nets with the trunk rule: [llength $trunk_nets], leaf buffers: $leaf_total"

@@ -13,7 +13,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # The platform estimates clock wires at 51 ohm/um. The nets between clock
 # buffers are routed on M6 and M7, and the kit's extraction rules give
 # those layers one resistance per length whatever the width (M7 12.5 ohm per
-# um), so the double-width trunk extracts like a single-width wire: on run
+# um), so a trunk net extracts alike at any width: on run
 # r16 the root net clock_root_core_0_out extracted at 3.27 kOhm for about
 # 247 um. The tree is built and balanced with M7's extracted resistance and
 # M6's capacitance per um; at half that resistance (run r16) the routed
@@ -112,7 +112,7 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # The test clock has a trunk of its own: a root buffer at the clk_test pin
-# for each controller but the core's, a double-width branch to it, repeated
+# for each controller but the core's, a branch to it with the trunk rule, repeated
 # at the trunk's repeater reach (clock_trunk.tcl), and a buffer beside the controller's test gate that drives
 # its test clock pins. A root of its own keeps each branch off the others'
 # load, which on run r12's placement took the test clock at the video-in
