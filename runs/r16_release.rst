@@ -187,7 +187,64 @@ slack          open, 48 of 54: setup -15.8 ps at SS in func and capture
 Not ended: drc (103 of 188 windows), gatesim (all 48 runs on the
 synthesized netlist and 47 of 48 on the final netlist passed, none failed,
 one was running), rtl, clocks, ir, mutants and the groups that print after
-them. Release 1.0 therefore has no sign-off verdict.
+them.
+
+6.1 The whole sign-off run to its verdict (r16v)
+------------------------------------------------
+
+In the next session the whole sign-off run was made again on the same
+final database and GDS, in the release clone brought to commit ba4825f,
+whose changes since 09e854b are documents, ``signoff/pending`` and the
+tree stage's scripts (e674f93), which the sign-off run does not read:
+``signoff run signoff/udc.toml -j 10 --record --out build/signoff-r16v``
+(signoff 1.6d), 22:11 to 00:28 UTC (2 h 17 min, peak 13.3 GB), with a flow
+run and the trim trial (``eco_trim.rst``) beside it. Its verdict::
+
+    SIGNOFF FAIL udc (not signed off): 23 passed; failed: drc, clocks; open: rtl, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The groups that had not ended in the first run:
+
+=============  ==========================================================
+Group          Result
+=============  ==========================================================
+power          pass, 8 of 8
+exceptions     pass, 3 of 3
+constrained    pass, 26 of 26
+sdc            pass, 34 of 34
+ir             pass, 2 of 2: VDD 1.95%, VSS 1.81% worst drop
+routing        pass, 5 of 5
+gatesim        pass, 24 of 24
+mutants        pass, 2 of 2
+goals          pass, 2 of 2
+clocks         fail, 27 of 28: every clock item passes; the failing item
+               is the pending row ``udc:clocks``, which names nothing that
+               fails and is removed since
+drc            fail, 3 of 6 on 188 of the die's 936 windows: M6.W.3 (74
+               markers), M7.W.3 (8) and V1.S.2 (1); 104,702 markers in
+               16 rules that stock blocks also break are not judged
+rtl            open, 4 of 6: 14 of 406 outputs (``axi_wstrb[1]`` to
+               ``[5]`` and 9 more) and 21 of 25,494 registers differ from
+               the RTL, as in run r14 (section 8)
+=============  ==========================================================
+
+Every group that the first run had ended gave the same result again,
+electrical now passing 19 of 19 without the stale row, and slack open on
+the same six items with the same figures. The run wrote its figures to
+``signoff.csv`` (``--record``).
+
+The drc markers of M6.W.3 and M7.W.3 all sit on wires 0.064 um wide:
+the trunk rule's double width, in the wrong-way jogs of the trunk nets
+(vertical on M6, horizontal on M7). The technology LEF's width table for
+M6 and M7 allows 0.032, 0.16, 0.288, 0.416 and 0.544 um, and the deck
+forbids a wrong-way width that is an even multiple of the minimum. Run
+r12, routed without the rule, passed drc. Commit 6e0bc6a keeps the rule's
+double spacing at the minimum width; the extraction rules give these
+layers one resistance at any width (section 4), so the tree's model does
+not change. The single V1.S.2 marker, a corner-to-corner V1 spacing at
+(31.9, 32.2) um, is not traced. No routed run has the new rule yet.
+
+Release 1.0 is therefore not signed off: drc fails on the trunk rule's
+width, slack and the rtl check stay open.
 
 7 Trials on run r16's placed database
 =====================================

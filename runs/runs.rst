@@ -69,6 +69,11 @@ r16    61d6811      detailed route    flow         -16.8       \           -33  
 r16    09e854b      ECO, routed       flow         -15.8       \           -11   0         0    40,880       105,525
 r16t1  e674f93-     global route      flow         +0.01       \           +4.4  0         \    \            105,525
 r16t2  e674f93      global route      flow         +0.01       \           +3.5  0         \    \            105,525
+r16v   09e854b      whole sign-off    func         -15.8       \           -14   \         \    40,880       105,525
+r16t3  6b8ee0c      ECO trim          func         +2.4        \           -11   \         \    \            105,525
+r17    ba4825f      global route      flow         +0.01       0           +3.8  0         \    40,833       105,525
+r17    ba4825f      detailed route,   \            \           \           \     \         \    \            105,525
+                    stopped
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -101,6 +106,19 @@ trunk repeaters, r16t1 without the extracted clock wire model that commit
 e674f93 also holds (the ``-``); their global-route hold is the stage's own
 estimate, which run r16 showed to be optimistic for the double-width trunk
 nets (the record's sections 4 and 7).
+
+Run r16v is the whole sign-off run made again on run r16's final database
+(``r16_release.rst``, section 6.1): its setup is sign-off's at SS in func
+and capture, its hold the worst of the three modes (shift at FF), and its
+verdict ``SIGNOFF FAIL`` (drc and clocks failed, rtl and slack open).
+Trial r16t3 runs the trim stage of commit 6b8ee0c on run r16's routed ECO
+database; its figures are the stage's queries in the three modes at SS,
+TT and FF (``eco_trim.rst``). Run r17 took run r16's placed database
+through the tree stage and global route with the flow of commit ba4825f
+(the trunk repeaters of e674f93), 11,852 hold buffers at the tree stage and
+970 at global route; its detailed route, at 5 threads beside the sign-off
+run, was stopped in its first iteration once run r16v's drc had shown that
+the trunk rule's double width breaks the kit's rules.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -163,4 +181,8 @@ started. The records of the runs that decided something are in this folder:
   to the whole sign-off run, the routed ECO that routes the block again, the
   rtl check on the stage databases, and the trunk-repeater trials r16t1
   and r16t2 on its placed database; ``r16_clock_report.txt`` holds its
-  clock report on the final database.
+  clock report on the final database. Its section 6.1 holds the whole
+  sign-off run r16v to its verdict.
+- ``eco_trim.rst``: trial r16t3, the routed ECO's flavour trim judged in
+  every mode at SS, TT and FF on run r16's routed ECO database, and what
+  made its timing sessions read as sign-off's.

@@ -22,19 +22,25 @@ drawn by `flow/scripts/layout_picture.py`.
 
 **The design is not signed off.** Release 1.0 is commit 09e854b, built by
 run r16: `make signoff` in a clean clone (section 1 of
-`runs/r16_release.rst` says how the clone reached that commit). Its whole
-sign-off run was stopped at 21:45 UTC, 1 h 50 min in, before its verdict,
-so that the release could land within its session. Passed: size,
-placement, structure, design, grid, bench, coverage, equiv, crossings, lvs,
-macros, parasitics, corners and power. Electrical met every limit, its one
-failing item being a stale pending row, since removed. Slack is open (48 of
-54 items). Not ended: drc (103 of 188 windows), gatesim (95 of 96 runs
-passed, none failed, one running), rtl, clocks, ir, mutants and the
-remaining groups.
+`runs/r16_release.rst` says how the clone reached that commit). Its first
+sign-off run was stopped before its verdict; the whole run was then made
+again on the same final database and GDS (section 6.1 of the record):
 
-The open items stand in `signoff/pending` with their figures. Main's flow has
-changed since the release in the clock trunks only (commit e674f93,
-measured at global route on run r16's placed database, not yet routed).
+    SIGNOFF FAIL udc (not signed off): 23 passed; failed: drc, clocks; open: rtl, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+drc fails on the clock trunk rule's double width (0.064 um), which the
+kit's width table does not allow in wrong-way jogs (M6.W.3, M7.W.3), and
+on one V1 corner spacing; clocks failed only on a stale pending row, since
+removed; slack and the rtl check stay open. The open items stand in
+`signoff/pending` with their figures.
+
+Main's flow has changed since the release in the clock trunks (commit
+e674f93: repeaters on long trunk nets; commit 6e0bc6a: the trunk rule at
+the minimum width with double spacing) and in the routed ECO, which ends
+with a flavour trim judged in every mode at SS, TT and FF (commit 6b8ee0c;
+on release 1.0's routed database its queries took setup from -15.8 to
++2.4 ps, `runs/eco_trim.rst`). No run of main's flow has been routed and
+signed off yet.
 
 ## Targets and results
 
@@ -44,18 +50,18 @@ on the final database) unless the row says otherwise.
 
 | Target (specification) | Release 1.0 (run r16) | State |
 |---|---|---|
-| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup -15.8 ps at SS in func and capture on 20 of 53,419 endpoints, met in shift and at TT and FF; the routed ECO's new route gave back the +0.6 ps that its flavour swaps had reached | open |
-| Hold at SS and FF | sign-off's slack group: -10.9 ps at FF in func and capture (73 endpoints), -14.4 ps at FF and -8.5 ps at TT in shift, after 1,351 delay cells (-32.9 ps on 1,507 endpoints in the flow SDC after detailed routing) | open |
+| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup -15.8 ps at SS in func and capture on 20 of 53,419 endpoints, met in shift and at TT and FF; the routed ECO's new route gave back the +0.6 ps that its flavour swaps had reached (main's trim stage, not in the release: +2.4 ps on the same database, `runs/eco_trim.rst`) | open |
+| Hold at SS and FF | sign-off's slack group: -10.9 ps at FF in func and capture (73 endpoints), -14.4 ps at FF and -8.5 ps at TT in shift, after 1,351 delay cells (-32.9 ps on 1,507 endpoints in the flow SDC after detailed routing); main's trim stage on the same database: shift at TT +0.4 ps, shift at FF -10.9 ps, func and capture unchanged at -10.9 ps (45 endpoints) | open |
 | Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: every limit met; its only failing item was the stale pending row, since removed | met |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | core 363.9 ps and 84.7 ps at SS in func and capture, 370.8 ps in shift; video-in 380.6 ps in shift and capture at SS; every other domain passes (`runs/r16_clock_report.txt`) | open, three attempts |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | core 363.9 ps and 84.7 ps at SS in func and capture, 370.8 ps in shift; video-in 380.6 ps in shift and capture at SS; every other domain passes (`runs/r16_clock_report.txt`); sign-off's clocks group passes every clock item | open, three attempts |
 | About 50,000 placed instances | 131,742 placed instances before fill (121,961 logic cells, 9,768 taps and endcaps, 13 macros); 105,525 cells synthesized | open: the plan's estimate is to be corrected |
 | Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068.0 um2), the L's core 73,517.9 um2; 55.61% utilization (40,880.1 um2 of cells, taps and macros), against 53% planned; sign-off's size, placement, macros and grid groups pass | met |
-| Signals on M1 to M7 | routed on M2 to M7 with no violation, 959,202 um of wire and 1,261,408 vias after the ECO's route; sign-off's lvs group passes, its drc group had not ended | open until drc ends |
+| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 959,202 um of wire and 1,261,408 vias after the ECO's route; sign-off's lvs and routing groups pass; drc fails: 82 wrong-way jogs of the trunk rule's 0.064 um wires (M6.W.3, M7.W.3) and one V1 corner spacing in 188 of 936 windows (flow fixed in commit 6e0bc6a, not yet routed) | open |
 | SLVT at most 35% of cells | 3.42% (4,174 of 121,961 logic cells) | met |
-| Static IR drop within 3% per rail | not measured in run r16 (its ir group had not ended); VDD 1.98%, VSS 1.81% in run r14's diagnostic sign-off run with the same grid (`runs/r14_clean_make.rst`) | met in run r14 |
+| Static IR drop within 3% per rail | VDD 1.95%, VSS 1.81% worst drop in sign-off's ir group, with the chip's bumps as feed points | met |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run (bench group passes, 20 of 20 items) | met |
 | Coverage 90% of lines and branches | sign-off's coverage group passes (3 of 3 items) | met |
-| Function of the netlists | equiv passes (6 of 6 items); gatesim: all 48 runs on the synthesized netlist and 47 of 48 on the final netlist passed, none failed, one was running at the stop; the rtl check had not ended | open until they end |
+| Function of the netlists | equiv passes (6 of 6 items), gatesim passes (24 of 24 items), mutants pass; the rtl check is open: 14 of 406 outputs (`axi_wstrb`) and 21 of 25,494 registers of the final database differ from the RTL, while the synthesized netlist and the databases through the tree stage pass | open |
 | 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,582 and 1,583 flops, flushed with random bits on the final netlist (6,809 shift cycles); the reset simulation and both OCC simulations (32 captures each) pass | met |
 
 ## Use
@@ -87,7 +93,7 @@ Other entry points:
 | `make place` | electrical and setup repair before the clock tree |
 | `make cts` | clock trunks, taps, heads and leaf buffers, branch balancing and test-branch delay, chain regrouping, timing repair at SS and FF |
 | `make global_route`, `make route` | global and detailed routing |
-| `make eco`, `make final` | cell-flavour swaps for setup and hold on the routed database, then delay cells on the hold endpoints left, and a new detailed route of the block from its guides (`runs/r16_release.rst`, section 5); fillers, final database, netlist, DEF and SPEF |
+| `make eco`, `make final` | cell-flavour swaps for setup and hold on the routed database, then delay cells on the hold endpoints left, a new detailed route of the block from its guides (`runs/r16_release.rst`, section 5), and a flavour trim judged in each mode at SS, TT and FF (`runs/eco_trim.rst`); fillers, final database, netlist, DEF and SPEF |
 | `make gds`, `make views` | GDS by KLayout, then the LEF abstract, Liberty per mode at SS and FF, the standalone mode SDCs and the pin order (`doc/integration.rst`, section 8) |
 | `make views-read` | each hand-off view read back by the tool that consumes it (`runs/handoff_views.rst`) |
 | `make signoff` | everything above from a clean checkout, the project's own checks, and the whole sign-off run |
@@ -96,7 +102,7 @@ Other entry points:
 | `make clock-report`, `make slvt-share`, `make utilization`, `make ir-sources` | the targets that `signoff` does not measure (`DB=` another database) |
 | `make unit`, `make unit-<bench>` | the unit testbenches in `tb/unit/`, built by Verilator one after another |
 | `make scan-sim`, `make reset-sim`, `make occ-sim` | the netlist simulations (`NETLIST=` another netlist) |
-| `make checks-bad`, `make check-floorplan-bad`, `make eco-guard-bad` | each of the project's own checks, seen to fail on its kept bad case |
+| `make checks-bad`, `make check-floorplan-bad`, `make eco-guard-bad`, `make eco-trim-bad` | each of the project's own checks and stage guards, seen to fail on its kept bad case |
 
 `build/` is a scratch folder that every run may empty; nothing in it is
 committed. The flow needs the tools installed on the machine: OpenROAD,
