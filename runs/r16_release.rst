@@ -243,6 +243,11 @@ layers one resistance at any width (section 4), so the tree's model does
 not change. The single V1.S.2 marker, a corner-to-corner V1 spacing at
 (31.9, 32.2) um, is not traced. No routed run has the new rule yet.
 
+The pending row ``tie_fanout`` (one tie cell per constant pin since
+commit 72dba24, its slews not yet measured on a routed database) is
+removed: the electrical group's slew items pass on this routed database,
+and the final netlist has no tie cell with more than one load pin.
+
 Release 1.0 is therefore not signed off: drc fails on the trunk rule's
 width, slack and the rtl check stay open.
 
