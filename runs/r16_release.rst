@@ -224,7 +224,9 @@ drc            fail, 3 of 6 on 188 of the die's 936 windows: M6.W.3 (74
                16 rules that stock blocks also break are not judged
 rtl            open, 4 of 6: 14 of 406 outputs (``axi_wstrb[1]`` to
                ``[5]`` and 9 more) and 21 of 25,494 registers differ from
-               the RTL, as in run r14 (section 8)
+               the RTL, as in run r14 (section 8); run alone on the
+               same database the check passes every item
+               (``rtl_check_trace.rst``, section 7)
 =============  ==========================================================
 
 Every group that the first run had ended gave the same result again,

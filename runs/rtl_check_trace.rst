@@ -142,3 +142,58 @@ the scan chains with their 135 more flops, timing, equiv and the rtl check
 on a final netlist have not been run. The rtl check's pairing fault was
 judged from its results alone, and no module smaller than the vertical
 scaler was found that shows it.
+
+7 Run r16's final database
+==========================
+
+Runs r14 and r16 (release 1.0) left the rtl check open on their final
+databases with the same items in their whole sign-off runs::
+
+    fail outputs: 14 of 406 outputs differ from the RTL: axi_wstrb[1], axi_wstrb[2], axi_wstrb[3], axi_wstrb[4], axi_wstrb[5] and 9 more
+    fail registers: 21 of 25494 registers' next states differ from the RTL: u_hscale.chroma_sum[22], u_hscale.chroma_sum[23], u_hscale.op_wait[0][8], u_hscale.total_luma[22], u_hscale.total_luma[23] and 16 more
+
+To find the stage that brings the difference, ``signoff run --only rtl
+-j 1`` (signoff 1.6d) ran on each of run r16's stage databases, each in a
+scratch copy of the repository at commit ba4825f with ``files.odb``
+linked to the database, and the database then in the whole sign-off run
+(``r16_release.rst``, sections 6.1 and 8):
+
+==================================  ==========  ===============================
+Database                            Jobs        rtl check
+==================================  ==========  ===============================
+synthesized netlist                 2 or 3      every item passes
+``4_global_place``, ``6_1_cts``,    2 or 3      every item passes
+``6_cts``
+``7_global_route``                  1           every item passes (1,466 s)
+``9_1_eco_swap``                    1           every item passes (1,481 s)
+``9_2_eco_placed``                  1           every item passes (1,428 s)
+``9_eco``                           1           every item passes (1,179 s)
+``9_eco`` with fillers placed       1           every item passes (1,193 s)
+final ``udc.odb`` without fillers   1           every item passes (1,296 s)
+final ``udc.odb``                   1           every item passes (1,010 s)
+final ``udc.odb``, whole run r16v   10, whole   open: 14 outputs and 21
+                                    run         registers differ
+==================================  ==========  ===============================
+
+In each passing run the only failing item was the pending list's, since
+the row ``udc:rtl`` then named nothing that fails; 35 of 79,118 points
+rested on 20,000 random cycles. The final netlist that OpenROAD writes
+from ``9_eco.odb`` is the same, line for line, as the release's
+``udc.v``, and the final stage only places fillers and joins their supply
+pins.
+
+The same final database therefore passes the check run alone and fails it
+in the whole run. The check's own files show a different course in the
+two: alone, it read the RTL once and ran ABC with a conflict limit of
+3,000 (``&fraig -x -C 3000; &sat -a -z -C 3000``); in the whole run, with
+ten jobs and two flow runs on the machine, it read the RTL a second time
+through ``read_slang-optimised``, 1 h 22 min after the first read, and ran
+ABC with a limit of 100. Its point list named 33 RTL names without a
+partner, 14 of them the ``axi_wstrb`` outputs, against 10 in the passing
+run alone (``u_vscale.pair_luma[23]``, ``u_hscale.head_luma[4]`` to
+``[7]`` and more, in both); both named the same 6 netlist registers
+without a partner (two named after leaf clock nets, four lockup latches). The
+configuration sets ``patience = 4``. What makes the command take the second
+course was not found in its output; the result is the command's, not the
+design's, so the pending row ``udc:rtl`` now starts with ``tool:``, and the
+same check run alone on the release's final database stands in for it.

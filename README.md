@@ -31,7 +31,10 @@ again on the same final database and GDS (section 6.1 of the record):
 drc fails on the clock trunk rule's double width (0.064 um), which the
 kit's width table does not allow in wrong-way jogs (M6.W.3, M7.W.3), and
 on one V1 corner spacing; clocks failed only on a stale pending row, since
-removed; slack and the rtl check stay open. The open items stand in
+removed; slack stays open, and so does the rtl check, whose result on the
+same final database differs between the whole run (open) and the check run
+alone (pass): its pending row starts with `tool:`, and the run alone stands
+in for it (`runs/rtl_check_trace.rst`, section 7). The open items stand in
 `signoff/pending` with their figures.
 
 Main's flow has changed since the release in the clock trunks (commit
@@ -61,7 +64,7 @@ on the final database) unless the row says otherwise.
 | Static IR drop within 3% per rail | VDD 1.95%, VSS 1.81% worst drop in sign-off's ir group, with the chip's bumps as feed points | met |
 | Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run (bench group passes, 20 of 20 items) | met |
 | Coverage 90% of lines and branches | sign-off's coverage group passes (3 of 3 items) | met |
-| Function of the netlists | equiv passes (6 of 6 items), gatesim passes (24 of 24 items), mutants pass; the rtl check is open: 14 of 406 outputs (`axi_wstrb`) and 21 of 25,494 registers of the final database differ from the RTL, while the synthesized netlist and the databases through the tree stage pass | open |
+| Function of the netlists | equiv passes (6 of 6 items), gatesim passes (24 of 24 items), mutants pass; the rtl check is open as a `tool:` row: in the whole run 14 of 406 outputs (`axi_wstrb`) and 21 of 25,494 registers differ, while the same check run alone on the same final database passes every item, as it does on every stage database (`runs/rtl_check_trace.rst`, section 7); the run alone stands in | open (tool) |
 | 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,582 and 1,583 flops, flushed with random bits on the final netlist (6,809 shift cycles); the reset simulation and both OCC simulations (32 captures each) pass | met |
 
 ## Use
