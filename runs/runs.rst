@@ -74,6 +74,9 @@ r16t3  6b8ee0c      ECO trim          func         +2.4        \           -11  
 r17    ba4825f      global route      flow         +0.01       0           +3.8  0         \    40,833       105,525
 r17    ba4825f      detailed route,   \            \           \           \     \         \    \            105,525
                     stopped
+r18    6e0bc6a      global route      flow         -0.38       -0.00       +4.5  0         \    40,826       105,525
+r18    6e0bc6a      detailed route    func         +6.1        \           -8.9  0         0    40,826       105,525
+r18    6e0bc6a      ECO trim, trial   func         +6.1        \           -6.0  0         0    40,826       105,525
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -118,7 +121,13 @@ through the tree stage and global route with the flow of commit ba4825f
 (the trunk repeaters of e674f93), 11,852 hold buffers at the tree stage and
 970 at global route; its detailed route, at 5 threads beside the sign-off
 run, was stopped in its first iteration once run r16v's drc had shown that
-the trunk rule's double width breaks the kit's rules.
+the trunk rule's double width breaks the kit's rules. Run r18 takes run
+r16's placed database through the tree stage, global route and detailed
+route with the flow of commit 6e0bc6a (the trunk rule at the minimum width
+with double spacing), at 8 threads and 10 for the router; 887 hold buffers
+at global route. Its routed rows are timed by the trim stage's queries in
+the three mode SDCs at SS, TT and FF (``r18_route.rst``); the trim row
+runs that stage on the routed database without the ECO's other stages.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -186,3 +195,6 @@ started. The records of the runs that decided something are in this folder:
 - ``eco_trim.rst``: trial r16t3, the routed ECO's flavour trim judged in
   every mode at SS, TT and FF on run r16's routed ECO database, and what
   made its timing sessions read as sign-off's.
+- ``r18_route.rst``: run r18, the trunk repeaters and the trunk rule at the
+  minimum width routed, with the trim tried on its routed database;
+  ``r18_clock_report.txt`` holds its clock report on the routed database.

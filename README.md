@@ -42,8 +42,12 @@ e674f93: repeaters on long trunk nets; commit 6e0bc6a: the trunk rule at
 the minimum width with double spacing) and in the routed ECO, which ends
 with a flavour trim judged in every mode at SS, TT and FF (commit 6b8ee0c;
 on release 1.0's routed database its queries took setup from -15.8 to
-+2.4 ps, `runs/eco_trim.rst`). No run of main's flow has been routed and
-signed off yet.
++2.4 ps, `runs/eco_trim.rst`). Run r18 routed main's flow from run r16's
+placed database (`runs/r18_route.rst`): setup +6.1 ps in every mode,
+every clock skew within 80 ps (core 66.2 ps), insertion still over 350 ps
+for the core (354.0 ps in func, 361.0 ps in shift) and video-in in shift
+(368.1 ps); the trim alone left hold at -6.0 ps on 3 input endpoints in
+shift at FF. It has not been through the final stage or a sign-off run.
 
 ## Targets and results
 
