@@ -152,8 +152,9 @@ The following table gives the findings of the first review.
      - The core tree reaches about 330 um from a root on the south edge, about
        330 ps at SS in LVT. A common shift target of 300 ps cannot be met,
        and 350 ps leaves 20 ps to spare.
-     - Clock cells are SLVT, the core trunk runs on M7 with a double-width
-       rule, ``clk_core`` and ``clk_test`` sit together near x = 110 um, and
+     - Clock cells are SLVT, the core trunk runs on M7 with a trunk rule
+       (double spacing; at minimum width since commit 6e0bc6a, as the kit's
+       width table asks), ``clk_core`` and ``clk_test`` sit together near x = 110 um, and
        the common target comes from a trial tree at the floorplan stage.
      - ``make clock-report`` (``scripts/clock_report.tcl``) per domain in
        ``func``, ``shift`` and ``capture`` at SS and FF after the tree. The
@@ -302,7 +303,7 @@ its three findings.
        320 ps target, which leaves one trunk repeater and six levels with no
        margin.
      - The common target is derived from a stage budget over the real reach,
-       with the trunk on double-width M6 and M7 nets, a few taps, one head
+       with the trunk on M6 and M7 nets at double spacing, a few taps, one head
        and one leaf level (Specification, section 8.4), aiming at 320 ps at
        the tree stage.
      - stage budget of the specification, section 8.4, against the clock
