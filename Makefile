@@ -58,14 +58,15 @@ $(STAMPS)/global_route: FORCE
 	$(call stamp,global_route,$(COMMON_TCL) flow/scripts/global_route.tcl flow/scripts/sram_pin_tracks.tcl $(FLOW_SDC),)
 $(STAMPS)/detail_route: FORCE
 	$(call stamp,detail_route,$(COMMON_TCL) flow/scripts/detail_route.tcl,)
+TRIM_INPUTS  := flow/scripts/settings.tcl flow/scripts/eco_trim.sh flow/scripts/eco_trim.tcl flow/scripts/seq_views.sh flow/scripts/eco_changes.tcl $(foreach mode,func shift capture,flow/constraints/udc_$(mode).sdc)
 $(STAMPS)/eco: FORCE
-	$(call stamp,eco,$(COMMON_TCL) flow/scripts/eco.tcl flow/scripts/eco_changes.tcl $(FLOW_SDC),)
+	$(call stamp,eco,$(TRIM_INPUTS),$(TRIM_ROUNDS))
 $(STAMPS)/eco_delay: FORCE
 	$(call stamp,eco_delay,$(COMMON_TCL) flow/scripts/eco_delay.tcl flow/scripts/eco_changes.tcl $(FLOW_SDC),)
 $(STAMPS)/eco_route: FORCE
 	$(call stamp,eco_route,$(COMMON_TCL) flow/scripts/eco_route.tcl flow/scripts/eco_changes.tcl $(FLOW_SDC),)
 $(STAMPS)/eco_trim: FORCE
-	$(call stamp,eco_trim,flow/scripts/settings.tcl flow/scripts/eco_trim.sh flow/scripts/eco_trim.tcl flow/scripts/eco_changes.tcl $(foreach mode,func shift capture,flow/constraints/udc_$(mode).sdc),$(TRIM_ROUNDS))
+	$(call stamp,eco_trim,$(TRIM_INPUTS),$(TRIM_ROUNDS))
 $(STAMPS)/final: FORCE
 	$(call stamp,final,$(COMMON_TCL) flow/scripts/final.tcl $(FLOW_SDC),)
 
@@ -134,23 +135,27 @@ $(BUILD)/8_route.odb: $(BUILD)/7_global_route.odb $(STAMPS)/detail_route
 $(BUILD)/8_route.spef: $(BUILD)/8_route.odb flow/scripts/extract.tcl
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
 
-$(BUILD)/9_1_eco_swap.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
-	$(STAGE_ENV) $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/9_1_eco_swap.log
+# The routed ECO, judged in every mode at SS, TT and FF with one timing
+# session a mode and corner (eco_trim.tcl says why): flavour swaps on the
+# routed database (9_1), delay cells in front of the hold endpoints that the
+# swaps leave (9_2), their route (9_eco; the router is not started when no
+# cell was added) and swaps again on the new route (9_3). Each trim runs in
+# rounds until one finds nothing to swap (reports/9_1_eco_swap.txt and
+# reports/9_3_eco_trim.txt).
+TRIM_ROUNDS ?= 4
+TRIM_JOBS   ?= 9
 
-$(BUILD)/9_2_eco_placed.odb: $(BUILD)/9_1_eco_swap.odb $(BUILD)/8_route.spef $(STAMPS)/eco_delay
+$(BUILD)/9_1_eco_swap.odb: $(BUILD)/8_route.odb $(BUILD)/8_route.spef $(STAMPS)/eco
+	flow/scripts/eco_trim.sh $(BUILD) 8_route 9_1_eco_swap $(TRIM_ROUNDS) $(TRIM_JOBS)
+
+$(BUILD)/9_2_eco_placed.odb: $(BUILD)/9_1_eco_swap.odb $(STAMPS)/eco_delay
 	$(STAGE_ENV) $(OPENROAD) flow/scripts/eco_delay.tcl 2>&1 | tee $(LOGS)/9_2_eco_placed.log
 
 $(BUILD)/9_eco.odb: $(BUILD)/9_2_eco_placed.odb $(STAMPS)/eco_route
 	$(STAGE_ENV) UDC_ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/9_eco.log
 
-# Flavour swaps judged in every mode at SS, TT and FF, one timing session a
-# mode and corner (eco_trim.tcl and eco_trim.sh say why), in rounds until one
-# finds nothing to swap (reports/eco_trim.txt).
-TRIM_ROUNDS ?= 4
-TRIM_JOBS   ?= 9
-
 $(BUILD)/9_3_eco_trim.odb: $(BUILD)/9_eco.odb $(STAMPS)/eco_trim
-	flow/scripts/eco_trim.sh $(BUILD) $(TRIM_ROUNDS) $(TRIM_JOBS)
+	flow/scripts/eco_trim.sh $(BUILD) 9_eco 9_3_eco_trim $(TRIM_ROUNDS) $(TRIM_JOBS)
 
 FINAL := $(BUILD)/final
 

@@ -1,6 +1,15 @@
 # ------------------------------------------------------------------------------
-# eco_delay.tcl : delay cells on the remaining hold endpoints
+# eco_delay.tcl : delay cells on the hold endpoints that the first trim leaves
 # ------------------------------------------------------------------------------
+
+# The first trim (eco_trim.sh from 8_route to 9_1_eco_swap) swaps flavours
+# until no swap helps, judged in every mode at SS, TT and FF. A flavour swap
+# cannot add delay where a failing hold path holds no faster cell, or where
+# the cells on it keep too little setup slack, so the endpoints still below
+# the trim's hold target in its last lists get delay cells in front of them
+# here. This session takes every decision from those lists, since it cannot
+# time the three modes one corner at a time as sign-off does; it only places
+# the cells and routes them globally.
 
 set udc_corners {SS FF}
 source flow/scripts/settings.tcl
@@ -14,66 +23,111 @@ apply_dont_use
 set block [ord::get_db_block]
 source flow/scripts/eco_changes.tcl
 
-# The swaps left every net as it was, so the routed SPEF still holds.
-foreach corner $udc_corners {
-  read_spef -corner $corner $build_dir/8_route.spef
+# ------------------------------------------------------------------------------
+# The first trim's last lists
+# ------------------------------------------------------------------------------
+
+set lists [glob -nocomplain $build_dir/9_1_eco_swap.trim/last.*.tsv]
+if { [llength $lists] != 9 } {
+  error "eco delay: [llength $lists] lists of the first trim, one for each of 3 modes at 3 corners expected"
 }
 
-proc slack_summary {} {
-  return [format "setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" \
-    [expr { [sta::worst_slack_cmd max] * 1e12 }] [sta::endpoint_violation_count max] \
-    [expr { [sta::worst_slack_cmd min] * 1e12 }] [sta::endpoint_violation_count min]]
+# Worst hold slack of each endpoint below the target, and the worst setup
+# slack of every register data pin, over all modes and corners (seconds).
+set hold_worst  [dict create]
+set setup_worst [dict create]
+foreach file $lists {
+  set in [open $file]
+  set pins 0
+  while { [gets $in line] >= 0 } {
+    set fields [split $line "\t"]
+    switch -- [lindex $fields 0] {
+      hold {
+        lassign $fields - endpoint slack
+        if { ![dict exists $hold_worst $endpoint] || $slack < [dict get $hold_worst $endpoint] } {
+          dict set hold_worst $endpoint $slack
+        }
+      }
+      pin {
+        lassign $fields - name setup
+        incr pins
+        # INF (unconstrained) stands until a list gives a figure.
+        if { ![dict exists $setup_worst $name] } {
+          dict set setup_worst $name $setup
+        } elseif { $setup ne "INF" && ([dict get $setup_worst $name] eq "INF" || $setup < [dict get $setup_worst $name]) } {
+          dict set setup_worst $name $setup
+        }
+      }
+      worst - setup - cell {
+      }
+      default {
+        error "eco delay: $file has an unknown line: $line"
+      }
+    }
+  }
+  close $in
+  if { $pins == 0 } {
+    error "eco delay: $file lists no register data pin"
+  }
 }
-
-utl::report "Swapped slack: [slack_summary]"
 
 # ------------------------------------------------------------------------------
 # Delay cells
 # ------------------------------------------------------------------------------
 
-# A flavour swap cannot add delay where the failing hold path holds no
-# faster cell, so the endpoints that still fail get a delay cell in front of
-# them. The smallest RVT buffer is the slowest cell the flow allows (the
-# kit's HB hold buffers are barred with the other fractional drives). Each
-# pass puts one more cell in the chain of an endpoint that still fails,
-# where its setup slack keeps this margin. The new nets carry no parasitics
-# until the route, and their wires are short, so each pass is judged on the
-# SPEF of the other nets.
-set delay_master        [lindex $delay_masters 0]
-set delay_setup_margin  30
-set delay_passes        8
+# The smallest RVT buffer is the slowest cell the flow allows (the kit's HB
+# hold buffers are barred with the other fractional drives). The kit's views
+# give it 12.8 to 15.6 ps at FF and 24.4 to 32.3 ps at SS for input slews of
+# 5 to 10 ps and loads of 1.44 to 2.88 fF (a flop pin and a short wire), so
+# each cell is counted as at least delay_cell_ff at FF and at most
+# delay_cell_ss at SS. An endpoint gets as many cells as bring its worst hold
+# slack to the trim's target at FF, where its setup slack keeps
+# delay_setup_margin after the same cells at SS; otherwise as many as fit,
+# and it is reported. What the estimate misses, the trim after the route
+# takes up.
+set delay_master       [lindex $delay_masters 0]
+set delay_cell_ff      10e-12
+set delay_cell_ss      35e-12
+set delay_hold_target  2e-12
+set delay_setup_margin 30e-12
+set delay_chain_max    4
 
 set cells       [record_cells $block]
 set connections [record_connections $block]
-set unrouted_before [unrouted_nets $block]
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 global_route -start_incremental
 
 set endpoints {}
-for { set pass 1 } { $pass <= $delay_passes } { incr pass } {
-
-  # Path enumeration by group leaves out most of these endpoints (run r12's
-  # database: 19 of 756 in the flow SDC), so every data pin is asked for its
-  # slack.
-  set failing {}
-  foreach pin [all_registers -data_pins] {
-    set hold_slack [get_property $pin slack_min]
-    if { $hold_slack ne "INF" && $hold_slack < 0 } {
-      lappend failing $pin
-    }
+set inserted 0
+set short {}
+set skipped {}
+dict for {endpoint slack} $hold_worst {
+  # Names hold brackets, so the pin is found by its exact name.
+  set pin [sta::find_pin $endpoint]
+  if { $pin eq "NULL" || $pin eq "" } {
+    error "eco delay: hold endpoint $endpoint is not in the design"
   }
-
-  set inserted 0
-  set refused  0
-  foreach pin $failing {
-    set iterm [sta::sta_to_db_pin $pin]
-    set setup_slack [get_property $pin slack_max]
-    if { $setup_slack ne "INF" && $setup_slack < $delay_setup_margin } {
-      incr refused
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
+  if { [catch { sta::sta_to_db_pin $pin } iterm] || $iterm eq "NULL" } {
+    # An output port: a delay cell may not drive a port.
+    lappend skipped [list $endpoint $slack "an output port"]
+    continue
+  }
+  if { ![dict exists $setup_worst $endpoint] } {
+    lappend skipped [list $endpoint $slack "no setup slack listed at this pin"]
+    continue
+  }
+  set wanted [expr { min($delay_chain_max, int(ceil(($delay_hold_target - $slack) / $delay_cell_ff))) }]
+  set setup [dict get $setup_worst $endpoint]
+  set fits [expr { $setup eq "INF" ? $wanted : max(0, min($wanted, int(floor(($setup - $delay_setup_margin) / $delay_cell_ss)))) }]
+  if { $fits < $wanted } {
+    lappend short [list $endpoint $slack $setup $wanted $fits]
+  }
+  if { $fits == 0 } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  for { set i 0 } { $i < $fits } { incr i } {
     insert_buffer \
       -buffer_cell $delay_master \
       -load_pins $pin \
@@ -81,15 +135,19 @@ for { set pass 1 } { $pass <= $delay_passes } { incr pass } {
       -buffer_name $delay_cell_prefix \
       -net_name ${delay_cell_prefix}net
     incr inserted
-    set endpoint [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-    if { $endpoint ni $endpoints } {
-      lappend endpoints $endpoint
-    }
   }
-  utl::report "Delay pass $pass: $inserted delay cells, $refused endpoints left for their setup slack; [slack_summary]"
-  if { $inserted == 0 } {
-    break
-  }
+  lappend endpoints [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  utl::report [format "Delay cells: %d on %s (hold %.1f ps, setup %s)" $fits $endpoint [expr { $slack * 1e12 }] \
+    [expr { $setup eq "INF" ? "unconstrained" : [format "%.1f ps" [expr { $setup * 1e12 }]] }]]
+}
+foreach entry $short {
+  lassign $entry endpoint slack setup wanted fits
+  utl::report [format "Delay cells short: %s (hold %.1f ps, setup %.1f ps) takes %d of the %d cells it needs" \
+    $endpoint [expr { $slack * 1e12 }] [expr { $setup * 1e12 }] $fits $wanted]
+}
+foreach entry $skipped {
+  lassign $entry endpoint slack reason
+  utl::report [format "Delay cells skipped: %s (hold %.1f ps): %s" $endpoint [expr { $slack * 1e12 }] $reason]
 }
 
 # ------------------------------------------------------------------------------
@@ -113,9 +171,12 @@ check_placement
 
 set added [check_delay_cells $block $cells $connections $endpoints]
 check_flavour_swaps $block $cells $added
+if { [llength $added] != $inserted } {
+  error "eco delay: [llength $added] new cells, $inserted inserted"
+}
 
 # ------------------------------------------------------------------------------
-# Incremental routing
+# Incremental global routing
 # ------------------------------------------------------------------------------
 
 # The nets on each new cell are routed again from scratch.
@@ -140,6 +201,6 @@ foreach net [$block getNets] {
     error "eco: net [$net getName] has neither a wire nor a route guide"
   }
 }
-utl::report "ECO placement: [llength $added] delay cells on [llength $endpoints] hold endpoints, [unrouted_nets $block] signal nets to route"
+utl::report "ECO placement: [llength $added] delay cells on [llength $endpoints] hold endpoints ([dict size $hold_worst] below the target, [llength $short] short of cells, [llength $skipped] skipped), [unrouted_nets $block] signal nets to route"
 
 save_stage 9_2_eco_placed

@@ -1,19 +1,25 @@
 # ------------------------------------------------------------------------------
-# eco_trim.tcl : flavour swaps on the routed ECO database, judged in every mode
+# eco_trim.tcl : flavour swaps on a routed database, judged in every mode
 # ------------------------------------------------------------------------------
 
-# The routed ECO routes the whole block again once it has placed delay cells,
-# and run r16 gave back there the setup that the first swaps had won (+0.6 ps
-# after the swaps, -15.8 ps after the new route). Its hold and setup repair
-# also read only the flow SDC at SS and FF, while sign-off times the three
-# modes at SS, TT and FF: run r16 missed hold by 14.4 ps in shift at FF and by
-# 8.5 ps in shift at TT on paths that the flow SDC does not show.
+# Sign-off times the three modes at SS, TT and FF, one corner a session. The
+# flow SDC, which the stages up to the route repair on, is far stricter on
+# hold and yet misses some test-mode paths: on run r16's routed database it
+# showed hold -32.9 ps on 1,507 endpoints, and the ECO that repaired them
+# (1,516 swaps, 1,351 delay cells, a new route) still left -14.4 ps in shift
+# at FF and -8.5 ps in shift at TT on paths that it does not show, and gave
+# back the setup that its swaps had won (+0.6 ps before the new route,
+# -15.8 ps after). The ECO is therefore judged in the modes themselves: this
+# trim runs on the routed database (8_route to 9_1_eco_swap), delay cells go
+# in front of the hold endpoints that it leaves (eco_delay.tcl, from this
+# trim's last lists), and it runs again once they are routed (9_eco to
+# 9_3_eco_trim).
 #
-# This stage trims what is left on the routed database by flavour swaps
-# alone, which change no wire (RVT, LVT and SLVT views of a cell have the same
-# size and pins), so the routed parasitics stay valid. One timing session per
-# mode and corner, as sign-off times them, lists its failing paths and the
-# setup and hold slack at every candidate cell (UDC_TRIM_STEP = query). A
+# The trim works by flavour swaps alone, which change no wire (RVT, LVT and
+# SLVT views of a cell have the same size and pins), so the routed
+# parasitics stay valid. One timing session per mode and corner, as sign-off
+# times them, lists its failing paths, the setup and hold slack at every
+# candidate cell and at every register data pin (UDC_TRIM_STEP = query). A
 # session without a timer then decides and makes the swaps on the database
 # (UDC_TRIM_STEP = apply):
 #   - a cell on a failing hold path of any mode goes one flavour slower if
@@ -36,6 +42,12 @@ source flow/scripts/eco_changes.tcl
 
 set trim_setup_margin 25e-12
 set trim_hold_margin  10e-12
+
+# A hold path counts as failing below this slack (ps, the SDC's unit), so that
+# the trim and the delay cells leave a little margin to the final stage and
+# sign-off rather than stopping at 0.0 ps (run r18's trial trim ended func and
+# capture at FF on 0.0 ps).
+set trim_hold_target 2
 
 proc faster_flavour {master} {
   if { [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster] || [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster] } {
@@ -117,8 +129,8 @@ if { $step eq "query" } {
   # the timer runs again, so each path's cells are gathered before any slack
   # is asked for.
   set paths {}
-  foreach {kind delay} {setup max hold min} {
-    foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach {kind delay target} [list setup max 0 hold min $trim_hold_target] {
+    foreach path_end [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
       set insts {}
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
@@ -172,11 +184,31 @@ if { $step eq "query" } {
     puts $out [join [list cell [$inst getName] [[$inst getMaster] getName] $setup $hold] "\t"]
     incr cells
   }
+
+  # Setup and hold slack at every register data pin (macros' too), for the
+  # delay cells of eco_delay.tcl: a cell in front of a hold endpoint must keep
+  # setup at that pin in every mode and corner, also where its hold passes.
+  set data_pins 0
+  foreach pin [all_registers -data_pins] {
+    set values {}
+    foreach property {slack_max slack_min} {
+      set value [get_property $pin $property]
+      if { $value ne "INF" } {
+        set value [sta::time_ui_sta $value]
+      }
+      lappend values $value
+    }
+    puts $out [join [list pin [get_full_name $pin] {*}$values] "\t"]
+    incr data_pins
+  }
+  if { $data_pins == 0 } {
+    error "eco trim: no register data pin found"
+  }
   close $out
   file rename -force $::env(UDC_TRIM_OUT).tmp $::env(UDC_TRIM_OUT)
-  utl::report [format "Trim query %s %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints, %d failing paths, %d cells" \
+  utl::report [format "Trim query %s %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints, %d paths below target, %d cells, %d data pins" \
     $mode $corner [expr { $setup_worst * 1e12 }] [sta::endpoint_violation_count max] \
-    [expr { $hold_worst * 1e12 }] [sta::endpoint_violation_count min] [llength $paths] $cells]
+    [expr { $hold_worst * 1e12 }] [sta::endpoint_violation_count min] [llength $paths] $cells $data_pins]
 
 } elseif { $step eq "apply" } {
 
@@ -205,6 +237,8 @@ if { $step eq "query" } {
           foreach name [lrange $fields 3 end] {
             dict set [expr { $kind eq "hold" ? "on_hold" : "on_setup" }] $name 1
           }
+        }
+        pin {
         }
         cell {
           lassign $fields - name master setup hold
