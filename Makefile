@@ -398,7 +398,8 @@ eco-guard-bad:
 
 # The flavour trim must refuse a sequential view that lacks one of the clock
 # gates' arc conditions, a set of lists that misses a mode or corner, and a
-# list with a line it does not know.
+# list with a line it does not know; the delay cells' stage, a set of lists
+# that misses one and a list without the data pins' slack.
 TRIM_BAD := build/check-bad/trim
 
 eco-trim-bad:
@@ -419,7 +420,16 @@ eco-trim-bad:
 	  $(OPENROAD) flow/scripts/eco_trim.tcl > $(TRIM_BAD)/line.log 2>&1; then \
 	  echo "eco_trim.tcl passed a list with an unknown line"; exit 1; fi
 	grep -q 'eco trim: .*9.tsv has an unknown line' $(TRIM_BAD)/line.log
-	@echo "eco trim guard: 3 bad inputs refused"
+	mkdir -p $(TRIM_BAD)/delay/9_1_eco_swap.trim
+	for list in 1 2 3 4 5 6 7 8; do printf 'worst\tfunc\tSS\t0\t0\t0\t0\npin\tu1/D\t1e-10\t1e-11\n' > $(TRIM_BAD)/delay/9_1_eco_swap.trim/last.$$list.tsv; done
+	if UDC_BUILD=$(TRIM_BAD)/delay $(OPENROAD) flow/scripts/eco_delay.tcl > $(TRIM_BAD)/delay_lists.log 2>&1; then \
+	  echo "eco_delay.tcl passed eight lists"; exit 1; fi
+	grep -q 'eco delay: 8 lists of the first trim' $(TRIM_BAD)/delay_lists.log
+	printf 'worst\tfunc\tSS\t0\t0\t0\t0\nhold\tu1/D\t-1e-11\n' > $(TRIM_BAD)/delay/9_1_eco_swap.trim/last.9.tsv
+	if UDC_BUILD=$(TRIM_BAD)/delay $(OPENROAD) flow/scripts/eco_delay.tcl > $(TRIM_BAD)/delay_pins.log 2>&1; then \
+	  echo "eco_delay.tcl passed a list without data pins"; exit 1; fi
+	grep -q 'eco delay: .*lists no register data pin' $(TRIM_BAD)/delay_pins.log
+	@echo "eco trim guard: 5 bad inputs refused"
 
 clean:
 	rm -rf $(BUILD) build/check-bad

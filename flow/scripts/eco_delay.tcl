@@ -13,20 +13,13 @@
 
 set udc_corners {SS FF}
 source flow/scripts/settings.tcl
-read_db $build_dir/9_1_eco_swap.odb
-set ::clock_tree_built 1
-set ::udc_routed 1
-read_sdc $flow_sdc
-set_parasitics
-apply_dont_use
-
-set block [ord::get_db_block]
-source flow/scripts/eco_changes.tcl
 
 # ------------------------------------------------------------------------------
 # The first trim's last lists
 # ------------------------------------------------------------------------------
 
+# The lists are read before the database, so that a bad set stops the stage
+# at once (make eco-trim-bad shows it).
 set lists [glob -nocomplain $build_dir/9_1_eco_swap.trim/last.*.tsv]
 if { [llength $lists] != 9 } {
   error "eco delay: [llength $lists] lists of the first trim, one for each of 3 modes at 3 corners expected"
@@ -70,6 +63,17 @@ foreach file $lists {
     error "eco delay: $file lists no register data pin"
   }
 }
+
+read_db $build_dir/9_1_eco_swap.odb
+set ::clock_tree_built 1
+set ::udc_routed 1
+read_sdc $flow_sdc
+set_parasitics
+apply_dont_use
+
+set block [ord::get_db_block]
+source flow/scripts/eco_changes.tcl
+
 
 # ------------------------------------------------------------------------------
 # Delay cells
