@@ -114,3 +114,19 @@ run: the figures above are the stage's own queries, which on the
 untrimmed database gave sign-off's slack group exactly in all nine mode
 and corner pairs (section 3). Release 1.0 keeps run r16's database without
 the trim.
+
+5 In the flow
+=============
+
+Commit 2ac05fa makes the trim the judge of the whole routed ECO. It runs
+first on the routed database (stage 9_1, in place of the flow-SDC swaps,
+whose script is removed); the delay cells of stage 9_2 go in front of the
+hold endpoints that its last lists leave below a hold target of 2 ps, with
+the setup slack that the lists give at each register data pin (a ``pin``
+line per pin in every list) as their bound; and it runs again once they
+are routed (stage 9_3). Run r19 took run r18's routed database through
+these stages inside ``make`` (``r19_eco_signoff.rst``): 57 swaps, 7 delay
+cells, a new route, 4 swaps. Sign-off's slack group then met every
+timing item, at the same figures as the last queries (setup +6.1 ps at SS
+in func and capture, hold +1.6 ps at FF in every mode); its one failing
+item was the pending row for slack, which had nothing left to cover.

@@ -77,6 +77,8 @@ r17    ba4825f      detailed route,   \            \           \           \    
 r18    6e0bc6a      global route      flow         -0.38       -0.00       +4.5  0         \    40,826       105,525
 r18    6e0bc6a      detailed route    func         +6.1        \           -8.9  0         0    40,826       105,525
 r18    6e0bc6a      ECO trim, trial   func         +6.1        \           -6.0  0         0    40,826       105,525
+r19    2ac05fa      ECO, trimmed      func         +6.1        \           +1.6  0         0    40,827       105,525
+r19    2ac05fa      whole sign-off    func         +6.1        \           +1.6  \         \    40,827       105,525
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -128,6 +130,12 @@ with double spacing), at 8 threads and 10 for the router; 887 hold buffers
 at global route. Its routed rows are timed by the trim stage's queries in
 the three mode SDCs at SS, TT and FF (``r18_route.rst``); the trim row
 runs that stage on the routed database without the ECO's other stages.
+Run r19 takes run r18's routed database through the routed ECO of commit
+2ac05fa (trim, 7 delay cells, the block routed again, trim), the final
+stage, the views and the whole sign-off run (``r19_eco_signoff.rst``); its
+ECO row is the last trim's queries in the three modes at SS, TT and FF,
+and its sign-off row is sign-off's slack group, which gave the same
+figures.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -198,3 +206,7 @@ started. The records of the runs that decided something are in this folder:
 - ``r18_route.rst``: run r18, the trunk repeaters and the trunk rule at the
   minimum width routed, with the trim tried on its routed database;
   ``r18_clock_report.txt`` holds its clock report on the routed database.
+- ``r19_eco_signoff.rst``: run r19, the routed ECO judged in every mode on
+  run r18's routed database, to the final database and the whole sign-off
+  run; ``r19_clock_report.txt`` holds its clock report on the final
+  database.

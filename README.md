@@ -100,7 +100,7 @@ Other entry points:
 | `make place` | electrical and setup repair before the clock tree |
 | `make cts` | clock trunks, taps, heads and leaf buffers, branch balancing and test-branch delay, chain regrouping, timing repair at SS and FF |
 | `make global_route`, `make route` | global and detailed routing |
-| `make eco`, `make final` | cell-flavour swaps for setup and hold on the routed database, then delay cells on the hold endpoints left, a new detailed route of the block from its guides (`runs/r16_release.rst`, section 5), and a flavour trim judged in each mode at SS, TT and FF (`runs/eco_trim.rst`); fillers, final database, netlist, DEF and SPEF |
+| `make eco`, `make final` | the routed ECO, judged in each mode at SS, TT and FF, one timing session a mode and corner: flavour swaps on the routed database, delay cells on the hold endpoints that they leave, a new detailed route of the block from its guides when any cell was added, and flavour swaps again (`runs/eco_trim.rst`); fillers, final database, netlist, DEF and SPEF |
 | `make gds`, `make views` | GDS by KLayout, then the LEF abstract, Liberty per mode at SS and FF, the standalone mode SDCs and the pin order (`doc/integration.rst`, section 8) |
 | `make views-read` | each hand-off view read back by the tool that consumes it (`runs/handoff_views.rst`) |
 | `make signoff` | everything above from a clean checkout, the project's own checks, and the whole sign-off run |
