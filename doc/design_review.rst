@@ -1,6 +1,6 @@
-==============================================
+===================================
 Heligoland-UDC Design Review Record
-==============================================
+===================================
 
 1 Review of the Plan
 ====================
@@ -146,7 +146,8 @@ The following table gives the findings of the first review.
        ``udc_field_streams_tb``. Placed timing at SS in flow runs r3 to r6,
        where every memory-domain path meets 1.25 ns before the clock tree. On
        run r9's routed database the timing check ran in the whole sign-off
-       run; its AXI port figures are in ``runs/r9_routed_pass.rst``.
+       run; its AXI port figures are in Run r9: First Routed Database and
+       Sign-off, section 7.
    * - DR-13
      - high
      - The core tree reaches about 330 um from a root on the south edge, about
@@ -208,7 +209,8 @@ The following table gives its six cases and their outcome.
      - Still open. A setting whose picture takes a different share of the
        output frame than its crop window takes of the input frame is refused
        as illegal, with FLAGS[3] and bars. A picture store in DRAM ahead of
-       the scalers is listed as an open item of the specification.
+       the scalers is listed as an open item of the Heligoland-UDC Converter
+       Block Specification, section 10.
      - ``+test=illegal`` (refused setting 0, a full-height crop into a
        4-line picture between bars)
    * - DR-16
@@ -304,7 +306,7 @@ its three findings.
        margin.
      - The common target is derived from a stage budget over the real reach,
        with the trunk on M6 and M7 nets at double spacing, a few taps, one head
-       and one leaf level (Specification, section 8.4), aiming at 320 ps at
-       the tree stage.
+       and one leaf level (Heligoland-UDC Converter Block Specification,
+       section 8.4), aiming at 320 ps at the tree stage.
      - stage budget of the specification, section 8.4, against the clock
        report of run r13 at the tree stage and after routing

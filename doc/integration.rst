@@ -19,9 +19,9 @@ after run r12.
 2 Clocks
 ========
 
-The following table gives the clocks, their sources and their pins. Positions
-are pin centres in um from the southwest corner of the block, as listed in the
-Heligoland-UDC Pin Order.
+Pin positions are pin centres in um from the southwest corner of the block,
+as listed in the Heligoland-UDC Pin Order. The following table gives the
+clocks, their sources and their pins.
 
 ==============  ==============  ====================  ===============================  ========================  ==================
 SDC clock       Port            Frequency             Source                           Edge and layer            Position (um)
@@ -44,11 +44,11 @@ with an input of the 1/1.001 family, since the output is frequency-locked to
 the input and the block converts format, never frame rate.
 
 The insertion delay from each clock pin to the registers is part of the block.
-The following table gives the latest and earliest arrival per domain in
-``func``, from the clock pin with the assumed BUFx4 driver and the 5% derate,
-measured by ``scripts/clock_report.tcl`` on run r12's final database
-(``runs/r12_clock_report.txt``). The specification's target of 350 ps is
-missed in every domain at SS (section 9).
+The specification's target of 350 ps is missed in every domain at SS
+(section 9). The following table gives the latest and earliest arrival per
+domain in ``func``, from the clock pin with the assumed BUFx4 driver and the
+5% derate, measured by ``scripts/clock_report.tcl`` on run r12's final
+database (``runs/r12_clock_report.txt``).
 
 ==========  ==============  ==============  ==============  ==============  ==============
 Domain      Clock           SS latest (ps)  SS earliest     FF latest       FF earliest
@@ -105,8 +105,8 @@ other has forgotten.
 4 Test Control
 ==============
 
-The following table gives the three modes. The SDC of each mode is named after
-it.
+The block has three modes, and the SDC of each mode is named after it. The
+following table gives the modes.
 
 =============  =============  ===============  ========================================  ==============================
 Mode           ``test_mode``  ``scan_enable``  Core and mem domains                      vin, vout and fabric domains
@@ -125,7 +125,7 @@ core period and release its hold checks for that reason.
 ``scan_enable`` is launched on ``test_clk`` with the scan ports. It may fall
 in either half of the ``clk_test`` cycle. After it falls, each OCC samples it
 on the falling edge of ``test_clk``, carries the sample into its PLL domain
-through three flops and issues exactly two PLL pulses. The PLL clocks must
+through three flops and produces exactly two PLL pulses. The PLL clocks must
 therefore run during capture. When ``scan_enable`` rises while ``clk_test`` is
 low, the core and memory domains miss the next shift edge (Interface
 Specification, section 10). ``scan_enable`` reaches every scan flop, so run
@@ -143,9 +143,9 @@ each change of domain, and the OCC flops are not in them.
 5.1 Budgets
 -----------
 
-The following table gives the port budgets in ``func``, as the SDC states
-them. The video-in budget counts from the clock pin, and the others from the
-mean clock arrival at the block's registers.
+The video-in budget counts from the clock pin, and the others from the mean
+clock arrival at the block's registers. The following table gives the port
+budgets in ``func``, as the SDC states them.
 
 ===============  ==============  =======================  ==================  =============================
 Ports            Clock           Input delay (ns)         Output delay (ns)   Counted from
@@ -171,12 +171,12 @@ neighbouring blocks launch and sample them from their own scan flops. In
 ``capture`` the AXI ports keep their functional budgets against ``mem_clk``,
 because the memory domain captures at speed.
 
-The following table gives the worst arcs of each interface in run r12's
-``func`` views, counted from the clock pin. A setup figure is the time by
-which an input must be stable before the clock edge at the pin, a hold figure
-the time for which it must stay stable after it, and clock-to-output is
-interpolated at the 4 fF load. A negative setup figure means that the input may change
-after the edge at the pin.
+The arcs of run r12's ``func`` views are counted from the clock pin. A setup
+figure is the time by which an input must be stable before the clock edge at
+the pin, a hold figure the time for which it must stay stable after it, and
+clock-to-output is interpolated at the 4 fF load. A negative setup figure
+means that the input may change after the edge at the pin. The following
+table gives the worst arcs of each interface in those views.
 
 ===============  ==============  ===============  ===============  ========================
 Ports            Clock           Setup, SS / FF   Hold, SS / FF    Clock-to-output, SS / FF
@@ -241,9 +241,9 @@ told that the receiver sits in the notch.
 
 The block routes its signals on M2 to M7 and uses M8 and M9 only for the
 supply mesh, so chip wires may cross it on M8 and M9 between the mesh
-straps. The following table gives the pins on each edge. The order of every
-pin along its edge is listed in the Heligoland-UDC Pin Order, which is
-generated from the placed pins.
+straps. The order of every pin along its edge is listed in the
+Heligoland-UDC Pin Order, which is generated from the placed pins. The
+following table gives the pins on each edge.
 
 ==========================  ======  =====  ====================================================
 Edge                        Layer   Pins   Ports
@@ -285,10 +285,11 @@ the receiver and are left out. Run r12 had 39 feed points on VDD and 44 on
 VSS (``signoff/udc.power.toml``, written by ``scripts/ir_sources.tcl``). A
 chip that feeds the block at other points must analyse the drop again.
 
-The following table gives the SRAM powers that the specification sets for the
-IR limit. The sign-off analysis adds each figure to the SRAM's own Liberty
-power from the workload, so it draws 5.99 mW for a 256x256 and 3.28 mW for a
-128x64, more than the specification's figures.
+The specification sets an SRAM power for the IR limit. The sign-off analysis
+adds each figure to the SRAM's own Liberty power from the workload, so it
+draws 5.99 mW for a 256x256 and 3.28 mW for a 128x64, more than the
+specification's figures. The following table gives the SRAM powers that the
+specification sets.
 
 ==================  =====  ==================  ==============
 Macro               Count  Power each (mW)     Power (mW)
@@ -322,7 +323,7 @@ File                             Content and how it is built
 ``udc.lef``                      the abstract, written by OpenROAD's ``write_abstract_lef`` with its
                                  obstruction replaced by the L on M1 to M7 (``flow/scripts/abstract.tcl``)
 ``udc_MODE_CORNER.lib``          the timing view of each mode (func, shift, capture) at SS and FF, one OpenROAD
-                                 session each, by ``write_timing_model`` with the SPEF and the mode's SDC
+                                 process each, by ``write_timing_model`` with the SPEF and the mode's SDC
                                  without its driving cell (``flow/scripts/views.tcl``)
 ``sdc/udc_MODE.sdc``             each mode's constraints with a written reason for every exception, made
                                  standalone by ``flow/scripts/handoff_sdc.tcl`` (section 8.1)
@@ -332,8 +333,9 @@ File                             Content and how it is built
 ``pin_order.rst``                the pin order table, written by ``scripts/pin_order.tcl``
 ===============================  ===============================================================================
 
-``make views-read`` reads each view back in the tool that consumes it, and
-``runs/handoff_views.rst`` records what the reads of run r12's views showed.
+``make views-read`` reads each view back in the tool that consumes it. What
+the reads of run r12's views showed is recorded in Hand-off Views of Run r12
+and Their Reads, section 2.
 
 8.1 Constraints
 ---------------
@@ -341,11 +343,10 @@ File                             Content and how it is built
 The flow's SDC takes the reference register of each port budget from a
 procedure of the sign-off command. The hand-off SDC names that register
 instead, as the procedure chose it on the final database with both corners
-loaded, so that it
-reads in any OpenSTA session with the netlist. Clocks are propagated only when
-the variable ``clock_tree_built`` is 1 before the SDC is read, which a session
-on the routed netlist must set. Every exception carries its reason as a
-comment.
+loaded, so that OpenSTA reads it with the netlist, without the sign-off
+command. Clocks are propagated only when the variable ``clock_tree_built`` is 1
+before the SDC is read, which an analysis of the routed netlist must set. Every
+exception carries its reason as a comment.
 
 8.2 Parasitics
 --------------
@@ -361,11 +362,11 @@ on a clock net, and in the read-back against the netlist.
 ``write_timing_model`` sets the port delays, the output loads and the timing
 derates aside while it builds a view, so each arc is the nominal figure at its
 corner, without the 5% OCV derate of the block's own sign-off. A derate of 1.5
-added before the view was written left the view unchanged
-(``runs/handoff_views.rst``). The input arcs are timed from an ideal edge at
-the pin, since the views are written from an SDC without a driving cell. The
-SRAMs have a typical Liberty view only, so every arc through an SRAM is an
-estimate.
+added before the view was written left the view unchanged (Hand-off Views of
+Run r12 and Their Reads, section 4). The input arcs are timed from an ideal
+edge at the pin, since the views are written from an SDC without a driving
+cell. The SRAMs have a typical Liberty view only, so every arc through an SRAM
+is an estimate.
 
 9 Known Limits
 ==============

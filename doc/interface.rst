@@ -305,8 +305,8 @@ data phase, and read data are driven in the data phase.
 4.2 Responses
 -------------
 
-The following table gives the response to each kind of transfer. A wait state
-holds ``ahb_hreadyout`` at 0 with ``ahb_hresp`` at 0.
+A wait state holds ``ahb_hreadyout`` at 0 with ``ahb_hresp`` at 0. The
+following table gives the response to each kind of transfer.
 
 =================================================  ===========================================================================
 Transfer                                           Response
@@ -343,10 +343,10 @@ The register file is in the fabric domain and is reset by ``rst_fabric_n``.
 Writes to the settings registers change the staged set only, and a read
 returns the staged value. Bits not listed read 0 and ignore writes, and
 writes to read-only registers are ignored with an OKAY response. Unmapped
-offsets below 0x800 read 0 and ignore writes, with an OKAY response. The
-following table gives the registers and their fields. Access RW is read and write,
-RO read only, W1C write 1 to clear and WO write only. All fields reset to 0
-except ID.
+offsets below 0x800 read 0 and ignore writes, with an OKAY response. Access
+RW is read and write, RO read only, W1C write 1 to clear and WO write only.
+All fields reset to 0 except ID. The following table gives the registers and
+their fields.
 
 ==============  ===============  =======  ==================  ======  ==========================================================
 Offset          Register         Bits     Field               Access  Meaning
@@ -450,9 +450,9 @@ GO.
 7 Sticky Flags
 ==============
 
-The following table gives the sticky flags in FLAGS. A flag is cleared by
-writing 1 to its bit, and writing 0 leaves it as it is. A flag that is set in
-the same cycle as it is cleared stays set. ``rst_fabric_n`` clears all flags.
+A flag in FLAGS is cleared by writing 1 to its bit, and writing 0 leaves it as
+it is. A flag that is set in the same cycle as it is cleared stays set.
+``rst_fabric_n`` clears all flags. The following table gives the sticky flags.
 
 =====  ==================  ==============================================================================
 Bit    Flag                Set when
@@ -467,9 +467,9 @@ Bit    Flag                Set when
 8 Requests That Meet
 ====================
 
-The following table gives the outcome wherever two requests can meet on one
-address or resource. Where the outcome depends on which comes first, both
-outcomes are given and either is correct.
+Where the outcome depends on which request comes first, both outcomes are
+given and either is correct. The following table gives the outcome wherever
+two requests can meet on one address or resource.
 
 =========================================  ================================================================================
 Requests                                   Outcome
@@ -535,9 +535,9 @@ domain resumes.
 9.2 Access in the first cycle after a reset
 -------------------------------------------
 
-The following table gives the outcome of an access in the first cycle after
-each reset ends at its pin. The pin resets of the core, mem, vin and vout
-domains reach their logic two cycles of the domain clock after the pin.
+The pin resets of the core, mem, vin and vout domains reach their logic two
+cycles of the domain clock after the pin. The following table gives the
+outcome of an access in the first cycle after each reset ends at its pin.
 
 ==================  ================================================================================
 Reset               Outcome

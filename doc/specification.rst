@@ -1,6 +1,6 @@
-=============================================
+============================================
 Heligoland-UDC Converter Block Specification
-=============================================
+============================================
 
 1 Design
 ========
@@ -28,7 +28,7 @@ over 32-bit AHB-Lite.
 The block is hardened flat in the ASAP7 PDK as one level named ``udc``, with
 top module ``udc_top`` and no partitions. One flat database keeps the clock
 trees, scan chains and IR drop together. Synthesis runs in
-OpenROAD-flow-scripts (Yosys with read_slang), and the team's own Tcl stages in
+OpenROAD-flow-scripts (Yosys with read_slang), and the block's own Tcl stages in
 OpenROAD take the netlist from floorplan to GDS. Setup is closed at SS
 (0.63 V, 100 C), and hold at SS and FF, with 5% OCV.
 
@@ -156,8 +156,8 @@ is being written, trailing the writer. The output raster starts a programmed
 number of pixels after the input frame start (``align_offset``), which sets how
 far the pull side trails the push side.
 
-The following table names the units and their modules. Each module is in a
-file of its name under ``rtl/``.
+Each module is in a file of its name under ``rtl/``. The following table
+names the units and their modules.
 
 =======================================  =============================================  =============  ========================
 Unit                                     Module                                         Domain         SRAMs
@@ -365,8 +365,9 @@ without waiting for the two history streams, whose first pixels can take the
 whole DRAM latency. Once they deliver, line 0 is read back from the bank and
 processed as the live line, so the first frame lines of a field leave in the
 blanking after field line 0. The input FIFO (16 words, about 108 ns of input)
-could not otherwise cover a DRAM latency of up to 0.3 us. The following table gives the output
-order while field line ``k`` arrives.
+could not otherwise cover a DRAM latency of up to 0.3 us.
+
+The following table gives the output order while field line ``k`` arrives.
 
 ==============  ===============  ==================================================================
 Field           Field line       Frame lines sent, in order
@@ -433,8 +434,8 @@ word, pixel 0 in bits [19:0].
 5.1 Macros
 ----------
 
-The following table lists the 13 macros. All are from the ASAP7 fakeram set,
-behind the wrappers ``udc_sram_*``.
+All 13 macros are from the ASAP7 fakeram set, behind the wrappers
+``udc_sram_*``. The following table lists them.
 
 ===========================  ===================  ===============  =====  ======  ======================================
 Use                          Macro                Size (um)        Count  Domain  Instances
@@ -462,8 +463,8 @@ less.
 5.2 Word layouts
 ----------------
 
-The following table gives the word layouts. Pixel ``j`` of a word is in bits
-``[20j+19:20j]`` wherever a word holds pixels.
+Pixel ``j`` of a word is in bits ``[20j+19:20j]`` wherever a word holds
+pixels. The following table gives the word layouts.
 
 =============================  ==================================================================
 Memory                         Word layout
@@ -485,8 +486,8 @@ DRAM is given in the Heligoland-UDC Interface Specification, section 3.1.
 6.1 Clocks
 ----------
 
-The following table gives the clocks. The SDC uses these names in every mode,
-and the locked limits match them.
+The SDC uses the clock names below in every mode, and the locked limits match
+them. The following table gives the clocks.
 
 ==============  ==============  ======================  ===========  ===========================================
 SDC clock       Port            Frequency               Period (ns)  Source
@@ -606,8 +607,8 @@ has completed or been declined, and the committed set then returns to 0.
 6.4 Modes
 ---------
 
-The following table gives the three modes. The mode names are those of the
-sign-off configuration.
+There are three modes, and their names are those of the sign-off
+configuration. The following table gives the modes.
 
 =============  =============  ===============  ======================================  ===============================
 Mode           ``test_mode``  ``scan_enable``  core and mem domains                    vin, vout and fabric domains
@@ -672,20 +673,19 @@ repair may size it or buffer it.
 
 The outline is an L. Its bounding box is 1.4 times as wide as it is tall, and
 the SDI receiver takes a notch at the northeast corner of 35% of the width by
-40% of the height. Starting utilization was set at 53%, counted as cells,
-taps and macros over the core area of the L. At RTL freeze that rule gave a
-bounding box of 350.352 x 251.370 um (88,068 um2), with a core of 346.032 x
-247.050 um, a notch of 121.122 x 98.820 um and an L-shaped core area of
-73,518 um2. From freeze on the floorplan uses these fixed numbers, and the
-locked limits hold the die area to them. Routing stays on M1 to M7. The
-router uses M2 to M7 for signals, and M6 and M7 for the clock nets between
-clock buffers.
+40% of the height. Starting utilization was set at 53%, counted as cells, taps
+and macros over the core area of the L. That rule gave a bounding box of
+350.352 x 251.370 um (88,068 um2), with a core of 346.032 x 247.050 um, a notch
+of 121.122 x 98.820 um and an L-shaped core area of 73,518 um2. The floorplan
+keeps these numbers fixed, and the locked limits hold the die area to them.
+Routing stays on M1 to M7. The router uses M2 to M7 for signals, and M6 and M7
+for the clock nets between clock buffers.
 
 7.2 Pins
 --------
 
-The following table gives the pin sides. Pins on the west edge and on the
-notch's west-facing edge are on M4, and pins on the south edge on M5.
+Pins on the west edge and on the notch's west-facing edge are on M4, and pins
+on the south edge on M5. The following table gives the pin sides.
 
 ============================================================  ===========================  ===========================================
 Ports                                                         Side                         Position
@@ -761,7 +761,7 @@ The macros connect to the grid from their M4 supply pins to the M5 straps. The
 motion lines (fakeram7_256x32) and ring buffers (fakeram7_128x64) draw about
 10 and 9 mW per 1000 um2 with the sign-off SRAM power, four times as much as
 the line and coefficient banks, so each of them has a grid of its own on top
-of the core straps. The following table gives it.
+of the core straps. The following table gives that grid.
 
 =======  ===================  ===========  ===========================================
 Layer    Width (um)           Pitch (um)   Use
@@ -810,10 +810,10 @@ replaces them with the synthesized cell area.
 8.2 Timing per stage
 --------------------
 
-Each stage closes at SS between LVT scan flops. The following table shows how
-a core cycle and a memory cycle are spent. The SRAM clock-to-output is the
-typical Liberty figure of 218 ps with the 10% derate, so the SRAM column is an
-estimate.
+Each stage closes at SS between LVT scan flops. The SRAM clock-to-output is
+the typical Liberty figure of 218 ps with the 10% derate, so the SRAM column
+is an estimate. The following table shows how a core cycle and a memory cycle
+are spent.
 
 =========================================  ==============  ==================  =============
 Item (ps)                                  Core, flop      Core, after SRAM    Memory, flop
@@ -834,10 +834,10 @@ with its multipliers pipelined ahead of it.
 8.3 Port budgets
 ----------------
 
-The following table gives the port budgets of the locked limits. They hold in
-``func``. The video-in budget counts from the clock pin, because the receiver
-sends its recovered clock with the data. The other budgets count from the mean
-clock arrival at the registers.
+The port budgets of the locked limits hold in ``func``. The video-in budget
+counts from the clock pin, because the receiver sends its recovered clock with
+the data. The other budgets count from the mean clock arrival at the
+registers. The following table gives the port budgets.
 
 ===============  ==============  =======================  ==================  =========================
 Ports            Clock           Input delay (ns)         Output delay (ns)   Counted from
@@ -856,7 +856,7 @@ WREADY and ARREADY cannot be registered without taking a beat twice, so each
 drives the load enables of its channel's output registers directly, and those
 registers are placed within about 40 um of the pin.
 
-The test modes have budgets of the team's own. The scan ports, and the
+The test modes have budgets set by this specification. The scan ports, and the
 functional ports in ``shift``, are timed on ``test_clk`` with 4.0 ns on each
 side, which is 40% of the test period and leaves the rest for wiring inside the
 block. In ``capture`` the video and AHB ports keep these 4.0 ns budgets on
