@@ -78,10 +78,12 @@ if { [file exists $spef] } {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # The nets between clock buffers are routed on M6 and M7, the trunks at
-  # double width, so they take half of M7's resistance and M6's capacitance
-  # per um, as in the clock tree stage, instead of the platform's 51 ohm/um.
-  set_wire_rc -clock -resistance 6.3e-3 -capacitance 0.176
+  # The nets between clock buffers are routed on M6 and M7, so they take
+  # M7's extracted resistance and M6's capacitance per um, as the clock tree
+  # stage does (flow/scripts/cts.tcl), instead of the platform's 51 ohm/um.
+  # The kit's extraction rules give these layers one resistance whatever the
+  # width, so the trunk rule changes nothing here.
+  set_wire_rc -clock -resistance 12.5e-3 -capacitance 0.176
   estimate_parasitics -placement
   set parasitics "estimated from placement, no SPEF at $spef"
 }

@@ -18,6 +18,23 @@ POWER_TOML   := signoff/udc.power.toml
 # Checks on the design
 # ------------------------------------------------------------------------------
 
+# Where a domain's insertion goes, branch by branch (a diagnostic; it judges
+# nothing): make clock-branches DB=build/udc/6_1_cts.odb BRANCH_MODE=func BRANCH_CORNER=SS
+BRANCH_MODE    ?= func
+BRANCH_CORNER  ?= SS
+BRANCH_DOMAIN  ?= core
+BRANCH_ROWS    ?= 40
+BRANCH_TRACE   ?= 5
+.PHONY: clock-branches
+clock-branches:
+	@mkdir -p $(MEASURE)/branches
+	UDC_MEASURE_DB=$(DB) UDC_MODE=$(BRANCH_MODE) UDC_CORNER=$(BRANCH_CORNER) UDC_SDC=flow/constraints/udc_$(BRANCH_MODE).sdc \
+	  UDC_SPEF=$(SPEF_$(BRANCH_CORNER)) UDC_CLOCK_ROWS=$(MEASURE)/branches/rows.txt \
+	  UDC_BRANCH_DOMAIN=$(BRANCH_DOMAIN) UDC_BRANCH_ROWS=$(BRANCH_ROWS) UDC_BRANCH_TRACE=$(BRANCH_TRACE) \
+	  $(OPENROAD) scripts/clock_branches.tcl > $(MEASURE)/branches/$(BRANCH_DOMAIN)_$(BRANCH_MODE)_$(BRANCH_CORNER).log 2>&1
+	sed -n '/^clock_branches: $(BRANCH_DOMAIN)/,$$p' $(MEASURE)/branches/$(BRANCH_DOMAIN)_$(BRANCH_MODE)_$(BRANCH_CORNER).log
+
+
 # One session per mode and corner, since one timer holds one SDC and the pin
 # arrivals would mix the corners. Every session runs, and the target fails at
 # the end if any of them failed or printed no verdict.
