@@ -79,6 +79,9 @@ r18    6e0bc6a      detailed route    func         +6.1        \           -8.9 
 r18    6e0bc6a      ECO trim, trial   func         +6.1        \           -6.0  0         0    40,826       105,525
 r19    2ac05fa      ECO, trimmed      func         +6.1        \           +1.6  0         0    40,827       105,525
 r19    2ac05fa      whole sign-off    func         +6.1        \           +1.6  \         \    40,827       105,525
+r20    be5a5c8      global route      flow         -0.38       -0.00       +4.5  0         \    40,826       105,525
+r20    be5a5c8      detailed route    func         +4.1        \           -6.7  0         0    40,826       105,525
+r20    be5a5c8      whole sign-off    func         +3.1        \           +1.3  \         \    40,827       105,525
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -136,6 +139,10 @@ stage, the views and the whole sign-off run (``r19_eco_signoff.rst``); its
 ECO row is the last trim's queries in the three modes at SS, TT and FF,
 and its sign-off row is sign-off's slack group, which gave the same
 figures.
+Run r20 is ``make signoff`` in a clean clone of commit be5a5c8 (release
+1.1), from RTL to the whole sign-off run; its routed row is the trim
+stage's first queries in the three modes, and its sign-off row is
+sign-off's slack group (``r20_release.rst``).
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -210,3 +217,7 @@ started. The records of the runs that decided something are in this folder:
   run r18's routed database, to the final database and the whole sign-off
   run; ``r19_clock_report.txt`` holds its clock report on the final
   database.
+- ``r20_release.rst``: run r20, release 1.1, a clean ``make signoff`` of
+  commit be5a5c8 to its verdict, with where the clock insertion goes and a
+  trial of the next clock attempt; ``r20_clock_report.txt`` holds its clock
+  report on the final database.

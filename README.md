@@ -13,62 +13,63 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows the final DEF of run r16, the release run: the L outline
-with the SDI receiver's notch at the northeast corner, the 13 macros in blue
-and the standard-cell density in 4 um bins (fillers and decaps left out),
-drawn by `flow/scripts/layout_picture.py`.
+The picture shows the final DEF of run r20, release 1.1: the L outline with
+the SDI receiver's notch at the northeast corner, the 13 macros in blue and
+the standard-cell density in 4 um bins (fillers and decaps left out), drawn
+by `flow/scripts/layout_picture.py`.
 
 ## Status
 
-**The design is not signed off.** Release 1.0 is commit 09e854b, built by
-run r16: `make signoff` in a clean clone (section 1 of
-`runs/r16_release.rst` says how the clone reached that commit). Its first
-sign-off run was stopped before its verdict; the whole run was then made
-again on the same final database and GDS (section 6.1 of the record):
+**The design is not signed off.** Release 1.1 is commit be5a5c8, built by
+run r20: `make signoff` in a clean clone with an empty build folder, from
+RTL to GDS, the hand-off views, the project's own checks and the whole
+sign-off run in 3 h 28 min (`runs/r20_release.rst`). Its verdict:
 
-    SIGNOFF FAIL udc (not signed off): 23 passed; failed: drc, clocks; open: rtl, slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN udc (not signed off): 25 passed; open: rtl, drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-drc fails on the clock trunk rule's double width (0.064 um), which the
-kit's width table does not allow in wrong-way jogs (M6.W.3, M7.W.3), and
-on one V1 corner spacing; clocks failed only on a stale pending row, since
-removed; slack stays open, and so does the rtl check, whose result on the
-same final database differs between the whole run (open) and the check run
-alone (pass): its pending row starts with `tool:`, and the run alone stands
-in for it (`runs/rtl_check_trace.rst`, section 7). The open items stand in
-`signoff/pending` with their figures.
+Met in this release: setup and hold in every mode at SS, TT and FF,
+the electrical limits, IR drop, the trunk-width drc markers of release 1.0,
+the outline, the SLVT share, the scan chains and the netlist simulations.
 
-Main's flow has changed since the release in the clock trunks (commit
-e674f93: repeaters on long trunk nets; commit 6e0bc6a: the trunk rule at
-the minimum width with double spacing) and in the routed ECO, which ends
-with a flavour trim judged in every mode at SS, TT and FF (commit 6b8ee0c;
-on release 1.0's routed database its queries took setup from -15.8 to
-+2.4 ps, `runs/eco_trim.rst`). Run r18 routed main's flow from run r16's
-placed database (`runs/r18_route.rst`): setup +6.1 ps in every mode,
-every clock skew within 80 ps (core 66.2 ps), insertion still over 350 ps
-for the core (354.0 ps in func, 361.0 ps in shift) and video-in in shift
-(368.1 ps); the trim alone left hold at -6.0 ps on 3 input endpoints in
-shift at FF. It has not been through the final stage or a sign-off run.
+Open, each with its row in `signoff/pending`:
+
+- drc: one V1 corner-to-corner spacing marker (V1.S.2) at (31.91, 32.22)
+  um, between two routed vias, one of them on a clock tap net.
+- rtl: in the whole sign-off run 14 of 406 outputs and 21 of 25,494
+  registers differ from the RTL, while the same check run alone on the same
+  final database passes every item; the row starts with `tool:`, and the
+  check run alone stands in (`runs/rtl_check_trace.rst`, section 7).
+- Clock insertion (the project's clock report): 353.0 ps for the core in
+  func and capture, 360.0 ps in shift, and 368.6 ps for video-in in shift
+  and capture, against 350 ps at SS; every skew is within 80 ps. Three
+  attempts are recorded; the cause and a trial of the next one are in
+  `runs/r20_release.rst`, sections 3 and 8.
+- The plan's size estimate of about 50,000 placed instances (130,943
+  placed).
+
+Release 1.0 (commit 09e854b, run r16) is superseded; its record is
+`runs/r16_release.rst`. The run-by-run history is in `runs/runs.rst`.
 
 ## Targets and results
 
 The following table compares the specification's targets with release
-1.0's figures, all from run r16 (signoff 1.6d and the project's own checks
-on the final database) unless the row says otherwise.
+1.1's figures, all from run r20 (signoff 1.6d and the project's own checks
+on the final database of commit be5a5c8).
 
-| Target (specification) | Release 1.0 (run r16) | State |
+| Target (specification) | Release 1.1 (run r20) | State |
 |---|---|---|
-| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup -15.8 ps at SS in func and capture on 20 of 53,419 endpoints, met in shift and at TT and FF; the routed ECO's new route gave back the +0.6 ps that its flavour swaps had reached (main's trim stage, not in the release: +2.4 ps on the same database, `runs/eco_trim.rst`) | open |
-| Hold at SS and FF | sign-off's slack group: -10.9 ps at FF in func and capture (73 endpoints), -14.4 ps at FF and -8.5 ps at TT in shift, after 1,351 delay cells (-32.9 ps on 1,507 endpoints in the flow SDC after detailed routing); main's trim stage on the same database: shift at TT +0.4 ps, shift at FF -10.9 ps, func and capture unchanged at -10.9 ps (45 endpoints) | open |
-| Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: every limit met; its only failing item was the stale pending row, since removed | met |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | core 363.9 ps and 84.7 ps at SS in func and capture, 370.8 ps in shift; video-in 380.6 ps in shift and capture at SS; every other domain passes (`runs/r16_clock_report.txt`); sign-off's clocks group passes every clock item | open, three attempts |
-| About 50,000 placed instances | 131,742 placed instances before fill (121,961 logic cells, 9,768 taps and endcaps, 13 macros); 105,525 cells synthesized | open: the plan's estimate is to be corrected |
-| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068.0 um2), the L's core 73,517.9 um2; 55.61% utilization (40,880.1 um2 of cells, taps and macros), against 53% planned; sign-off's size, placement, macros and grid groups pass | met |
-| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 959,202 um of wire and 1,261,408 vias after the ECO's route; sign-off's lvs and routing groups pass; drc fails: 82 wrong-way jogs of the trunk rule's 0.064 um wires (M6.W.3, M7.W.3) and one V1 corner spacing in 188 of 936 windows (flow fixed in commit 6e0bc6a, not yet routed) | open |
-| SLVT at most 35% of cells | 3.42% (4,174 of 121,961 logic cells) | met |
+| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup +3.1 ps, 54 of 54 items pass | met |
+| Hold at SS and FF | sign-off's slack group: hold +1.3 ps (at FF in shift) | met |
+| Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: 19 of 19 items pass | met |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | skew within 80 ps everywhere (core 65.2 ps at SS); insertion at SS: core 353.0 ps in func and capture and 360.0 ps in shift, video-in 368.6 ps in shift and capture; every other domain, and every domain at FF, passes (`runs/r20_clock_report.txt`); sign-off's clocks group passes 27 of 27 | open, three attempts |
+| About 50,000 placed instances | 130,943 placed instances before fill (121,162 logic cells, 9,768 taps and endcaps, 13 macros); 105,525 cells synthesized | open: the plan's estimate is to be corrected |
+| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068 um2); 55.53% utilization (40,826.6 um2 of cells, taps and macros over the L's core); sign-off's size, placement, macros and grid groups pass | met |
+| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 952,485 um of wire; sign-off's lvs and routing groups pass; drc: one V1.S.2 marker in 188 of 936 windows | open |
+| SLVT at most 35% of cells | 3.68% (4,456 of 121,162 logic cells) | met |
 | Static IR drop within 3% per rail | VDD 1.95%, VSS 1.81% worst drop in sign-off's ir group, with the chip's bumps as feed points | met |
-| Output throughput at least 593 Mpixel/s | 594.0 Mpixel/s in the workload run (bench group passes, 20 of 20 items) | met |
-| Coverage 90% of lines and branches | sign-off's coverage group passes (3 of 3 items) | met |
-| Function of the netlists | equiv passes (6 of 6 items), gatesim passes (24 of 24 items), mutants pass; the rtl check is open as a `tool:` row: in the whole run 14 of 406 outputs (`axi_wstrb`) and 21 of 25,494 registers differ, while the same check run alone on the same final database passes every item, as it does on every stage database (`runs/rtl_check_trace.rst`, section 7); the run alone stands in | open (tool) |
+| Output throughput at least 593 Mpixel/s | 594 Mpixel/s in the workload run (bench group, 20 of 20 items) | met |
+| Coverage 90% of lines and branches | sign-off's coverage group, 3 of 3 items | met |
+| Function of the netlists | equiv 6 of 6, gatesim 24 of 24, mutants 2 of 2; the rtl check is open as a `tool:` row (whole run: 14 outputs and 21 registers differ; alone on the same database: 7 of 7 items pass) | open (tool) |
 | 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,582 and 1,583 flops, flushed with random bits on the final netlist (6,809 shift cycles); the reset simulation and both OCC simulations (32 captures each) pass | met |
 
 ## Use
@@ -83,13 +84,9 @@ placement (`GLOBAL_PLACE_DRIVEN=0`), because none of its checks reads the
 slack or congestion that they improve, and the slack printed at that stage in
 CI is therefore far worse than in the full build, which keeps both
 iterations. The sign-off groups and the unit benches run beside the flow.
-CI took 523 s on commit dd12adc, against 2,633 s on commit 84a76a8 with
-timing-driven placement and every step in series, on a shared 15-core machine
-(load average 3.7 to 19.5 and 3.2 to 15.6). On the same RTL its placed design
-had 0.3 points less utilization (53.0%, against 53.3%) and the same chains,
-endpoints and exceptions. A local run of `.ci/run` on a clean clone of
-commit e674f93 with an empty HOME passed in 1,067 s while run r16's routed
-ECO used 10 of the machine's 15 cores.
+A local run of `.ci/run` on a clean clone of commit be5a5c8 with an empty
+HOME passed in 481 s while run r20's synthesis and placement shared the
+machine.
 
 Other entry points:
 
