@@ -11,10 +11,9 @@ as a hard macro in the ASAP7 PDK, hardened flat on an L-shaped outline of
 350.352 x 251.370 um whose northeast notch belongs to the SDI receiver. The
 behaviour at its ports is given in the Heligoland-UDC Interface Specification
 and its function in the Heligoland-UDC Converter Block Specification, called
-the specification below. Figures in these notes come from run r12 unless
-another run is named, and the block is not signed off (section 9). Pin
-positions come from run r13's placed database, since the video pins moved
-after run r12.
+the specification below. Figures in these notes come from run r20, the
+``make signoff`` of commit be5a5c8 that built release 1.1, unless another run
+is named. The block is not signed off (section 9).
 
 2 Clocks
 ========
@@ -44,20 +43,21 @@ with an input of the 1/1.001 family, since the output is frequency-locked to
 the input and the block converts format, never frame rate.
 
 The insertion delay from each clock pin to the registers is part of the block.
-The specification's target of 350 ps is missed in every domain at SS
-(section 9). The following table gives the latest and earliest arrival per
-domain in ``func``, from the clock pin with the assumed BUFx4 driver and the
-5% derate, measured by ``scripts/clock_report.tcl`` on run r12's final
-database (``runs/r12_clock_report.txt``).
+At SS the core misses the specification's limit of 350 ps in every mode, and
+video-in misses it in ``shift`` and ``capture`` (section 9). The following
+table gives the latest and earliest arrival per domain in ``func``, from the
+clock pin with the assumed BUFx4 driver and the 5% derate, measured by
+``scripts/clock_report.tcl`` on run r20's final database
+(``runs/r20_clock_report.txt``).
 
 ==========  ==============  ==============  ==============  ==============  ==============
 Domain      Clock           SS latest (ps)  SS earliest     FF latest       FF earliest
 ==========  ==============  ==============  ==============  ==============  ==============
-core        ``core_clk``    553.8           385.6           369.0           262.2
-mem         ``mem_clk``     480.8           368.5           306.2           240.7
-vin         ``vin_clk``     358.2           262.6           226.0           171.2
-vout        ``vout_clk``    381.6           294.4           246.2           198.5
-fabric      ``fabric_clk``  455.8           372.6           290.7           240.7
+core        ``core_clk``    353.0           245.3           236.6           165.5
+mem         ``mem_clk``     227.6           169.6           153.0           112.0
+vin         ``vin_clk``     195.9           140.4           129.1           96.2
+vout        ``vout_clk``    220.9           162.9           144.0           105.4
+fabric      ``fabric_clk``  191.7           148.5           127.8           96.0
 ==========  ==============  ==============  ==============  ==============  ==============
 
 The Liberty views carry each clock's tree as ``min_clock_tree_path`` and
@@ -128,13 +128,13 @@ on the falling edge of ``test_clk``, carries the sample into its PLL domain
 through three flops and produces exactly two PLL pulses. The PLL clocks must
 therefore run during capture. When ``scan_enable`` rises while ``clk_test`` is
 low, the core and memory domains miss the next shift edge (Interface
-Specification, section 10). ``scan_enable`` reaches every scan flop, so run
-r12's shift views require it at the pin 3,580.1 ps before the rising edge of
-``clk_test`` at SS and 2,251.2 ps at FF, within the 4.0 ns input budget of the
+Specification, section 10). ``scan_enable`` reaches every scan flop. Run
+r20's shift views require it at the pin 399.4 ps before the rising edge of
+``clk_test`` at SS and 262.1 ps at FF, within the 4.0 ns input budget of the
 10 ns test period.
 
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,573 or
-1,574 flops each in run r12. They are ordered by domain with a lockup latch at
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,582 or
+1,583 flops each in run r20. They are ordered by domain with a lockup latch at
 each change of domain, and the OCC flops are not in them.
 
 5 Interfaces
@@ -175,8 +175,11 @@ The arcs of run r12's ``func`` views are counted from the clock pin. A setup
 figure is the time by which an input must be stable before the clock edge at
 the pin, a hold figure the time for which it must stay stable after it, and
 clock-to-output is interpolated at the 4 fF load. A negative setup figure
-means that the input may change after the edge at the pin. The following
-table gives the worst arcs of each interface in those views.
+means that the input may change after the edge at the pin. The table has
+not been remade from the views of release 1.1 (run r20), whose clock trees
+are shorter than run r12's, so a chip-level timer must take the arcs from
+those views. The following table gives the worst arcs of each interface in
+run r12's views.
 
 ===============  ==============  ===============  ===============  ========================
 Ports            Clock           Setup, SS / FF   Hold, SS / FF    Clock-to-output, SS / FF
@@ -188,9 +191,9 @@ Ports            Clock           Setup, SS / FF   Hold, SS / FF    Clock-to-outp
 ``ahb_*``        ``clk_fabric``  606.2 / 239.5    289.9 / 201.1    1,624.0 / 840.0
 ===============  ==============  ===============  ===============  ========================
 
-The worst AHB output is ``ahb_hrdata``, which leaves the block 1,624.0 ps
-after the clock edge at the pin at SS. The video-in hold of 172.7 ps at SS
-lies within the receiver's minimum of 0.3 ns.
+In run r12's views the worst AHB output is ``ahb_hrdata``, which leaves the
+block 1,624.0 ps after the clock edge at the pin at SS, and the video-in hold
+of 172.7 ps at SS lies within the receiver's minimum of 0.3 ns.
 
 5.2 Video in
 ------------
@@ -262,8 +265,10 @@ north, east, notch lower    none    0
 =======
 
 The block has one supply, VDD at 0.63 V at SS, and ground VSS. Its supply
-pins are the top mesh, 1.6 um straps at a 21.6 um pitch on M8 and M9, which
-the chip's bumps or mesh must contact. The following table gives the grid.
+pins are the top mesh on M8 and M9, 2.0 um straps with one VDD and VSS pair
+every 10.8 um, which the chip's bumps or mesh must contact. The following
+table gives the grid that ``flow/scripts/pdn.tcl`` builds over the core. The
+pitch is that of one VDD and VSS pair.
 
 =======  ===========  ===========  ===============================================
 Layer    Width (um)   Pitch (um)   Use
@@ -272,8 +277,22 @@ M1, M2   0.018        0.54         rails along the standard-cell rows
 M5       0.12         5.4          straps, crossing the macros
 M6       0.288        5.4          straps, crossing the macros
 M7       0.544        21.6         sparse straps
-M8       1.6          21.6         top mesh, block supply pins
-M9       1.6          21.6         top mesh, block supply pins
+M8       2.0          10.8         top mesh, block supply pins
+M9       2.0          10.8         top mesh, block supply pins
+=======  ===========  ===========  ===============================================
+
+The line and coefficient banks (fakeram7_256x256 and fakeram7_64x256)
+connect from their M4 supply pins to the core M5 straps that cross them. The
+motion lines (fakeram7_256x32) and ring buffers (fakeram7_128x64) draw about
+four times as much power per area, so each of them has a grid of its own, and
+the core M5 and M7 straps stop at a 2 um halo around it. The following table
+gives that grid.
+
+=======  ===========  ===========  ===============================================
+Layer    Width (um)   Pitch (um)   Use
+=======  ===========  ===========  ===============================================
+M5       0.12         2.7          straps over the macro, from its M4 pins
+M7       0.544        5.4          straps over the macro, from M6 to the mesh
 =======  ===========  ===========  ===============================================
 
 The static IR analysis feeds each rail only at the chip's bumps. The bumps of
@@ -281,31 +300,34 @@ each rail stand on a 43.2 um grid, with the VSS bumps offset from the VDD bumps
 by 21.6 um in both axes, and the grids are centred on the block with the VDD
 bumps over VDD straps. Each bump that falls within the L is one feed point on
 the nearest M9 strap of its own net, and the bumps over the notch belong to
-the receiver and are left out. Run r12 had 39 feed points on VDD and 44 on
+the receiver and are left out. Run r20 had 39 feed points on VDD and 44 on
 VSS (``signoff/udc.power.toml``, written by ``scripts/ir_sources.tcl``). A
 chip that feeds the block at other points must analyse the drop again.
 
 The specification sets an SRAM power for the IR limit. The sign-off analysis
-adds each figure to the SRAM's own Liberty power from the workload, so it
-draws 5.99 mW for a 256x256 and 3.28 mW for a 128x64, more than the
-specification's figures. The following table gives the SRAM powers that the
-specification sets.
+adds each figure to the SRAM's own Liberty power from the workload. The
+following table gives the SRAM powers that the specification sets and the
+power that run r20's analysis drew for each macro.
 
-==================  =====  ==================  ==============
-Macro               Count  Power each (mW)     Power (mW)
-==================  =====  ==================  ==============
-fakeram7_256x256    6      3.0                 18.0
-fakeram7_64x256     2      1.5                 3.0
-fakeram7_256x32     2      0.6                 1.2
-fakeram7_128x64     3      1.0                 3.0
-Total               13                         25.2
-==================  =====  ==================  ==============
+==================  =====  ===============  ==========  ====================
+Macro               Count  Specification    Total (mW)  Drawn each in run
+                           each (mW)                    r20 (mW)
+==================  =====  ===============  ==========  ====================
+fakeram7_256x256    6      3.0              18.0        5.99
+fakeram7_64x256     2      1.5              3.0         4.49 and 4.55
+fakeram7_256x32     2      0.6              1.2         3.59
+fakeram7_128x64     3      1.0              3.0         3.28
+Total               13                      25.2
+==================  =====  ===============  ==========  ====================
 
-With these powers, the whole sign-off run on run r12 gave a static drop of
-4.15% (26.1 mV) on VDD and 3.87% (24.4 mV) on VSS, worst at the ring buffer
-SRAM in the southeast corner, against the specification's limit of 3%
-(section 9). The whole limit of 3% was given to the block, since it has no
-partitions, so the chip's own drop to the block's pins adds to these figures.
+The analysis drew 83.8 mW in all, 62.0 mW of it in the SRAMs. With these
+powers, the ir group of run r20's sign-off run gave a static drop of 1.95%
+(12.3 mV) on VDD and 1.81% (11.4 mV) on VSS, worst at the ring buffer SRAM
+in the southeast corner (``u_field_streams.u_ring0``), within the
+specification's limit of 3%. These figures are estimates, because the SRAMs
+have typical-only Liberty. The whole limit of 3% was given to the block,
+since it has no partitions, so the chip's own drop to the block's pins adds
+to these figures.
 
 8 Hand-off Views
 ================
@@ -333,9 +355,12 @@ File                             Content and how it is built
 ``pin_order.rst``                the pin order table, written by ``scripts/pin_order.tcl``
 ===============================  ===============================================================================
 
-``make views-read`` reads each view back in the tool that consumes it. What
-the reads of run r12's views showed is recorded in Hand-off Views of Run r12
-and Their Reads, section 2.
+``make views-read`` reads each view back in the tool that consumes it, as
+Hand-off Views of Run r12 and Their Reads, section 2, describes. Every read
+of run r20's views passed. The LEF and the six Liberty views read back with
+the same pins, the GDS read back with the notch free of shapes, and each
+mode's SDC read against the netlist with no unconstrained endpoint, unclocked
+register, loop or generated clock.
 
 8.1 Constraints
 ---------------
@@ -352,9 +377,9 @@ exception carries its reason as a comment.
 --------------
 
 The kit has one set of extraction rules, so one SPEF serves both corners and
-is read once for each. OpenSTA found 1,377 drivers without parasitics when it
-read this SPEF, both for the clock report of run r12, which found none of them
-on a clock net, and in the read-back against the netlist.
+is read once for each. OpenSTA found 129 drivers without parasitics when it
+read run r20's SPEF, both for the clock report, which found none of them on a
+clock net, and in the read-back against the netlist.
 
 8.3 Timing views
 ----------------
@@ -373,19 +398,31 @@ is an estimate.
 
 The release has the following limits.
 
-- The block is not signed off. In release 1.0 (run r16) sign-off's slack
-  group misses setup by 15.8 ps at SS in ``func`` and ``capture`` on 20
-  endpoints, and hold by up to 10.9 ps at FF in ``func`` and ``capture`` and
-  14.4 ps at FF in ``shift``, all in the vertical scaler; its electrical
-  group passes. Its sign-off run was stopped before the drc, clocks, rtl,
-  ir and other groups ended.
-- Insertion delay misses 350 ps in the core (363.9 ps at SS in ``func``,
-  370.8 ps in ``shift``) and in video-in in ``shift`` and ``capture``
-  (380.6 ps), and core skew is 84.7 ps at SS against 80 ps (run r16's clock
-  report); every other domain meets both limits.
-- Static IR drop: run r12 missed 3% as the sign-off analysis counts it
-  (section 7); with the grid of commit c46d8e1 run r14's diagnostic sign-off
-  run measured 1.98% on VDD and 1.81% on VSS.
+- The block is not signed off. The sign-off run of release 1.1 (run r20)
+  ends with SIGNOFF OPEN. Of its groups 25 pass, rtl and drc are open, and
+  lock, frozen, antenna, rebuilt, levels, faults and record do not apply.
+  The slack group passes all 54 items, with setup +3.1 ps at SS in ``func``
+  and ``capture`` and hold +1.3 ps at FF in ``shift``, and the ir group
+  passes (section 7).
+- The drc group is open on one V1.S.2 marker (V1 corner-to-corner
+  spacing) at (31.92, 32.23) um. Both of its vias are routed V1s, and the
+  detailed router does not check this rule. The M6.W.3 and M7.W.3 markers
+  on the clock trunks of release 1.0 are gone. The deck ran on 188 of the
+  die's 936 windows, and the 104,955 markers in 16 rules that stock ASAP7
+  blocks also break are not judged. The kit has no antenna rules, so no
+  antenna check was made.
+- The rtl group is open because the check gives two results on one
+  database. In the whole sign-off run 14 of 406 outputs (``axi_wstrb[1]``
+  to ``axi_wstrb[5]`` and 9 more) and 21 of 25,494 registers differ from
+  the RTL. The same check run alone on the same final database passes
+  every item, as it did on release 1.0, with 42 of 79,118 compare points
+  resting on random cycles instead of a proof. The equiv group proves the
+  final netlist equal to the synthesized netlist in functional mode.
+- Insertion delay misses 350 ps at SS in the core (353.0 ps in ``func`` and
+  ``capture``, 360.0 ps in ``shift``) and in video-in in ``shift`` and
+  ``capture`` (368.6 ps), by run r20's clock report. Every other domain,
+  and every domain at FF, meets it, and every skew is within 80 ps in every
+  mode and corner (core 65.2 ps at SS).
 - A vertical crop or a letterbox that changes the picture's share of the frame
   height, such as 1080p to 1920 x 810 between bars, is refused as an illegal
   setting, and the output shows bars. Such a conversion needs a picture store
@@ -394,5 +431,5 @@ The release has the following limits.
   wider than 1920 pixels is filtered vertically (specification, section 2.4).
 - ``rst_mem_n`` must be asserted together with the NoC port's ARESETn
   (section 3).
-- The SRAMs have typical-only Liberty, so every figure that rests on them is
-  an estimate.
+- The SRAMs have typical-only Liberty, so every figure that rests on them,
+  the IR drop and the power included, is an estimate.

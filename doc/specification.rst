@@ -916,8 +916,13 @@ The budget and its trial took the trunk at half its extracted resistance.
 At the extracted figure the hub's 250 um of trunk alone has some 70 ps of
 wire delay, and the routed core tree of run r16 reached 363.3 ps with 84.3 ps
 of skew at SS in func, so the budget's routed-wire margin of 30 ps does not
-hold; the repeaters above are the response, measured so far at global route
-only (Run r16: Release Run, section 7).
+hold; the repeaters above are the response. With them, the final database
+of run r20 (release 1.1) keeps every skew within 80 ps (the core's 65.2 ps
+at SS), and the core reaches 353.0 ps in func and 360.0 ps in shift, within
+2 ps of its tree stage's estimate: the latest registers lie in a branch
+behind a weak clock gate and in near branches whose balancing chains grew
+in legalization, not at the end of the longest trunk (Run r20: Clean Make
+Signoff of Commit be5a5c8, section 3).
 
 The structure is built by the flow's own script, not by a tree builder. Each
 domain's merge gate drives root buffers beside its controller. A root

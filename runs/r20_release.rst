@@ -204,7 +204,7 @@ mutants        pass, 2 of 2
 goals          pass, 2 of 2
 drc            open, 3 of 4 on 188 of the die's 936 windows: one V1.S.2
                marker (V1 corner-to-corner spacing, 23 nm with a 5 nm M2
-               end-cap) at (31.91, 32.22) um; 104,955 markers in 16 rules
+               end-cap) at (31.92, 32.23) um; 104,955 markers in 16 rules
                that stock blocks also break are not judged
 rtl            open, 4 of 6: 14 of 406 outputs (``axi_wstrb[1]`` to
                ``[5]`` and 9 more) and 21 of 25,494 registers
@@ -226,3 +226,61 @@ s): it passed 7 of 7 items, 42 of 79,118 points resting on 20,000 random
 cycles. The check's two results on one database, first seen on release
 1.0 (``rtl_check_trace.rst``), therefore stand on this release too, and the
 check run alone stands in for it.
+
+8 A trial of the next clock attempt
+===================================
+
+Section 3 gives two causes for the core's insertion, and the following
+changes to ``flow/scripts/clock_balance.tcl`` and ``cts_repair.tcl`` answer
+each:
+
+- A branch later than the balancing's target by more than its tolerance
+  (12 ps) gets the strongest clock gate, ``ICGx8DC``, where its head is a
+  weaker one, kept only if the branch gets earlier. On this placement two
+  branches qualified: ``_097763_`` went from 360.6 to 328.7 ps and
+  ``_097873_`` from 343.1 to 322.1 ps (the balancing's own measure, the
+  later of the functional and test clocks).
+- After the stage's last legalization, each branch more than half the
+  tolerance above its domain's target gives back chained balance buffers,
+  next to its head first, while it stays within the tolerance below the
+  target. Here it gave back 3 buffers in the core and none elsewhere.
+
+An earlier form of the trial gave every clock gate with more than one leaf
+buffer the ``ICGx8DC`` master and undid any balance buffer that overshot
+the target by more than half the tolerance: the core's latest register
+stayed at 354.4 ps, since the stronger gates loaded the taps and raised
+the target by 5.5 ps, so that form was dropped.
+
+The trial ran the tree stage (``make cts THREADS=4``) in a scratch clone
+from this run's ``5_place.odb`` with its content stamps. The project's
+clock report on its ``6_cts.odb`` (trunk wires at 12.5 ohm per um), against
+this run's tree stage and final database, in ps at SS:
+
+=========================  ===================  ===================  ==============
+Domain, mode               Run r20, tree stage  Trial, tree stage    Run r20, final
+=========================  ===================  ===================  ==============
+core, func: latest / skew  354.8 / 55.3         341.9 / 42.4         353.0 / 65.2
+core, shift: latest        361.7                348.8                360.0
+video-in, shift: latest    384.3                384.3                368.6
+=========================  ===================  ===================  ==============
+
+The core's latest sink in the trial is an SRAM clock pin,
+``u_vscale.u_vbank1.u_macro/clk``. The tree stage inserted 11,813 hold
+buffers (run r20: 11,852) and ended at setup -0.92 ps and hold -3.39 ps, as
+in run r20. On runs r19 and r20 the routed core came within 2 ps of the
+tree stage's figure, so the routed core of the trial would land at about
+340 to 344 ps in func and 347 to 351 ps in shift: within the limit in func,
+at the limit in shift. This is an estimate, not a routed result.
+Video-in does not change: its test clock branch (section 3) is the cause,
+and the trial does not touch it.
+
+9 What it shows
+===============
+
+Release 1.1 meets setup and hold in every mode and corner that sign-off
+times, and every limit but the three open items: one drc marker, the rtl
+check's two results and the clock insertion of the core and of video-in
+in the test modes. The whole clean run took 3 h 28 min on a machine that
+ran nothing else for most of it. The next clock attempt is the trial of
+section 8 for the core, and for video-in a test clock branch that reaches
+its controller sooner, or a smaller own tree below it.

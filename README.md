@@ -33,7 +33,7 @@ the outline, the SLVT share, the scan chains and the netlist simulations.
 
 Open, each with its row in `signoff/pending`:
 
-- drc: one V1 corner-to-corner spacing marker (V1.S.2) at (31.91, 32.22)
+- drc: one V1 corner-to-corner spacing marker (V1.S.2) at (31.92, 32.23)
   um, between two routed vias, one of them on a clock tap net.
 - rtl: in the whole sign-off run 14 of 406 outputs and 21 of 25,494
   registers differ from the RTL, while the same check run alone on the same
