@@ -30,6 +30,7 @@ set balance_cell      BUFx2_ASAP7_75t_SL
 # delay buffers are chained ahead of it.
 set drive_cell        BUFx12f_ASAP7_75t_SL
 set test_balance_cell BUFx4_ASAP7_75t_SL
+set strong_gate       ICGx8DC_ASAP7_75t_SL
 set insertion_cap     320.0
 set balance_tolerance 12.0
 set balance_limit     24
@@ -209,6 +210,35 @@ foreach {clock root} $domain_roots {
     dict set means $net [mean_arrival $pins]
   }
   set latest [domain_target $means $branches]
+
+  # A branch later than the target by more than the tolerance sets the
+  # domain's latest register. On run r20's tree stage the core's latest was
+  # such a branch, 26 ps above the target behind an ICGx2 head of 49 ps
+  # (runs/r20_release.rst, section 3): its clock gate gets the strongest
+  # master, kept where its branch gets earlier.
+  dict for {net mean} $means {
+    if { $mean <= $latest + $balance_tolerance } {
+      continue
+    }
+    set head [[[ord::get_db_block] findNet $net] getFirstOutput]
+    set inst [$head getInst]
+    set master [[$inst getMaster] getName]
+    if { ![string match ICG* $master] || $master eq $strong_gate } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $strong_gate]
+    estimate_parasitics -placement
+    set upsized [mean_arrival [dict get $branches $net]]
+    if { $upsized < $mean } {
+      utl::report [format "  %-10s late branch %-28s head %s to %s, %6.1f to %6.1f ps" \
+        $clock $net [$inst getName] $strong_gate $mean $upsized]
+      dict set means $net $upsized
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+    }
+  }
+
   dict for {net mean} $means {
     if { $mean > $latest + $balance_tolerance } {
       utl::report [format "  %-10s late branch %-28s %5d sinks, %6.1f ps, left as built" \
@@ -293,3 +323,61 @@ foreach {clock root} $domain_roots {
 }
 
 report_insertion after
+
+# ------------------------------------------------------------------------------
+# Balance delay trimmed after legalization
+# ------------------------------------------------------------------------------
+
+# The branch delay is measured with each new buffer at its driver's place.
+# Legalization and repair then spread the chains, and on run r20's tree stage
+# branches near the port ended up to 22 ps above the target, later than any
+# branch left as built (runs/r20_release.rst, section 3). After the final
+# legalization each branch more than half the tolerance above its domain's
+# target gives back chained delay buffers, the one next to its head first, as
+# long as the branch stays within the tolerance below the target.
+proc trim_balance {} {
+  global domain_roots balance_tolerance
+  set block [ord::get_db_block]
+  set removed_total 0
+  foreach {clock root} $domain_roots {
+    set branches [branch_sinks $clock]
+    set means [dict create]
+    dict for {net pins} $branches {
+      dict set means $net [mean_arrival $pins]
+    }
+    set target [domain_target $means $branches]
+    set removed 0
+    dict for {net mean} $means {
+      set pins [dict get $branches $net]
+      set head_net [branch_head [sta::sta_to_db_pin [lindex $pins 0]]]
+      if { $head_net eq "" } {
+        continue
+      }
+      while { $mean > $target + $balance_tolerance / 2.0 } {
+        # The buffer that the head drives, if it is a chained delay buffer.
+        set loads [lsearch -all -inline -not [lmap iterm [$head_net getITerms] {
+          expr { [$iterm isOutputSignal] ? "" : $iterm } }] ""]
+        if { [llength $loads] != 1 } {
+          break
+        }
+        set buffer [[lindex $loads 0] getInst]
+        if { ![regexp {^clock_balance_b\d+_[1-9]\d*} [$buffer getName]] } {
+          break
+        }
+        set step [expr { [get_property [get_pins [$buffer getName]/Y] arrival_max_rise] - \
+                         [get_property [get_pins [$buffer getName]/A] arrival_max_rise] }]
+        if { $mean - $step < $target - $balance_tolerance } {
+          break
+        }
+        undo_gate_delay $buffer
+        estimate_parasitics -placement
+        set mean [mean_arrival $pins]
+        incr removed
+      }
+    }
+    utl::report [format "%-10s target %.1f ps, balance buffers given back after legalization: %d" \
+      $clock $target $removed]
+    incr removed_total $removed
+  }
+  return $removed_total
+}

@@ -70,6 +70,7 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+trim_balance
 report_design_area
 report_tns
 report_wns
