@@ -231,8 +231,8 @@ check run alone stands in for it.
 ===================================
 
 Section 3 gives two causes for the core's insertion, and the following
-changes to ``flow/scripts/clock_balance.tcl`` and ``cts_repair.tcl`` answer
-each:
+changes to ``flow/scripts/clock_balance.tcl`` and ``cts_repair.tcl``
+(commit bbd3f02, after the release) answer each:
 
 - A branch later than the balancing's target by more than its tolerance
   (12 ps) gets the strongest clock gate, ``ICGx8DC``, where its head is a

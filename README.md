@@ -47,6 +47,12 @@ Open, each with its row in `signoff/pending`:
 - The plan's size estimate of about 50,000 placed instances (130,943
   placed).
 
+Main's tree stage has changed since the release (commit bbd3f02: a
+stronger clock gate on a late branch and balance buffers given back after
+legalization); on run r20's placement it takes the core's latest register
+at the tree stage from 361.7 to 348.8 ps in shift, but no routed run has it
+yet (`runs/r20_release.rst`, section 8).
+
 Release 1.0 (commit 09e854b, run r16) is superseded; its record is
 `runs/r16_release.rst`. The run-by-run history is in `runs/runs.rst`.
 
