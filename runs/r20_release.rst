@@ -223,7 +223,10 @@ probe's wire walk stopped with a crash of the tool.
 The rtl check was run again alone on the same final database,
 ``signoff run signoff/udc.toml --only rtl -j 1`` (12:09 to 12:17, 8 min 9
 s): it passed 7 of 7 items, 42 of 79,118 points resting on 20,000 random
-cycles. The check's two results on one database, first seen on release
+cycles. Run alone again with ten jobs, ``--only rtl -j 10`` (12:48 to
+12:57), it passed 7 of 7 items too, with the same 42 points on random
+cycles: the job count alone does not give the whole run's result. The
+check's two results on one database, first seen on release
 1.0 (``rtl_check_trace.rst``), therefore stand on this release too, and the
 check run alone stands in for it.
 
