@@ -94,6 +94,12 @@ modes     = ["func"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# rst_fabric_n is the bus's HRESETn, released synchronously on HCLK, so it keeps the AHB input budget and its hold check.
+[[timing.port]]
+name     = ["rst_fabric_n"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
 # ------------------------------------------------------------------------------
 # Throughput
 # ------------------------------------------------------------------------------
