@@ -174,7 +174,8 @@ has no ready output and takes a word in every cycle in which ``vin_valid`` is 1.
 A word is dropped, and counted in DROPPED, while the core is in reset, when the
 input FIFO is full, and from either of these until the next ``vin_sof``. A word
 that finds the input FIFO full also sets FLAGS[0]. After a video-in reset, words
-are dropped and counted until the first ``vin_sof``.
+are dropped and counted until the first ``vin_sof``. Words discarded after a
+line's last word are not counted.
 
 2.2 Video out
 -------------
@@ -199,14 +200,18 @@ active video       ``raster_h_start <= h < raster_h_start + out_width / 4`` and
 ``vout_data``      a word of the shown frame, the bar-colour word, or 0 outside active video
 =================  ========================================================================================
 
+The active window must lie inside the raster (``raster_h_start + out_width / 4
+<= raster_h_total`` and ``raster_v_start + out_height <= raster_v_total``).
+Other rasters are not supported.
+
 The bar-colour word is ``{bar_cr, bar_y, bar_cb, bar_y, bar_cr, bar_y, bar_cb, bar_y}``,
 which puts Cb on even pixels and Cr on odd pixels.
 
 The raster is aligned after ``enable`` rises, after a REALIGN commit and after
-a video-out reset. Its frame then starts ``align_offset / 4`` cycles of
-``clk_vout`` after the next input frame start has crossed into the vout domain
-through a two-flop synchronizer. ``align_offset / 4`` must stay below one input
-frame period. STATUS[4] reads 1 once the raster is aligned, and until
+a video-out reset. Its frame then starts ``align_offset / 4``, rounded down,
+cycles of ``clk_vout`` after the next input frame start has crossed into the
+vout domain through a two-flop synchronizer. ``align_offset / 4`` must stay
+below one input frame period. STATUS[4] reads 1 once the raster is aligned, and until
 then active video carries the bar colour and no underflow is flagged. At each
 later input frame start the same count is run, and if the raster is then more
 than ``raster_h_total / 2`` cycles away from its frame start, FLAGS[2] is set.
@@ -308,21 +313,20 @@ data phase, and read data are driven in the data phase.
 A wait state holds ``ahb_hreadyout`` at 0 with ``ahb_hresp`` at 0. The
 following table gives the response to each kind of transfer.
 
-=================================================  ===========================================================================
-Transfer                                           Response
-=================================================  ===========================================================================
-IDLE or BUSY                                       OKAY, no wait state
-register read or write, mapped or not              OKAY, no wait state
-any transfer with ``ahb_hsize`` other than 2       ERROR, nothing changes
-COMMIT write while a commit is pending             one wait state, then ERROR if GO is 1, OKAY otherwise
-COMMIT write directly behind a COMMIT write        one wait state, then ERROR if GO is 1 and the first write
-                                                   started a commit, OKAY otherwise
-coefficient window read                            OKAY, no wait state, reads 0
-coefficient write while a swap is pending          one wait state, then ERROR, nothing written
-coefficient write while the core is in reset       one wait state, then ERROR, nothing written
-coefficient write otherwise                        wait states until the core has written the word, then OKAY
-coefficient write whose core enters reset          ERROR as soon as the fabric sees the core's reset, nothing written
-=================================================  ===========================================================================
+=======================================================  =====================================================================
+Transfer                                                 Response
+=======================================================  =====================================================================
+IDLE or BUSY                                             OKAY, no wait state
+register read or write other than COMMIT, mapped or not  OKAY, no wait state
+any transfer with ``ahb_hsize`` other than 2             ERROR, nothing changes
+COMMIT write                                             one wait state, then ERROR if GO is 1 while a commit is pending (one
+                                                         started by the COMMIT write directly before included), OKAY otherwise
+coefficient window read                                  OKAY, no wait state, reads 0
+coefficient write while a swap is pending                one wait state, then ERROR, nothing written
+coefficient write while the core is in reset             one wait state, then ERROR, nothing written
+coefficient write otherwise                              wait states until the core has written the word, then OKAY
+coefficient write whose core enters reset                ERROR as soon as the fabric sees the core's reset, nothing written
+=======================================================  =====================================================================
 
 An ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is 0 and
 ``ahb_hresp`` is 1. In the second, both are 1, and the next transfer's address
@@ -369,7 +373,8 @@ Offset          Register         Bits     Field               Access  Meaning
 \               \                [1]      mem in reset        RO      synchronized into the fabric domain
 \               \                [2]      vin in reset        RO      synchronized into the fabric domain
 \               \                [3]      vout in reset       RO      synchronized into the fabric domain
-\               \                [4]      raster aligned      RO      the output raster is aligned to the input
+\               \                [4]      raster aligned      RO      the output raster is aligned to the input, 0 while
+                                                                      video out runs a set with enable 0
 \               \                [5]      picture_off         RO      the last completed commit was illegal and shows bars only
 \               \                [15:8]   HTAPS               RO      horizontal luma taps of the build
 0x010           FLAGS            [4:0]    sticky flags        W1C     section 7

@@ -133,6 +133,9 @@ illegal when any of the following holds.
    than 1920 pixels is refused, because the motion lines hold one 1920-pixel
    line of motion values.
 
+The picture must not start lower in the output frame than the crop window
+starts in the input frame (``pic_y * frame_height <= crop_y * out_height``).
+
 An illegal set is still committed, with ``picture_off`` at 1, and sets the
 sticky flag FLAGS[3]. The output then shows the bar colour only until a legal
 set is committed. Examples of refused settings are a UHD letterbox at full
@@ -302,6 +305,10 @@ word ``phi`` with the chroma filter for the first case and set B with the
 filter for the second. Two sets are needed because the chroma phase is not a
 function of the luma phase alone.
 
+The direct form passes one input position per core clock, positions beyond the
+line's edges included. Software keeps the positions that a line's outputs span,
+from ``min(floor(P(0)), 0)``, within the core clocks of one raster line.
+
 The vertical direct form applies the luma formula to both components of each
 pixel, with ``T = 4``, the vertical taps of phase ``phi`` and lines clamped to
 [0, H-1] for ``H`` input lines. One phase word is used per output line.
@@ -328,7 +335,7 @@ input ``2c``, and its taps are set A when ``floor(Q(2c))`` is even and set B
 when it is odd. It adds ``a[t] * sample`` to chroma site ``mc = kc - 1 + t``
 for ``t = 0 .. 3``, and Cr uses the same taps and sites as the Cb before it.
 Output pixel ``m`` takes the Cb of site ``m/2`` when ``m`` is even and the Cr of
-site ``(m-1)/2`` when ``m`` is odd. Sites outside [0, N/2-1] are dropped.
+site ``(m-1)/2`` when ``m`` is odd. Sites outside [0, ceil(N/2) - 1] are dropped.
 
 The vertical transposed form uses one phase word per input line. Input line
 ``i`` adds to output lines ``m = k - 1 + t``. The partial sums are stored in the
@@ -561,7 +568,7 @@ Reset               Effect while it is asserted, and after it ends
 ``rst_fabric_n``    The staged and committed register sets, the flags and the handshakes return to 0. The other
                     domains run on with the settings they hold, and a commit in progress ends as section 6.3
                     gives. A later reset of another domain alone then reloads the zero set, which is disabled
-                    and sends bars, until software commits again.
+                    and sends bars, until software commits again, and a later core reset restores bank 0.
 ==================  ==========================================================================================
 
 6.3 Settings update
@@ -589,9 +596,9 @@ at the same two points.
 The core and vout never run different settings on one frame. The first output
 frame after a commit is a whole frame of the new set and equals the model of
 section 4 for that set, with no bar word in place of a late word and no
-underflow. This holds for every change between legal sets, a change of scaling
-form or ratio included, when ``align_offset`` and the raster windows of both
-sets meet the rule of section 4.4.
+underflow. This holds for every change to a legal set, from an illegal one
+included, a change of scaling form or ratio included, when ``align_offset`` and
+the raster windows of both sets meet the rule of section 4.4.
 
 A commit completes in both the core and vout or in neither. Once the push side
 has loaded a set, the pull side and vout load the same set at their load points
