@@ -31,7 +31,7 @@ module udc_coef_store
   input  logic [5:0]           wr_phase,
   input  logic [2:0]           wr_word,
   input  logic [31:0]          wr_data,
-  output logic                 wr_ack
+  output logic [1:0]           wr_ack
 );
 
   localparam int VERTICAL_LSB = COEF_BITS * COEF_VERTICAL;
@@ -51,6 +51,7 @@ module udc_coef_store
   logic                 write_wants;
   logic                 write_go;
   logic                 write_is_store;
+  logic                 write_done;
 
   logic                 v_bank;
   logic                 h_bank;
@@ -241,7 +242,6 @@ module udc_coef_store
       write_state <= WRITE_IDLE;
       write_armed <= 1'b0;
       write_bank  <= 1'b1;
-      wr_ack      <= 1'b0;
     end else begin
       case (write_state)
         WRITE_IDLE: begin
@@ -268,20 +268,37 @@ module udc_coef_store
         WRITE_STORE: begin
           if (write_go) begin
             write_state <= WRITE_ACK;
-            wr_ack      <= 1'b1;
           end
         end
         WRITE_ACK: begin
           if (!wr_req) begin
             write_state <= WRITE_IDLE;
             write_armed <= 1'b1;
-            wr_ack      <= 1'b0;
           end
         end
         default: begin
           write_state <= WRITE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Write outcome
+  assign write_done = rst_n && write_is_store && write_go;
+
+  // The acknowledge is one-hot: bit 0 once the word is written, bit 1 when a
+  // reset of this domain refuses the request before that. It is kept through
+  // the reset and falls only with the request, whose synchronizer also runs
+  // through the reset, so the fabric's response always matches the bank. A
+  // request still high after the reset is never served, because the write
+  // side re-arms only on a low request.
+  always_ff @(posedge clk) begin
+    if (!wr_req) begin
+      wr_ack <= 2'b00;
+    end else if (write_done) begin
+      wr_ack[0] <= 1'b1;
+    end else if (!rst_n && !wr_ack[0]) begin
+      wr_ack[1] <= 1'b1;
     end
   end
 

@@ -39,7 +39,7 @@ module udc_regs
   output logic [5:0]  wr_phase,
   output logic [2:0]  wr_word,
   output logic [31:0] wr_data,
-  input  logic        wr_ack,
+  input  logic [1:0]  wr_ack,
   input  logic        coef_pull_bank,
 
   // Events and status from the other domains, unsynchronized
@@ -103,7 +103,8 @@ module udc_regs
   logic core_taken_sync;
   logic vout_ack_sync;
   logic mem_ack_sync;
-  logic wr_ack_sync;
+  logic wr_done_sync;
+  logic wr_refused_sync;
   logic pull_bank_sync;
   logic overflow_sync;
   logic underflow_sync;
@@ -118,7 +119,8 @@ module udc_regs
   udc_sync u_core_taken_sync(.clk(clk), .rst_n(1'b1), .d(core_taken),       .q(core_taken_sync));
   udc_sync u_vout_ack_sync  (.clk(clk), .rst_n(1'b1), .d(vout_ack_toggle),  .q(vout_ack_sync));
   udc_sync u_mem_ack_sync   (.clk(clk), .rst_n(1'b1), .d(mem_ack_toggle),   .q(mem_ack_sync));
-  udc_sync u_wr_ack_sync    (.clk(clk), .rst_n(1'b1), .d(wr_ack),           .q(wr_ack_sync));
+  udc_sync u_wr_done_sync   (.clk(clk), .rst_n(1'b1), .d(wr_ack[0]),        .q(wr_done_sync));
+  udc_sync u_wr_refused_sync(.clk(clk), .rst_n(1'b1), .d(wr_ack[1]),        .q(wr_refused_sync));
   udc_sync u_pull_bank_sync (.clk(clk), .rst_n(1'b1), .d(coef_pull_bank),   .q(pull_bank_sync));
   udc_sync u_overflow_sync  (.clk(clk), .rst_n(1'b1), .d(overflow_toggle),  .q(overflow_sync));
   udc_sync u_underflow_sync (.clk(clk), .rst_n(1'b1), .d(underflow_toggle), .q(underflow_sync));
@@ -456,12 +458,14 @@ module udc_regs
   // Coefficient writes
   // ---------------------------------------------------------------------------
 
+  // A request ends only on the core's answer, written or refused, since the
+  // core may have written the word before its reset is seen here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_req <= 1'b0;
     end else if (coef_start) begin
       wr_req <= 1'b1;
-    end else if (wr_ack_sync || core_in_reset) begin
+    end else if (wr_done_sync || wr_refused_sync) begin
       wr_req <= 1'b0;
     end
   end
@@ -474,9 +478,9 @@ module udc_regs
     end
   end
 
-  assign coef_abort = wr_req && core_in_reset;
-  assign coef_done  = wr_req && wr_ack_sync && !core_in_reset;
-  assign coef_idle  = !wr_req && !wr_ack_sync;
+  assign coef_abort = wr_req && wr_refused_sync;
+  assign coef_done  = wr_req && wr_done_sync;
+  assign coef_idle  = !wr_req && !wr_done_sync && !wr_refused_sync;
 
   // ---------------------------------------------------------------------------
   // Sticky flags

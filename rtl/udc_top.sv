@@ -351,7 +351,7 @@ module udc_top
   logic [5:0]  coef_wr_phase;
   logic [2:0]  coef_wr_word;
   logic [31:0] coef_wr_data;
-  logic        coef_wr_ack;
+  logic [1:0]  coef_wr_ack;
   logic        coef_pull_bank;
   logic        overflow_toggle;
   logic        underflow_toggle;
@@ -772,10 +772,10 @@ module udc_top
     .tap_data   (v_tap_data)
   );
 
-  // Coefficient writes cross from the fabric as a level request
+  // Coefficient write request, synchronized through the core reset
   udc_sync u_coef_request_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_settings_n),
+    .rst_n (1'b1),
     .d     (coef_wr_req),
     .q     (coef_wr_req_core)
   );

@@ -65,7 +65,8 @@ udc_occ_tb_OPTIONS           := -v $(UNIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 udc_occ_tb_PASS              := ^PASS udc_occ_tb$$
 udc_occ_tb_SECONDS           := 30
 
-udc_regs_tb_FILES            := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_reset_sync.sv rtl/udc_cfg_sync.sv \
+udc_regs_tb_FILES            := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_reset_sync.sv rtl/udc_reset_pipe.sv rtl/udc_cfg_sync.sv \
+                                rtl/udc_sram_64x256.sv rtl/models/fakeram7_64x256.sv rtl/udc_coef_store.sv \
                                 rtl/udc_ahb_slave.sv rtl/udc_regs.sv
 udc_regs_tb_PASS             := ^udc_regs_tb: PASS$$
 udc_regs_tb_SECONDS          := 30

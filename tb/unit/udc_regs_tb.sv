@@ -33,6 +33,13 @@ module udc_regs_tb;
   udc_reset_sync u_vout_reset (.clk(clk_vout), .rst_pin_n(rst_vout_pin), .rst_n(vout_rst_n));
   udc_reset_sync u_mem_reset  (.clk(clk_mem),  .rst_pin_n(rst_mem_pin),  .rst_n(mem_rst_n));
 
+  // Core reset copies of the settings and the coefficient store, as in the top level
+  logic core_rst_settings_n;
+  logic core_rst_coef_n;
+
+  udc_reset_pipe u_reset_pipe_settings (.clk(clk_core), .rst_in_n(core_rst_n), .rst_n(core_rst_settings_n));
+  udc_reset_pipe u_reset_pipe_coef     (.clk(clk_core), .rst_in_n(core_rst_n), .rst_n(core_rst_coef_n));
+
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
@@ -73,7 +80,7 @@ module udc_regs_tb;
   logic [5:0]  wr_phase;
   logic [2:0]  wr_word;
   logic [31:0] wr_data;
-  logic        wr_ack;
+  logic [1:0]  wr_ack;
   logic        pull_bank;
 
   logic        overflow_toggle  = 1'b0;
@@ -171,7 +178,7 @@ module udc_regs_tb;
 
   udc_cfg_sync #(.MODE("core")) u_core_cfg (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_settings_n),
     .req_toggle  (req_toggle),
     .cancel      (commit_cancel),
     .committed   (committed),
@@ -251,53 +258,91 @@ module udc_regs_tb;
     raster_count <= switch_count;
   end
 
-  // Coefficient banks of the core, as the coefficient store keeps them
-  logic push_bank;
+  // Coefficient store of the core, with its request synchronizer as in the
+  // top level. It answers the fabric while store_selected is 1, and the
+  // responder model below otherwise.
+  logic        store_selected = 1'b0;
+  logic        store_request;
+  logic [1:0]  store_ack;
+  logic        push_bank;
 
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      push_bank <= 1'b0;
-      pull_bank <= 1'b0;
-    end else begin
-      if (push_switch && core_push.swap) begin
-        push_bank <= !push_bank;
-      end
-      if (pull_switch && core_pull.swap) begin
-        pull_bank <= !pull_bank;
-      end
-    end
-  end
+  udc_sync u_store_request_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (wr_req && store_selected),
+    .q     (store_request)
+  );
 
-  // Coefficient write responder, four-phase, with a slow acknowledge
+  /* verilator lint_off PINCONNECTEMPTY */
+  udc_coef_store u_store (
+    .clk       (clk_core),
+    .rst_n     (core_rst_coef_n),
+    .push_swap (push_switch && core_push.swap),
+    .pull_swap (pull_switch && core_pull.swap),
+    .push_bank (push_bank),
+    .pull_bank (pull_bank),
+    .h_req     (1'b0),
+    .h_side    (1'b0),
+    .h_phase   (6'd0),
+    .h_grant   (),
+    .h_valid   (),
+    .h_data    (),
+    .v_req     (1'b0),
+    .v_side    (1'b0),
+    .v_phase   (6'd0),
+    .v_grant   (),
+    .v_valid   (),
+    .v_data    (),
+    .wr_req    (store_request),
+    .wr_phase  (wr_phase),
+    .wr_word   (wr_word),
+    .wr_data   (wr_data),
+    .wr_ack    (store_ack)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  function automatic logic [31:0] bank_word(input logic bank, input logic [5:0] phase, input logic [2:0] word);
+    logic [255:0] line;
+    line = bank ? u_store.u_coef_bank1.u_macro.memory[phase] : u_store.u_coef_bank0.u_macro.memory[phase];
+    return line[32 * word +: 32];
+  endfunction
+
+  // Coefficient write responder model, four-phase, with a slow acknowledge.
+  // Bit 0 of the acknowledge means written and bit 1 refused by a core reset,
+  // and both are kept until the request falls.
   logic [1:0]  req_stage;
+  logic [1:0]  model_ack = 2'b00;
   int          ack_delay = 6;
   int          release_delay = 0;
-  int          ack_count;
-  int          release_count;
+  int          ack_count = 0;
+  int          release_count = 0;
   logic [31:0] coef_memory [0:511];
   int          coef_writes;
 
+  assign wr_ack = store_selected ? store_ack : model_ack;
+
   always_ff @(posedge clk_core) begin
-    req_stage <= {req_stage[0], wr_req};
+    req_stage <= {req_stage[0], wr_req && !store_selected};
   end
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      wr_ack        <= 1'b0;
-      ack_count     <= 0;
-      release_count <= 0;
-    end else if (req_stage[1] && !wr_ack) begin
+    if (req_stage[1] && !core_rst_n) begin
+      ack_count <= 0;
+      if (!model_ack[0]) begin
+        model_ack[1] <= 1'b1;
+      end
+    end else if (req_stage[1] && model_ack == 2'b00) begin
       if (ack_count == ack_delay) begin
         coef_memory[{wr_phase, wr_word}] <= wr_data;
-        coef_writes <= coef_writes + 1;
-        wr_ack      <= 1'b1;
-        ack_count   <= 0;
+        coef_writes  <= coef_writes + 1;
+        model_ack[0] <= 1'b1;
+        ack_count    <= 0;
       end else begin
         ack_count <= ack_count + 1;
       end
-    end else if (!req_stage[1] && wr_ack) begin
+    end else if (!req_stage[1] && model_ack != 2'b00) begin
       if (release_count >= release_delay) begin
-        wr_ack        <= 1'b0;
+        model_ack     <= 2'b00;
         release_count <= 0;
       end else begin
         release_count <= release_count + 1;
@@ -319,6 +364,7 @@ module udc_regs_tb;
   logic        last_hresp;
   logic        last_hreadyout;
   logic        last_wr_req;
+  logic [1:0]  last_wr_ack;
   logic [40:0] last_wr_payload;
   int          wait_cycles;
   int          fabric_cycles = 0;
@@ -347,12 +393,13 @@ module udc_regs_tb;
     if (last_wr_req && wr_req && {wr_phase, wr_word, wr_data} != last_wr_payload) begin
       fail("coefficient payload changed during a request");
     end
-    if (wr_req && !last_wr_req && wr_ack) begin
+    if (wr_req && !last_wr_req && last_wr_ack != 2'b00) begin
       fail("coefficient request raised before the acknowledge fell");
     end
     last_hresp      = hresp;
     last_hreadyout  = hreadyout;
     last_wr_req     = wr_req;
+    last_wr_ack     = wr_ack;
     last_wr_payload = {wr_phase, wr_word, wr_data};
   end
 
@@ -690,6 +737,61 @@ module udc_regs_tb;
     if (coef_memory[{6'd4, 3'd0}] !== 32'h6666) begin
       fail("coefficient word after core reset not delivered");
     end
+
+    // Core reset at 0 to 40 ns after the address phase of a coefficient write
+    // into the coefficient store: OKAY with the word in the idle bank, or
+    // ERROR with the bank unchanged, also after the reload
+    store_selected = 1'b1;
+    begin
+      int          written_count;
+      int          refused_count;
+      logic        idle_bank;
+      logic [5:0]  phase;
+      logic [31:0] data;
+      logic [31:0] word_before;
+      logic [31:0] word_after;
+      written_count = 0;
+      refused_count = 0;
+      for (int offset = 0; offset <= 40; offset++) begin
+        phase     = 6'(offset);
+        data      = 32'hC0DE_0000 | offset;
+        idle_bank = !pull_bank;
+        word_before    = bank_word(idle_bank, phase, 3'd2);
+        fork
+          begin
+            single(1'b1, 32'h800 + (32'(phase) << 5) + (2 << 2), data, resp, rdata, waits);
+          end
+          begin
+            @(posedge clk_fabric);
+            #(1ns * offset);
+            rst_core_pin = 1'b0;
+          end
+        join
+        #60ns;
+        rst_core_pin = 1'b1;
+        repeat (20) @(posedge clk_fabric);
+        wait_commit_done();
+        word_after = bank_word(idle_bank, phase, 3'd2);
+        if (!resp && word_after !== data) begin
+          fail($sformatf("coefficient write with reset at %0d ns: OKAY but bank %0d holds %h", offset, idle_bank, word_after));
+        end
+        if (resp && word_after !== word_before) begin
+          fail($sformatf("coefficient write with reset at %0d ns: ERROR but bank %0d changed to %h", offset, idle_bank, word_after));
+        end
+        if (resp) begin
+          refused_count++;
+        end else begin
+          written_count++;
+        end
+      end
+      $display("- coefficient write against a core reset: %0d written and answered OKAY, %0d refused",
+               written_count, refused_count);
+      if (written_count == 0 || refused_count == 0) begin
+        fail("core reset sweep did not give both outcomes of a coefficient write");
+      end
+    end
+    store_selected = 1'b0;
+    expect_write(32'h010, 32'h0000_001F, 1'b0, "FLAGS clear after the reset sweep");
 
     // Sticky events and the dropped count
     overflow_toggle = 1'b1;
