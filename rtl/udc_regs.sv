@@ -356,10 +356,31 @@ module udc_regs
   logic all_ack;
   logic declined;
 
+  // Core acknowledge and pull bank
+  //
+  // At the end of a core reload the pull bank changes up to one core cycle
+  // after the core's acknowledge falls, and the two cross on their own
+  // synchronizers, so the bank may be seen here up to one cycle later. The
+  // acknowledge is therefore held two cycles longer, and while no commit is
+  // pending COMMIT[4] shows the bank of the cycle before. The bank is then
+  // never read against a pending bit that it contradicts, at either edge of
+  // a core reset.
+  logic [1:0] core_ack_held;
+  logic       core_ack_seen;
+  logic       bank_last;
+  logic       active_bank;
+
+  always_ff @(posedge clk) begin
+    core_ack_held <= {core_ack_held[0], core_ack_sync};
+    bank_last     <= pull_bank_sync;
+  end
+
+  assign core_ack_seen = core_ack_sync || (|core_ack_held);
+
   // A commit that the core declined after a bus reset never reaches vout, so
   // its acknowledge is not awaited.
   assign declined       = cancel && core_ack_sync && !core_taken_sync;
-  assign any_ack        = core_ack_sync || vout_ack_sync || mem_ack_sync;
+  assign any_ack        = core_ack_seen || vout_ack_sync || mem_ack_sync;
   assign all_ack        = core_ack_sync && mem_ack_sync && (vout_ack_sync || declined);
   assign commit_pending = req_toggle || any_ack;
   assign go             = commit_go;
@@ -368,6 +389,7 @@ module udc_regs
   // commit, taken from the pull side's bank, so a core reset that returns the
   // banks to 0 is undone by the reload that follows it.
   assign swap_pending = commit_pending && (committed.swap != pull_bank_sync);
+  assign active_bank  = commit_pending ? pull_bank_sync : bank_last;
 
   // A bus reset cancels a raised request rather than withdrawing it, because
   // the core may already run on the set. The core then declines the set if it
@@ -534,7 +556,7 @@ module udc_regs
     case (reg_addr)
       ID_WORD:          reg_rdata = ID_VALUE;
       CTRL_WORD:        reg_rdata[4:0] = ctrl;
-      COMMIT_WORD:      reg_rdata[4:0] = {pull_bank_sync, 2'b00, swap_pending, commit_pending};
+      COMMIT_WORD:      reg_rdata[4:0] = {active_bank, 2'b00, swap_pending, commit_pending};
       STATUS_WORD:      reg_rdata[15:0] = {htaps_value, 2'b00, picture_off_applied, aligned_sync,
                                            !vout_rst_sync, !vin_rst_sync, !mem_rst_sync, !core_rst_sync};
       FLAGS_WORD:       reg_rdata[4:0] = flags;

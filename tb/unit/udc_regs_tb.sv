@@ -230,14 +230,17 @@ module udc_regs_tb;
     .ack_toggle  (mem_ack)
   );
 
-  // Core frame starts on both sides, and the raster load point in vout
+  // Core frame starts on both sides, and the raster load point in vout. The
+  // pull side's frame start moves by pull_skew core cycles against the fabric.
+  int pull_skew = 0;
+
   initial begin
     forever begin
       repeat (400) @(posedge clk_core);
       push_load <= 1'b1;
       @(posedge clk_core);
       push_load <= 1'b0;
-      repeat (150) @(posedge clk_core);
+      repeat (150 + pull_skew) @(posedge clk_core);
       pull_load <= 1'b1;
       @(posedge clk_core);
       pull_load <= 1'b0;
@@ -792,6 +795,54 @@ module udc_regs_tb;
     end
     store_selected = 1'b0;
     expect_write(32'h010, 32'h0000_001F, 1'b0, "FLAGS clear after the reset sweep");
+
+    // Core reset pulses with bank 1 active, COMMIT read back to back until the
+    // reload is done: a read that shows no pending commit shows bank 1, and
+    // the restoring reload shows as a pending swap
+    begin
+      int   bad_reads;
+      int   swap_reads;
+      int   batches;
+      logic seen_pending;
+      bad_reads  = 0;
+      swap_reads = 0;
+      expect_read(32'h008, 32'h0000_0010, "bank 1 active before the reset pulses");
+      for (int pulse = 0; pulse < 20; pulse++) begin
+        pull_skew    = pulse % 6;
+        rst_core_pin = 1'b0;
+        #(1ns * (40 + 7 * pulse));
+        rst_core_pin = 1'b1;
+        seen_pending = 1'b0;
+        batches      = 0;
+        do begin
+          for (int i = 0; i < 16; i++) begin
+            add(1'b0, 32'h008, 0);
+          end
+          run();
+          batches++;
+          for (int i = 0; i < 16; i++) begin
+            if (t_rdata[i][0]) begin
+              seen_pending = 1'b1;
+            end
+            if (t_rdata[i] == 32'h0000_0003) begin
+              swap_reads++;
+            end
+            if (!t_rdata[i][0] && t_rdata[i] !== 32'h0000_0010) begin
+              bad_reads++;
+              fail($sformatf("reset pulse %0d: COMMIT read %h with no commit pending", pulse, t_rdata[i]));
+            end
+          end
+        end while (!(seen_pending && !t_rdata[15][0]) && batches < 100);
+        if (!seen_pending || t_rdata[15][0]) begin
+          fail($sformatf("reset pulse %0d: reload not seen or not done", pulse));
+        end
+      end
+      pull_skew = 0;
+      $display("- COMMIT across 20 core reset pulses: %0d reads as a pending swap, %0d wrong", swap_reads, bad_reads);
+      if (swap_reads == 0) begin
+        fail("restoring reload never read as a pending swap");
+      end
+    end
 
     // Sticky events and the dropped count
     overflow_toggle = 1'b1;
