@@ -547,6 +547,19 @@ module udc_regs
     assign dropped[bit_index] = ^dropped_sync[15:bit_index];
   end
 
+  // DROPPED reads 0 from the video-in reset until two cycles after its
+  // release is seen. The Gray count clears at the release edge, with every
+  // bit free to change, and within the crossing's bound of one fabric period
+  // it has settled in its synchronizers by the end of those two cycles.
+  logic [1:0] vin_run_held;
+  logic       dropped_valid;
+
+  always_ff @(posedge clk) begin
+    vin_run_held <= {vin_run_held[0], vin_rst_sync};
+  end
+
+  assign dropped_valid = vin_rst_sync && (&vin_run_held);
+
   logic [7:0] htaps_value;
 
   assign htaps_value = 8'(HTAPS);
@@ -560,7 +573,7 @@ module udc_regs
       STATUS_WORD:      reg_rdata[15:0] = {htaps_value, 2'b00, picture_off_applied, aligned_sync,
                                            !vout_rst_sync, !vin_rst_sync, !mem_rst_sync, !core_rst_sync};
       FLAGS_WORD:       reg_rdata[4:0] = flags;
-      DROPPED_WORD:     reg_rdata[15:0] = dropped;
+      DROPPED_WORD:     reg_rdata[15:0] = dropped_valid ? dropped : 16'h0000;
       IN_SIZE_WORD:     reg_rdata = {4'b0, in_height, 4'b0, in_width};
       CROP_POS_WORD:    reg_rdata = {4'b0, crop_y, 4'b0, crop_x};
       CROP_SIZE_WORD:   reg_rdata = {4'b0, crop_height, 4'b0, crop_width};

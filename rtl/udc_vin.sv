@@ -118,10 +118,17 @@ module udc_vin (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped_count <= '0;
-      dropped_gray  <= '0;
     end else begin
       dropped_count <= dropped_next;
-      dropped_gray  <= dropped_next ^ (dropped_next >> 1);
+    end
+  end
+
+  // The Gray count holds through a reset and clears at the release edge, its
+  // only change of many bits. The fabric reads DROPPED as 0 until the cleared
+  // count has settled there.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      dropped_gray <= dropped_next ^ (dropped_next >> 1);
     end
   end
 

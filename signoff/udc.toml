@@ -308,7 +308,7 @@ reason = "A FIFO word is written at the edge that advances the write pointer and
 scheme = "synchroniser"
 from   = ["u_vin.overflow_toggle", "u_vin.dropped_gray", "u_vout.underflow_toggle",
           "u_vout.drift_toggle", "u_vout.aligned", "u_coef_store.pull_bank"]
-reason = "Event toggles that change at most once per line, the Gray count of dropped words, the aligned level and the pull side's coefficient bank. The bank changes at most one core cycle after the core's acknowledge falls, and the fabric holds that acknowledge two cycles longer, so COMMIT never shows a bank that its pending bit contradicts."
+reason = "Event toggles that change at most once per line, the Gray count of dropped words, the aligned level and the pull side's coefficient bank. The count changes one bit per video-in cycle except at the release of a video-in reset, and the fabric reads DROPPED as 0 until two cycles after it sees that release. The bank changes at most one core cycle after the core's acknowledge falls, and the fabric holds that acknowledge two cycles longer, so COMMIT never shows a bank that its pending bit contradicts."
 
 # Input frame starts into vout
 [[crossing]]

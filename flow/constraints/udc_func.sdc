@@ -247,9 +247,8 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks mem_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks vout_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks vout_clk]
 
-# Acknowledge and event toggles, reset status and the Gray count of dropped
-# words, into two-flop synchronizers in fabric. Bounded by one core period,
-# the faster clock of the pair.
+# Acknowledge and event toggles and reset status into two-flop synchronizers
+# in fabric. Bounded by one core period, the faster clock of the pair.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
@@ -258,9 +257,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks fabric_clk]
 
-# Gray count of dropped words and the overflow toggle into fabric. Bounded by
-# the fabric period, the faster clock of the pair, so the count moves by at
-# most one code per capture.
+# Gray count of dropped words, the overflow toggle and the video-in reset
+# level into fabric. Bounded by the fabric period, the faster clock of the
+# pair, so the count moves by at most one code per capture. The count holds
+# through a video-in reset and clears at its release, where many bits change
+# at once. The fabric reads DROPPED as 0 until two cycles after it sees the
+# release, and this bound lets the cleared count settle before then.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks vin_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks vin_clk] -to [get_clocks fabric_clk]
 
