@@ -39,7 +39,7 @@ module udc_regs
   output logic [5:0]  wr_phase,
   output logic [2:0]  wr_word,
   output logic [31:0] wr_data,
-  input  logic        wr_ack,
+  input  logic [1:0]  wr_ack,
   input  logic        coef_pull_bank,
 
   // Events and status from the other domains, unsynchronized
@@ -103,7 +103,8 @@ module udc_regs
   logic core_taken_sync;
   logic vout_ack_sync;
   logic mem_ack_sync;
-  logic wr_ack_sync;
+  logic wr_done_sync;
+  logic wr_refused_sync;
   logic pull_bank_sync;
   logic overflow_sync;
   logic underflow_sync;
@@ -118,7 +119,8 @@ module udc_regs
   udc_sync u_core_taken_sync(.clk(clk), .rst_n(1'b1), .d(core_taken),       .q(core_taken_sync));
   udc_sync u_vout_ack_sync  (.clk(clk), .rst_n(1'b1), .d(vout_ack_toggle),  .q(vout_ack_sync));
   udc_sync u_mem_ack_sync   (.clk(clk), .rst_n(1'b1), .d(mem_ack_toggle),   .q(mem_ack_sync));
-  udc_sync u_wr_ack_sync    (.clk(clk), .rst_n(1'b1), .d(wr_ack),           .q(wr_ack_sync));
+  udc_sync u_wr_done_sync   (.clk(clk), .rst_n(1'b1), .d(wr_ack[0]),        .q(wr_done_sync));
+  udc_sync u_wr_refused_sync(.clk(clk), .rst_n(1'b1), .d(wr_ack[1]),        .q(wr_refused_sync));
   udc_sync u_pull_bank_sync (.clk(clk), .rst_n(1'b1), .d(coef_pull_bank),   .q(pull_bank_sync));
   udc_sync u_overflow_sync  (.clk(clk), .rst_n(1'b1), .d(overflow_toggle),  .q(overflow_sync));
   udc_sync u_underflow_sync (.clk(clk), .rst_n(1'b1), .d(underflow_toggle), .q(underflow_sync));
@@ -354,10 +356,31 @@ module udc_regs
   logic all_ack;
   logic declined;
 
+  // Core acknowledge and pull bank
+  //
+  // At the end of a core reload the pull bank changes up to one core cycle
+  // after the core's acknowledge falls, and the two cross on their own
+  // synchronizers, so the bank may be seen here up to one cycle later. The
+  // acknowledge is therefore held two cycles longer, and while no commit is
+  // pending COMMIT[4] shows the bank of the cycle before. The bank is then
+  // never read against a pending bit that it contradicts, at either edge of
+  // a core reset.
+  logic [1:0] core_ack_held;
+  logic       core_ack_seen;
+  logic       bank_last;
+  logic       active_bank;
+
+  always_ff @(posedge clk) begin
+    core_ack_held <= {core_ack_held[0], core_ack_sync};
+    bank_last     <= pull_bank_sync;
+  end
+
+  assign core_ack_seen = core_ack_sync || (|core_ack_held);
+
   // A commit that the core declined after a bus reset never reaches vout, so
   // its acknowledge is not awaited.
   assign declined       = cancel && core_ack_sync && !core_taken_sync;
-  assign any_ack        = core_ack_sync || vout_ack_sync || mem_ack_sync;
+  assign any_ack        = core_ack_seen || vout_ack_sync || mem_ack_sync;
   assign all_ack        = core_ack_sync && mem_ack_sync && (vout_ack_sync || declined);
   assign commit_pending = req_toggle || any_ack;
   assign go             = commit_go;
@@ -366,6 +389,7 @@ module udc_regs
   // commit, taken from the pull side's bank, so a core reset that returns the
   // banks to 0 is undone by the reload that follows it.
   assign swap_pending = commit_pending && (committed.swap != pull_bank_sync);
+  assign active_bank  = commit_pending ? pull_bank_sync : bank_last;
 
   // A bus reset cancels a raised request rather than withdrawing it, because
   // the core may already run on the set. The core then declines the set if it
@@ -456,12 +480,14 @@ module udc_regs
   // Coefficient writes
   // ---------------------------------------------------------------------------
 
+  // A request ends only on the core's answer, written or refused, since the
+  // core may have written the word before its reset is seen here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_req <= 1'b0;
     end else if (coef_start) begin
       wr_req <= 1'b1;
-    end else if (wr_ack_sync || core_in_reset) begin
+    end else if (wr_done_sync || wr_refused_sync) begin
       wr_req <= 1'b0;
     end
   end
@@ -474,9 +500,9 @@ module udc_regs
     end
   end
 
-  assign coef_abort = wr_req && core_in_reset;
-  assign coef_done  = wr_req && wr_ack_sync && !core_in_reset;
-  assign coef_idle  = !wr_req && !wr_ack_sync;
+  assign coef_abort = wr_req && wr_refused_sync;
+  assign coef_done  = wr_req && wr_done_sync;
+  assign coef_idle  = !wr_req && !wr_done_sync && !wr_refused_sync;
 
   // ---------------------------------------------------------------------------
   // Sticky flags
@@ -521,6 +547,19 @@ module udc_regs
     assign dropped[bit_index] = ^dropped_sync[15:bit_index];
   end
 
+  // DROPPED reads 0 from the video-in reset until two cycles after its
+  // release is seen. The Gray count clears at the release edge, with every
+  // bit free to change, and within the crossing's bound of one fabric period
+  // it has settled in its synchronizers by the end of those two cycles.
+  logic [1:0] vin_run_held;
+  logic       dropped_valid;
+
+  always_ff @(posedge clk) begin
+    vin_run_held <= {vin_run_held[0], vin_rst_sync};
+  end
+
+  assign dropped_valid = vin_rst_sync && (&vin_run_held);
+
   logic [7:0] htaps_value;
 
   assign htaps_value = 8'(HTAPS);
@@ -530,11 +569,11 @@ module udc_regs
     case (reg_addr)
       ID_WORD:          reg_rdata = ID_VALUE;
       CTRL_WORD:        reg_rdata[4:0] = ctrl;
-      COMMIT_WORD:      reg_rdata[4:0] = {pull_bank_sync, 2'b00, swap_pending, commit_pending};
+      COMMIT_WORD:      reg_rdata[4:0] = {active_bank, 2'b00, swap_pending, commit_pending};
       STATUS_WORD:      reg_rdata[15:0] = {htaps_value, 2'b00, picture_off_applied, aligned_sync,
                                            !vout_rst_sync, !vin_rst_sync, !mem_rst_sync, !core_rst_sync};
       FLAGS_WORD:       reg_rdata[4:0] = flags;
-      DROPPED_WORD:     reg_rdata[15:0] = dropped;
+      DROPPED_WORD:     reg_rdata[15:0] = dropped_valid ? dropped : 16'h0000;
       IN_SIZE_WORD:     reg_rdata = {4'b0, in_height, 4'b0, in_width};
       CROP_POS_WORD:    reg_rdata = {4'b0, crop_y, 4'b0, crop_x};
       CROP_SIZE_WORD:   reg_rdata = {4'b0, crop_height, 4'b0, crop_width};
