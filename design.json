@@ -29,6 +29,7 @@
     "rtl/udc_pixel_pack.sv",
     "rtl/udc_pixel_unpack.sv",
     "rtl/udc_regs.sv",
+    "rtl/udc_reset_cross.sv",
     "rtl/udc_reset_pipe.sv",
     "rtl/udc_reset_sync.sv",
     "rtl/udc_ring_buffer.sv",

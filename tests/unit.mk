@@ -13,13 +13,22 @@ UNIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Each bench lists the RTL of its unit, the line that ends a passing run and
 # the time-out of that run in seconds. Every run takes well under a second.
-UNIT_BENCHES := udc_async_fifo_tb udc_bars_tb udc_deint_tb udc_deint_tb_all_ones udc_field_streams_tb \
+UNIT_BENCHES := udc_async_fifo_tb udc_async_fifo_tb_fast_write udc_bars_tb udc_deint_tb udc_deint_tb_all_ones udc_field_streams_tb \
   udc_hscale_tb udc_occ_tb udc_regs_tb udc_scale_order_tb udc_video_path_tb \
   udc_vout_tb udc_vscale_tb
 
-udc_async_fifo_tb_FILES      := rtl/udc_sync.sv rtl/udc_async_fifo.sv
+udc_async_fifo_tb_FILES      := rtl/udc_sync.sv rtl/udc_reset_cross.sv rtl/udc_async_fifo.sv
 udc_async_fifo_tb_PASS       := ^PASS udc_async_fifo_tb$$
 udc_async_fifo_tb_SECONDS    := 30
+
+# The same bench with the clocks of the output FIFO, whose write side drops
+# words while video out is in reset.
+udc_async_fifo_tb_fast_write_SOURCE   := udc_async_fifo_tb
+udc_async_fifo_tb_fast_write_FILES    := $(udc_async_fifo_tb_FILES)
+udc_async_fifo_tb_fast_write_OPTIONS  := -GDEPTH_LOG2=5 -GFLUSH_DISCARD=1
+udc_async_fifo_tb_fast_write_PLUSARGS := +wr_period=0.941176 +rd_period=6.734
+udc_async_fifo_tb_fast_write_PASS     := $(udc_async_fifo_tb_PASS)
+udc_async_fifo_tb_fast_write_SECONDS  := 30
 
 udc_bars_tb_FILES            := rtl/udc_pkg.sv rtl/udc_crop.sv rtl/udc_aspect.sv
 udc_bars_tb_PASS             := ^udc_bars_tb: PASS$$
@@ -44,7 +53,7 @@ udc_deint_tb_all_ones_SECONDS  := 30
 # Verilator 5.046 splits the long initial process of this bench into several
 # C++ functions and leaves a fork's join variable undeclared in one of them.
 # Function splitting is turned off for this bench alone, so its C++ compiles.
-udc_field_streams_tb_FILES   := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_reset_sync.sv rtl/udc_async_fifo.sv \
+udc_field_streams_tb_FILES   := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_reset_sync.sv rtl/udc_reset_cross.sv rtl/udc_async_fifo.sv \
                                 rtl/udc_sram_128x64.sv rtl/models/fakeram7_128x64.sv rtl/udc_ring_buffer.sv \
                                 rtl/udc_axi_master.sv rtl/udc_axi_read_stream.sv rtl/udc_field_reader.sv \
                                 rtl/udc_field_writer.sv rtl/udc_field_streams.sv
@@ -74,12 +83,12 @@ udc_scale_order_tb_FILES     := rtl/udc_pkg.sv rtl/udc_scale_order.sv
 udc_scale_order_tb_PASS      := ^udc_scale_order_tb: PASS$$
 udc_scale_order_tb_SECONDS   := 30
 
-udc_video_path_tb_FILES      := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_async_fifo.sv rtl/udc_vin.sv \
+udc_video_path_tb_FILES      := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_reset_cross.sv rtl/udc_async_fifo.sv rtl/udc_vin.sv \
                                 rtl/udc_pixel_unpack.sv rtl/udc_pixel_pack.sv
 udc_video_path_tb_PASS       := ^PASS udc_video_path_tb$$
 udc_video_path_tb_SECONDS    := 30
 
-udc_vout_tb_FILES            := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_async_fifo.sv rtl/udc_vout.sv
+udc_vout_tb_FILES            := rtl/udc_pkg.sv rtl/udc_sync.sv rtl/udc_reset_cross.sv rtl/udc_async_fifo.sv rtl/udc_vout.sv
 udc_vout_tb_PASS             := ^PASS udc_vout_tb$$
 udc_vout_tb_SECONDS          := 30
 

@@ -6,8 +6,9 @@
 
 module udc_async_fifo_tb;
 
-  parameter int WIDTH      = 84;
-  parameter int DEPTH_LOG2 = 4;
+  parameter int WIDTH         = 84;
+  parameter int DEPTH_LOG2    = 4;
+  parameter bit FLUSH_DISCARD = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -51,7 +52,7 @@ module udc_async_fifo_tb;
   logic [WIDTH-1:0] rd_data;
   logic             rd_empty;
 
-  udc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) u_dut (
+  udc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .FLUSH_DISCARD(FLUSH_DISCARD)) u_dut (
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
     .wr_en    (wr_en),
@@ -109,7 +110,7 @@ module udc_async_fifo_tb;
   // Words lost to a flush show up as a forward jump, which is allowed only
   // when a reset happened since the previous read.
   logic [31:0] last_read    = 32'd0;
-  logic        reset_seen   = 1'b0;
+  logic        reset_seen   = 1'b1;
   real         settle_time  = 0.0;
   int          reads        = 0;
   int          jumps        = 0;
@@ -149,15 +150,27 @@ module udc_async_fifo_tb;
   // Flush checks
   // ---------------------------------------------------------------------------
 
-  // While one side is in reset, the other must report full or empty within
-  // three of its own cycles and hold it until the reset ends.
-  int wr_reset_seen_cycles = 0;
-  int rd_reset_seen_cycles = 0;
+  // While one side is in reset, the other must report empty, or full (taking
+  // and dropping words instead with FLUSH_DISCARD), within three of its own
+  // cycles out of its own reset from the first edge at which the side in
+  // reset samples it, and hold it until the reset ends.
+  logic wr_reset_sampled     = 1'b0;
+  logic rd_reset_sampled     = 1'b0;
+  int   wr_reset_seen_cycles = 0;
+  int   rd_reset_seen_cycles = 0;
 
   always @(posedge wr_clk) begin
-    rd_reset_seen_cycles = rd_rst_n ? 0 : rd_reset_seen_cycles + 1;
-    if (wr_rst_n && rd_reset_seen_cycles > 3 && !wr_full) begin
-      fail("write side not full while the read side is in reset");
+    wr_reset_sampled = !wr_rst_n;
+  end
+
+  always @(posedge rd_clk) begin
+    rd_reset_sampled = !rd_rst_n;
+  end
+
+  always @(posedge wr_clk) begin
+    rd_reset_seen_cycles = (rd_rst_n || !rd_reset_sampled || !wr_rst_n) ? 0 : rd_reset_seen_cycles + 1;
+    if (wr_rst_n && rd_reset_seen_cycles > 3 && wr_full != !FLUSH_DISCARD) begin
+      fail($sformatf("write side full %b while the read side is in reset", wr_full));
     end
     if (wr_rst_n && (wr_full === 1'bx || wr_en === 1'bx)) begin
       fail("unknown on the write side");
@@ -165,7 +178,7 @@ module udc_async_fifo_tb;
   end
 
   always @(posedge rd_clk) begin
-    wr_reset_seen_cycles = wr_rst_n ? 0 : wr_reset_seen_cycles + 1;
+    wr_reset_seen_cycles = (wr_rst_n || !wr_reset_sampled || !rd_rst_n) ? 0 : wr_reset_seen_cycles + 1;
     if (rd_rst_n && wr_reset_seen_cycles > 3 && !rd_empty) begin
       fail("read side not empty while the write side is in reset");
     end
@@ -181,6 +194,8 @@ module udc_async_fifo_tb;
   real slow_period;
   int  wr_resets = 0;
   int  rd_resets = 0;
+  int  wr_pulses = 0;
+  int  rd_pulses = 0;
 
   task automatic traffic(input int cycles);
     repeat (cycles / 4) begin
@@ -204,12 +219,14 @@ module udc_async_fifo_tb;
 
       // write side reset alone, mid-stream
       @(posedge wr_clk);
+      #(0.02);
       wr_rst_n    = 1'b0;
       reset_seen  = 1'b1;
       settle_time = 1.0e12;
       wr_resets++;
       #(slow_period * (3.0 + ($urandom % 8)));
       @(posedge wr_clk);
+      #(0.02);
       wr_rst_n    = 1'b1;
       settle_time = $realtime + slow_period * 4.0;
 
@@ -217,14 +234,45 @@ module udc_async_fifo_tb;
 
       // read side reset alone, mid-stream
       @(posedge rd_clk);
+      #(0.02);
       rd_rst_n    = 1'b0;
       reset_seen  = 1'b1;
       settle_time = 1.0e12;
       rd_resets++;
       #(slow_period * (3.0 + ($urandom % 8)));
       @(posedge rd_clk);
+      #(0.02);
       rd_rst_n    = 1'b1;
       settle_time = $realtime + slow_period * 4.0;
+
+      traffic(200);
+
+      // write side reset of exactly two write cycles, the shortest a domain
+      // reset may be, at a random phase of the read clock
+      @(posedge wr_clk);
+      #(0.02);
+      wr_rst_n    = 1'b0;
+      reset_seen  = 1'b1;
+      settle_time = 1.0e12;
+      wr_pulses++;
+      repeat (2) @(posedge wr_clk);
+      #(0.02);
+      wr_rst_n    = 1'b1;
+      settle_time = $realtime + slow_period * 8.0;
+
+      traffic(200);
+
+      // read side reset of exactly two read cycles
+      @(posedge rd_clk);
+      #(0.02);
+      rd_rst_n    = 1'b0;
+      reset_seen  = 1'b1;
+      settle_time = 1.0e12;
+      rd_pulses++;
+      repeat (2) @(posedge rd_clk);
+      #(0.02);
+      rd_rst_n    = 1'b1;
+      settle_time = $realtime + slow_period * 8.0;
     end
 
     // drain: every word written after the last reset must arrive
@@ -239,8 +287,9 @@ module udc_async_fifo_tb;
       fail($sformatf("full seen %0d cycles, empty seen %0d cycles", full_cycles, empty_cycles));
     end
 
-    $display("udc_async_fifo_tb: %0d x %0d, write %0.3f ns, read %0.3f ns: %0d writes, %0d reads, %0d resets per side, %0d flush gaps, full %0d cycles, empty %0d cycles",
-             1 << DEPTH_LOG2, WIDTH, wr_period, rd_period, writes, reads, wr_resets, jumps, full_cycles, empty_cycles);
+    $display("udc_async_fifo_tb: %0d x %0d, discard %0d, write %0.3f ns, read %0.3f ns: %0d writes, %0d reads, %0d resets and %0d two-cycle resets per side, %0d flush gaps, full %0d cycles, empty %0d cycles",
+             1 << DEPTH_LOG2, WIDTH, FLUSH_DISCARD, wr_period, rd_period, writes, reads, wr_resets, wr_pulses, jumps,
+             full_cycles, empty_cycles);
     if (errors == 0) begin
       $display("PASS udc_async_fifo_tb");
     end else begin
