@@ -94,32 +94,38 @@ module udc_field_streams
   // Reset status crossings
   // ---------------------------------------------------------------------------
 
-  // Three stages, one more than the FIFO's own reset crossings, so the
-  // streams see a reset end only after the FIFOs have left their flush.
-  // Out of a core reset the memory side is taken as running, so a field
-  // start in the first cycle is served. Were it still in reset, the status
-  // arrives within three cycles and that field is dropped.
-  logic mem_running_at_core;
-  logic core_running_at_mem;
+  // Each side sees a reset of the other from its first cycle to a round trip
+  // after its end, so a two-cycle reset is never missed. A FIFO side that is
+  // still flushing when this status ends reads full or empty, so a stream that
+  // starts then waits. Out of a core reset the memory side is taken as
+  // running, so a field start in the first cycle is served. Were it still in
+  // reset, the status arrives within two cycles and that field is dropped.
   logic mem_in_reset;
   logic core_in_reset;
 
-  udc_sync #(.STAGES(3), .RESET_VALUE(1'b1)) u_mem_running_sync (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (rst_mem_n),
-    .q     (mem_running_at_core)
+  /* verilator lint_off PINCONNECTEMPTY */
+  udc_reset_cross #(.DST_RESET_VALUE(1'b0)) u_mem_reset_core (
+    .src_clk          (clk_mem),
+    .src_rst_n        (rst_mem_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .dst_clk          (clk_core),
+    .dst_rst_n        (rst_core_n),
+    .dst_in_reset     (mem_in_reset)
   );
 
-  udc_sync #(.STAGES(3), .RESET_VALUE(1'b0)) u_core_running_sync (
-    .clk   (clk_mem),
-    .rst_n (rst_mem_n),
-    .d     (rst_core_n),
-    .q     (core_running_at_mem)
+  udc_reset_cross #(.DST_RESET_VALUE(1'b1)) u_core_reset_mem (
+    .src_clk          (clk_core),
+    .src_rst_n        (rst_core_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .dst_clk          (clk_mem),
+    .dst_rst_n        (rst_mem_n),
+    .dst_in_reset     (core_in_reset)
   );
-
-  assign mem_in_reset  = !mem_running_at_core;
-  assign core_in_reset = !core_running_at_mem;
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------------------
   // Write stream

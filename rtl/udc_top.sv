@@ -261,37 +261,55 @@ module udc_top
   logic core_in_reset_vin;
   logic core_in_reset_vout;
 
-  udc_sync #(.RESET_VALUE(1'b1)) u_core_reset_vin (
-    .clk   (vin_clk),
-    .rst_n (vin_rst_n),
-    .d     (!core_rst_n),
-    .q     (core_in_reset_vin)
+  /* verilator lint_off PINCONNECTEMPTY */
+  udc_reset_cross u_core_reset_vin (
+    .src_clk          (core_clk),
+    .src_rst_n        (core_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .dst_clk          (vin_clk),
+    .dst_rst_n        (vin_rst_n),
+    .dst_in_reset     (core_in_reset_vin)
   );
 
-  udc_sync #(.RESET_VALUE(1'b1)) u_core_reset_vout (
-    .clk   (vout_clk),
-    .rst_n (vout_rst_n),
-    .d     (!core_rst_n),
-    .q     (core_in_reset_vout)
+  udc_reset_cross u_core_reset_vout (
+    .src_clk          (core_clk),
+    .src_rst_n        (core_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .dst_clk          (vout_clk),
+    .dst_rst_n        (vout_rst_n),
+    .dst_in_reset     (core_in_reset_vout)
   );
 
   // Video-in reset state in the core and vout domains
   logic vin_in_reset_core;
   logic vin_in_reset_vout;
 
-  udc_sync #(.RESET_VALUE(1'b1)) u_vin_reset_core (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (!vin_rst_n),
-    .q     (vin_in_reset_core)
+  udc_reset_cross u_vin_reset_core (
+    .src_clk          (vin_clk),
+    .src_rst_n        (vin_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .dst_clk          (core_clk),
+    .dst_rst_n        (core_rst_n),
+    .dst_in_reset     (vin_in_reset_core)
   );
 
-  udc_sync #(.RESET_VALUE(1'b1)) u_vin_reset_vout (
-    .clk   (vout_clk),
-    .rst_n (vout_rst_n),
-    .d     (!vin_rst_n),
-    .q     (vin_in_reset_vout)
+  udc_reset_cross u_vin_reset_vout (
+    .src_clk          (vin_clk),
+    .src_rst_n        (vin_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .dst_clk          (vout_clk),
+    .dst_rst_n        (vout_rst_n),
+    .dst_in_reset     (vin_in_reset_vout)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // ---------------------------------------------------------------------------
   // Registers
@@ -864,7 +882,9 @@ module udc_top
     .fifo_wr   (out_fifo_wr)
   );
 
-  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(5)) u_out_fifo (
+  // The pull side runs on while video out is in reset, so the write side
+  // drops words then instead of reading full.
+  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(5), .FLUSH_DISCARD(1'b1)) u_out_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_output_n),
     .wr_en    (out_fifo_wr),

@@ -182,13 +182,13 @@ set_false_path -hold -from [get_ports rst_fabric_n]
 # hold check is released because the two clocks have no fixed phase.
 
 # Input FIFO: Gray write pointer, FIFO words held until the pointer shows them,
-# and the vin reset status. Bounded by one core period so the pointer moves
+# the vin reset request and the acknowledge of the core's. Bounded by one core period so the pointer moves
 # by at most one code per capture.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks vin_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks vin_clk] -to [get_clocks core_clk]
 
-# Input FIFO read pointer and the core reset status, into two-flop
-# synchronizers in vin. Bounded by one core period, the faster clock of the
+# Input FIFO read pointer, the core reset request and the acknowledge of the
+# vin reset, into two-flop synchronizers in vin. Bounded by one core period, the faster clock of the
 # pair.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vin_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vin_clk]
@@ -209,9 +209,16 @@ set_max_delay 941 -ignore_clock_latency -from [get_clocks vout_clk] -to [get_clo
 set_false_path -hold -from [get_clocks vout_clk] -to [get_clocks core_clk]
 
 # Input frame start toggle and its field bit, held with the toggle, for the
-# raster alignment. Both clocks are 148.5 MHz, so the bound is one period.
+# raster alignment, and the vin reset request. Both clocks are 148.5 MHz, so
+# the bound is one period.
 set_max_delay 6734 -ignore_clock_latency -from [get_clocks vin_clk] -to [get_clocks vout_clk]
 set_false_path -hold -from [get_clocks vin_clk] -to [get_clocks vout_clk]
+
+# Acknowledge of the vin reset request, a two-flop synchronizer in vin whose
+# source holds its level until the acknowledge returns. Bounded by one period
+# as the other direction.
+set_max_delay 6734 -ignore_clock_latency -from [get_clocks vout_clk] -to [get_clocks vin_clk]
+set_false_path -hold -from [get_clocks vout_clk] -to [get_clocks vin_clk]
 
 # ------------------------------------------------------------------------------
 # Core and memory
