@@ -325,7 +325,7 @@ coefficient window read                                  OKAY, no wait state, re
 coefficient write while a swap is pending                one wait state, then ERROR, nothing written
 coefficient write while the core is in reset             one wait state, then ERROR, nothing written
 coefficient write otherwise                              wait states until the core has written the word, then OKAY
-coefficient write whose core enters reset                ERROR as soon as the fabric sees the core's reset, nothing written
+coefficient write whose core enters reset                OKAY if the core wrote the word before its reset, else ERROR, nothing written
 =======================================================  =====================================================================
 
 An ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is 0 and
@@ -481,8 +481,10 @@ Requests                                   Outcome
 =========================================  ================================================================================
 coefficient write and bank swap            While a SWAP commit is pending (COMMIT[1] is 1), a coefficient write gets ERROR
                                            and nothing is written. Once COMMIT[1] reads 0, writes go to the new idle bank.
-coefficient write and core reset           The write gets ERROR and nothing is written, whether the reset was there
-                                           before the write or arrives while it waits.
+coefficient write and core reset           The write gets ERROR and nothing is written when the reset comes before the
+                                           core has written the word, whether the reset was there before the write or
+                                           arrives while it waits. A write that the core has made before its reset gets
+                                           OKAY.
 settings update and frame start            The set applies from the first input frame start after the request reaches
                                            the core. A frame start close to the GO may or may not take it, and the
                                            core's push side, its pull side and vout always use the same frame.
