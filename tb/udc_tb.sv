@@ -1892,8 +1892,40 @@ module udc_tb;
     expect_register(REG_DROPPED, 32'h0000_FFFF, 0, "no input word dropped");
   endtask
 
+  // The source reads its format in every clock, so a new format is put in
+  // between a frame start and that frame's first active line, where the old
+  // and the new timing are both blank. The frames already queued are made
+  // again in the new format. Returns at the first frame start in it.
+  task automatic change_input_format(udc_input_format next);
+    udc_sent_frame first;
+    int            queued;
+    int            started;
+    while (source.pending.size() == 0) begin
+      @(posedge clk_vin);
+    end
+    first = source.pending[0];
+    while (source.current != first) begin
+      @(posedge clk_vin);
+    end
+    started       = source.frames_started;
+    format        = next;
+    source.format = next;
+    queued        = frames_queued - source.pending.size() - 1;
+    first.parity  = next.interlaced ? queued % 2 : 0;
+    first.picture = make_picture(picture_kind, next, queued, first.parity, seed);
+    foreach (source.pending[k]) begin
+      udc_sent_frame frame;
+      frame         = source.pending[k];
+      frame.parity  = next.interlaced ? (queued + 1 + k) % 2 : 0;
+      frame.picture = make_picture(picture_kind, next, queued + 1 + k, frame.parity, seed);
+    end
+    while (source.frames_started == started) begin
+      @(posedge clk_vin);
+    end
+  endtask
+
   // Horizontal 2:1 up, 1.4 up, 2:1 down and 0.6875 down, one change per frame
-  // where the bank allows
+  // where the bank allows, then the direct form on short lines
   task automatic test_hscale();
     udc_settings up;
     udc_settings odd_up;
@@ -1911,7 +1943,7 @@ module udc_tb;
     odd_down = up.copy();
     set_horizontal(odd_down, 0, 64, 42, 44);
     odd_down.bar_y = 900;
-    min_checked    = 7;
+    min_checked    = 28;
 
     start_video(up, coefs_for(up), null);
     settle();
@@ -1936,6 +1968,54 @@ module udc_tb;
     wait_commit_done();
     check_active_bank();
     wait_frames(2);
+
+    hscale_outputs_before_line_end(up.align_offset);
+  endtask
+
+  // Direct form whose last output position lies far before the end of its
+  // input line: 32 to 40 pixels at step 1.0 with h_init from -28 to -128, so
+  // every position is clamped near pixel 0. Each set runs for three frames,
+  // and every frame must equal the model.
+  task automatic hscale_outputs_before_line_end(int align);
+    udc_input_format short_lines;
+    udc_settings     s;
+    longint          starts [3];
+    short_lines   = input_format(32, 3, 0, 40, 4, 18, 18, 1, 1);
+    s             = base_settings();
+    s.in_width    = 32;
+    s.in_height   = 3;
+    s.crop_x      = 0;
+    s.crop_y      = 0;
+    s.crop_width  = 32;
+    s.crop_height = 3;
+    s.pic_x       = 0;
+    s.pic_y       = 0;
+    s.pic_width   = 40;
+    s.pic_height  = 3;
+    s.h_shrink    = 0;
+    s.h_step      = ONE;
+    s.v_shrink    = 0;
+    s.v_step      = ONE;
+    s.v_init      = 0;
+    set_raster(s, 40, 3, 40, 18, 3.0, align);
+    starts[0]     = -28 * ONE;
+    starts[1]     = -(77 * ONE + ONE / 4);
+    starts[2]     = -128 * ONE;
+
+    load_bank(coefs_for(s));
+    foreach (starts[n]) begin
+      s.h_init = starts[n];
+      wait_mid_frame(-1);
+      watch_next_commit($sformatf("commit of h_init %0.2f on 32-pixel lines", real'(starts[n]) / real'(ONE)));
+      commit_settings(s, n == 0, 0, 0);
+      if (n == 0) begin
+        change_input_format(short_lines);
+      end
+      wait_commit_done();
+      check_active_bank();
+      wait_frames(3);
+    end
+    wait_frames(1);
   endtask
 
   // Transposed taps taken from the cubic interpolator and scaled by the ratio.
@@ -2803,6 +2883,7 @@ module udc_tb;
       "reset_core":   watchdog_ns = 400000.0;
       "reset_mem":    watchdog_ns = 400000.0;
       "vscale":       watchdog_ns = 400000.0;
+      "hscale":       watchdog_ns = 350000.0;
       default:        watchdog_ns = 250000.0;
     endcase
 
