@@ -2035,9 +2035,100 @@ module udc_tb;
     return bank;
   endfunction
 
+  // Interlaced settings of unity ratio for fields of the given format, in a
+  // raster of the same period
+  function automatic udc_settings field_settings(udc_input_format fields, int h_total, int v_total,
+                                                 real lag, int align);
+    udc_input_format running;
+    udc_settings     s;
+    running = format;
+    format  = fields;
+    s       = base_settings();
+    set_raster(s, fields.width, 2 * fields.lines, h_total, v_total, lag, align);
+    format  = running;
+    return s;
+  endfunction
+
+  // Mid-frame point before a frame with an even queue number, so that input
+  // switched to fields there starts with a top field
+  task automatic wait_mid_frame_before_top();
+    wait_mid_frame(-1);
+    if ((frames_queued - source.pending.size()) % 2 != 0) begin
+      wait_frames(1);
+      wait_mid_frame(-1);
+    end
+  endtask
+
+  // Interlaced 64 x 5 fields in the progressive frame timing. ARREADY is held
+  // low for three line periods from a field start, so the deinterlacer waits
+  // on its field reads and the input FIFO overflows. From the next vin_sof
+  // every field must reach its DRAM buffer whole and the output must equal
+  // the model. The field after the cut one is deinterlaced against the cut
+  // field as it stands in DRAM.
+  task automatic vscale_field_overflow(int align);
+    udc_input_format fields;
+    udc_settings     s;
+    udc_frame        stored;
+    realtime         hold_start;
+    logic [31:0]     dropped;
+    int              cut;
+    int              buffer;
+    int              checked;
+    fields       = input_format(64, 5, 1, 40, 4, 30, 30, 3, 3);
+    s            = field_settings(fields, 40, 30, 3.0, align);
+    picture_kind = PICTURE_SCENE;
+
+    wait_mid_frame_before_top();
+    commit_settings(s, 0, 0, 0);
+    change_input_format(fields);
+    wait_commit_done();
+    wait_frames(3);
+    check_flags(5'h00, "interlaced fields running");
+
+    // ARREADY held from a field start
+    wait_frames(1);
+    cut         = source.frames_started - 1;
+    axi.hold_ar = 1;
+    hold_start  = $realtime;
+    $display("NOTE %0t: ARREADY held low from the start of input field %0d", $realtime, cut);
+    #(3.0 * line_ns());
+    axi.hold_ar = 0;
+    add_window("overflow", hold_start, $realtime);
+    wait_frames(1);
+    check_flag_bits(5'b00001, 5'b00001, "ARREADY held low for three line periods");
+    read_register(REG_DROPPED, dropped);
+    $display("NOTE DROPPED reads %0d after ARREADY was held low for three line periods", dropped[15:0]);
+    if (dropped[15:0] == 0) begin
+      fail("ARREADY held low for three line periods dropped no input word, so the overflow went unchecked");
+    end
+    clear_flags(5'b00011);
+
+    // Weave and motion history of the next two fields from DRAM
+    wait_mid_frame(-1);
+    buffer = inputs[cut].field_number % 3;
+    stored = read_field(buffer, inputs[cut].cfg);
+    if (inputs[cut + 1].expected != null) begin
+      fail("the field after the overflow was compared before its history was read");
+    end
+    inputs[cut + 1].previous = stored;
+    mirror[buffer]           = stored;
+    mirror_owner[buffer]     = -1;
+
+    checked = dram_fields_checked;
+    wait_frames(5);
+    wait_mid_frame(-1);
+    expect_register(REG_DROPPED, 32'h0000_FFFF, dropped, "no input word dropped after the overflow");
+    check_flag_bits(5'b00001, 5'b00000, "no input overflow after the next vin_sof");
+    if (dram_fields_checked - checked < 4) begin
+      fail($sformatf("%0d fields after the overflow checked in DRAM, expected 4", dram_fields_checked - checked));
+    end
+    wait_frames(2);
+  endtask
+
   // Vertical 2:1 and 3:2 shrink with a flat field, horizontal enlarge beside a
-  // vertical shrink, a raster change, 3:2 shrink with cubic taps, and unity
-  // frames switched straight to the 2:1 shrink and back
+  // vertical shrink, a raster change, 3:2 shrink with cubic taps, unity
+  // frames switched straight to the 2:1 shrink and back, then interlaced
+  // fields with an input overflow
   task automatic test_vscale();
     udc_settings half;
     udc_settings two_thirds;
@@ -2058,7 +2149,7 @@ module udc_tb;
     kind_of[4]  = PICTURE_FLAT;
     kind_of[10] = PICTURE_FLAT;
     kind_of[11] = PICTURE_FLAT;
-    min_checked = 25;
+    min_checked = 40;
 
     start_video(half, coefs_for(half), null);
     settle();
@@ -2102,6 +2193,8 @@ module udc_tb;
     wait_commit_done();
     check_active_bank();
     wait_frames(3);
+
+    vscale_field_overflow(align);
   endtask
 
   // A 3840-wide pass through the one-line delay, then 3840 to 2880 with a
@@ -2882,7 +2975,7 @@ module udc_tb;
       "wide":         watchdog_ns = 450000.0;
       "reset_core":   watchdog_ns = 400000.0;
       "reset_mem":    watchdog_ns = 400000.0;
-      "vscale":       watchdog_ns = 400000.0;
+      "vscale":       watchdog_ns = 500000.0;
       "hscale":       watchdog_ns = 350000.0;
       default:        watchdog_ns = 250000.0;
     endcase

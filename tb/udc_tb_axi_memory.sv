@@ -58,6 +58,7 @@ module udc_tb_axi_memory (
   int          latency_max;
   bit          interleave;
   bit          hold_aw;
+  bit          hold_ar;
   bit          quiet;
   bit          attributes_known;
   logic [3:0]  expect_cache;
@@ -115,6 +116,7 @@ module udc_tb_axi_memory (
     latency_max       = 240;
     interleave        = 0;
     hold_aw           = 0;
+    hold_ar           = 0;
     quiet             = 0;
     attributes_known  = 0;
     regions_known     = 0;
@@ -439,7 +441,7 @@ module udc_tb_axi_memory (
 
       awready <= chance(ready_percent) && !hold_aw;
       wready  <= chance(ready_percent) && write_data.size() < 64;
-      arready <= chance(ready_percent) && reads.size() < 16;
+      arready <= chance(ready_percent) && reads.size() < 16 && !hold_ar;
     end
   end
 
