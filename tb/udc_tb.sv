@@ -2059,6 +2059,18 @@ module udc_tb;
     end
   endtask
 
+  // Blanking of the current field, two lines after its last active line,
+  // when its field writes and reads are done
+  task automatic wait_field_blanking();
+    forever begin
+      @(posedge clk_vin);
+      if (source.current != null &&
+          source.frame_clock == (format.field_start[source.current.parity] + format.lines + 2) * format.line_total) begin
+        break;
+      end
+    end
+  endtask
+
   // Interlaced 64 x 5 fields in the progressive frame timing. ARREADY is held
   // low for three line periods from a field start, so the deinterlacer waits
   // on its field reads and the input FIFO overflows. From the next vin_sof
@@ -2197,8 +2209,48 @@ module udc_tb;
     vscale_field_overflow(align);
   endtask
 
-  // A 3840-wide pass through the one-line delay, then 3840 to 2880 with a
-  // vertical shrink, which is refused
+  // Interlaced fields of one input word per line, 3, 1 and 2 lines high, in
+  // 300-clock lines. The frame period and the place of vin_sof in it are
+  // kept, so the raster does not drift. Each set is committed while fields
+  // of other sizes run. The first field of each set must be framed with its
+  // own sizes and written to its own buffer. Its history is read from DRAM,
+  // since the earlier fields have other sizes.
+  task automatic wide_single_word_lines(int align);
+    int heights [3];
+    int checked;
+    heights[0]   = 3;
+    heights[1]   = 1;
+    heights[2]   = 2;
+    picture_kind = PICTURE_SCENE;
+    foreach (heights[n]) begin
+      udc_input_format fields;
+      udc_settings     s;
+      fields = input_format(4, heights[n], 1, 300, 270, 11, 11, 3, 3);
+      s      = field_settings(fields, 300, 11, 6.0, align);
+      if (n == 0) begin
+        wait_mid_frame_before_top();
+      end else begin
+        wait_field_blanking();
+      end
+      watch_next_commit($sformatf("commit of 4 x %0d fields", heights[n]));
+      commit_settings(s, 0, 0, 0);
+      restart_after  = $realtime;
+      resync_history = 1;
+      change_input_format(fields);
+      wait_commit_done();
+      checked = dram_fields_checked;
+      wait_frames(3);
+      wait_mid_frame(-1);
+      if (dram_fields_checked - checked < 2) begin
+        fail($sformatf("%0d fields of 4 x %0d checked in DRAM, expected 2", dram_fields_checked - checked,
+                       heights[n]));
+      end
+    end
+    wait_frames(1);
+  endtask
+
+  // A 3840-wide pass through the one-line delay, 3840 to 2880 with a
+  // vertical shrink, which is refused, then fields of one word per line
   task automatic test_wide();
     udc_settings pass;
     udc_settings refused;
@@ -2209,7 +2261,7 @@ module udc_tb;
     refused = pass.copy();
     set_horizontal(refused, 0, 3840, 480, 2880);
     refused.v_shrink = 1;
-    min_checked      = 3;
+    min_checked      = 18;
 
     start_video(pass, coefs_for(pass), null);
     begin
@@ -2229,6 +2281,8 @@ module udc_tb;
     wait_frames(2);
     expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0020, "picture_off applied");
     flags_expected = 5'b01000;
+
+    wide_single_word_lines(pass.align_offset);
   endtask
 
   // Refused settings, register map edges and ERROR responses
@@ -2972,7 +3026,7 @@ module udc_tb;
     $display("NOTE test=%s seed=%0d", test_name, seed);
     case (test_name)
       "workload":     watchdog_ns = 400000.0;
-      "wide":         watchdog_ns = 450000.0;
+      "wide":         watchdog_ns = 700000.0;
       "reset_core":   watchdog_ns = 400000.0;
       "reset_mem":    watchdog_ns = 400000.0;
       "vscale":       watchdog_ns = 500000.0;
