@@ -1892,8 +1892,40 @@ module udc_tb;
     expect_register(REG_DROPPED, 32'h0000_FFFF, 0, "no input word dropped");
   endtask
 
+  // The source reads its format in every clock, so a new format is put in
+  // between a frame start and that frame's first active line, where the old
+  // and the new timing are both blank. The frames already queued are made
+  // again in the new format. Returns at the first frame start in it.
+  task automatic change_input_format(udc_input_format next);
+    udc_sent_frame first;
+    int            queued;
+    int            started;
+    while (source.pending.size() == 0) begin
+      @(posedge clk_vin);
+    end
+    first = source.pending[0];
+    while (source.current != first) begin
+      @(posedge clk_vin);
+    end
+    started       = source.frames_started;
+    format        = next;
+    source.format = next;
+    queued        = frames_queued - source.pending.size() - 1;
+    first.parity  = next.interlaced ? queued % 2 : 0;
+    first.picture = make_picture(picture_kind, next, queued, first.parity, seed);
+    foreach (source.pending[k]) begin
+      udc_sent_frame frame;
+      frame         = source.pending[k];
+      frame.parity  = next.interlaced ? (queued + 1 + k) % 2 : 0;
+      frame.picture = make_picture(picture_kind, next, queued + 1 + k, frame.parity, seed);
+    end
+    while (source.frames_started == started) begin
+      @(posedge clk_vin);
+    end
+  endtask
+
   // Horizontal 2:1 up, 1.4 up, 2:1 down and 0.6875 down, one change per frame
-  // where the bank allows
+  // where the bank allows, then the direct form on short lines
   task automatic test_hscale();
     udc_settings up;
     udc_settings odd_up;
@@ -1911,7 +1943,7 @@ module udc_tb;
     odd_down = up.copy();
     set_horizontal(odd_down, 0, 64, 42, 44);
     odd_down.bar_y = 900;
-    min_checked    = 7;
+    min_checked    = 28;
 
     start_video(up, coefs_for(up), null);
     settle();
@@ -1936,6 +1968,54 @@ module udc_tb;
     wait_commit_done();
     check_active_bank();
     wait_frames(2);
+
+    hscale_outputs_before_line_end(up.align_offset);
+  endtask
+
+  // Direct form whose last output position lies far before the end of its
+  // input line: 32 to 40 pixels at step 1.0 with h_init from -28 to -128, so
+  // every position is clamped near pixel 0. Each set runs for three frames,
+  // and every frame must equal the model.
+  task automatic hscale_outputs_before_line_end(int align);
+    udc_input_format short_lines;
+    udc_settings     s;
+    longint          starts [3];
+    short_lines   = input_format(32, 3, 0, 40, 4, 18, 18, 1, 1);
+    s             = base_settings();
+    s.in_width    = 32;
+    s.in_height   = 3;
+    s.crop_x      = 0;
+    s.crop_y      = 0;
+    s.crop_width  = 32;
+    s.crop_height = 3;
+    s.pic_x       = 0;
+    s.pic_y       = 0;
+    s.pic_width   = 40;
+    s.pic_height  = 3;
+    s.h_shrink    = 0;
+    s.h_step      = ONE;
+    s.v_shrink    = 0;
+    s.v_step      = ONE;
+    s.v_init      = 0;
+    set_raster(s, 40, 3, 40, 18, 3.0, align);
+    starts[0]     = -28 * ONE;
+    starts[1]     = -(77 * ONE + ONE / 4);
+    starts[2]     = -128 * ONE;
+
+    load_bank(coefs_for(s));
+    foreach (starts[n]) begin
+      s.h_init = starts[n];
+      wait_mid_frame(-1);
+      watch_next_commit($sformatf("commit of h_init %0.2f on 32-pixel lines", real'(starts[n]) / real'(ONE)));
+      commit_settings(s, n == 0, 0, 0);
+      if (n == 0) begin
+        change_input_format(short_lines);
+      end
+      wait_commit_done();
+      check_active_bank();
+      wait_frames(3);
+    end
+    wait_frames(1);
   endtask
 
   // Transposed taps taken from the cubic interpolator and scaled by the ratio.
@@ -1955,9 +2035,112 @@ module udc_tb;
     return bank;
   endfunction
 
+  // Interlaced settings of unity ratio for fields of the given format, in a
+  // raster of the same period
+  function automatic udc_settings field_settings(udc_input_format fields, int h_total, int v_total,
+                                                 real lag, int align);
+    udc_input_format running;
+    udc_settings     s;
+    running = format;
+    format  = fields;
+    s       = base_settings();
+    set_raster(s, fields.width, 2 * fields.lines, h_total, v_total, lag, align);
+    format  = running;
+    return s;
+  endfunction
+
+  // Mid-frame point before a frame with an even queue number, so that input
+  // switched to fields there starts with a top field
+  task automatic wait_mid_frame_before_top();
+    wait_mid_frame(-1);
+    if ((frames_queued - source.pending.size()) % 2 != 0) begin
+      wait_frames(1);
+      wait_mid_frame(-1);
+    end
+  endtask
+
+  // Blanking of the current field, two lines after its last active line,
+  // when its field writes and reads are done
+  task automatic wait_field_blanking();
+    forever begin
+      @(posedge clk_vin);
+      if (source.current != null &&
+          source.frame_clock == (format.field_start[source.current.parity] + format.lines + 2) * format.line_total) begin
+        break;
+      end
+    end
+  endtask
+
+  // Interlaced 64 x 5 fields in the progressive frame timing. ARREADY is held
+  // low for three line periods from a field start, so the deinterlacer waits
+  // on its field reads and the input FIFO overflows. From the next vin_sof
+  // every field must reach its DRAM buffer whole and the output must equal
+  // the model. The field after the cut one is deinterlaced against the cut
+  // field as it stands in DRAM.
+  task automatic vscale_field_overflow(int align);
+    udc_input_format fields;
+    udc_settings     s;
+    udc_frame        stored;
+    realtime         hold_start;
+    logic [31:0]     dropped;
+    int              cut;
+    int              buffer;
+    int              checked;
+    fields       = input_format(64, 5, 1, 40, 4, 30, 30, 3, 3);
+    s            = field_settings(fields, 40, 30, 3.0, align);
+    picture_kind = PICTURE_SCENE;
+
+    wait_mid_frame_before_top();
+    commit_settings(s, 0, 0, 0);
+    change_input_format(fields);
+    wait_commit_done();
+    wait_frames(3);
+    check_flags(5'h00, "interlaced fields running");
+
+    // ARREADY held from a field start
+    wait_frames(1);
+    cut         = source.frames_started - 1;
+    axi.hold_ar = 1;
+    hold_start  = $realtime;
+    $display("NOTE %0t: ARREADY held low from the start of input field %0d", $realtime, cut);
+    #(3.0 * line_ns());
+    axi.hold_ar = 0;
+    add_window("overflow", hold_start, $realtime);
+    wait_frames(1);
+    check_flag_bits(5'b00001, 5'b00001, "ARREADY held low for three line periods");
+    read_register(REG_DROPPED, dropped);
+    $display("NOTE DROPPED reads %0d after ARREADY was held low for three line periods", dropped[15:0]);
+    if (dropped[15:0] == 0) begin
+      fail("ARREADY held low for three line periods dropped no input word, so the overflow went unchecked");
+    end
+    clear_flags(5'b00011);
+
+    // Weave and motion history of the next two fields from DRAM
+    wait_mid_frame(-1);
+    buffer = inputs[cut].field_number % 3;
+    stored = read_field(buffer, inputs[cut].cfg);
+    if (inputs[cut + 1].expected != null) begin
+      fail("the field after the overflow was compared before its history was read");
+    end
+    inputs[cut + 1].previous = stored;
+    mirror[buffer]           = stored;
+    mirror_owner[buffer]     = -1;
+
+    checked = dram_fields_checked;
+    wait_frames(5);
+    wait_mid_frame(-1);
+    expect_register(REG_DROPPED, 32'h0000_FFFF, dropped, "no input word dropped after the overflow");
+    check_flag_bits(5'b00001, 5'b00000, "no input overflow after the next vin_sof");
+    if (dram_fields_checked - checked < 4) begin
+      fail($sformatf("%0d fields after the overflow checked in DRAM, expected 4", dram_fields_checked - checked));
+    end
+    wait_frames(2);
+  endtask
+
   // Vertical 2:1 and 3:2 shrink with a flat field, horizontal enlarge beside a
-  // vertical shrink, a raster change, 3:2 shrink with cubic taps, and unity
-  // frames switched straight to the 2:1 shrink and back
+  // vertical shrink, a raster change, 3:2 shrink with cubic taps, unity
+  // frames switched straight to the 2:1 shrink and back, then interlaced
+  // fields with an input overflow
   task automatic test_vscale();
     udc_settings half;
     udc_settings two_thirds;
@@ -1978,7 +2161,7 @@ module udc_tb;
     kind_of[4]  = PICTURE_FLAT;
     kind_of[10] = PICTURE_FLAT;
     kind_of[11] = PICTURE_FLAT;
-    min_checked = 25;
+    min_checked = 40;
 
     start_video(half, coefs_for(half), null);
     settle();
@@ -2022,10 +2205,52 @@ module udc_tb;
     wait_commit_done();
     check_active_bank();
     wait_frames(3);
+
+    vscale_field_overflow(align);
   endtask
 
-  // A 3840-wide pass through the one-line delay, then 3840 to 2880 with a
-  // vertical shrink, which is refused
+  // Interlaced fields of one input word per line, 3, 1 and 2 lines high, in
+  // 300-clock lines. The frame period and the place of vin_sof in it are
+  // kept, so the raster does not drift. Each set is committed while fields
+  // of other sizes run. The first field of each set must be framed with its
+  // own sizes and written to its own buffer. Its history is read from DRAM,
+  // since the earlier fields have other sizes.
+  task automatic wide_single_word_lines(int align);
+    int heights [3];
+    int checked;
+    heights[0]   = 3;
+    heights[1]   = 1;
+    heights[2]   = 2;
+    picture_kind = PICTURE_SCENE;
+    foreach (heights[n]) begin
+      udc_input_format fields;
+      udc_settings     s;
+      fields = input_format(4, heights[n], 1, 300, 270, 11, 11, 3, 3);
+      s      = field_settings(fields, 300, 11, 6.0, align);
+      if (n == 0) begin
+        wait_mid_frame_before_top();
+      end else begin
+        wait_field_blanking();
+      end
+      watch_next_commit($sformatf("commit of 4 x %0d fields", heights[n]));
+      commit_settings(s, 0, 0, 0);
+      restart_after  = $realtime;
+      resync_history = 1;
+      change_input_format(fields);
+      wait_commit_done();
+      checked = dram_fields_checked;
+      wait_frames(3);
+      wait_mid_frame(-1);
+      if (dram_fields_checked - checked < 2) begin
+        fail($sformatf("%0d fields of 4 x %0d checked in DRAM, expected 2", dram_fields_checked - checked,
+                       heights[n]));
+      end
+    end
+    wait_frames(1);
+  endtask
+
+  // A 3840-wide pass through the one-line delay, 3840 to 2880 with a
+  // vertical shrink, which is refused, then fields of one word per line
   task automatic test_wide();
     udc_settings pass;
     udc_settings refused;
@@ -2036,7 +2261,7 @@ module udc_tb;
     refused = pass.copy();
     set_horizontal(refused, 0, 3840, 480, 2880);
     refused.v_shrink = 1;
-    min_checked      = 3;
+    min_checked      = 18;
 
     start_video(pass, coefs_for(pass), null);
     begin
@@ -2056,6 +2281,8 @@ module udc_tb;
     wait_frames(2);
     expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0020, "picture_off applied");
     flags_expected = 5'b01000;
+
+    wide_single_word_lines(pass.align_offset);
   endtask
 
   // Refused settings, register map edges and ERROR responses
@@ -2799,10 +3026,11 @@ module udc_tb;
     $display("NOTE test=%s seed=%0d", test_name, seed);
     case (test_name)
       "workload":     watchdog_ns = 400000.0;
-      "wide":         watchdog_ns = 450000.0;
+      "wide":         watchdog_ns = 700000.0;
       "reset_core":   watchdog_ns = 400000.0;
       "reset_mem":    watchdog_ns = 400000.0;
-      "vscale":       watchdog_ns = 400000.0;
+      "vscale":       watchdog_ns = 500000.0;
+      "hscale":       watchdog_ns = 350000.0;
       default:        watchdog_ns = 250000.0;
     endcase
 
