@@ -49,12 +49,14 @@ module udc_async_fifo #(
   logic rd_clear;
   logic rd_ignore;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   udc_reset_cross #(.DST_RESET_VALUE(1'b0)) u_wr_reset (
     .src_clk          (wr_clk),
     .src_rst_n        (wr_rst_n),
     .src_waiting      (wr_waiting),
     .src_taken        (wr_taken),
     .src_acknowledged (wr_acknowledged),
+    .src_request      (),
     .dst_clk          (rd_clk),
     .dst_rst_n        (rd_rst_n),
     .dst_in_reset     (wr_reset_at_rd)
@@ -66,10 +68,12 @@ module udc_async_fifo #(
     .src_waiting      (rd_waiting),
     .src_taken        (rd_taken),
     .src_acknowledged (rd_acknowledged),
+    .src_request      (),
     .dst_clk          (wr_clk),
     .dst_rst_n        (wr_rst_n),
     .dst_in_reset     (rd_reset_at_wr)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign wr_hold   = wr_waiting;
   assign wr_clear  = wr_taken || rd_reset_at_wr;

@@ -110,6 +110,7 @@ module udc_field_streams
     .src_waiting      (),
     .src_taken        (),
     .src_acknowledged (),
+    .src_request      (),
     .dst_clk          (clk_core),
     .dst_rst_n        (rst_core_n),
     .dst_in_reset     (mem_in_reset)
@@ -121,6 +122,7 @@ module udc_field_streams
     .src_waiting      (),
     .src_taken        (),
     .src_acknowledged (),
+    .src_request      (),
     .dst_clk          (clk_mem),
     .dst_rst_n        (rst_mem_n),
     .dst_in_reset     (core_in_reset)

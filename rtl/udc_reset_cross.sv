@@ -5,7 +5,9 @@
 // A reset may last two cycles of its own clock, which a slower destination
 // can miss between two of its edges. The source therefore holds a request
 // from its reset until the destination's synchronized copy comes back, and
-// raises a new request only once that copy has fallen again.
+// raises a new request only once that copy has fallen again. The request is
+// a register that holds until acknowledged, so a further two-flop synchronizer
+// on the destination clock also captures every one.
 module udc_reset_cross #(
   parameter bit DST_RESET_VALUE = 1'b1
 ) (
@@ -14,6 +16,7 @@ module udc_reset_cross #(
   output logic src_waiting,
   output logic src_taken,
   output logic src_acknowledged,
+  output logic src_request,
 
   input  logic dst_clk,
   input  logic dst_rst_n,
@@ -44,6 +47,7 @@ module udc_reset_cross #(
   assign src_waiting      = !src_rst_n || pending || (request && !acknowledge);
   assign src_taken        = request && acknowledge;
   assign src_acknowledged = acknowledge;
+  assign src_request      = request;
 
   // ---------------------------------------------------------------------------
   // Synchronizers

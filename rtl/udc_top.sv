@@ -268,6 +268,7 @@ module udc_top
     .src_waiting      (),
     .src_taken        (),
     .src_acknowledged (),
+    .src_request      (),
     .dst_clk          (vin_clk),
     .dst_rst_n        (vin_rst_n),
     .dst_in_reset     (core_in_reset_vin)
@@ -279,6 +280,7 @@ module udc_top
     .src_waiting      (),
     .src_taken        (),
     .src_acknowledged (),
+    .src_request      (),
     .dst_clk          (vout_clk),
     .dst_rst_n        (vout_rst_n),
     .dst_in_reset     (core_in_reset_vout)
@@ -294,6 +296,7 @@ module udc_top
     .src_waiting      (),
     .src_taken        (),
     .src_acknowledged (),
+    .src_request      (),
     .dst_clk          (core_clk),
     .dst_rst_n        (core_rst_n),
     .dst_in_reset     (vin_in_reset_core)
@@ -305,9 +308,64 @@ module udc_top
     .src_waiting      (),
     .src_taken        (),
     .src_acknowledged (),
+    .src_request      (),
     .dst_clk          (vout_clk),
     .dst_rst_n        (vout_rst_n),
     .dst_in_reset     (vin_in_reset_vout)
+  );
+
+  // Domain reset requests into fabric, synchronized again in the register file
+  logic core_reset_request;
+  logic mem_reset_request;
+  logic vin_reset_request;
+  logic vout_reset_request;
+
+  udc_reset_cross #(.DST_RESET_VALUE(1'b0)) u_core_reset_fabric (
+    .src_clk          (core_clk),
+    .src_rst_n        (core_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .src_request      (core_reset_request),
+    .dst_clk          (fabric_clk),
+    .dst_rst_n        (fabric_rst_n),
+    .dst_in_reset     ()
+  );
+
+  udc_reset_cross #(.DST_RESET_VALUE(1'b0)) u_mem_reset_fabric (
+    .src_clk          (mem_clk),
+    .src_rst_n        (mem_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .src_request      (mem_reset_request),
+    .dst_clk          (fabric_clk),
+    .dst_rst_n        (fabric_rst_n),
+    .dst_in_reset     ()
+  );
+
+  udc_reset_cross #(.DST_RESET_VALUE(1'b0)) u_vin_reset_fabric (
+    .src_clk          (vin_clk),
+    .src_rst_n        (vin_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .src_request      (vin_reset_request),
+    .dst_clk          (fabric_clk),
+    .dst_rst_n        (fabric_rst_n),
+    .dst_in_reset     ()
+  );
+
+  udc_reset_cross #(.DST_RESET_VALUE(1'b0)) u_vout_reset_fabric (
+    .src_clk          (vout_clk),
+    .src_rst_n        (vout_rst_n),
+    .src_waiting      (),
+    .src_taken        (),
+    .src_acknowledged (),
+    .src_request      (vout_reset_request),
+    .dst_clk          (fabric_clk),
+    .dst_rst_n        (fabric_rst_n),
+    .dst_in_reset     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -411,10 +469,10 @@ module udc_top
     .drift_toggle     (drift_toggle),
     .dropped_gray     (dropped_gray),
     .aligned          (raster_aligned),
-    .core_rst_n       (core_rst_n),
-    .mem_rst_n        (mem_rst_n),
-    .vin_rst_n        (vin_rst_n),
-    .vout_rst_n       (vout_rst_n)
+    .core_rst_n       (!core_reset_request),
+    .mem_rst_n        (!mem_reset_request),
+    .vin_rst_n        (!vin_reset_request),
+    .vout_rst_n       (!vout_reset_request)
   );
 
   // ---------------------------------------------------------------------------

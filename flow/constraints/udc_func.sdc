@@ -254,6 +254,13 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks mem_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks vout_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks vout_clk]
 
+# Acknowledge of the vin reset request, a two-flop synchronizer in vin whose
+# source holds its level until the acknowledge returns. Bounded by the fabric
+# period, the faster clock of the pair. The acknowledges into core, memory and
+# vout lie on the bounds above.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks vin_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks vin_clk]
+
 # Acknowledge and event toggles, reset status and the Gray count of dropped
 # words, into two-flop synchronizers in fabric. Bounded by one core period,
 # the faster clock of the pair.
