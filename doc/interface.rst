@@ -215,12 +215,17 @@ A 1080i input aligns two 1080p output frames, since its fields are 563 and 562
 lines long.
 
 A frame is shown when it starts while the raster is aligned and the core is out
-of reset. One output FIFO word is taken per cycle of active video. At each
-raster frame start, words are discarded until the head word carries ``sof``,
-which drops what is left of a late earlier frame. If the output FIFO is empty
-in active video of a shown frame, the bar-colour word is sent, FLAGS[1] is set,
-and the next late word is discarded for each bar word sent, so the rest of the
-picture keeps its place. FLAGS[1] is raised at most once per line. While the
+of reset, and only in the raster frame of the input frame that it was made
+from. One output FIFO word is taken per cycle of active video. At each raster
+frame start, words of earlier frames are discarded until the head word is the
+``sof`` word of this raster frame's frame. A later frame waits at the head for
+its own raster frame, and a raster frame whose frame is missing carries the
+bar colour. While the raster is not aligned or video out is disabled, frames
+that can no longer be shown are discarded as they arrive, so the core is never
+held back. If the output FIFO is empty in active video of a shown frame, the
+bar-colour word is sent, FLAGS[1] is set, and the next late word is discarded
+for each bar word sent, so the rest of the picture keeps its place. FLAGS[1] is
+raised at most once per line. While the
 core is in reset, active video carries the bar colour and FLAGS[1] is not set.
 While video out is in reset, every video output is 0.
 

@@ -510,7 +510,7 @@ crossing with ``set_max_delay -ignore_clock_latency`` and
 Crossing                     Structure
 ===========================  ===================================================================
 vin to core                  input FIFO, 16 words of 84 bits
-core to vout                 output FIFO, 32 words of 84 bits
+core to vout                 output FIFO, 32 words of 86 bits, push frame number in Gray code
 core and mem                 three 8-word FIFOs of 64 bits beside the ring buffers, and four-phase field commands
 fabric to core, vout, mem    committed settings, quasi-static, with a four-phase request and acknowledge
 fabric to core               coefficient write, quasi-static word with a four-phase request and acknowledge
@@ -577,13 +577,16 @@ domain loads its copy at the start of the raster frame that the tagged input
 frame aligns, the cycle in which both raster counters are 0, or at once while
 its current copy is disabled. Vout therefore loads before the first word of
 that frame arrives, and the raster totals, the active window and the bar colour
-of the whole raster frame come from the new set. Vout finds that raster frame
-as the first one to start after the push side's taken level has crossed into
-vout through a two-flop synchronizer. A push side that takes the set after that
-raster frame has started, as it can when the input FIFO holds a backlog at the
-frame start, makes vout load it when the frame's first word reaches the head of
-the output FIFO instead. The memory domain loads its copy on arrival. COMMIT reads as pending until all destinations have loaded. A
-SWAP commit moves the push side and the pull side to the other coefficient bank
+of the whole raster frame come from the new set. The push side numbers its
+frames modulo 4 and tags the sof word of each output frame with the number of
+its input frame. That number crosses into vout in Gray code, delayed so that
+an input frame start reaches vout before the number of the frame that it
+starts. Each raster frame expects the number seen at its start. The push
+side's taken level moves in the same core cycle as the number, so vout learns
+the number of the frame that took the set and loads at the start of the raster
+frame that expects it, or at once if that raster frame has already begun.
+The memory domain loads its copy on arrival. COMMIT reads as pending until all
+destinations have loaded. A SWAP commit moves the push side and the pull side to the other coefficient bank
 at the same two points.
 
 The core and vout never run different settings on one frame. The first output

@@ -11,6 +11,9 @@ module udc_aspect
   input  logic       push_frame,
   output logic       pull_load,
   output logic       pull_start,
+  output logic [1:0] push_gray,
+  output logic [1:0] pull_tag,
+  input  logic       sof_written,
 
   input  logic       pic_valid,
   output logic       pic_ready,
@@ -32,8 +35,11 @@ module udc_aspect
   logic       setup;
   logic       running;
   logic       frame_end;
+  logic       sof_pending;
 
-  assign frame_begin = !pull_load && !setup && !running && (frames_waiting != 2'd0);
+  // A frame of one or two words can end before its sof word has entered the
+  // output FIFO, so the next frame waits for that word to keep pull_tag valid.
+  assign frame_begin = !pull_load && !setup && !running && !sof_pending && (frames_waiting != 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,6 +48,32 @@ module udc_aspect
       frames_waiting <= frames_waiting + 2'd1;
     end else if (frame_begin && !push_frame) begin
       frames_waiting <= frames_waiting - 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame numbers
+  // ---------------------------------------------------------------------------
+
+  // Push frames are numbered modulo 4. The Gray copy crosses into vout and
+  // changes in the same cycle as the core's taken level. Each output frame is
+  // tagged with the number of its input frame, the oldest one waiting.
+  logic [1:0] push_count;
+  logic [1:0] push_next;
+
+  assign push_next = push_count + 2'(push_frame);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_count <= '0;
+      push_gray  <= '0;
+      pull_tag   <= '0;
+    end else begin
+      push_count <= push_next;
+      push_gray  <= push_next ^ (push_next >> 1);
+      if (frame_begin) begin
+        pull_tag <= push_count - frames_waiting + 2'd1;
+      end
     end
   end
 
@@ -221,6 +253,17 @@ module udc_aspect
   end
 
   udc_pixel_t spare_pixel;
+
+  // sof pixel out, sof word not yet in the output FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sof_pending <= 1'b0;
+    end else if (emit && placed.sof) begin
+      sof_pending <= 1'b1;
+    end else if (sof_written) begin
+      sof_pending <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -17,8 +17,6 @@ module udc_cfg_sync
   input  udc_cfg_t committed,
   input  logic     push_load,
   input  logic     pull_load,
-  input  logic     frame_start,
-  input  logic     core_taken,
   output udc_cfg_t cfg_push,
   output udc_cfg_t cfg_pull,
   output logic     push_switch,
@@ -170,25 +168,14 @@ module udc_cfg_sync
 
   end else begin : g_single
 
-    // The vout copy is loaded at the raster frame start once the core's push
-    // side has taken the set, which is the start of the raster frame that the
-    // tagged input frame aligns. The first word of the frame still loads it if
-    // the core took the set too late for that. The copy takes a set at once
-    // while disabled or after its own reset. The mem copy always takes it at
-    // once.
+    // The vout copy is loaded at the load point that udc_vout gives, the start
+    // of the raster frame that the tagged input frame aligns. The copy takes a
+    // set at once while disabled or after its own reset. The mem copy always
+    // takes it at once.
     logic load_point;
 
     if (MODE == "vout") begin : g_vout
-      logic core_taken_seen;
-
-      udc_sync u_taken_sync (
-        .clk   (clk),
-        .rst_n (1'b1),
-        .d     (core_taken),
-        .q     (core_taken_seen)
-      );
-
-      assign load_point = push_load || (frame_start && core_taken_seen) || !cfg_push.enable || reload;
+      assign load_point = push_load || !cfg_push.enable || reload;
     end else begin : g_mem
       assign load_point = 1'b1;
     end

@@ -413,7 +413,7 @@ module udc_top
   logic     push_switch;
   logic     pull_switch;
   logic     vout_load;
-  logic     vout_frame_start;
+  logic     vout_loaded;
 
   udc_cfg_sync #(.MODE("core")) u_cfg_core (
     .clk         (core_clk),
@@ -423,8 +423,6 @@ module udc_top
     .committed   (committed),
     .push_load   (push_frame),
     .pull_load   (pull_load),
-    .frame_start (1'b0),
-    .core_taken  (1'b0),
     .cfg_push    (cfg_push),
     .cfg_pull    (cfg_pull),
     .push_switch (push_switch),
@@ -442,11 +440,9 @@ module udc_top
     .committed   (committed),
     .push_load   (vout_load),
     .pull_load   (1'b0),
-    .frame_start (vout_frame_start),
-    .core_taken  (core_taken),
     .cfg_push    (cfg_vout),
     .cfg_pull    (),
-    .push_switch (),
+    .push_switch (vout_loaded),
     .pull_switch (),
     .taken       (),
     .ack_toggle  (vout_ack_toggle)
@@ -460,8 +456,6 @@ module udc_top
     .committed   (committed),
     .push_load   (1'b0),
     .pull_load   (1'b0),
-    .frame_start (1'b0),
-    .core_taken  (1'b0),
     .cfg_push    (cfg_mem),
     .cfg_pull    (),
     .push_switch (),
@@ -817,20 +811,26 @@ module udc_top
   logic       bar_valid;
   logic       bar_ready;
   udc_pixel_t bar_pixel;
+  logic [1:0] push_gray;
+  logic [1:0] pull_tag;
+  logic       out_sof_written;
 
   udc_aspect u_aspect (
-    .clk        (core_clk),
-    .rst_n      (core_rst_output_n),
-    .cfg        (cfg_pull),
-    .push_frame (push_frame),
-    .pull_load  (pull_load),
-    .pull_start (pull_start),
-    .pic_valid  (pic_valid),
-    .pic_ready  (pic_ready),
-    .pic_pixel  (pic_pixel),
-    .out_valid  (bar_valid),
-    .out_ready  (bar_ready),
-    .out_pixel  (bar_pixel)
+    .clk         (core_clk),
+    .rst_n       (core_rst_output_n),
+    .cfg         (cfg_pull),
+    .push_frame  (push_frame),
+    .pull_load   (pull_load),
+    .pull_start  (pull_start),
+    .push_gray   (push_gray),
+    .pull_tag    (pull_tag),
+    .sof_written (out_sof_written),
+    .pic_valid   (pic_valid),
+    .pic_ready   (pic_ready),
+    .pic_pixel   (pic_pixel),
+    .out_valid   (bar_valid),
+    .out_ready   (bar_ready),
+    .out_pixel   (bar_pixel)
   );
 
   logic pull_field;
@@ -848,7 +848,7 @@ module udc_top
   logic [83:0] out_fifo_wdata;
   logic        out_fifo_full;
   logic        out_fifo_rd;
-  logic [83:0] out_fifo_rdata;
+  logic [85:0] out_fifo_rdata;
   logic        out_fifo_empty;
 
   udc_pixel_pack u_pack (
@@ -864,11 +864,14 @@ module udc_top
     .fifo_wr   (out_fifo_wr)
   );
 
-  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(5)) u_out_fifo (
+  // Output FIFO words carry the frame tag above the packed word
+  assign out_sof_written = out_fifo_wr && !out_fifo_full && out_fifo_wdata[81];
+
+  udc_async_fifo #(.WIDTH(86), .DEPTH_LOG2(5)) u_out_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_output_n),
     .wr_en    (out_fifo_wr),
-    .wr_data  (out_fifo_wdata),
+    .wr_data  ({pull_tag, out_fifo_wdata}),
     .wr_full  (out_fifo_full),
     .rd_clk   (vout_clk),
     .rd_rst_n (vout_rst_n),
@@ -885,13 +888,15 @@ module udc_top
     .clk              (vout_clk),
     .rst_n            (vout_rst_n),
     .cfg              (cfg_vout),
+    .loaded           (vout_loaded),
     .load             (vout_load),
-    .frame_start      (vout_frame_start),
     .fifo_data        (out_fifo_rdata),
     .fifo_empty       (out_fifo_empty),
     .fifo_rd          (out_fifo_rd),
     .frame_toggle     (input_frame_toggle),
     .frame_field      (input_frame_field),
+    .push_gray        (push_gray),
+    .core_taken       (core_taken),
     .vin_in_reset     (vin_in_reset_vout),
     .core_in_reset    (core_in_reset_vout),
     .vout_data        (vout_data),

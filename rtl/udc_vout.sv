@@ -8,15 +8,17 @@ module udc_vout
   input  logic        clk,
   input  logic        rst_n,
   input  udc_cfg_t    cfg,
+  input  logic        loaded,
   output logic        load,
-  output logic        frame_start,
 
-  input  logic [83:0] fifo_data,
+  input  logic [85:0] fifo_data,
   input  logic        fifo_empty,
   output logic        fifo_rd,
 
   input  logic        frame_toggle,
   input  logic        frame_field,
+  input  logic [1:0]  push_gray,
+  input  logic        core_taken,
   input  logic        vin_in_reset,
   input  logic        core_in_reset,
 
@@ -41,6 +43,7 @@ module udc_vout
   logic        line_end;
   logic        last_line;
   logic        frame_end;
+  logic        frame_start;
 
   assign line_end  = (h_count >= cfg.raster_h_total - 12'd1);
   assign last_line = (v_count >= cfg.raster_v_total - 12'd1);
@@ -80,29 +83,79 @@ module udc_vout
   assign first_line = (v_count == cfg.raster_v_start);
 
   // ---------------------------------------------------------------------------
+  // Push frame numbers
+  // ---------------------------------------------------------------------------
+
+  // The push side's frame number crosses as a Gray code and is then delayed,
+  // so that an input frame start is always seen here before the number of
+  // the frame that it starts.
+  localparam int PUSH_DELAY = 5;
+
+  logic [1:0] push_seen_gray;
+  logic [1:0] push_delay [PUSH_DELAY];
+  logic [1:0] push_now;
+  logic [1:0] push_seen;
+
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_push_sync
+    udc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_push_sync (
+      .clk   (clk),
+      .rst_n (1'b1),
+      .d     (push_gray[bit_index]),
+      .q     (push_seen_gray[bit_index])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    push_delay[0] <= push_seen_gray;
+    for (int stage = 1; stage < PUSH_DELAY; stage++) begin
+      push_delay[stage] <= push_delay[stage - 1];
+    end
+  end
+
+  assign push_now  = {push_seen_gray[1], ^push_seen_gray};
+  assign push_seen = {push_delay[PUSH_DELAY - 1][1], ^push_delay[PUSH_DELAY - 1]};
+
+  // ---------------------------------------------------------------------------
   // Frame words
   // ---------------------------------------------------------------------------
 
-  // A frame is shown only if it starts while the raster is aligned and the
-  // core is out of reset. Outside a shown frame the FIFO is read up to the next
-  // sof word, which then waits at the head for the next raster frame.
+  // Each raster frame expects the frame of the last push frame number seen at
+  // its start. Its sof word is shown, and older frames are read and dropped.
+  // A newer sof word waits at the head for the next raster frame. Outside a
+  // shown frame the same test runs against the current push frame number,
+  // and a matching frame is kept only while it can still be shown, so the
+  // pull side never trails the push side by more than the raster does.
   logic        in_frame;
   logic        seeking;
+  logic [1:0]  expected;
   logic [21:0] late_words;
   logic        head_present;
   logic        head_sof;
+  logic [1:0]  distance;
+  logic        head_match;
+  logic        head_newer;
+  logic        keep_unshown;
+  logic        head_kept;
   logic        head_ours;
   logic        seek_drop;
   logic        found;
   logic        late_drop;
   logic        use_word;
   logic        missing;
+  logic        armed;
+  logic        counting;
+  logic        count_restarts;
 
   assign head_present = !fifo_empty;
   assign head_sof     = fifo_data[81];
-  assign head_ours    = head_present && (seeking ? head_sof : !head_sof);
-  assign seek_drop    = seeking && head_present && !head_sof;
-  assign found        = in_frame && seeking && head_present && head_sof;
+  assign distance     = fifo_data[85:84] - (in_frame ? expected : push_seen);
+  assign head_match   = (distance == 2'd0);
+  assign head_newer   = (distance == 2'd1);
+  assign keep_unshown = aligned || (armed && counting && count_restarts);
+  assign head_kept    = head_sof && (head_newer || (head_match && (in_frame || keep_unshown)));
+  assign head_ours    = head_present && (seeking ? (head_sof && head_match) : !head_sof);
+  assign seek_drop    = seeking && head_present && !head_kept;
+  assign found        = in_frame && seeking && head_present && head_sof && head_match;
   assign late_drop    = in_frame && head_ours && (late_words != '0);
   assign use_word     = in_frame && active && head_ours && (late_words == '0);
   assign missing      = in_frame && active && !use_word;
@@ -118,11 +171,13 @@ module udc_vout
       in_frame   <= 1'b0;
       seeking    <= 1'b1;
       announced  <= 1'b0;
+      expected   <= '0;
       late_words <= '0;
-    end else if (restart || frame_end) begin
+    end else if (frame_start) begin
       in_frame   <= (aligned || restart) && !core_in_reset;
       seeking    <= 1'b1;
       announced  <= 1'b0;
+      expected   <= push_seen;
       late_words <= '0;
     end else begin
       if (core_in_reset) begin
@@ -142,12 +197,50 @@ module udc_vout
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load            <= 1'b0;
       frame_field_bit <= 1'b0;
+    end else if (found && !announced) begin
+      frame_field_bit <= fifo_data[82];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Settings load point
+  // ---------------------------------------------------------------------------
+
+  // The core's taken level rises in the cycle in which the push frame number
+  // moves to the frame that takes the set, so two cycles after it is seen the
+  // undelayed number names that frame. The set is loaded at the start of the
+  // raster frame that expects it, or at once if that frame has already begun.
+  logic       taken_seen;
+  logic [2:0] taken_age;
+  logic       switch_known;
+  logic [1:0] switch_frame;
+  logic [1:0] switch_next;
+  logic [1:0] switch_now;
+
+  udc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_taken_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_taken),
+    .q     (taken_seen)
+  );
+
+  assign switch_next = push_seen - switch_frame;
+  assign switch_now  = expected - switch_frame;
+  assign load        = switch_known && ((frame_start && !switch_next[1]) || !switch_now[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_age    <= '0;
+      switch_known <= 1'b0;
+      switch_frame <= '0;
     end else begin
-      load <= found && !announced && fifo_data[83];
-      if (found && !announced) begin
-        frame_field_bit <= fifo_data[82];
+      taken_age <= {taken_age[1:0], taken_seen} & {3{taken_seen}};
+      if (!taken_seen || load) begin
+        switch_known <= 1'b0;
+      end else if (taken_age == 3'b011) begin
+        switch_known <= 1'b1;
+        switch_frame <= push_now;
       end
     end
   end
@@ -184,7 +277,8 @@ module udc_vout
   // ---------------------------------------------------------------------------
 
   // One event per line at most, so consecutive toggles stay far apart for the
-  // fabric synchronizer.
+  // fabric synchronizer. A raster frame whose frame has not arrived shows
+  // bars without an event.
   logic underflow_in_line;
 
   always_ff @(posedge clk) begin
@@ -193,7 +287,7 @@ module udc_vout
       underflow_toggle  <= 1'b0;
     end else if (line_end) begin
       underflow_in_line <= 1'b0;
-    end else if (missing && !underflow_in_line) begin
+    end else if (missing && announced && !underflow_in_line) begin
       underflow_in_line <= 1'b1;
       underflow_toggle  <= !underflow_toggle;
     end
@@ -239,7 +333,7 @@ module udc_vout
   // ---------------------------------------------------------------------------
 
   // A REALIGN commit is seen either as a rising realign bit or, when two such
-  // commits follow each other, as a load with the bit still set.
+  // commits follow each other, as a load of the copy with the bit still set.
   logic       enable_last;
   logic       realign_last;
   logic [1:0] load_delay;
@@ -253,7 +347,7 @@ module udc_vout
     end else begin
       enable_last  <= cfg.enable;
       realign_last <= cfg.realign;
-      load_delay   <= {load_delay[0], load};
+      load_delay   <= {load_delay[0], loaded};
     end
   end
 
@@ -269,9 +363,6 @@ module udc_vout
   // an input frame start, so the raster must sit at a frame start when it
   // ends. align_offset/4 must stay below one input frame period, since a new
   // input frame start restarts the countdown.
-  logic        armed;
-  logic        counting;
-  logic        count_restarts;
   logic [21:0] countdown;
   logic        check;
   logic [11:0] half_line;

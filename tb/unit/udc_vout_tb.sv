@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// udc_vout_tb.sv : raster, underflow, alignment and reset check of vout
+// udc_vout_tb.sv : raster, frame matching, alignment and reset of vout
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -54,13 +54,15 @@ module udc_vout_tb;
   udc_cfg_t    cfg;
   logic        load;
   logic        fifo_wr = 1'b0;
-  logic [83:0] fifo_wdata;
+  logic [85:0] fifo_wdata;
   logic        fifo_full;
-  logic [83:0] fifo_data;
+  logic [85:0] fifo_data;
   logic        fifo_empty;
   logic        fifo_rd;
   logic        frame_toggle = 1'b0;
   logic        frame_field  = 1'b0;
+  logic [1:0]  push_gray    = '0;
+  logic        core_taken   = 1'b0;
   logic        vin_in_reset = 1'b0;
   logic        core_in_reset;
   logic [79:0] vout_data;
@@ -72,7 +74,7 @@ module udc_vout_tb;
   logic        drift_toggle;
   logic        aligned;
 
-  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(5)) u_fifo (
+  udc_async_fifo #(.WIDTH(86), .DEPTH_LOG2(5)) u_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (core_rst_n),
     .wr_en    (fifo_wr),
@@ -96,13 +98,15 @@ module udc_vout_tb;
     .clk              (clk_vout),
     .rst_n            (vout_rst_n),
     .cfg              (cfg),
+    .loaded           (1'b0),
     .load             (load),
-    .frame_start      (),
     .fifo_data        (fifo_data),
     .fifo_empty       (fifo_empty),
     .fifo_rd          (fifo_rd),
     .frame_toggle     (frame_toggle),
     .frame_field      (frame_field),
+    .push_gray        (push_gray),
+    .core_taken       (core_taken),
     .vin_in_reset     (vin_in_reset),
     .core_in_reset    (core_in_reset),
     .vout_data        (vout_data),
@@ -143,19 +147,33 @@ module udc_vout_tb;
   // ---------------------------------------------------------------------------
 
   // Word (frame, line, word) carries its own position, so any word shown at
-  // the wrong raster position is seen at the pins.
+  // the wrong raster position is seen at the pins. Frame n is made from input
+  // frame start n and starts only after the push side has counted it, as the
+  // core's pull side does. Its sof word carries the push count as its tag.
   int   core_frame     = 0;
   int   pause_at       = -1;
   int   pause_words    = 0;
   int   extra_words    = 0;
   int   switch_frame   = -1;
+  int   empty_frames   = 0;
   logic core_stopped   = 1'b0;
+  int   push_count     = 0;
+  int   taken_frame    = -1;
+  int   push_queue[$];
+  int   tag_queue[$];
+  real  wait_ns        = 0.0;
+  real  longest_wait   = 0.0;
 
   function automatic logic [79:0] frame_word(input int frame, input int line, input int word);
     return {16'hD00D, 16'(frame), 12'(line), 12'(word), 24'h5A5A5A};
   endfunction
 
-  task automatic core_put(input logic [83:0] word);
+  realtime put_begun = 0.0;
+
+  task automatic core_put(input logic [85:0] word);
+    realtime begun;
+    begun      = $realtime;
+    put_begun  = begun;
     fifo_wdata = word;
     fifo_wr    = 1'b1;
     do begin
@@ -163,11 +181,28 @@ module udc_vout_tb;
     end while (fifo_full || !core_rst_n);
     #(0.05);
     fifo_wr = 1'b0;
+    wait_ns = $realtime - begun;
+    if (core_rst_n && wait_ns > longest_wait) begin
+      longest_wait = wait_ns;
+    end
   endtask
 
   initial begin
+    int tag;
     @(posedge core_rst_n);
     forever begin
+      wait (push_queue.size() != 0 || core_stopped);
+      if (core_stopped) begin
+        wait (core_rst_n);
+        core_stopped = 1'b0;
+        continue;
+      end
+      core_frame = push_queue.pop_front();
+      tag        = tag_queue.pop_front();
+      if (empty_frames != 0) begin
+        empty_frames--;
+        continue;
+      end
       for (int index = 0; index < WORDS + extra_words; index++) begin
         int line;
         int word;
@@ -178,19 +213,37 @@ module udc_vout_tb;
           #(0.05);
           pause_at = -1;
         end
-        core_put({core_frame == switch_frame && index == 0, 1'(core_frame % 2), index == 0, word == 0,
+        core_put({2'(tag), core_frame == switch_frame && index == 0, 1'(core_frame % 2), index == 0, word == 0,
                   frame_word(core_frame, line, word)});
         if (core_stopped) begin
           break;
         end
       end
       extra_words = 0;
-      if (core_stopped) begin
-        wait (core_rst_n);
-        core_stopped = 1'b0;
-      end
-      core_frame++;
     end
+  end
+
+  // Push side: the input frame start reaches the core a few nanoseconds
+  // after the vin edge, and a core reset restarts the count at 0.
+  task automatic push_frame(input int frame);
+    #(20.0);
+    if (core_rst_n) begin
+      push_count++;
+      push_gray = 2'(push_count) ^ (2'(push_count) >> 1);
+      push_queue.push_back(frame);
+      if (frame == taken_frame) begin
+        core_taken = 1'b1;
+      end
+      tag_queue.push_back(push_count % 4);
+    end
+  endtask
+
+  always @(negedge core_rst_n) begin
+    #(1.0);
+    push_count = 0;
+    push_gray  = '0;
+    push_queue.delete();
+    tag_queue.delete();
   end
 
   // ---------------------------------------------------------------------------
@@ -200,6 +253,7 @@ module udc_vout_tb;
   int  event_shift = 0;
   logic events_on  = 1'b0;
   int  events      = 0;
+  int  skip_events = 0;
 
   initial begin
     wait (events_on);
@@ -208,8 +262,15 @@ module udc_vout_tb;
       repeat (event_shift) @(posedge clk_vout);
       event_shift = 0;
       #(1.3);
-      frame_toggle = !frame_toggle;
-      events++;
+      if (skip_events != 0) begin
+        skip_events--;
+      end else begin
+        frame_toggle = !frame_toggle;
+        events++;
+        fork
+          push_frame(events);
+        join_none
+      end
     end
   end
 
@@ -244,16 +305,36 @@ module udc_vout_tb;
   int   last_frame;
   int   last_mixed;
   int   last_line_errors;
+  localparam int EVENT_LEAD = 12;
+
+  int   raster_event = -1;
+  int   frame_event  = -1;
+  int   event_history [EVENT_LEAD];
+  int   last_event;
   logic last_field;
   logic frame_field_pin;
 
   logic reset_held = 1'b0;
+  int   load_event = -1;
+  logic load_at_start;
 
   always @(posedge clk_vout) begin
     clocks++;
     frame_clocks++;
+    // A raster frame belongs to the last input frame that started at least
+    // EVENT_LEAD clocks before it, the time that a frame start and its push
+    // count take to reach vout.
+    for (int index = EVENT_LEAD - 1; index > 0; index--) begin
+      event_history[index] = event_history[index - 1];
+    end
+    event_history[0] = events;
+    if (u_dut.frame_start) begin
+      frame_event = event_history[EVENT_LEAD-1];
+    end
     if (load) begin
       loads++;
+      load_event    = events;
+      load_at_start = u_dut.frame_start;
     end
     if (!vout_rst_n) begin
       if (reset_held && (vout_data !== '0 || vout_valid !== 1'b0 || vout_sol !== 1'b0 || vout_sof !== 1'b0 || vout_field !== 1'b0)) begin
@@ -277,6 +358,8 @@ module udc_vout_tb;
         last_line_errors = line_errors;
         last_field       = frame_field_pin;
         last_line_bars   = line_bars;
+        last_event       = raster_event;
+        raster_event     = frame_event;
         frames_seen++;
         frame_clocks = 0;
         lines        = 0;
@@ -357,6 +440,9 @@ module udc_vout_tb;
     end
     if (last_field !== 1'(last_frame % 2)) begin
       fail($sformatf("%s: field %b on frame %0d", phase, last_field, last_frame));
+    end
+    if (last_frame != last_event) begin
+      fail($sformatf("%s: frame %0d shown in the raster frame of input frame %0d", phase, last_frame, last_event));
     end
   endtask
 
@@ -460,13 +546,55 @@ module udc_vout_tb;
     wait_frames(4);
     expect_clean("after extra words");
 
-    // cfg_switch on one frame gives one load
+    // load point: the switch flag of an earlier set's frame loads nothing,
+    // and a set that the push side takes at frame n loads at the start of
+    // raster frame n
     loads_before = loads;
-    switch_frame = core_frame + 2;
-    wait_frames(5);
-    if (loads != loads_before + 1) begin
-      fail($sformatf("load pulses: %0d", loads - loads_before));
+    switch_frame = events + 1;
+    taken_frame  = events + 2;
+    wait (load_event == taken_frame || events == taken_frame + 3);
+    repeat (30) @(posedge clk_vout);
+    core_taken = 1'b0;
+    wait_frames(2);
+    if (loads != loads_before + 1 || load_event != taken_frame || !load_at_start) begin
+      fail($sformatf("load point: %0d loads, last in input frame %0d (frame start %b), set taken at frame %0d",
+                     loads - loads_before, load_event, load_at_start, taken_frame));
     end
+    expect_clean("after load point");
+
+    // first enable just after an input frame start has reached vout: the
+    // raster aligns to the next input frame and shows that frame
+    cfg.enable = 1'b0;
+    wait_frames(2);
+    longest_wait = 0.0;
+    wait_frames(2);
+    if (fifo_wr && $realtime - put_begun > longest_wait) begin
+      longest_wait = $realtime - put_begun;
+    end
+    $display("disabled: the source waited at most %0.1f ns for the output FIFO", longest_wait);
+    if (longest_wait > H_TOTAL * vout_period) begin
+      fail($sformatf("disabled: the source waited %0.1f ns for the output FIFO", longest_wait));
+    end
+    @(posedge u_dut.input_start);
+    @(posedge clk_vout);
+    #(1.0);
+    cfg.enable = 1'b1;
+    wait (aligned);
+    wait_frames(2);
+    expect_clean("first aligned frame after enable");
+    wait_frames(1);
+    expect_clean("after enable");
+
+    // input frames missing: the raster frames without input show bars and
+    // the next input frame is shown in its own raster frame
+    skip_events = 1;
+    wait_frames(4);
+    expect_clean("after a missing input frame");
+
+    // input frames that make no output frame
+    empty_frames = 2;
+    wait_frames(5);
+    expect_clean("after input frames without output");
 
     // drift: a one-clock jitter is tolerated, a shift by a line is not
     drift_before = drift_events;
