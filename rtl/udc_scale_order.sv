@@ -227,11 +227,16 @@ module udc_scale_order
 
   logic push_claim;
   logic pull_claim;
+  logic pull_line_end;
   logic pull_last_line;
 
+  // The pull side's lines are counted as they enter the scaler, since the
+  // direct form can end its output line before its input line and then takes
+  // the rest of the input line without output.
   assign push_claim     = crop_take && push_start && push_h_shrink;
   assign pull_claim     = vs_out_take && pull_start && !pull_h_shrink;
-  assign pull_last_line = (hs_side == PULL) && hs_leave_end && pull_lines_one;
+  assign pull_line_end  = vs_out_take && pull_via_hs && vs_out_pixel.eol;
+  assign pull_last_line = pull_line_end && pull_lines_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -269,7 +274,7 @@ module udc_scale_order
       pull_lines_left  <= '0;
       pull_lines_fewer <= '0;
       pull_lines_one   <= 1'b0;
-    end else if ((hs_side == PULL) && hs_leave_end && pull_lines_left != '0) begin
+    end else if (pull_line_end && pull_lines_left != '0) begin
       pull_lines_left  <= pull_lines_fewer;
       pull_lines_fewer <= pull_lines_fewer - 12'd1;
       pull_lines_one   <= pull_lines_fewer == 12'd1;

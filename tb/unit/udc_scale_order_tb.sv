@@ -33,6 +33,16 @@ module udc_scale_order_tb;
     return {2'b00, 8'(frame), 10'(index)};
   endfunction
 
+  // Enlarging frames whose scaled lines end SHORT pixels in, before their
+  // input lines end, as the direct form does with a far left start
+  localparam int SHORT = 5;
+
+  logic short_of [FRAMES] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+
+  function automatic bit reaches_picture(input int frame, input int index);
+    return !short_of[frame] || (index % WIDTH < SHORT);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
@@ -124,12 +134,16 @@ module udc_scale_order_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Horizontal scaler stand-in: a short queue that counts the pass
+  // Horizontal scaler stand-in: a short queue that counts the pass. In a
+  // short frame the line ends at output SHORT - 1 and the rest of the input
+  // line is taken and dropped.
   // ---------------------------------------------------------------------------
 
   udc_pixel_t hs_queue [$];
 
   udc_pixel_t passed;
+  int         passed_frame;
+  int         passed_x;
 
   always @(posedge clk) begin
     if (hs_out_valid && hs_out_ready) begin
@@ -138,7 +152,14 @@ module udc_scale_order_tb;
     if (hs_in_valid && hs_in_ready) begin
       passed             = hs_in_pixel;
       passed.data[19:18] = passed.data[19:18] + 2'd1;
-      hs_queue.push_back(passed);
+      passed_frame       = hs_in_pixel.data[17:10];
+      passed_x           = hs_in_pixel.data[9:0] % WIDTH;
+      if (short_of[passed_frame] && passed_x == SHORT - 1) begin
+        passed.eol = 1'b1;
+      end
+      if (reaches_picture(passed_frame, hs_in_pixel.data[9:0])) begin
+        hs_queue.push_back(passed);
+      end
     end
     hs_in_ready  <= (hs_queue.size() < 6) && ($urandom % 4 != 0);
     hs_out_valid <= (hs_queue.size() > 0) && ($urandom % 3 != 0);
@@ -213,17 +234,31 @@ module udc_scale_order_tb;
   // ---------------------------------------------------------------------------
 
   int pic_count = 0;
+  int pic_expected = 0;
+  int pic_total;
   int frame_out;
   int index_out;
+
+  initial begin
+    pic_total = 0;
+    for (int index = 0; index < FRAMES * WIDTH * LINES; index++) begin
+      pic_total += reaches_picture(index / (WIDTH * LINES), index % (WIDTH * LINES));
+    end
+  end
 
   always @(posedge clk) begin
     pic_ready <= ($urandom % 4 != 0);
     if (pic_valid && pic_ready) begin
       frame_out = pic_pixel.data[17:10];
       index_out = pic_pixel.data[9:0];
-      if (frame_out * WIDTH * LINES + index_out != pic_count) begin
-        fail($sformatf("picture got frame %0d pixel %0d, expected pixel %0d", frame_out, index_out, pic_count));
+      while (pic_expected < FRAMES * WIDTH * LINES
+             && !reaches_picture(pic_expected / (WIDTH * LINES), pic_expected % (WIDTH * LINES))) begin
+        pic_expected++;
       end
+      if (frame_out * WIDTH * LINES + index_out != pic_expected) begin
+        fail($sformatf("picture got frame %0d pixel %0d, expected pixel %0d", frame_out, index_out, pic_expected));
+      end
+      pic_expected++;
       if (pic_pixel.data[19:18] != 2'd1) begin
         fail($sformatf("frame %0d reached the aspect after %0d hscale passes", frame_out, pic_pixel.data[19:18]));
       end
@@ -236,11 +271,12 @@ module udc_scale_order_tb;
     pull_h_shrink = shrink_of[0];
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
-    for (int cycle = 0; cycle < 100000 && pic_count < FRAMES * WIDTH * LINES; cycle++) begin
+    for (int cycle = 0; cycle < 100000 && pic_count < pic_total; cycle++) begin
       @(posedge clk);
     end
-    if (pic_count != FRAMES * WIDTH * LINES) begin
-      fail($sformatf("only %0d of %0d pixels reached the aspect", pic_count, FRAMES * WIDTH * LINES));
+    repeat (100) @(posedge clk);
+    if (pic_count != pic_total) begin
+      fail($sformatf("%0d of %0d pixels reached the aspect", pic_count, pic_total));
     end
     if (errors == 0) begin
       $display("udc_scale_order_tb: PASS");
