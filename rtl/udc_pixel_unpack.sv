@@ -38,10 +38,12 @@ module udc_pixel_unpack
   logic        padding;
   logic        take;
 
+  logic        reframe;
+
   assign advance   = !out_valid || out_ready;
   assign emit      = word_valid && advance;
   assign word_free = !word_valid || (emit && pixel_index == 2'd3);
-  assign take      = word_free && (padding || !fifo_empty);
+  assign take      = word_free && !reframe && (padding || !fifo_empty);
   assign fifo_rd   = take && !padding;
 
   // ---------------------------------------------------------------------------
@@ -64,13 +66,18 @@ module udc_pixel_unpack
   logic        frame_last;
 
   // Line and frame ends decoded from the present counts and settings. Two
-  // kept words are at least four cycles apart, and the push side loads new
-  // settings two cycles after the frame start leaves, so each decode is
-  // current whenever a kept word uses it.
+  // kept words are at least four cycles apart, so each decode is current
+  // whenever a kept word uses it.
   logic        single_word;
   logic        next_word_last;
   logic        single_line;
   logic        line_last;
+
+  // The push side loads a new set two cycles after the frame start leaves,
+  // so a frame start word is first framed with the sizes of the previous
+  // frame. Its framing is decoded again from the loaded set (settle[1]), and
+  // the next word waits until the line end decode has followed (settle[2]).
+  logic [2:0]  settle;
 
   always_ff @(posedge clk) begin
     single_word    <= cfg.in_width[11:2] == 10'd1;
@@ -89,6 +96,16 @@ module udc_pixel_unpack
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      settle  <= '0;
+      reframe <= 1'b0;
+    end else begin
+      settle  <= {settle[1:0], push_frame};
+      reframe <= (reframe || (take && head_sof)) && !settle[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       synced     <= 1'b0;
       in_line    <= 1'b0;
       line_word  <= '0;
@@ -100,6 +117,10 @@ module udc_pixel_unpack
       line_word  <= line_word_next;
       frame_open <= (frame_open || head_sof) && !frame_last;
       line_count <= lines_before + 12'(head_last);
+    end else if (settle[1]) begin
+      in_line    <= !single_word;
+      frame_open <= !(single_word && single_line);
+      line_count <= 12'(single_word);
     end
   end
 
@@ -113,7 +134,7 @@ module udc_pixel_unpack
       padding <= 1'b0;
     end else if (take && frame_last) begin
       padding <= 1'b0;
-    end else if (vin_in_reset && frame_open && cfg.enable && !cfg.picture_off) begin
+    end else if (vin_in_reset && frame_open && !reframe && cfg.enable && !cfg.picture_off) begin
       padding <= 1'b1;
     end
   end
@@ -141,8 +162,14 @@ module udc_pixel_unpack
       word_sof <= head_sof;
       word_sol <= head_sol;
       word_eol <= head_last;
+    end else if (settle[1]) begin
+      word_eol <= single_word;
     end
   end
+
+  logic pixel_eol;
+
+  assign pixel_eol = settle[1] ? single_word : word_eol;
 
   // ---------------------------------------------------------------------------
   // Output register
@@ -172,7 +199,7 @@ module udc_pixel_unpack
     if (emit) begin
       out_pixel.sof  <= word_sof && pixel_index == 2'd0;
       out_pixel.sol  <= word_sol && pixel_index == 2'd0;
-      out_pixel.eol  <= word_eol && pixel_index == 2'd3;
+      out_pixel.eol  <= pixel_eol && pixel_index == 2'd3;
       out_pixel.data <= word_data[20 * pixel_index +: 20];
       out_field      <= frame_field;
     end

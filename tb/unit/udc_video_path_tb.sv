@@ -82,11 +82,25 @@ module udc_video_path_tb;
   logic        out_fifo_empty;
   logic        out_fifo_rd = 1'b0;
 
+  // The push copy of the settings, loaded as the core loads it: at the
+  // frame start that leaves the unpack while a committed set is pending
+  udc_cfg_t cfg_next;
+  int       commits = 0;
+  int       loads   = 0;
+
   initial begin
     cfg           = '0;
     cfg.enable    = 1'b1;
     cfg.in_width  = 12'(IN_WIDTH);
     cfg.in_height = 12'(LINES);
+    cfg_next      = cfg;
+  end
+
+  always @(posedge clk_core) begin
+    if (push_frame && commits != loads) begin
+      cfg   <= cfg_next;
+      loads <= loads + 1;
+    end
   end
 
   // One stage more than the FIFO's own crossing, so vin learns of a core
@@ -189,6 +203,12 @@ module udc_video_path_tb;
   int  source_frame = 0;
   int  gap_odds     = 20;
   int  presented    = 0;
+  int  source_words = LINE_WORDS;
+  int  source_lines = LINES;
+  int  frame_words;
+  int  frame_height;
+  bit  source_hold  = 1'b0;
+  bit  at_boundary  = 1'b0;
 
   function automatic logic [79:0] source_word(input int frame, input int line, input int word);
     return {16'hB0B0, 16'(frame), 12'(line), 12'(word), 24'h3C3C3C};
@@ -198,7 +218,16 @@ module udc_video_path_tb;
     wait (vin_rst_n);
     repeat (10) @(posedge clk_vin);
     forever begin
-      for (int index = 0; index < LINES * LINE_WORDS; index++) begin
+      at_boundary = 1'b1;
+      while (source_hold) begin
+        @(posedge clk_vin);
+        #(0.5);
+        vin_valid = 1'b0;
+      end
+      at_boundary  = 1'b0;
+      frame_words  = source_words;
+      frame_height = source_lines;
+      for (int index = 0; index < frame_height * frame_words; index++) begin
         @(posedge clk_vin);
         #(0.5);
         vin_valid = 1'b0;
@@ -208,9 +237,9 @@ module udc_video_path_tb;
         end
         vin_valid = 1'b1;
         vin_sof   = (index == 0);
-        vin_sol   = (index % LINE_WORDS == 0);
+        vin_sol   = (index % frame_words == 0);
         vin_field = 1'(source_frame % 2);
-        vin_data  = source_word(source_frame, index / LINE_WORDS, index % LINE_WORDS);
+        vin_data  = source_word(source_frame, index / frame_words, index % frame_words);
       end
       source_frame++;
     end
@@ -308,7 +337,11 @@ module udc_video_path_tb;
   int   frame_lines  = -1;
   int   whole_frames = 0;
   logic check_whole  = 1'b0;
+  int   check_width  = IN_WIDTH;
+  int   check_lines  = LINES;
 
+  // A frame is framed with the set that the push copy holds for it, which
+  // is the pending set when its frame start loads it
   always @(posedge clk_core) begin
     if (push_frame) begin
       pushes++;
@@ -316,13 +349,15 @@ module udc_video_path_tb;
     if (core_rst_n && unpack_valid && unpack_ready) begin
       if (unpack_pixel.sof) begin
         if (check_whole && frame_lines >= 0) begin
-          if (frame_lines != LINES) begin
-            fail($sformatf("frame of %0d lines before a frame start", frame_lines));
+          if (frame_lines != check_lines) begin
+            fail($sformatf("frame of %0d lines before a frame start, expected %0d", frame_lines, check_lines));
           end else begin
             whole_frames++;
           end
         end
         frame_lines = 0;
+        check_width = (push_frame && commits != loads) ? int'(cfg_next.in_width) : int'(cfg.in_width);
+        check_lines = (push_frame && commits != loads) ? int'(cfg_next.in_height) : int'(cfg.in_height);
       end
       if (unpack_pixel.sol && frame_lines >= 0) begin
         frame_lines++;
@@ -335,8 +370,8 @@ module udc_video_path_tb;
       if (unpack_pixel.sof && !unpack_pixel.sol) begin
         fail("sof without sol");
       end
-      if (column >= 0 && unpack_pixel.eol != (column == IN_WIDTH - 1)) begin
-        fail($sformatf("eol %b at column %0d", unpack_pixel.eol, column));
+      if (column >= 0 && unpack_pixel.eol != (column == check_width - 1)) begin
+        fail($sformatf("eol %b at column %0d of %0d", unpack_pixel.eol, column, check_width));
       end
     end
     if (!core_rst_n) begin
@@ -383,6 +418,27 @@ module udc_video_path_tb;
   // ---------------------------------------------------------------------------
 
   int overflow_before;
+  int dropped_before;
+
+  // New sizes committed at a frame boundary, with the source paused there
+  // until the pipeline has drained, then a few frames of the new size
+  task automatic resize(input int words, input int lines, input int frames);
+    source_hold = 1'b1;
+    wait (at_boundary);
+    repeat (100) @(posedge clk_vin);
+    @(posedge clk_core);
+    #(0.1);
+    cfg_next.in_width  = 12'(4 * words);
+    cfg_next.in_height = 12'(lines);
+    commits++;
+    source_words = words;
+    source_lines = lines;
+    source_hold  = 1'b0;
+    repeat (frames * words * lines * 2 + 40) @(posedge clk_vin);
+    if (commits != loads) begin
+      fail($sformatf("set of %0d x %0d never loaded", 4 * words, lines));
+    end
+  endtask
 
   initial begin
     repeat (4) @(posedge clk_vin);
@@ -452,6 +508,19 @@ module udc_video_path_tb;
     check_drops("vin reset");
     if (whole_frames < 4) begin
       fail($sformatf("vin reset: %0d whole frames checked", whole_frames));
+    end
+
+    // New sizes, each taking effect at the first frame of its set: one word
+    // a line, one line a frame, and back
+    dropped_before = presented - accepted;
+    resize(1, 3, 4);
+    resize(1, 1, 6);
+    resize(2, 1, 4);
+    resize(3, 2, 4);
+    resize(LINE_WORDS, LINES, 3);
+    check_drops("resize");
+    if (presented - accepted != dropped_before) begin
+      fail("resize: words dropped");
     end
 
     if (delivered < 200 || resyncs < 2 || pushes < 5) begin
