@@ -120,12 +120,19 @@ module udc_axi_master (
   logic        front_drop;
   logic        front_store;
   logic        word_close;
+  logic        header_close;
+  logic        burst_queue;
   logic [2:0]  queue_count;
 
   assign word_header   = write_word[62];
   assign word_line_end = write_word[61];
 
-  assign front_header = write_word_valid && !cancel && word_header;
+  // A header that finds a burst open closes it first. Such a burst holds
+  // the words of a line that its field cut short, and they are written at
+  // their own address, so that none of them stays in the ring ahead of the
+  // next field's words.
+  assign front_header = write_word_valid && !cancel && word_header
+                        && ((burst_fill == 5'd0) || (queue_count != 3'd4));
   assign front_drop   = write_word_valid && !cancel && !word_header && !field_open;
 
   assign write_ring_push_valid = write_word_valid && !cancel && !word_header && field_open
@@ -136,6 +143,8 @@ module udc_axi_master (
   assign write_ring_flush      = cancel;
 
   assign word_close      = front_store && (burst_fill == 5'd31 || word_line_end);
+  assign header_close    = front_header && (burst_fill != 5'd0);
+  assign burst_queue     = word_close || header_close;
   assign write_line_next = write_line + {16'd0, field_pitch};
 
   always_comb begin
@@ -154,14 +163,21 @@ module udc_axi_master (
     end
   end
 
+  // A core reset flushes the ring, so it also empties the open burst
+  always_ff @(posedge clk) begin
+    if (!rst_n || cancel || front_header) begin
+      burst_fill <= '0;
+    end else if (front_store) begin
+      burst_fill <= word_close ? 5'd0 : burst_fill + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (front_header) begin
       write_buffer <= write_word[1:0];
       write_line   <= write_base;
       write_burst  <= write_base;
-      burst_fill   <= '0;
     end else if (front_store) begin
-      burst_fill <= word_close ? 5'd0 : burst_fill + 5'd1;
       if (word_close && word_line_end) begin
         write_line  <= write_line_next;
         write_burst <= write_line_next;
@@ -206,9 +222,9 @@ module udc_axi_master (
   assign write_ring_pop_ready = w_active && !axi_wvalid && w_need;
 
   always_ff @(posedge clk) begin
-    if (word_close) begin
+    if (burst_queue) begin
       queue_address[queue_tail] <= write_burst;
-      queue_words[queue_tail]   <= burst_fill + 6'd1;
+      queue_words[queue_tail]   <= burst_fill + 6'(front_store);
     end
   end
 
@@ -224,8 +240,8 @@ module udc_axi_master (
       queue_count <= 3'(aw_sent && !burst_end);
     end else begin
       queue_head  <= queue_head + 2'(burst_end);
-      queue_tail  <= queue_tail + 2'(word_close);
-      queue_count <= queue_count + 3'(word_close) - 3'(burst_end);
+      queue_tail  <= queue_tail + 2'(burst_queue);
+      queue_count <= queue_count + 3'(burst_queue) - 3'(burst_end);
     end
   end
 
@@ -346,9 +362,9 @@ module udc_axi_master (
         unsent    <= '0;
         old_count <= 5'(issued) - 5'(b_event);
       end else begin
-        unsent <= unsent + 4'(word_close) - 4'(aw_load);
+        unsent <= unsent + 4'(burst_queue) - 4'(aw_load);
         if (front_header) begin
-          old_count <= 5'(unsent) + 5'(issued) - 5'(b_event);
+          old_count <= 5'(unsent) + 5'(issued) + 5'(header_close) - 5'(b_event);
         end else if (b_event && old_count != 5'd0) begin
           old_count <= old_count - 5'd1;
         end

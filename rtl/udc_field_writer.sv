@@ -3,8 +3,9 @@
 // -----------------------------------------------------------------------------
 
 // A field opens with a header word (bit 62 set, buffer index in bits 1:0),
-// sent as soon as fw_start arrives, so the memory side learns the buffer in
-// order with the data and never waits for a pixel to open a field.
+// sent as soon as fw_start arrives and the pixels of earlier fields have
+// gone, so the memory side learns the buffer in order with the data and
+// never waits for a pixel to open a field.
 module udc_field_writer
   import udc_pkg::*;
 (
@@ -74,13 +75,20 @@ module udc_field_writer
   logic       word_valid;
   logic       word_drain;
   logic       word_free;
+  logic       sof_owed;
+  logic       pixel_old;
 
-  assign start_now  = fw_start && !mem_in_reset;
-  assign header_due = start_now || header_pending;
-  assign word_drain = word_valid && (discard || !fifo_full);
-  assign word_free  = !word_valid || word_drain;
-  assign header_load = header_due && word_free;
-  assign pixel_take  = pixel_valid && !header_due && word_free;
+  // A field cut short can still have pixels on their way when the next
+  // field starts. Each field's first pixel is its frame start, so a pixel
+  // without sof, or any pixel while the last header still waits for its
+  // frame start, belongs to an earlier field and goes ahead of the header.
+  assign start_now   = fw_start && !mem_in_reset;
+  assign header_due  = start_now || header_pending;
+  assign word_drain  = word_valid && (discard || !fifo_full);
+  assign word_free   = !word_valid || word_drain;
+  assign pixel_old   = pixel_valid && (!pixel.sof || sof_owed);
+  assign header_load = header_due && word_free && !pixel_old;
+  assign pixel_take  = pixel_valid && word_free && (!header_due || pixel_old);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,6 +100,16 @@ module udc_field_writer
     end else begin
       discard        <= discard && !start_now;
       header_pending <= header_due && !header_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sof_owed <= 1'b0;
+    end else if (header_load) begin
+      sof_owed <= 1'b1;
+    end else if (pixel_take && pixel.sof) begin
+      sof_owed <= 1'b0;
     end
   end
 

@@ -548,10 +548,24 @@ module udc_field_streams_tb;
 
   // Core-side inputs change on the falling edge, and a transfer is counted
   // there when valid and ready are both high for the next rising edge.
-  task automatic drive_write(input int field);
+  // Pixels of a cut field still on their way from the deinterlacer's write
+  // buffer when the next field starts, sent ahead of that field
+  int tail_field  = 0;
+  int tail_index  = 0;
+  int tail_pixels = 0;
+
+  task automatic present_tail(input int index);
+    fw_valid      = 1'b1;
+    fw_pixel.data = pixel_value(tail_field, index / width, index % width);
+    fw_pixel.sof  = 1'b0;
+    fw_pixel.sol  = (index % width == 0);
+    fw_pixel.eol  = (index % width == width - 1);
+  endtask
+
+  task automatic drive_write(input int field, input int limit = -1);
     fw_sent = 0;
-    for (int line = 0; line < lines && !abort; line++) begin
-      for (int x = 0; x < width && !abort; x++) begin
+    for (int line = 0; line < lines && !abort && fw_sent != limit; line++) begin
+      for (int x = 0; x < width && !abort && fw_sent != limit; x++) begin
         @(negedge clk_core);
         while (!abort && $urandom_range(0, 99) >= valid_percent) begin
           fw_valid = 1'b0;
@@ -651,6 +665,9 @@ module udc_field_streams_tb;
   // Starts a field in the current cycle: write to one buffer, read two
   task automatic run_field(input int field, input int write_buffer, input int weave_buffer,
                            input int motion_buffer, input int weave_expect, input int motion_expect);
+    if (tail_pixels > 0) begin
+      present_tail(tail_index);
+    end
     fw_start     = 1'b1;
     fw_buffer    = 2'(write_buffer);
     fr_start[0]  = 1'b1;
@@ -659,8 +676,29 @@ module udc_field_streams_tb;
     fr_start[1]  = 1'b1;
     fr_buffer[1] = 2'(motion_buffer);
     fr_lines[1]  = 12'(lines);
-    @(posedge clk_core);
-    @(negedge clk_core);
+    // The tail is offered without a gap, from the start pulse on
+    while (tail_pixels > 0) begin
+      bit taken;
+      taken = fw_ready;
+      @(posedge clk_core);
+      @(negedge clk_core);
+      fw_start    = 1'b0;
+      fr_start[0] = 1'b0;
+      fr_start[1] = 1'b0;
+      if (taken) begin
+        tail_index++;
+        tail_pixels--;
+        if (tail_pixels > 0) begin
+          present_tail(tail_index);
+        end else begin
+          fw_valid = 1'b0;
+        end
+      end
+    end
+    if (fw_start) begin
+      @(posedge clk_core);
+      @(negedge clk_core);
+    end
     fw_start    = 1'b0;
     fr_start[0] = 1'b0;
     fr_start[1] = 1'b0;
@@ -839,6 +877,40 @@ module udc_field_streams_tb;
     read_latency_min[1] = 10;
   endtask
 
+  // A field cut in mid-line, as the deinterlacer cuts one at an early frame
+  // start, leaves 16 words of an open burst in the write ring and a part
+  // word in the packer. The next fields must be whole, each at its address.
+  // In the second cut the last two pixels of the cut field follow the next
+  // field's start pulse.
+  task automatic cut_field(input int field, input int buffer, input int sent);
+    @(negedge clk_core);
+    fw_start  = 1'b1;
+    fw_buffer = 2'(buffer);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    fw_start = 1'b0;
+    drive_write(field, sent);
+    @(negedge clk_core);
+    fw_valid = 1'b0;
+    $display("%t cut field done: field %0d, %0d pixels written", $time, field, fw_sent);
+    buffer_field[buffer] = -2;
+  endtask
+
+  task automatic cut_field_case();
+    cut_field(50, 1, 2 * width + 48);
+    repeat (4) @(posedge clk_core);
+    write_field("first field after cut", 51, 2, 1, 0);
+    write_field("second field after cut", 52, 0, 2, 1);
+    write_field("third field after cut", 53, 1, 0, 2);
+    cut_field(54, 2, 3 * width + 70);
+    tail_field  = 54;
+    tail_index  = 3 * width + 70;
+    tail_pixels = 2;
+    write_field("field after cut with tail", 55, 0, 2, 1, 1'b1);
+    write_field("second field after cut with tail", 56, 1, 0, 2);
+    write_field("third field after cut with tail", 57, 2, 1, 0);
+  endtask
+
   // Full-rate source and sinks on 1920-pixel lines. Each read stream must
   // keep up with the video bus, 594 Mpixel/s or 0.559 pixel per core clock.
   task automatic throughput_case();
@@ -904,6 +976,7 @@ module udc_field_streams_tb;
     memory_reset_case();
     read_after_write_case();
     lockstep_case();
+    cut_field_case();
 
     // Full-width lines
     width = 1920;
