@@ -211,7 +211,8 @@ The raster is aligned after ``enable`` rises, after a REALIGN commit and after
 a video-out reset. Its frame then starts ``align_offset / 4``, rounded down,
 cycles of ``clk_vout`` after the next input frame start has crossed into the
 vout domain through a two-flop synchronizer. ``align_offset / 4`` must stay
-below one input frame period. STATUS[4] reads 1 once the raster is aligned, and until
+below one input frame period and within the window of the specification,
+section 4.7. STATUS[4] reads 1 once the raster is aligned, and until
 then active video carries the bar colour and no underflow is flagged. At each
 later input frame start the same count is run, and if the raster is then more
 than ``raster_h_total / 2`` cycles away from its frame start, FLAGS[2] is set.

@@ -350,9 +350,7 @@ Output line ``m`` is complete with the last input line ``i`` for which
 ``floor(v_init + i * v_step) <= m + 1``. Its words are read as their last sums
 are written, so the first pixel of output line ``m`` leaves the vertical
 scaler about 17 core cycles after the first pixel of that input line reaches
-it. Software sets ``align_offset`` so that the raster takes the first word of
-each output line at least about 50 core cycles, plus the output FIFO crossing,
-after that input line arrives.
+it. Section 4.7 gives the window of ``align_offset`` that this allows.
 
 4.5 Deinterlacer
 ----------------
@@ -434,6 +432,59 @@ and the other pixels are the bar colour, with luma ``bar_y`` and chroma
 ``bar_cb`` on even ``x`` and ``bar_cr`` on odd ``x``. With ``picture_off`` at 1
 or ``enable`` at 0, the whole frame is the bar colour. Packing puts 4 pixels in a
 word, pixel 0 in bits [19:0].
+
+4.7 Alignment window
+--------------------
+
+The raster must trail the input by enough that each word it takes has been
+made, or the output FIFO underflows. It must trail by no more than the five
+banks allow, because a stored line is rewritten word by word only behind the
+last read of the stored line five before it. A later raster makes the bank
+writer wait, so the input FIFO (16 words) fills and overflows.
+
+Times here are cycles of the video clocks, which run at one rate, counted from
+the input frame start at the video-in ports. For progressive input, crop line
+``i`` starts at ``A(i) = (crop_y + i) * Lin``, where ``Lin`` is the input line
+period. The raster takes the first word of picture line ``m`` at::
+
+    R(m) = align_offset / 4 + (raster_v_start + pic_y + m) * raster_h_total + raster_h_start
+
+which includes the two-flop crossing of the input frame start. Every picture
+line ``m`` must meet ``R(m) >= A(t(m)) + Dlow``, and every crop line ``i`` that
+waits for a reader must meet ``R(r(i)) + Wr <= A(i) + Dhigh``. The following
+table gives, for each vertical form, the last crop line ``t(m)`` that picture
+line ``m`` needs, the picture line ``r(i)`` whose reading crop line ``i``
+waits for, and the margins in video clock cycles. ``P(m) = v_init + m * v_step``
+and ``Q(i) = v_init + i * v_step`` are the positions of section 4.2, and ``H``
+is ``crop_height``.
+
+==============  ======================================  =============================================  =====  =====  ======
+Form            ``t(m)``                                ``r(i)``                                       Wr     Dlow   Dhigh
+==============  ======================================  =============================================  =====  =====  ======
+direct          ``floor(P(m)) + 2``, within [0, H-1]    the last ``m`` with ``floor(P(m)) <= i - 4``   0      10     71
+transposed      the last ``i`` with                     ``floor(Q(i)) - 3``, for the first ``i`` of    0      8      72
+                ``floor(Q(i)) <= m + 1``, or H-1        each value of ``floor(Q(i))``
+one-line delay  ``m``                                   ``i - 3``                                      480    9      -16
+==============  ======================================  =============================================  =====  =====  ======
+
+In the one-line delay each line is stored as two halves, and the first half
+of line ``i`` is written behind the reading of the second half of line
+``i - 3``, which starts 480 words (1920 pixels) into that line. Its upper
+margin is set by the first two frames after ``enable`` rises, and later frames
+keep to a margin of 54. The lower
+margin covers the input FIFO and core pipeline, a bank word of 12 pixels, the
+filters and the output FIFO crossing. The upper margin is the 16 words of the
+input FIFO plus the lead of the pull side, which keeps the 32-word output FIFO
+and its pipeline full ahead of the raster.
+
+These margins hold with ``h_shrink`` at 0, identity horizontal scaling,
+``pic_x`` and ``crop_x`` at 0 and ``HTAPS`` at 8, to within one cycle for the
+phase of the crossings. With another horizontal window or ratio, the same
+conditions apply to the first and to the last picture word of each line,
+``pic_x / 4`` and ``(pic_x + pic_width) / 4`` words into the raster line,
+against crop words ``crop_x / 4`` and ``(crop_x + crop_width) / 4``. For
+interlaced input, ``A(i)`` is the start of the field line in which the
+deinterlacer sends frame line ``crop_y + i`` (section 4.5).
 
 5 Memories
 ==========
@@ -598,7 +649,7 @@ frame after a commit is a whole frame of the new set and equals the model of
 section 4 for that set, with no bar word in place of a late word and no
 underflow. This holds for every change to a legal set, from an illegal one
 included, a change of scaling form or ratio included, when ``align_offset`` and
-the raster windows of both sets meet the rule of section 4.4.
+the raster windows of both sets lie in the window of section 4.7.
 
 A commit completes in both the core and vout or in neither. Once the push side
 has loaded a set, the pull side and vout load the same set at their load points
