@@ -2428,6 +2428,210 @@ module udc_tb;
     if (bar_frames_checked == 0) begin
       fail("no output frame fell wholly inside the core reset");
     end
+
+    // Core resets against coefficient writes to the idle bank
+    sweep_reset_against_write(s);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset against a coefficient write
+  // ---------------------------------------------------------------------------
+
+  localparam int  SWEEP_TRIALS   = 48;
+  localparam real SWEEP_FIRST_NS = 8.0;
+  localparam real SWEEP_STEP_NS  = 0.5;
+  localparam real SWEEP_HOLD_NS  = 100.0;
+
+  // Model output of a frame with another coefficient bank
+  function automatic udc_frame model_with_bank(udc_sent_frame frame, udc_coefs bank);
+    udc_frame picture;
+    picture = frame.cfg.interlaced ?
+              deinterlace(frame.picture, frame.parity, frame.previous, frame.older, frame.cfg.motion_shift) :
+              frame.picture;
+    return convert(picture, frame.cfg, bank, htaps);
+  endfunction
+
+  function automatic bit column_matches(udc_output_frame out, udc_frame expected, int x, int height);
+    int position;
+    int line;
+    int seen;
+    position = 0;
+    line     = -1;
+    seen     = 0;
+    foreach (out.word[n]) begin
+      if (out.word_line[n] != line) begin
+        line     = out.word_line[n];
+        position = 0;
+      end
+      if (line < height && position == x / 4) begin
+        if (out.word[n][20 * (x % 4) +: 20] !== expected.get(x, line)) begin
+          return 0;
+        end
+        seen = seen + 1;
+      end
+      position = position + 1;
+    end
+    return seen == height;
+  endfunction
+
+  // Coefficient writes to the idle bank, each met by a core reset that falls
+  // a swept delay after the clk_fabric edge that samples its address phase.
+  // Trial n rewrites coefficient 0 of phase n by 512. Under the set that the
+  // swap then commits, output pixel n alone uses phase n, so each column of
+  // the first frame shows what one write left in the bank: the new word after
+  // OKAY, the old one after ERROR.
+  task automatic sweep_reset_against_write(udc_settings s);
+    udc_settings  spread;
+    udc_coefs     original;
+    udc_coefs     landed;
+    logic [31:0]  word     [SWEEP_TRIALS];
+    bit           refused  [SWEEP_TRIALS];
+    real          delay    [SWEEP_TRIALS];
+    logic [31:0]  addr;
+    logic [31:0]  value;
+    bit           error;
+    int           id;
+    int           idle;
+    int           okay_count;
+    int           error_count;
+    int           first;
+    realtime      address_time;
+    realtime      assert_time;
+    realtime      release_time;
+    realtime      limit;
+    string        reason;
+    udc_output_frame out;
+    udc_sent_frame   frame;
+    udc_frame        expected;
+    udc_frame        unwritten;
+    udc_frame        written;
+
+    if (active_bank != 0) begin
+      fail("bank 0 is not active before the write sweep, so the trials would wait for a restore");
+      return;
+    end
+    idle     = 1 - active_bank;
+    original = banks[idle].copy();
+    landed   = banks[idle].copy();
+    wait_frames(1);
+
+    // Trials
+    okay_count  = 0;
+    error_count = 0;
+    for (int n = 0; n < SWEEP_TRIALS; n++) begin
+      udc_coefs changed;
+      changed = banks[idle].copy();
+      changed.set_tap(n, 0, changed.tap(n, 0) + 512);
+      word[n]  = changed.bus_word(n, 0);
+      delay[n] = SWEEP_FIRST_NS + real'(n) * SWEEP_STEP_NS;
+      addr     = REG_COEF + 32 * n;
+      id       = ahb.post(1, addr, word[n], 3'd2);
+      forever begin
+        @(posedge clk_fabric);
+        if (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === addr &&
+            ahb_hready === 1'b1) begin
+          break;
+        end
+      end
+      address_time = $realtime;
+      #(delay[n]);
+      rst_core_n  = 0;
+      assert_time = $realtime;
+      ahb.collect(id, value, error);
+      refused[n] = error;
+      if (error) begin
+        error_count = error_count + 1;
+      end else begin
+        okay_count = okay_count + 1;
+        banks[idle].write_bus_word(n, 0, word[n]);
+      end
+      landed.write_bus_word(n, 0, word[n]);
+      $display("NOTE write sweep trial %0d: core reset %0.2f ns after the address phase, %s after %0.1f ns",
+               n, delay[n], response_name(error), $realtime - address_time);
+      if ($realtime - assert_time < SWEEP_HOLD_NS) begin
+        #(SWEEP_HOLD_NS - ($realtime - assert_time));
+      end
+      release_reset("core");
+      release_time = $realtime;
+      add_window("core", assert_time, release_time);
+
+      // Fabric sees the core leave reset
+      limit = $realtime + 1000.0;
+      forever begin
+        read_register(REG_STATUS, value);
+        if (!value[0] || $realtime > limit) begin
+          break;
+        end
+      end
+      if (value[0]) begin
+        fail("STATUS[0] still reads 1 1 us after a core reset of the write sweep");
+      end
+    end
+    restart_after  = release_time;
+    restart_fields = 1;
+    resync_history = 1;
+    $display("NOTE write sweep: %0d writes OKAY, %0d ERROR", okay_count, error_count);
+    if (okay_count == 0 || error_count == 0) begin
+      fail("the write sweep did not cross from ERROR to OKAY, so the race went unchecked");
+    end
+    check_flag_bits(5'b10000, error_count > 0 ? 5'b10000 : 5'b00000, "after the write sweep");
+    clear_flags(5'b10000);
+
+    // Reload done, then GO with SWAP onto the written bank
+    limit = $realtime + 3.0 * frame_ns();
+    forever begin
+      read_register(REG_COMMIT, value);
+      if (value[1:0] == 2'b00 || $realtime > limit) begin
+        break;
+      end
+      #(200.0);
+    end
+    if (value[1:0] !== 2'b00) begin
+      fail($sformatf("COMMIT 0x%02h three frames after the write sweep: the reload never completed", value[7:0]));
+    end
+    spread        = s.copy();
+    spread.h_step = ONE + ONE / 64;
+    spread.h_init = 0;
+    reason        = "swap onto the bank written in the core reset sweep";
+    first         = inputs.size();
+    wait_mid_frame(-1);
+    watch_next_commit(reason);
+    commit_settings(spread, 1, 0, 0);
+    wait_commit_done();
+    check_active_bank();
+
+    // First frame of the swap, column by column
+    frame = null;
+    limit = $realtime + 4.0 * frame_ns();
+    while (frame == null && $realtime < limit) begin
+      @(posedge clk_vout);
+      for (int n = first; n < inputs.size(); n++) begin
+        if (inputs[n].first_of == reason && inputs[n].compared) begin
+          frame = inputs[n];
+        end
+      end
+    end
+    if (frame == null || last_output == null) begin
+      fail("the first frame after the swap onto the swept bank was not compared");
+      return;
+    end
+    out       = last_output;
+    expected  = expected_frame(frame);
+    unwritten = model_with_bank(frame, original);
+    written   = model_with_bank(frame, landed);
+    for (int n = 0; n < SWEEP_TRIALS; n++) begin
+      string outcome;
+      if (column_matches(out, expected, n, frame.cfg.out_height)) begin
+        continue;
+      end
+      if (column_matches(out, refused[n] ? written : unwritten, n, frame.cfg.out_height)) begin
+        outcome = refused[n] ? "the new word" : "the old word";
+      end else begin
+        outcome = "neither word";
+      end
+      fail($sformatf("write sweep trial %0d: coefficient write with the core reset %0.2f ns after its address phase got %s, but the bank holds %s (output pixel %0d of input frame %0d)",
+                     n, delay[n], response_name(refused[n]), outcome, n, frame.index));
+    end
   endtask
 
   // AWREADY is held low for some line periods from the first word of a field
