@@ -2429,8 +2429,12 @@ module udc_tb;
       fail("no output frame fell wholly inside the core reset");
     end
 
-    // Core resets against coefficient writes to the idle bank
+    // Core resets against coefficient writes to the idle bank, and COMMIT
+    // read through the restore of bank 1
     sweep_reset_against_write(s);
+    for (int attempt = 0; attempt < RESTORE_ATTEMPTS; attempt++) begin
+      read_commit_through_restore(attempt);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2631,6 +2635,102 @@ module udc_tb;
       end
       fail($sformatf("write sweep trial %0d: coefficient write with the core reset %0.2f ns after its address phase got %s, but the bank holds %s (output pixel %0d of input frame %0d)",
                      n, delay[n], response_name(refused[n]), outcome, n, frame.index));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // COMMIT read back to back through a core reset
+  // ---------------------------------------------------------------------------
+
+  localparam int RESTORE_ATTEMPTS = 2;
+  localparam int RESTORE_READS    = 4000;
+
+  // Core reset asserted at a core clock edge and held for a time
+  task automatic pulse_core_reset(real hold_ns, output realtime assert_time, output realtime release_time);
+    wait_edge("core");
+    rst_core_n  = 0;
+    assert_time = $realtime;
+    #(hold_ns);
+    release_reset("core");
+    release_time = $realtime;
+    add_window("core", assert_time, release_time);
+    restart_after  = release_time;
+    restart_fields = 1;
+    resync_history = 1;
+  endtask
+
+  // With bank 1 active, a core reset near the end of a field and COMMIT read
+  // in every fabric cycle until the reload has restored the bank. Once a read
+  // has shown the restore as a pending swap (COMMIT[1:0] = 3 with bank 0),
+  // bank 0 may show only with that pending swap, and bank 1 once shown stays.
+  task automatic read_commit_through_restore(int attempt);
+    logic [31:0] value;
+    logic [7:0]  previous;
+    bit          error;
+    int          id        [$];
+    int          reads;
+    bit          restoring;
+    bit          restored;
+    bit          done;
+    realtime     assert_time;
+    realtime     release_time;
+    string       shown;
+
+    if (active_bank != 1) begin
+      fail("bank 1 is not active before the COMMIT read-back, so the restore goes unchecked");
+      return;
+    end
+    forever begin
+      @(posedge clk_vin);
+      if (source.current != null && source.in_active_line && source.active_line == format.lines - 1 &&
+          source.current.parity == attempt % 2) begin
+        break;
+      end
+    end
+
+    // Three reads in flight keep the bus busy in every cycle
+    for (int k = 0; k < 3; k++) begin
+      id.push_back(ahb.post(0, REG_COMMIT, '0, 3'd2));
+    end
+    pulse_core_reset(100.0, assert_time, release_time);
+    restoring = 0;
+    restored  = 0;
+    done      = 0;
+    previous  = 8'hFF;
+    shown     = "";
+    for (reads = 0; reads < RESTORE_READS && !done; reads++) begin
+      ahb.collect(id.pop_front(), value, error);
+      id.push_back(ahb.post(0, REG_COMMIT, '0, 3'd2));
+      if (error) begin
+        fail("COMMIT read through the core reset: ERROR response");
+      end
+      if (value[7:0] != previous) begin
+        shown    = {shown, (shown == "") ? "" : " ", $sformatf("0x%02h", value[7:0])};
+        previous = value[7:0];
+      end
+      if (!value[4] && value[1:0] == 2'b11) begin
+        if (restored) begin
+          fail($sformatf("COMMIT read-back %0d: 0x%02h after bank 1 was shown restored", attempt, value[7:0]));
+        end
+        restoring = 1;
+      end else if (restoring && !value[4]) begin
+        fail($sformatf("COMMIT read-back %0d: 0x%02h shows bank 0 without the pending swap of the restore",
+                       attempt, value[7:0]));
+      end else if (restoring && value[4]) begin
+        restored = 1;
+        done     = (value[1:0] == 2'b00);
+      end
+    end
+    while (id.size() != 0) begin
+      ahb.collect(id.pop_front(), value, error);
+    end
+    $display("NOTE COMMIT read-back %0d after the core reset at %0t: %0d back-to-back reads show %s",
+             attempt, assert_time, reads, shown);
+    if (!restoring) begin
+      fail($sformatf("COMMIT read-back %0d never showed the restore as a pending swap", attempt));
+    end else if (!done) begin
+      fail($sformatf("COMMIT read-back %0d: bank 1 not restored with nothing pending within %0d reads",
+                     attempt, RESTORE_READS));
     end
   endtask
 
