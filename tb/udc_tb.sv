@@ -2429,12 +2429,14 @@ module udc_tb;
       fail("no output frame fell wholly inside the core reset");
     end
 
-    // Core resets against coefficient writes to the idle bank, and COMMIT
-    // read through the restore of bank 1
+    // Core resets against coefficient writes, COMMIT through the restore of
+    // bank 1, and resets of two clk_core cycles in progressive frames
     sweep_reset_against_write(s);
     for (int attempt = 0; attempt < RESTORE_ATTEMPTS; attempt++) begin
       read_commit_through_restore(attempt);
     end
+    switch_to_progressive(s);
+    short_resets("core", 8);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2734,6 +2736,169 @@ module udc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Resets of the documented minimum length
+  // ---------------------------------------------------------------------------
+
+  // Interlaced 48 x 12 fields become progressive 48 x 12 frames of the same
+  // period and frame start at the end of a bottom field, so the raster keeps
+  // its period and phase and still trails the input by 1.5 lines. The set is
+  // the run's own, progressive and enlarged 2:1 vertically.
+  task automatic switch_to_progressive(udc_settings s);
+    udc_settings     frames;
+    udc_input_format progressive;
+    progressive = input_format(48, 12, 0, 99, 19, 15, 15, 1, 1);
+    if (mean_field_clocks(progressive) != mean_field_clocks(format)) begin
+      fail("progressive format does not keep the input frame period");
+    end
+    frames            = s.copy();
+    frames.interlaced = 0;
+    set_vertical(frames, 0, 12, 0, 24);
+
+    // The bottom field's raster offset is not that of a progressive frame, so
+    // it is left out of the checks
+    wait_mid_frame(1);
+    commit_settings(frames, 0, 0, 0);
+    source.current.clean = 0;
+    forever begin
+      @(negedge clk_vin);
+      if (source.frame_clock == source.frame_clocks) begin
+        break;
+      end
+    end
+    format        = progressive;
+    source.format = progressive;
+    source.pending.delete();
+    for (int k = 0; k < 2; k++) begin
+      udc_sent_frame frame;
+      frame         = new();
+      frame.parity  = 0;
+      frame.picture = make_picture(picture_kind, format, frames_queued, 0, seed);
+      source.pending.push_back(frame);
+      frames_queued = frames_queued + 1;
+    end
+    wait_commit_done();
+    wait_frames(2);
+    check_flags(5'b00000, "progressive frames before the short core resets");
+  endtask
+
+  // Waits until the input frame has been compared, or its output is overdue
+  task automatic await_compared(int index);
+    realtime limit;
+    limit = $realtime + 2.0 * frame_ns() + 2000.0;
+    while ($realtime < limit && !(index < inputs.size() && inputs[index].compared)) begin
+      @(posedge clk_vout);
+    end
+  endtask
+
+  // Input frames whose output a short reset at the given time may cut are
+  // left out of the checks, up to the first frame after the reset
+  function automatic void leave_out_frames(realtime pulse_time, int target);
+    udc_sent_frame upcoming [$];
+    int            index;
+    foreach (inputs[n]) begin
+      if (inputs[n].start_time + offset_ns(inputs[n].cfg) + frame_ns() + 1000.0 > pulse_time) begin
+        inputs[n].clean = 0;
+      end
+    end
+    foreach (source.sent[n]) begin
+      source.sent[n].clean = 0;
+    end
+    index = source.frames_started;
+    if (source.current != null && source.current.index != source.frames_started - 1) begin
+      upcoming.push_back(source.current);
+    end
+    foreach (source.pending[n]) begin
+      upcoming.push_back(source.pending[n]);
+    end
+    foreach (upcoming[n]) begin
+      if (index < target) begin
+        upcoming[n].clean = 0;
+      end
+      index = index + 1;
+    end
+  endfunction
+
+  // Reset of one domain low for exactly two cycles of its clock, at random
+  // points of input frames. The first half of the resets fall between the
+  // start of the frame's raster frame and its first active output word, while
+  // the output FIFO holds the frame's first words, and the second half cover
+  // the rest of the frame, each in its own equal part of the time. The first
+  // input frame that starts at least a line after a reset must equal the
+  // model, and the next reset falls once that frame has been compared.
+  task automatic short_resets(string domain, int count);
+    int      target;
+    int      failed_before;
+    int      frame_index;
+    realtime frame_start;
+    realtime next_start;
+    realtime ready_time;
+    realtime pulse_time;
+    realtime assert_time;
+    realtime release_time;
+    real     raster;
+    real     lead;
+    real     part;
+    real     offset;
+    for (int k = 0; k < count; k++) begin
+      raster     = real'(commit_cfg[commit_cfg.size() - 1].align_offset / 4) * VOUT_PERIOD;
+      lead       = offset_ns(commit_cfg[commit_cfg.size() - 1]);
+      part       = real'(k % (count / 2)) + real'($urandom_range(0, 999)) / 1000.0;
+      offset     = (k < count / 2) ? raster + (lead - raster) * part / real'(count / 2) :
+                                     lead + (frame_ns() - lead) * part / real'(count / 2);
+      ready_time = $realtime + 600.0;
+      forever begin
+        while (source.current == null || source.current.index != source.frames_started - 1) begin
+          @(posedge clk_vin);
+        end
+        frame_index = source.frames_started - 1;
+        frame_start = source.current.start_time;
+        next_start  = frame_start +
+                      real'(format.field_total[source.current.parity] * format.line_total) * VIN_PERIOD;
+        pulse_time  = (frame_start + offset < next_start - 50.0) ? frame_start + offset : next_start - 50.0;
+        if (pulse_time >= ready_time) begin
+          break;
+        end
+        wait_frames(1);
+      end
+      #(pulse_time - $realtime);
+      assert_reset(domain);
+      assert_time = $realtime;
+      repeat (2) begin
+        wait_edge(domain);
+      end
+      drive_reset(domain, 1);
+      release_time = $realtime;
+      target       = source.frames_started;
+      if (next_start - release_time < line_ns()) begin
+        target = target + 1;
+      end
+      leave_out_frames(assert_time, target);
+      if (domain == "core") begin
+        restart_fields = format.interlaced;
+      end
+      restart_after  = release_time;
+      resync_history = format.interlaced;
+      failed_before  = frames_failed;
+      await_compared(target);
+      $display("NOTE short %s reset %0d at %0t, %0.0f ns after the start of input frame %0d: input frame %0d %s",
+               domain, k, assert_time, assert_time - frame_start, frame_index, target,
+               (target < inputs.size() && inputs[target].compared && frames_failed == failed_before) ?
+               "equals the model" : "is wrong or missing");
+      if (target >= inputs.size() || !inputs[target].compared) begin
+        fail($sformatf("rst_%s_n low for two cycles (reset %0d): input frame %0d, the first after it, was not compared",
+                       domain, k, target));
+      end else if (frames_failed != failed_before) begin
+        fail($sformatf("rst_%s_n low for two cycles (reset %0d): input frame %0d, the first after it, differs from the model",
+                       domain, k, target));
+      end
+    end
+
+    // Frames that the resets cut underflow, and input words meet a full FIFO
+    wait_frames(1);
+    clear_flags(5'b00011);
+  endtask
+
   // AWREADY is held low for some line periods from the first word of a field
   // line, so that the write bursts of those lines wait in the block and the
   // write path backs up toward the deinterlacer. No pixel may be lost, in DRAM
@@ -2808,6 +2973,9 @@ module udc_tb;
     wait_frames(5);
     clear_flags(5'b00011);
     wait_frames(2);
+
+    // Resets of two clk_mem cycles while fields pass through DRAM
+    short_resets("mem", 4);
   endtask
 
   // Video-in reset mid-frame, released so that the next frame start is in the
@@ -3104,8 +3272,8 @@ module udc_tb;
     case (test_name)
       "workload":     watchdog_ns = 400000.0;
       "wide":         watchdog_ns = 450000.0;
-      "reset_core":   watchdog_ns = 400000.0;
-      "reset_mem":    watchdog_ns = 400000.0;
+      "reset_core":   watchdog_ns = 900000.0;
+      "reset_mem":    watchdog_ns = 700000.0;
       "vscale":       watchdog_ns = 400000.0;
       default:        watchdog_ns = 250000.0;
     endcase
