@@ -2655,6 +2655,475 @@ module udc_tb;
     if (bar_frames_checked == 0) begin
       fail("no output frame fell wholly inside the core reset");
     end
+
+    // Core resets against coefficient writes, COMMIT through the restore of
+    // bank 1, and resets of two clk_core cycles in progressive frames
+    sweep_reset_against_write(s);
+    for (int attempt = 0; attempt < RESTORE_ATTEMPTS; attempt++) begin
+      read_commit_through_restore(attempt);
+    end
+    switch_to_progressive(s);
+    short_resets("core", 8);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset against a coefficient write
+  // ---------------------------------------------------------------------------
+
+  localparam int  SWEEP_TRIALS   = 48;
+  localparam real SWEEP_FIRST_NS = 8.0;
+  localparam real SWEEP_STEP_NS  = 0.5;
+  localparam real SWEEP_HOLD_NS  = 100.0;
+
+  // Model output of a frame with another coefficient bank
+  function automatic udc_frame model_with_bank(udc_sent_frame frame, udc_coefs bank);
+    udc_frame picture;
+    picture = frame.cfg.interlaced ?
+              deinterlace(frame.picture, frame.parity, frame.previous, frame.older, frame.cfg.motion_shift) :
+              frame.picture;
+    return convert(picture, frame.cfg, bank, htaps);
+  endfunction
+
+  function automatic bit column_matches(udc_output_frame out, udc_frame expected, int x, int height);
+    int position;
+    int line;
+    int seen;
+    position = 0;
+    line     = -1;
+    seen     = 0;
+    foreach (out.word[n]) begin
+      if (out.word_line[n] != line) begin
+        line     = out.word_line[n];
+        position = 0;
+      end
+      if (line < height && position == x / 4) begin
+        if (out.word[n][20 * (x % 4) +: 20] !== expected.get(x, line)) begin
+          return 0;
+        end
+        seen = seen + 1;
+      end
+      position = position + 1;
+    end
+    return seen == height;
+  endfunction
+
+  // Coefficient writes to the idle bank, each met by a core reset that falls
+  // a swept delay after the clk_fabric edge that samples its address phase.
+  // Trial n rewrites coefficient 0 of phase n by 512. Under the set that the
+  // swap then commits, output pixel n alone uses phase n, so each column of
+  // the first frame shows what one write left in the bank: the new word after
+  // OKAY, the old one after ERROR.
+  task automatic sweep_reset_against_write(udc_settings s);
+    udc_settings  spread;
+    udc_coefs     original;
+    udc_coefs     landed;
+    logic [31:0]  word     [SWEEP_TRIALS];
+    bit           refused  [SWEEP_TRIALS];
+    real          delay    [SWEEP_TRIALS];
+    logic [31:0]  addr;
+    logic [31:0]  value;
+    bit           error;
+    int           id;
+    int           idle;
+    int           okay_count;
+    int           error_count;
+    int           first;
+    realtime      address_time;
+    realtime      assert_time;
+    realtime      release_time;
+    realtime      limit;
+    string        reason;
+    udc_output_frame out;
+    udc_sent_frame   frame;
+    udc_frame        expected;
+    udc_frame        unwritten;
+    udc_frame        written;
+
+    if (active_bank != 0) begin
+      fail("bank 0 is not active before the write sweep, so the trials would wait for a restore");
+      return;
+    end
+    idle     = 1 - active_bank;
+    original = banks[idle].copy();
+    landed   = banks[idle].copy();
+    wait_frames(1);
+
+    // Trials
+    okay_count  = 0;
+    error_count = 0;
+    for (int n = 0; n < SWEEP_TRIALS; n++) begin
+      udc_coefs changed;
+      changed = banks[idle].copy();
+      changed.set_tap(n, 0, changed.tap(n, 0) + 512);
+      word[n]  = changed.bus_word(n, 0);
+      delay[n] = SWEEP_FIRST_NS + real'(n) * SWEEP_STEP_NS;
+      addr     = REG_COEF + 32 * n;
+      id       = ahb.post(1, addr, word[n], 3'd2);
+      forever begin
+        @(posedge clk_fabric);
+        if (ahb_hsel === 1'b1 && ahb_htrans === 2'b10 && ahb_hwrite === 1'b1 && ahb_haddr === addr &&
+            ahb_hready === 1'b1) begin
+          break;
+        end
+      end
+      address_time = $realtime;
+      #(delay[n]);
+      rst_core_n  = 0;
+      assert_time = $realtime;
+      ahb.collect(id, value, error);
+      refused[n] = error;
+      if (error) begin
+        error_count = error_count + 1;
+      end else begin
+        okay_count = okay_count + 1;
+        banks[idle].write_bus_word(n, 0, word[n]);
+      end
+      landed.write_bus_word(n, 0, word[n]);
+      $display("NOTE write sweep trial %0d: core reset %0.2f ns after the address phase, %s after %0.1f ns",
+               n, delay[n], response_name(error), $realtime - address_time);
+      if ($realtime - assert_time < SWEEP_HOLD_NS) begin
+        #(SWEEP_HOLD_NS - ($realtime - assert_time));
+      end
+      release_reset("core");
+      release_time = $realtime;
+      add_window("core", assert_time, release_time);
+
+      // Fabric sees the core leave reset
+      limit = $realtime + 1000.0;
+      forever begin
+        read_register(REG_STATUS, value);
+        if (!value[0] || $realtime > limit) begin
+          break;
+        end
+      end
+      if (value[0]) begin
+        fail("STATUS[0] still reads 1 1 us after a core reset of the write sweep");
+      end
+    end
+    restart_after  = release_time;
+    restart_fields = 1;
+    resync_history = 1;
+    $display("NOTE write sweep: %0d writes OKAY, %0d ERROR", okay_count, error_count);
+    if (okay_count == 0 || error_count == 0) begin
+      fail("the write sweep did not cross from ERROR to OKAY, so the race went unchecked");
+    end
+    check_flag_bits(5'b10000, error_count > 0 ? 5'b10000 : 5'b00000, "after the write sweep");
+    clear_flags(5'b10000);
+
+    // Reload done, then GO with SWAP onto the written bank
+    limit = $realtime + 3.0 * frame_ns();
+    forever begin
+      read_register(REG_COMMIT, value);
+      if (value[1:0] == 2'b00 || $realtime > limit) begin
+        break;
+      end
+      #(200.0);
+    end
+    if (value[1:0] !== 2'b00) begin
+      fail($sformatf("COMMIT 0x%02h three frames after the write sweep: the reload never completed", value[7:0]));
+    end
+    spread        = s.copy();
+    spread.h_step = ONE + ONE / 64;
+    spread.h_init = 0;
+    reason        = "swap onto the bank written in the core reset sweep";
+    first         = inputs.size();
+    wait_mid_frame(-1);
+    watch_next_commit(reason);
+    commit_settings(spread, 1, 0, 0);
+    wait_commit_done();
+    check_active_bank();
+
+    // First frame of the swap, column by column
+    frame = null;
+    limit = $realtime + 4.0 * frame_ns();
+    while (frame == null && $realtime < limit) begin
+      @(posedge clk_vout);
+      for (int n = first; n < inputs.size(); n++) begin
+        if (inputs[n].first_of == reason && inputs[n].compared) begin
+          frame = inputs[n];
+        end
+      end
+    end
+    if (frame == null || last_output == null) begin
+      fail("the first frame after the swap onto the swept bank was not compared");
+      return;
+    end
+    out       = last_output;
+    expected  = expected_frame(frame);
+    unwritten = model_with_bank(frame, original);
+    written   = model_with_bank(frame, landed);
+    for (int n = 0; n < SWEEP_TRIALS; n++) begin
+      string outcome;
+      if (column_matches(out, expected, n, frame.cfg.out_height)) begin
+        continue;
+      end
+      if (column_matches(out, refused[n] ? written : unwritten, n, frame.cfg.out_height)) begin
+        outcome = refused[n] ? "the new word" : "the old word";
+      end else begin
+        outcome = "neither word";
+      end
+      fail($sformatf("write sweep trial %0d: coefficient write with the core reset %0.2f ns after its address phase got %s, but the bank holds %s (output pixel %0d of input frame %0d)",
+                     n, delay[n], response_name(refused[n]), outcome, n, frame.index));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // COMMIT read back to back through a core reset
+  // ---------------------------------------------------------------------------
+
+  localparam int RESTORE_ATTEMPTS = 2;
+  localparam int RESTORE_READS    = 4000;
+
+  // Core reset asserted at a core clock edge and held for a time
+  task automatic pulse_core_reset(real hold_ns, output realtime assert_time, output realtime release_time);
+    wait_edge("core");
+    rst_core_n  = 0;
+    assert_time = $realtime;
+    #(hold_ns);
+    release_reset("core");
+    release_time = $realtime;
+    add_window("core", assert_time, release_time);
+    restart_after  = release_time;
+    restart_fields = 1;
+    resync_history = 1;
+  endtask
+
+  // With bank 1 active, a core reset near the end of a field and COMMIT read
+  // in every fabric cycle until the reload has restored the bank. Once a read
+  // has shown the restore as a pending swap (COMMIT[1:0] = 3 with bank 0),
+  // bank 0 may show only with that pending swap, and bank 1 once shown stays.
+  task automatic read_commit_through_restore(int attempt);
+    logic [31:0] value;
+    logic [7:0]  previous;
+    bit          error;
+    int          id        [$];
+    int          reads;
+    bit          restoring;
+    bit          restored;
+    bit          done;
+    realtime     assert_time;
+    realtime     release_time;
+    string       shown;
+
+    if (active_bank != 1) begin
+      fail("bank 1 is not active before the COMMIT read-back, so the restore goes unchecked");
+      return;
+    end
+    forever begin
+      @(posedge clk_vin);
+      if (source.current != null && source.in_active_line && source.active_line == format.lines - 1 &&
+          source.current.parity == attempt % 2) begin
+        break;
+      end
+    end
+
+    // Three reads in flight keep the bus busy in every cycle
+    for (int k = 0; k < 3; k++) begin
+      id.push_back(ahb.post(0, REG_COMMIT, '0, 3'd2));
+    end
+    pulse_core_reset(100.0, assert_time, release_time);
+    restoring = 0;
+    restored  = 0;
+    done      = 0;
+    previous  = 8'hFF;
+    shown     = "";
+    for (reads = 0; reads < RESTORE_READS && !done; reads++) begin
+      ahb.collect(id.pop_front(), value, error);
+      id.push_back(ahb.post(0, REG_COMMIT, '0, 3'd2));
+      if (error) begin
+        fail("COMMIT read through the core reset: ERROR response");
+      end
+      if (value[7:0] != previous) begin
+        shown    = {shown, (shown == "") ? "" : " ", $sformatf("0x%02h", value[7:0])};
+        previous = value[7:0];
+      end
+      if (!value[4] && value[1:0] == 2'b11) begin
+        if (restored) begin
+          fail($sformatf("COMMIT read-back %0d: 0x%02h after bank 1 was shown restored", attempt, value[7:0]));
+        end
+        restoring = 1;
+      end else if (restoring && !value[4]) begin
+        fail($sformatf("COMMIT read-back %0d: 0x%02h shows bank 0 without the pending swap of the restore",
+                       attempt, value[7:0]));
+      end else if (restoring && value[4]) begin
+        restored = 1;
+        done     = (value[1:0] == 2'b00);
+      end
+    end
+    while (id.size() != 0) begin
+      ahb.collect(id.pop_front(), value, error);
+    end
+    $display("NOTE COMMIT read-back %0d after the core reset at %0t: %0d back-to-back reads show %s",
+             attempt, assert_time, reads, shown);
+    if (!restoring) begin
+      fail($sformatf("COMMIT read-back %0d never showed the restore as a pending swap", attempt));
+    end else if (!done) begin
+      fail($sformatf("COMMIT read-back %0d: bank 1 not restored with nothing pending within %0d reads",
+                     attempt, RESTORE_READS));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets of the documented minimum length
+  // ---------------------------------------------------------------------------
+
+  // Interlaced 48 x 12 fields become progressive 48 x 12 frames of the same
+  // period and frame start at the end of a bottom field, so the raster keeps
+  // its period and phase and still trails the input by 1.5 lines. The set is
+  // the run's own, progressive and enlarged 2:1 vertically.
+  task automatic switch_to_progressive(udc_settings s);
+    udc_settings     frames;
+    udc_input_format progressive;
+    progressive = input_format(48, 12, 0, 99, 19, 15, 15, 1, 1);
+    if (mean_field_clocks(progressive) != mean_field_clocks(format)) begin
+      fail("progressive format does not keep the input frame period");
+    end
+    frames            = s.copy();
+    frames.interlaced = 0;
+    set_vertical(frames, 0, 12, 0, 24);
+
+    // The bottom field's raster offset is not that of a progressive frame, so
+    // it is left out of the checks
+    wait_mid_frame(1);
+    commit_settings(frames, 0, 0, 0);
+    source.current.clean = 0;
+    forever begin
+      @(negedge clk_vin);
+      if (source.frame_clock == source.frame_clocks) begin
+        break;
+      end
+    end
+    format        = progressive;
+    source.format = progressive;
+    source.pending.delete();
+    for (int k = 0; k < 2; k++) begin
+      udc_sent_frame frame;
+      frame         = new();
+      frame.parity  = 0;
+      frame.picture = make_picture(picture_kind, format, frames_queued, 0, seed);
+      source.pending.push_back(frame);
+      frames_queued = frames_queued + 1;
+    end
+    wait_commit_done();
+    wait_frames(2);
+    check_flags(5'b00000, "progressive frames before the short core resets");
+  endtask
+
+  // Waits until the input frame has been compared, or its output is overdue
+  task automatic await_compared(int index);
+    realtime limit;
+    limit = $realtime + 2.0 * frame_ns() + 2000.0;
+    while ($realtime < limit && !(index < inputs.size() && inputs[index].compared)) begin
+      @(posedge clk_vout);
+    end
+  endtask
+
+  // Input frames whose output a short reset at the given time may cut are
+  // left out of the checks, up to the first frame after the reset
+  function automatic void leave_out_frames(realtime pulse_time, int target);
+    udc_sent_frame upcoming [$];
+    int            index;
+    foreach (inputs[n]) begin
+      if (inputs[n].start_time + offset_ns(inputs[n].cfg) + frame_ns() + 1000.0 > pulse_time) begin
+        inputs[n].clean = 0;
+      end
+    end
+    foreach (source.sent[n]) begin
+      source.sent[n].clean = 0;
+    end
+    index = source.frames_started;
+    if (source.current != null && source.current.index != source.frames_started - 1) begin
+      upcoming.push_back(source.current);
+    end
+    foreach (source.pending[n]) begin
+      upcoming.push_back(source.pending[n]);
+    end
+    foreach (upcoming[n]) begin
+      if (index < target) begin
+        upcoming[n].clean = 0;
+      end
+      index = index + 1;
+    end
+  endfunction
+
+  // Reset of one domain low for exactly two cycles of its clock, at random
+  // points of input frames. The first half of the resets fall between the
+  // start of the frame's raster frame and its first active output word, while
+  // the output FIFO holds the frame's first words, and the second half cover
+  // the rest of the frame, each in its own equal part of the time. The first
+  // input frame that starts at least a line after a reset must equal the
+  // model, and the next reset falls once that frame has been compared.
+  task automatic short_resets(string domain, int count);
+    int      target;
+    int      failed_before;
+    int      frame_index;
+    realtime frame_start;
+    realtime next_start;
+    realtime ready_time;
+    realtime pulse_time;
+    realtime assert_time;
+    realtime release_time;
+    real     raster;
+    real     lead;
+    real     part;
+    real     offset;
+    for (int k = 0; k < count; k++) begin
+      raster     = real'(commit_cfg[commit_cfg.size() - 1].align_offset / 4) * VOUT_PERIOD;
+      lead       = offset_ns(commit_cfg[commit_cfg.size() - 1]);
+      part       = real'(k % (count / 2)) + real'($urandom_range(0, 999)) / 1000.0;
+      offset     = (k < count / 2) ? raster + (lead - raster) * part / real'(count / 2) :
+                                     lead + (frame_ns() - lead) * part / real'(count / 2);
+      ready_time = $realtime + 600.0;
+      forever begin
+        while (source.current == null || source.current.index != source.frames_started - 1) begin
+          @(posedge clk_vin);
+        end
+        frame_index = source.frames_started - 1;
+        frame_start = source.current.start_time;
+        next_start  = frame_start +
+                      real'(format.field_total[source.current.parity] * format.line_total) * VIN_PERIOD;
+        pulse_time  = (frame_start + offset < next_start - 50.0) ? frame_start + offset : next_start - 50.0;
+        if (pulse_time >= ready_time) begin
+          break;
+        end
+        wait_frames(1);
+      end
+      #(pulse_time - $realtime);
+      assert_reset(domain);
+      assert_time = $realtime;
+      repeat (2) begin
+        wait_edge(domain);
+      end
+      drive_reset(domain, 1);
+      release_time = $realtime;
+      target       = source.frames_started;
+      if (next_start - release_time < line_ns()) begin
+        target = target + 1;
+      end
+      leave_out_frames(assert_time, target);
+      if (domain == "core") begin
+        restart_fields = format.interlaced;
+      end
+      restart_after  = release_time;
+      resync_history = format.interlaced;
+      failed_before  = frames_failed;
+      await_compared(target);
+      $display("NOTE short %s reset %0d at %0t, %0.0f ns after the start of input frame %0d: input frame %0d %s",
+               domain, k, assert_time, assert_time - frame_start, frame_index, target,
+               (target < inputs.size() && inputs[target].compared && frames_failed == failed_before) ?
+               "equals the model" : "is wrong or missing");
+      if (target >= inputs.size() || !inputs[target].compared) begin
+        fail($sformatf("rst_%s_n low for two cycles (reset %0d): input frame %0d, the first after it, was not compared",
+                       domain, k, target));
+      end else if (frames_failed != failed_before) begin
+        fail($sformatf("rst_%s_n low for two cycles (reset %0d): input frame %0d, the first after it, differs from the model",
+                       domain, k, target));
+      end
+    end
+
+    // Frames that the resets cut underflow, and input words meet a full FIFO
+    wait_frames(1);
+    clear_flags(5'b00011);
   endtask
 
   // AWREADY is held low for some line periods from the first word of a field
@@ -2731,6 +3200,9 @@ module udc_tb;
     wait_frames(5);
     clear_flags(5'b00011);
     wait_frames(2);
+
+    // Resets of two clk_mem cycles while fields pass through DRAM
+    short_resets("mem", 4);
   endtask
 
   // Video-in reset mid-frame, released so that the next frame start is in the
@@ -3027,8 +3499,8 @@ module udc_tb;
     case (test_name)
       "workload":     watchdog_ns = 400000.0;
       "wide":         watchdog_ns = 700000.0;
-      "reset_core":   watchdog_ns = 400000.0;
-      "reset_mem":    watchdog_ns = 400000.0;
+      "reset_core":   watchdog_ns = 900000.0;
+      "reset_mem":    watchdog_ns = 700000.0;
       "vscale":       watchdog_ns = 500000.0;
       "hscale":       watchdog_ns = 350000.0;
       default:        watchdog_ns = 250000.0;
