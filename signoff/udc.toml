@@ -231,20 +231,48 @@ from   = ["u_occ_core.shift_sampled", "u_occ_mem.shift_sampled"]
 stages = 3
 reason = "scan_enable, sampled on the falling edge of test_clk by each controller's own flop, enters its PLL domain through three flops."
 
-# Reset status
+# Domain reset requests
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset_core.stage[1]", "u_reset_mem.stage[1]", "u_reset_vin.stage[1]",
-          "u_reset_vout.stage[1]", "u_reset_pipe_input.rst_n", "u_reset_pipe_output.rst_n",
-          "u_reset_pipe_streams.rst_n"]
-reason = "The reset state of a domain is a level that every domain it talks to takes through its own udc_sync."
+from   = ["u_core_reset_vin.src_request", "u_core_reset_vin.u_request_sync.stage[1]",
+          "u_core_reset_vout.src_request", "u_core_reset_vout.u_request_sync.stage[1]",
+          "u_vin_reset_core.src_request", "u_vin_reset_core.u_request_sync.stage[1]",
+          "u_vin_reset_vout.src_request", "u_vin_reset_vout.u_request_sync.stage[1]",
+          "u_core_reset_fabric.src_request", "u_core_reset_fabric.u_request_sync.stage[1]",
+          "u_mem_reset_fabric.src_request", "u_mem_reset_fabric.u_request_sync.stage[1]",
+          "u_vin_reset_fabric.src_request", "u_vin_reset_fabric.u_request_sync.stage[1]",
+          "u_vout_reset_fabric.src_request", "u_vout_reset_fabric.u_request_sync.stage[1]",
+          "u_field_streams.u_core_reset_mem.src_request", "u_field_streams.u_core_reset_mem.u_request_sync.stage[1]",
+          "u_field_streams.u_mem_reset_core.src_request", "u_field_streams.u_mem_reset_core.u_request_sync.stage[1]"]
+reason = "Four-phase request and acknowledge levels of a domain reset. The request is a flop that rises in the source reset and falls only when the destination's synchronized copy has come back, so it is held across at least two destination edges at any clock ratio, the test modes included. The fabric's second synchronizer of each request in the register file therefore captures every request that the acknowledge path has seen."
+
+# FIFO side resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo.u_wr_reset.src_request", "u_in_fifo.u_wr_reset.u_request_sync.stage[1]",
+          "u_in_fifo.u_rd_reset.src_request", "u_in_fifo.u_rd_reset.u_request_sync.stage[1]",
+          "u_out_fifo.u_wr_reset.src_request", "u_out_fifo.u_wr_reset.u_request_sync.stage[1]",
+          "u_out_fifo.u_rd_reset.src_request", "u_out_fifo.u_rd_reset.u_request_sync.stage[1]",
+          "u_field_streams.u_write_fifo.u_wr_reset.src_request",
+          "u_field_streams.u_write_fifo.u_wr_reset.u_request_sync.stage[1]",
+          "u_field_streams.u_write_fifo.u_rd_reset.src_request",
+          "u_field_streams.u_write_fifo.u_rd_reset.u_request_sync.stage[1]",
+          "u_field_streams.u_weave_fifo.u_wr_reset.src_request",
+          "u_field_streams.u_weave_fifo.u_wr_reset.u_request_sync.stage[1]",
+          "u_field_streams.u_weave_fifo.u_rd_reset.src_request",
+          "u_field_streams.u_weave_fifo.u_rd_reset.u_request_sync.stage[1]",
+          "u_field_streams.u_motion_fifo.u_wr_reset.src_request",
+          "u_field_streams.u_motion_fifo.u_wr_reset.u_request_sync.stage[1]",
+          "u_field_streams.u_motion_fifo.u_rd_reset.src_request",
+          "u_field_streams.u_motion_fifo.u_rd_reset.u_request_sync.stage[1]"]
+reason = "Four-phase request and acknowledge levels that carry the reset of one FIFO side to the other. The request rises in the side's reset and is held until its synchronized copy returns, so the other side sees a reset of any length."
 
 # Settings commit
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.req_toggle", "u_cfg_core.ack_toggle", "u_cfg_vout.ack_toggle", "u_cfg_mem.ack_toggle",
           "u_regs.cancel", "u_cfg_core.taken"]
-reason = "Four-phase request and acknowledge levels of the settings commit, the cancel level of a fabric reset and the core's taken level."
+reason = "Four-phase request and acknowledge levels of the settings commit, the cancel level of a fabric reset and the core's taken level, which the fabric and video out take. The taken level stays high until the request falls, which follows the last acknowledge or a reset of the core, vout and mem domains together."
 
 [[crossing]]
 scheme = "qualified"
@@ -287,12 +315,28 @@ reason = "A field command is loaded at the edge that raises the request and is h
 
 # FIFO pointers
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray",
-          "u_field_streams.u_write_fifo.wr_gray", "u_field_streams.u_write_fifo.rd_gray",
-          "u_field_streams.u_weave_fifo.wr_gray", "u_field_streams.u_weave_fifo.rd_gray",
-          "u_field_streams.u_motion_fifo.wr_gray", "u_field_streams.u_motion_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers change by one bit per write or read."
+scheme   = "synchroniser"
+from     = ["u_in_fifo.wr_gray", "u_in_fifo.rd_gray", "u_out_fifo.wr_gray", "u_out_fifo.rd_gray",
+            "u_field_streams.u_write_fifo.wr_gray", "u_field_streams.u_write_fifo.rd_gray",
+            "u_field_streams.u_weave_fifo.wr_gray", "u_field_streams.u_weave_fifo.rd_gray",
+            "u_field_streams.u_motion_fifo.wr_gray", "u_field_streams.u_motion_fifo.rd_gray"]
+gated_by = ["u_in_fifo.u_wr_reset.u_request_sync.stage[1]", "u_in_fifo.u_wr_reset.u_acknowledge_sync.stage[1]",
+            "u_in_fifo.u_rd_reset.u_request_sync.stage[1]", "u_in_fifo.u_rd_reset.u_acknowledge_sync.stage[1]",
+            "u_out_fifo.u_wr_reset.u_request_sync.stage[1]", "u_out_fifo.u_wr_reset.u_acknowledge_sync.stage[1]",
+            "u_out_fifo.u_rd_reset.u_request_sync.stage[1]", "u_out_fifo.u_rd_reset.u_acknowledge_sync.stage[1]",
+            "u_field_streams.u_write_fifo.u_wr_reset.u_request_sync.stage[1]",
+            "u_field_streams.u_write_fifo.u_wr_reset.u_acknowledge_sync.stage[1]",
+            "u_field_streams.u_write_fifo.u_rd_reset.u_request_sync.stage[1]",
+            "u_field_streams.u_write_fifo.u_rd_reset.u_acknowledge_sync.stage[1]",
+            "u_field_streams.u_weave_fifo.u_wr_reset.u_request_sync.stage[1]",
+            "u_field_streams.u_weave_fifo.u_wr_reset.u_acknowledge_sync.stage[1]",
+            "u_field_streams.u_weave_fifo.u_rd_reset.u_request_sync.stage[1]",
+            "u_field_streams.u_weave_fifo.u_rd_reset.u_acknowledge_sync.stage[1]",
+            "u_field_streams.u_motion_fifo.u_wr_reset.u_request_sync.stage[1]",
+            "u_field_streams.u_motion_fifo.u_wr_reset.u_acknowledge_sync.stage[1]",
+            "u_field_streams.u_motion_fifo.u_rd_reset.u_request_sync.stage[1]",
+            "u_field_streams.u_motion_fifo.u_rd_reset.u_acknowledge_sync.stage[1]"]
+reason   = "Gray-coded FIFO pointers change by one bit per write or read. Each side clears its copies of the other side's pointer while the other side is in reset (that side's request, synchronized) and from its own reset until its acknowledge has fallen again (its own acknowledge, synchronized), so both clears are levels of the synchronizer's own clock. A pointer that returns to 0 in a reset does so while the copy is cleared or while the receiving side holds in its own reset, which discards what the copy took."
 
 # FIFO words
 [[crossing]]
@@ -321,3 +365,9 @@ scheme = "qualified"
 from   = ["u_vin.frame_field"]
 to     = ["u_vout.input_start"]
 reason = "The field bit changes at the same edge as the frame start toggle, and vout reads it only in the cycle in which the synchronized toggle shows a change, two cycles after the bit has settled."
+
+# Push frame numbers into vout
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_aspect.push_gray"]
+reason = "Two-bit Gray count of input frames, modulo 4, which steps by one bit once per input frame. Video out delays the synchronized count by five cycles so that the input frame start is seen first, and takes it for the settings switch only two cycles after it sees the core's taken level, which changes at the same core edge. A core reset clears the count and may change both bits at once, and the same reset flushes the output FIFO, so no frame word is matched against the value in between."
