@@ -370,4 +370,4 @@ reason = "The field bit changes at the same edge as the frame start toggle, and 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_aspect.push_gray"]
-reason = "Two-bit Gray count of input frames, modulo 4, which steps by one bit once per input frame. Video out delays the synchronized count by five cycles so that the input frame start is seen first, and takes it for the settings switch only two cycles after it sees the core's taken level, which changes at the same core edge. A core reset clears the count and may change both bits at once, and the same reset flushes the output FIFO, so no frame word is matched against the value in between."
+reason = "Two-bit Gray count of input frames, modulo 4, which steps by one bit once per input frame. Video out delays the synchronized count by five cycles so that the input frame start is seen first, and takes it for the settings switch only two cycles after it sees the core's taken level, which changes at the same core edge. A core reset clears the count and may change both bits at once. That is a reset-domain crossing, which is left to the testbench's core reset run."
