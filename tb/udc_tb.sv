@@ -445,9 +445,13 @@ module udc_tb;
   logic [4:0]      flags_expected;
   bit              clock_check;
   int              cuts_seen       [$];
+  realtime         open_begin      [$];
+  realtime         open_end        [$];
+  int              unaligned_checked;
+  realtime         sof_sampled;
 
   function automatic void fail(string text);
-    if (errors < 60) begin
+    if (errors < 300) begin
       $display("ERROR %0t: %s", $realtime, text);
     end
     errors = errors + 1;
@@ -916,7 +920,7 @@ module udc_tb;
 
   function automatic bit overlaps_window(realtime begin_time, realtime end_time, bit any_domain);
     foreach (windows[n]) begin
-      if ((any_domain || windows[n].domain != "fabric") &&
+      if ((any_domain || (windows[n].domain != "fabric" && windows[n].domain != "enable")) &&
           windows[n].begin_time < end_time && windows[n].end_time > begin_time) begin
         return 1;
       end
@@ -1386,6 +1390,13 @@ module udc_tb;
       end
     end
     if (best < 0 || (best_distance < 0 ? -best_distance : best_distance) > 0.5 * frame_ns()) begin
+      check_unaligned(out, name);
+      last_output = null;
+      return;
+    end
+    if ((best_distance < 0 ? -best_distance : best_distance) > 16.0 * VOUT_PERIOD &&
+        raster_disturbed(out.sof_time - 2.0 * frame_ns(), out.sof_time + frame_ns())) begin
+      check_unaligned(out, name);
       last_output = null;
       return;
     end
@@ -1434,10 +1445,54 @@ module udc_tb;
     end
   endfunction
 
+  // A raster frame that no input frame of an enabled set aligns to has no
+  // frame to show, so its active video is the bar colour of the set in vout.
+  // Raster frames near a frame start that may or may not take a set are left
+  // open.
+  function automatic void check_unaligned(udc_output_frame out, string name);
+    realtime frame_end;
+    int      chosen;
+    int      wrong;
+    frame_end = out.sof_time + frame_ns();
+    if (overlaps_window(out.sof_time - 2.0 * frame_ns(), frame_end, 0)) begin
+      return;
+    end
+    foreach (open_begin[n]) begin
+      if (open_begin[n] < frame_end && open_end[n] > out.sof_time) begin
+        return;
+      end
+    end
+    chosen = -1;
+    foreach (commit_time[n]) begin
+      if (commit_time[n] < out.sof_time - 2.0 * frame_ns()) begin
+        chosen = n;
+      end
+    end
+    if (chosen < 0) begin
+      return;
+    end
+    wrong = 0;
+    foreach (out.word[n]) begin
+      bit known;
+      known = 0;
+      for (int c = chosen; c < commit_time.size() && commit_time[c] < out.sof_time; c++) begin
+        known = known || out.word[n] === bar_word(commit_cfg[c]);
+      end
+      if (!known) begin
+        wrong = wrong + 1;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("UNALIGNED test=%s %s: no input frame of an enabled set aligns to this raster frame, yet %0d of %0d words are not the bar colour",
+                     test_name, name, wrong, out.word.size()));
+    end
+    unaligned_checked = unaligned_checked + 1;
+  endfunction
+
   function automatic bit raster_disturbed(realtime begin_time, realtime end_time);
     foreach (windows[n]) begin
       if ((windows[n].domain == "vout" || windows[n].domain == "realign" ||
-           windows[n].domain == "drift") &&
+           windows[n].domain == "drift" || windows[n].domain == "enable") &&
           windows[n].begin_time < end_time && windows[n].end_time > begin_time) begin
         return 1;
       end
@@ -1804,6 +1859,117 @@ module udc_tb;
     check_flags(5'h00, "after start-up");
   endtask
 
+  // The source stops after its frame, the output drains, and every domain is
+  // reset at once. The block then starts as at power-on with a new input
+  // format, and the model knows no committed set until the next commit.
+  task automatic restart_block(udc_input_format next);
+    udc_settings off;
+    realtime     assert_time;
+    check_flags(5'h00, "before the block restart");
+    feeding          = 0;
+    source.finishing = 1;
+    source.pending.delete();
+    while (source.running) begin
+      @(posedge clk_vin);
+    end
+    frames_queued = source.frames_started;
+    #(2.0 * frame_ns() + 2000.0);
+    assert_time = $realtime;
+    format      = next;
+    off         = base_settings();
+    off.enable  = 0;
+    off.derive();
+    commit_cfg.push_back(off);
+    commit_time.push_back(assert_time);
+    commit_swap.push_back(0);
+    power_on();
+    add_window("vout", assert_time, $realtime);
+    active_bank      = 0;
+    banks[0]         = new();
+    banks[1]         = new();
+    last_output      = null;
+    source.format    = next;
+    source.finishing = 0;
+    feeding          = 1;
+    repeat (2) @(posedge clk_vin);
+  endtask
+
+  always @(posedge clk_vin) begin
+    if (vin_sof === 1'b1) begin
+      sof_sampled = $realtime;
+    end
+  end
+
+  // Stage a set, then GO with its data phase ending 15 to 20 ns after the
+  // clk_vin edge that samples a vin_sof word, so that the frame of that word
+  // may or may not take the set. That frame is not compared, and the raster
+  // frame aligned to it is left open.
+  task automatic commit_after_sof(udc_settings s, bit swap, real earliest, real latest,
+                                 output realtime delay);
+    udc_settings   staged;
+    udc_sent_frame taken;
+    realtime       seen;
+    realtime       sample;
+    realtime       post_edge;
+    int            id;
+    staged = s.copy();
+    staged.derive();
+    stage_settings(staged, 0);
+
+    // The next vin_sof is sampled one input frame period after the last one.
+    // A COMMIT write posted after a fabric edge has its address phase at the
+    // next edge and one wait state, so its data phase ends four edges later.
+    seen = sof_sampled;
+    while (sof_sampled == seen) begin
+      @(posedge clk_vin);
+    end
+    forever begin
+      sample    = sof_sampled + frame_ns();
+      post_edge = FABRIC_PERIOD / 2.0 + FABRIC_PERIOD * $ceil((sample - FABRIC_PERIOD / 2.0) / FABRIC_PERIOD);
+      delay     = post_edge + 4.0 * FABRIC_PERIOD - sample;
+      if (delay >= earliest && delay <= latest) begin
+        break;
+      end
+      seen = sof_sampled;
+      while (sof_sampled == seen) begin
+        @(posedge clk_vin);
+      end
+    end
+    #(post_edge - $realtime - 1.0);
+    @(posedge clk_fabric);
+    #(EDGE_DELAY);
+    id = ahb.post(1, REG_COMMIT, {30'd0, swap, 1'b1}, 3'd2);
+    forever begin
+      @(posedge clk_fabric);
+      #(EDGE_DELAY);
+      if (ahb.finished.exists(id)) begin
+        break;
+      end
+    end
+    delay = $realtime - EDGE_DELAY - sof_sampled;
+    taken = inputs[inputs.size() - 1];
+    if (delay < earliest || delay > latest) begin
+      fail($sformatf("GO data phase ended %0.1f ns after the vin_sof sample, outside %0.1f to %0.1f ns",
+                     delay, earliest, latest));
+    end
+    if (ahb.result_error[id]) begin
+      fail("GO just after an input frame start: ERROR response");
+    end
+    ahb.finished.delete(id);
+    ahb.result_data.delete(id);
+    ahb.result_error.delete(id);
+    ahb.result_waits.delete(id);
+    taken.clean = 0;
+    open_begin.push_back(taken.start_time + offset_ns(staged) - 16.0 * VOUT_PERIOD);
+    open_end.push_back(taken.start_time + offset_ns(staged) + frame_ns());
+    add_window("enable", $realtime, $realtime + 2.0 * frame_ns());
+    commit_cfg.push_back(staged);
+    commit_time.push_back($realtime);
+    commit_swap.push_back(swap);
+    $display("NOTE %0t: GO data phase ended %0.1f ns after the clk_vin edge that sampled the vin_sof of input frame %0d",
+             $realtime, delay, taken.index);
+  endtask
+
   task automatic finish_run();
     realtime end_time;
     int      missing;
@@ -1828,6 +1994,7 @@ module udc_tb;
             frame_ns();
       if (first_mapped_input >= 0 && n >= first_mapped_input && inputs[n].cfg.enable &&
           frame_clean(inputs[n]) && due < end_time && inputs[n].outputs == 0 &&
+          inputs[n].cfg.out_width != 0 && inputs[n].cfg.out_height != 0 &&
           !(format.interlaced && n == inputs.size() - 1)) begin
         missing = missing + 1;
         if (missing <= 4) begin
@@ -1848,9 +2015,9 @@ module udc_tb;
       check_mem_clocking();
     end
 
-    $display("SUMMARY test=%s inputs=%0d outputs=%0d mapped=%0d compared=%0d failed=%0d bar_frames=%0d dram_fields=%0d",
+    $display("SUMMARY test=%s inputs=%0d outputs=%0d mapped=%0d compared=%0d failed=%0d bar_frames=%0d unaligned=%0d dram_fields=%0d",
              test_name, inputs.size(), outputs_seen, outputs_mapped, frames_checked, frames_failed,
-             bar_frames_checked, dram_fields_checked);
+             bar_frames_checked, unaligned_checked, dram_fields_checked);
     $display("SUMMARY axi aw=%0d ar=%0d w=%0d r=%0d zero_strobe_beats=%0d", axi.aw_count, axi.ar_count,
              axi.w_count, axi.r_count, axi.zero_strobe_beats);
     if (print_figure) begin
@@ -2145,6 +2312,8 @@ module udc_tb;
     wait_commit_done();
     expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0000, "picture_off cleared");
     wait_frames(3);
+    vout_load_point();
+    align_after_empty_set();
   endtask
 
   // FLAGS[1] is raised at most once per line. It is cleared early in an output
@@ -2207,6 +2376,220 @@ module udc_tb;
     check_flags(5'b00010, "after the late line");
     clear_flags(5'b00010);
     wait_frames(3);
+    align_after_input_gap();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Raster frames and the input frames they align to
+  // ---------------------------------------------------------------------------
+
+  // First enable after power-on, with the GO just after an input frame start.
+  // That frame may or may not take the set, and from the first aligned raster
+  // frame on each raster frame carries the input frame it aligned to.
+  task automatic align_first_enable();
+    udc_input_format next;
+    udc_settings     s;
+    realtime         delay;
+    next = input_format(64, 6, 0, 40, 4, 8, 8, 1, 1);
+    restart_block(next);
+    s = base_settings();
+    set_raster(s, 64, 6, 40, 8, 3.0, -1);
+    load_bank(coefs_for(s));
+    source.running = 1;
+    wait_frames(2);
+    commit_after_sof(s, 1, 15.0, 21.0, delay);
+    wait_commit_done();
+    wait_frames(6);
+    check_active_bank();
+    check_flag_bits(5'b00101, 5'b00000, "first enable just after an input frame start");
+    clear_flags(5'h1F);
+  endtask
+
+  // Enable to 0 in mid-frame and back to 1 two frames later. The disabled set
+  // discards the input, and the first raster frame aligned after the enable
+  // shows the input frame it aligned to.
+  task automatic align_after_disable();
+    udc_input_format next;
+    udc_settings     s;
+    udc_settings     off;
+    logic [31:0]     dropped;
+    next = input_format(60, 8, 0, 40, 4, 10, 10, 1, 1);
+    restart_block(next);
+    s = base_settings();
+    set_raster(s, 60, 8, 40, 10, 3.0, -1);
+    off        = s.copy();
+    off.enable = 0;
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(2);
+    wait_mid_frame(-1);
+    commit_settings(off, 0, 0, 0);
+    wait_commit_done();
+    read_register(REG_DROPPED, dropped);
+    wait_frames(1);
+    wait_mid_frame(-1);
+    check_flag_bits(5'b00001, 5'b00000, "input while the set is disabled");
+    expect_register(REG_DROPPED, 32'h0000_FFFF, dropped, "no input word dropped while the set is disabled");
+    watch_next_commit("enable after a disabled set");
+    commit_settings(s, 0, 0, 0);
+    wait_commit_done();
+    wait_frames(5);
+    check_flag_bits(5'b00101, 5'b00000, "after the enable");
+    clear_flags(5'h1F);
+  endtask
+
+  // Video-out reset alone, held 0.05, 0.6 and 1.5 input frame periods. Frames
+  // are shown again from the frame that the raster aligns to.
+  task automatic align_after_vout_reset();
+    udc_input_format next;
+    udc_settings     s;
+    realtime         assert_time;
+    real             hold [3];
+    next = input_format(60, 4, 0, 40, 4, 6, 6, 1, 1);
+    hold = '{0.05, 0.6, 1.5};
+    restart_block(next);
+    s = base_settings();
+    set_horizontal(s, 4, 52, 2, 60);
+    set_raster(s, 64, 4, 40, 6, 3.0, -1);
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(2);
+    foreach (hold[n]) begin
+      wait_mid_frame(-1);
+      assert_reset("vout");
+      assert_time = $realtime;
+      #(hold[n] * frame_ns());
+      release_reset("vout");
+      add_window("vout", assert_time, $realtime);
+      $display("NOTE %0t: video out held in reset for %0.2f input frame periods", $realtime, hold[n]);
+      wait_commit_done();
+      wait_frames(4);
+    end
+    clear_flags(5'b00011);
+  endtask
+
+  // Input frame periods without input, then the input in the same phase. The
+  // first input frame after each gap must be shown in its raster frame.
+  task automatic align_after_input_gap();
+    udc_input_format next;
+    udc_settings     s;
+    int              after_gap [2];
+    next = input_format(40, 6, 0, 33, 4, 9, 9, 1, 1);
+    restart_block(next);
+    s = base_settings();
+    set_raster(s, 40, 6, 33, 9, 136.0 / 33.0, 496);
+    start_video(s, coefs_for(s), null);
+    settle();
+    for (int gap = 1; gap <= 2; gap++) begin
+      int index;
+      index                 = frames_queued + 1;
+      late_line_of[index]   = 0;
+      late_clocks_of[index] = gap * mean_field_clocks(format);
+      extra_lines_of[index] = gap * format.field_total[0];
+      after_gap[gap - 1]    = index;
+      $display("NOTE input frame %0d follows %0d input frame periods without input", index, gap);
+      while (source.frames_started <= index + 3) begin
+        @(posedge clk_vin);
+      end
+      check_flag_bits(5'b00101, 5'b00000, $sformatf("after %0d input frame periods without input", gap));
+      clear_flags(5'b00010);
+    end
+    wait_frames(2);
+    foreach (after_gap[n]) begin
+      if (!inputs[after_gap[n]].compared) begin
+        fail($sformatf("input frame %0d, the first after %0d frame periods without input, was not compared with the model",
+                       after_gap[n], n + 1));
+      end
+    end
+  endtask
+
+  // Back from a set with no active lines or no active words. Pictures
+  // return with the first frame of the legal set.
+  task automatic align_after_empty_set();
+    udc_input_format next;
+    udc_settings     s;
+    udc_settings     empty;
+    next = input_format(48, 8, 0, 90, 20, 12, 12, 2, 2);
+    restart_block(next);
+    s = base_settings();
+    set_horizontal(s, 8, 32, 4, 32);
+    set_vertical(s, 2, 4, 2, 4);
+    set_raster(s, 40, 8, 90, 12, 505.0 / 90.0, 1140);
+    start_video(s, coefs_for(s), null);
+    settle();
+    for (int n = 0; n < 2; n++) begin
+      empty = s.copy();
+      if (n == 0) begin
+        empty.out_height = 0;
+      end else begin
+        empty.out_width = 0;
+      end
+      wait_mid_frame(-1);
+      commit_settings(empty, 0, 0, 0);
+      wait_commit_done();
+      check_flag_bits(5'b01000, 5'b01000, "set with no active video");
+      clear_flags(5'b01000);
+      wait_frames(2);
+      wait_mid_frame(-1);
+      watch_next_commit(n == 0 ? "set with out_height 0" : "set with out_width 0");
+      commit_settings(s, 0, 0, 0);
+      wait_commit_done();
+      wait_frames(4);
+    end
+    check_flag_bits(5'b00101, 5'b00000, "after the sets with no active video");
+    clear_flags(5'h1F);
+  endtask
+
+  // A second commit as soon as the first enable completes, with a raster of
+  // other totals and the same frame period. COMMIT[0] must read 1 until the
+  // raster frame of the input frame that takes the set has started, and no
+  // raster frame changes totals inside itself.
+  task automatic vout_load_point();
+    udc_input_format next;
+    udc_settings     first;
+    udc_settings     second;
+    logic [31:0]     value;
+    realtime         go_time;
+    realtime         done_time;
+    realtime         limit;
+    realtime         load_time;
+    next = input_format(32, 6, 0, 48, 4, 12, 12, 2, 2);
+    restart_block(next);
+    first = base_settings();
+    set_raster(first, 32, 6, 48, 12, 140.0 / 48.0, 288);
+    second = base_settings();
+    set_raster(second, 32, 6, 64, 9, 164.0 / 48.0, 288);
+    load_bank(coefs_for(first));
+    source.running = 1;
+    wait_frames(1);
+    wait_mid_frame(-1);
+    commit_settings(first, 1, 0, 0);
+    limit = $realtime + 4.0 * frame_ns();
+    do begin
+      read_register(REG_COMMIT, value);
+    end while (value[0] && $realtime < limit);
+    watch_next_commit("second commit right after the first enable");
+    commit_settings(second, 0, 0, 0);
+    go_time = $realtime;
+    limit   = $realtime + 4.0 * frame_ns();
+    do begin
+      read_register(REG_COMMIT, value);
+    end while (value[0] && $realtime < limit);
+    done_time = $realtime;
+    load_time = -1.0;
+    foreach (inputs[n]) begin
+      if (load_time < 0.0 && inputs[n].start_time > go_time) begin
+        load_time = inputs[n].start_time + real'(second.align_offset / 4) * VOUT_PERIOD;
+      end
+    end
+    $display("NOTE %0t: second commit done %0.1f ns after its GO", $realtime, done_time - go_time);
+    if (load_time < 0.0 || done_time < load_time) begin
+      fail($sformatf("COMMIT[0] read 0 %0.1f ns after the GO, before the raster frame of the input frame that takes the set",
+                     done_time - go_time));
+    end
+    wait_frames(4);
+    check_flag_bits(5'b00101, 5'b00000, "after the second commit");
+    clear_flags(5'h1F);
   endtask
 
   // One extra input line moves the next frame start by more than half a line
@@ -2236,6 +2619,9 @@ module udc_tb;
     wait_frames(2);
     clear_flags(5'b00110);
     wait_frames(4);
+    clear_flags(5'h1F);
+    align_first_enable();
+    align_after_disable();
   endtask
 
   // Core reset during a coefficient write, with bursts in flight
@@ -2636,6 +3022,7 @@ module udc_tb;
     wait_frames(2);
     clear_flags(5'b00011);
     wait_frames(4);
+    align_after_vout_reset();
   endtask
 
   // Fabric reset mid-frame: video runs on, the bus works in its first cycle.
@@ -2765,6 +3152,8 @@ module udc_tb;
     frames_failed       = 0;
     bar_frames_checked  = 0;
     dram_fields_checked = 0;
+    unaligned_checked   = 0;
+    sof_sampled         = 0.0;
     matched_pixels      = 0;
     checked_words       = 0;
     underflow_words     = 0;
@@ -2803,6 +3192,7 @@ module udc_tb;
       "reset_core":   watchdog_ns = 400000.0;
       "reset_mem":    watchdog_ns = 400000.0;
       "vscale":       watchdog_ns = 400000.0;
+      "illegal":      watchdog_ns = 400000.0;
       default:        watchdog_ns = 250000.0;
     endcase
 
