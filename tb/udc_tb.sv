@@ -440,6 +440,7 @@ module udc_tb;
   int              first_mapped_input;
   udc_output_frame last_output;
   udc_settings     last_output_cfg;
+  int              last_output_input;
   int              min_checked;
   bit              print_figure;
   logic [4:0]      flags_expected;
@@ -1416,6 +1417,14 @@ module udc_tb;
         longint expected_cycles;
         expected_cycles = longint'(last_output_cfg.raster_h_total * last_output_cfg.raster_v_total) +
                           raster_offset(frame.cfg) - raster_offset(last_output_cfg);
+
+        // Raster frames of a set with no active video carry no vout_sof
+        for (int skipped = last_output_input + 1; skipped < best; skipped++) begin
+          if (inputs[skipped].cfg.out_width == 0 || inputs[skipped].cfg.out_height == 0) begin
+            expected_cycles = expected_cycles +
+                              longint'(inputs[skipped].cfg.raster_h_total * inputs[skipped].cfg.raster_v_total);
+          end
+        end
         if (out.sof_cycle - last_output.sof_cycle != expected_cycles) begin
           fail($sformatf("%s: %0d clocks from the previous frame start, expected %0d", name,
                          out.sof_cycle - last_output.sof_cycle, expected_cycles));
@@ -1426,8 +1435,9 @@ module udc_tb;
                        best_distance / VOUT_PERIOD, frame.index));
       end
     end
-    last_output     = out;
-    last_output_cfg = frame.cfg;
+    last_output       = out;
+    last_output_cfg   = frame.cfg;
+    last_output_input = best;
 
     // Contents
     if (frame.outputs > 1) begin
