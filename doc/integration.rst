@@ -73,7 +73,8 @@ vout resets are asynchronous and pass through a two-flop synchronizer in their
 domain, so assertion and release each take two cycles of the domain clock,
 which must run during reset. Each stays low for at least two cycles of its
 domain clock. ``rst_fabric_n`` is the AHB bus's HRESETn. It must be released
-synchronously to ``clk_fabric``, because the fabric logic uses it directly.
+synchronously to ``clk_fabric``, within the AHB input budget of section 5.1,
+because the fabric logic uses it directly as a synchronous reset.
 
 A reset of one domain alone flushes every FIFO and handshake that the domain
 touches, on both sides, while the other domains keep running and resume at
@@ -147,16 +148,17 @@ The video-in budget counts from the clock pin, and the others from the mean
 clock arrival at the block's registers. The following table gives the port
 budgets in ``func``, as the SDC states them.
 
-===============  ==============  =======================  ==================  =============================
-Ports            Clock           Input delay (ns)         Output delay (ns)   Counted from
-===============  ==============  =======================  ==================  =============================
-``vin_*``        ``vin_clk``     0.3 to 2.7                                   the clock pin ``clk_vin``
-``vout_*``       ``vout_clk``                             0 to 3.0            mean clock arrival
-``axi_*``        ``mem_clk``     0 to 0.68                0 to 0.625          mean clock arrival
-``ahb_*``        ``fabric_clk``  0 to 2.0                 0 to 2.0            mean clock arrival
-``scan_in``      ``test_clk``    0 to 4.0                                     mean clock arrival
-``scan_out``     ``test_clk``                             0 to 4.0            mean clock arrival
-===============  ==============  =======================  ==================  =============================
+================  ==============  =======================  ==================  =============================
+Ports             Clock           Input delay (ns)         Output delay (ns)   Counted from
+================  ==============  =======================  ==================  =============================
+``vin_*``         ``vin_clk``     0.3 to 2.7                                   the clock pin ``clk_vin``
+``vout_*``        ``vout_clk``                             0 to 3.0            mean clock arrival
+``axi_*``         ``mem_clk``     0 to 0.68                0 to 0.625          mean clock arrival
+``ahb_*``         ``fabric_clk``  0 to 2.0                 0 to 2.0            mean clock arrival
+``rst_fabric_n``  ``fabric_clk``  0 to 2.0                                     mean clock arrival
+``scan_in``       ``test_clk``    0 to 4.0                                     mean clock arrival
+``scan_out``      ``test_clk``                             0 to 4.0            mean clock arrival
+================  ==============  =======================  ==================  =============================
 
 The neighbouring blocks are assumed to drive every input through a
 BUFx4_ASAP7_75t_R and to load every output with about 4 fF of wire and pin.
@@ -166,10 +168,10 @@ ARREADY drive the load enables of their channel's output registers, which are
 placed within about 40 um of those pins.
 
 In ``shift`` every functional port, and in ``capture`` the video and AHB
-ports, are timed on ``test_clk`` with 4.0 ns on each side, since the
-neighbouring blocks launch and sample them from their own scan flops. In
-``capture`` the AXI ports keep their functional budgets against ``mem_clk``,
-because the memory domain captures at speed.
+ports with ``rst_fabric_n``, are timed on ``test_clk`` with 4.0 ns on each
+side, since the neighbouring blocks launch and sample them from their own scan
+flops. In ``capture`` the AXI ports keep their functional budgets against
+``mem_clk``, because the memory domain captures at speed.
 
 The arcs of run r12's ``func`` views are counted from the clock pin. A setup
 figure is the time by which an input must be stable before the clock edge at

@@ -97,15 +97,15 @@ load_ff = 4
 
 # In shift and capture the functional interfaces are held by the tester
 # through the chip's test wrapper, which gives them 4 ns each way at the
-# 10 ns test clock.
+# 10 ns test clock. rst_fabric_n is the AHB interface's HRESETn.
 [[timing.port]]
-name      = ["vin_*", "vout_*", "ahb_*", "axi_*"]
+name      = ["vin_*", "vout_*", "ahb_*", "axi_*", "rst_fabric_n"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name      = ["vin_*", "vout_*", "ahb_*"]
+name      = ["vin_*", "vout_*", "ahb_*", "rst_fabric_n"]
 modes     = ["capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]

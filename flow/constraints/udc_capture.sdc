@@ -98,9 +98,9 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 
 # The neighbouring blocks launch and sample these from their own scan flops on
 # test_clk. Each side gets 40% of the test period, which leaves the rest for
-# the block's wiring.
+# the block's wiring. rst_fabric_n, the bus's HRESETn, is one of the AHB inputs.
 set test_outside [at_mean_arrival test_clk]
-set functional_inputs  [get_ports -filter "direction == input"  {vin_* ahb_*}]
+set functional_inputs  [get_ports -filter "direction == input"  {vin_* ahb_* rst_fabric_n}]
 set functional_outputs [get_ports -filter "direction == output" {vout_* ahb_*}]
 set_input_delay  {*}$test_outside -max 4000 $functional_inputs
 set_input_delay  {*}$test_outside -min 0    $functional_inputs
@@ -157,12 +157,6 @@ set_false_path -hold -from $async_resets
 set_input_delay 0 -clock test_clk [get_ports test_mode]
 set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
-
-# rst_fabric_n is the bus's HRESETn and is used directly by the fabric logic,
-# which runs on test_clk here. It is held inactive while testing, and bounded
-# by one fabric period as in functional mode.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_fabric_n]
-set_false_path -hold -from [get_ports rst_fabric_n]
 
 # ------------------------------------------------------------------------------
 # At-speed and test clock domains

@@ -122,7 +122,7 @@ set_output_delay {*}$test_outside -min 0    $test_outputs
 # final database they held 88 of the 100 shift-mode hold misses at SS
 # (axi_rdata into the AXI read-data registers, whose test clock arrives up to
 # 95 ps after the mean).
-set test_functional_inputs  [get_ports -filter "direction == input"  {vin_* ahb_* axi_*}]
+set test_functional_inputs  [get_ports -filter "direction == input"  {vin_* ahb_* axi_* rst_fabric_n}]
 set test_functional_outputs [get_ports -filter "direction == output" {vout_* ahb_* axi_*}]
 set_input_delay  {*}$test_outside -max 4000 -add_delay $test_functional_inputs
 set_input_delay  {*}$test_outside -min 0    -add_delay $test_functional_inputs

@@ -104,7 +104,10 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 # AHB-Lite slave
 # ------------------------------------------------------------------------------
 
-set ahb_inputs  [get_ports -filter "direction == input" ahb_*]
+# rst_fabric_n is the bus's HRESETn. The bus releases it on a rising edge of
+# HCLK and the fabric logic takes it as a synchronous reset, so it has the
+# budget of the other AHB inputs and keeps its hold check.
+set ahb_inputs  [get_ports -filter "direction == input" {ahb_* rst_fabric_n}]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set ahb_outside [at_mean_arrival fabric_clk]
 set_input_delay  {*}$ahb_outside -max 2000 $ahb_inputs
@@ -164,13 +167,6 @@ set_false_path -hold -from $async_resets
 set_input_delay 0 -clock test_clk [get_ports test_mode]
 set_max_delay 941 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
-
-# rst_fabric_n is the bus's HRESETn. The bus releases it on HCLK and the
-# fabric logic uses it directly, so it is bounded by one fabric period. The
-# block has no launch time for it, so its hold is left to the bus's reset
-# logic at the chip level and released here.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_fabric_n]
-set_false_path -hold -from [get_ports rst_fabric_n]
 
 # ------------------------------------------------------------------------------
 # Video in and core

@@ -80,9 +80,9 @@ set_load 4.0 [all_outputs]
 
 # The neighbouring blocks launch and sample these from their own scan flops on
 # test_clk. Each side gets 40% of the test period, which leaves the rest for
-# the block's wiring.
+# the block's wiring. rst_fabric_n, the bus's HRESETn, is one of the AHB inputs.
 set test_outside [at_mean_arrival test_clk]
-set functional_inputs  [get_ports -filter "direction == input"  {vin_* ahb_* axi_*}]
+set functional_inputs  [get_ports -filter "direction == input"  {vin_* ahb_* axi_* rst_fabric_n}]
 set functional_outputs [get_ports -filter "direction == output" {vout_* ahb_* axi_*}]
 set_input_delay  {*}$test_outside -max 4000 $functional_inputs
 set_input_delay  {*}$test_outside -min 0    $functional_inputs
@@ -123,12 +123,6 @@ set async_resets [get_ports {rst_core_n rst_mem_n rst_vin_n rst_vout_n}]
 set_input_delay 0 -clock test_clk $async_resets
 set_max_delay 941 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
-
-# rst_fabric_n is the bus's HRESETn and is used directly by the fabric logic,
-# which runs on test_clk here. It is held inactive while testing, and bounded
-# by one fabric period as in functional mode.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_fabric_n]
-set_false_path -hold -from [get_ports rst_fabric_n]
 
 # ------------------------------------------------------------------------------
 # Clock controllers
