@@ -18,6 +18,8 @@ module udc_aspect
   input  logic       pic_valid,
   output logic       pic_ready,
   input  udc_pixel_t pic_pixel,
+  input  logic       pic_cut,
+  input  logic [11:0] pic_cut_lines,
 
   output logic       out_valid,
   input  logic       out_ready,
@@ -35,6 +37,7 @@ module udc_aspect
   logic       setup;
   logic       running;
   logic       frame_end;
+  logic       cut_end;
   logic       sof_pending;
 
   // A frame of one or two words can end before its sof word has entered the
@@ -96,7 +99,7 @@ module udc_aspect
       setup     <= pull_load;
       if (setup) begin
         running <= !frame_empty;
-      end else if (frame_end) begin
+      end else if (frame_end || cut_end) begin
         running <= 1'b0;
       end
     end
@@ -193,6 +196,33 @@ module udc_aspect
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Frames cut on the push side
+  // ---------------------------------------------------------------------------
+
+  // A frame that the vertical scaler ends short has no pixels from picture
+  // row pic_cut_lines on, so it ends where it waits for the first of them.
+  logic        cut_armed;
+  logic [11:0] cut_y;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_armed <= 1'b0;
+    end else if (setup) begin
+      cut_armed <= 1'b0;
+    end else if (pic_cut) begin
+      cut_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pic_cut) begin
+      cut_y <= picture_first_y + pic_cut_lines;
+    end
+  end
+
+  assign cut_end = running && cut_armed && in_picture && !head_valid && (y == cut_y);
 
   // ---------------------------------------------------------------------------
   // Picture input with skid

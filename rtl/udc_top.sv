@@ -752,6 +752,8 @@ module udc_top
   logic       vs_out_valid;
   logic       vs_out_ready;
   udc_pixel_t vs_out_pixel;
+  logic       vs_out_cut;
+  logic [11:0] vs_out_cut_lines;
   logic       hs_side;
   logic       hs_in_valid;
   logic       hs_in_ready;
@@ -823,23 +825,25 @@ module udc_top
   );
 
   udc_vscale u_vscale (
-    .clk        (core_clk),
-    .rst_n      (core_rst_vscale_n),
-    .cfg_push   (cfg_push),
-    .cfg_pull   (cfg_pull),
-    .in_valid   (vs_in_valid),
-    .in_ready   (vs_in_ready),
-    .in_pixel   (vs_in_pixel),
-    .pull_start (pull_start),
-    .out_valid  (vs_out_valid),
-    .out_ready  (vs_out_ready),
-    .out_pixel  (vs_out_pixel),
-    .tap_req    (v_tap_req),
-    .tap_side   (v_tap_side),
-    .tap_phase  (v_tap_phase),
-    .tap_grant  (v_tap_grant),
-    .tap_valid  (v_tap_valid),
-    .tap_data   (v_tap_data)
+    .clk           (core_clk),
+    .rst_n         (core_rst_vscale_n),
+    .cfg_push      (cfg_push),
+    .cfg_pull      (cfg_pull),
+    .in_valid      (vs_in_valid),
+    .in_ready      (vs_in_ready),
+    .in_pixel      (vs_in_pixel),
+    .pull_start    (pull_start),
+    .out_valid     (vs_out_valid),
+    .out_ready     (vs_out_ready),
+    .out_pixel     (vs_out_pixel),
+    .out_cut       (vs_out_cut),
+    .out_cut_lines (vs_out_cut_lines),
+    .tap_req       (v_tap_req),
+    .tap_side      (v_tap_side),
+    .tap_phase     (v_tap_phase),
+    .tap_grant     (v_tap_grant),
+    .tap_valid     (v_tap_valid),
+    .tap_data      (v_tap_data)
   );
 
   // Coefficient write request, synchronized through the core reset
@@ -892,21 +896,23 @@ module udc_top
   logic       out_sof_written;
 
   udc_aspect u_aspect (
-    .clk         (core_clk),
-    .rst_n       (core_rst_output_n),
-    .cfg         (cfg_pull),
-    .push_frame  (push_frame),
-    .pull_load   (pull_load),
-    .pull_start  (pull_start),
-    .push_gray   (push_gray),
-    .pull_tag    (pull_tag),
-    .sof_written (out_sof_written),
-    .pic_valid   (pic_valid),
-    .pic_ready   (pic_ready),
-    .pic_pixel   (pic_pixel),
-    .out_valid   (bar_valid),
-    .out_ready   (bar_ready),
-    .out_pixel   (bar_pixel)
+    .clk           (core_clk),
+    .rst_n         (core_rst_output_n),
+    .cfg           (cfg_pull),
+    .push_frame    (push_frame),
+    .pull_load     (pull_load),
+    .pull_start    (pull_start),
+    .push_gray     (push_gray),
+    .pull_tag      (pull_tag),
+    .sof_written   (out_sof_written),
+    .pic_valid     (pic_valid),
+    .pic_ready     (pic_ready),
+    .pic_pixel     (pic_pixel),
+    .pic_cut       (vs_out_cut),
+    .pic_cut_lines (vs_out_cut_lines),
+    .out_valid     (bar_valid),
+    .out_ready     (bar_ready),
+    .out_pixel     (bar_pixel)
   );
 
   logic pull_field;

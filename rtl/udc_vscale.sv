@@ -26,6 +26,8 @@ module udc_vscale
   output logic        out_valid,
   input  logic        out_ready,
   output udc_pixel_t  out_pixel,
+  output logic        out_cut,
+  output logic [11:0] out_cut_lines,
 
   // Vertical taps
   output logic        tap_req,
@@ -327,6 +329,9 @@ module udc_vscale
   logic        pull_last_line;
   logic [2:0]  pull_frames_done;
   logic [2:0]  pull_step_index;
+  logic        cut_valid;
+  logic [2:0]  cut_frame;
+  logic        pull_cut;
 
   logic [15:0] release_seq;
   logic [15:0] release_limit;
@@ -1475,7 +1480,7 @@ module udc_vscale
             release_words   <= 8'd0;
             pull_line       <= pull_line + 12'd1;
             pull_step_index <= 3'd0;
-            if (pull_last_line) begin
+            if (pull_last_line || pull_cut) begin
               pull_state <= PULL_END;
             end else begin
               pull_state <= PULL_DIRECT_SETUP;
@@ -1492,7 +1497,7 @@ module udc_vscale
             single_bank   <= wrap5({1'b0, single_bank} + 4'd1);
             single_half   <= 1'b0;
             pull_line     <= pull_line + 12'd1;
-            if (pull_last_line) begin
+            if (pull_last_line || pull_cut) begin
               pull_state <= PULL_END;
             end
           end else begin
@@ -1533,7 +1538,7 @@ module udc_vscale
               pull_state <= PULL_SINGLE_SETUP;
             end else begin
               pull_line <= pull_line + 12'd1;
-              if (pull_last_line) begin
+              if (pull_last_line || pull_cut) begin
                 pull_state <= PULL_END;
               end else begin
                 pull_state <= PULL_SINGLE_SETUP;
@@ -1563,6 +1568,31 @@ module udc_vscale
     end
   end
 
+  // Frames cut by an early sof
+  // The lines after the cut were never written, so the pull side ends the cut
+  // frame after its current line and frees the banks for the next frame. A
+  // frame that ends short is reported with its line count, so the aspect
+  // converter closes its output frame after those lines.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_valid     <= 1'b0;
+      cut_frame     <= 3'd0;
+      pull_cut      <= 1'b0;
+      out_cut       <= 1'b0;
+      out_cut_lines <= 12'd0;
+    end else begin
+      if ((push_state == PUSH_RUN) && push_early_sof) begin
+        cut_valid <= 1'b1;
+        cut_frame <= push_frames;
+      end else if (cut_frame == pull_frames_done) begin
+        cut_valid <= 1'b0;
+      end
+
+      pull_cut      <= cut_valid && (cut_frame == pull_frames_done + 3'd1);
+      out_cut       <= (pull_state == PULL_END) && (inflight == 4'd0) && pull_cut && (pull_line != pull_lines);
+      out_cut_lines <= pull_line;
+    end
+  end
 
   // Bank mask of the single-bank reader
   // The 256-bit word select takes a one-hot copy of single_bank for each

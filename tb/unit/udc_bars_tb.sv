@@ -136,21 +136,23 @@ module udc_bars_tb;
   udc_pixel_t out_pixel;
 
   udc_aspect u_aspect (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .cfg         (aspect_cfg),
-    .push_frame  (push_frame),
-    .pull_load   (pull_load),
-    .pull_start  (pull_start),
-    .push_gray   (),
-    .pull_tag    (),
-    .sof_written (out_valid && out_ready && out_pixel.sof),
-    .pic_valid   (pic_valid),
-    .pic_ready   (pic_ready),
-    .pic_pixel   (pic_pixel),
-    .out_valid   (out_valid),
-    .out_ready   (out_ready),
-    .out_pixel   (out_pixel)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg           (aspect_cfg),
+    .push_frame    (push_frame),
+    .pull_load     (pull_load),
+    .pull_start    (pull_start),
+    .push_gray     (),
+    .pull_tag      (),
+    .sof_written   (out_valid && out_ready && out_pixel.sof),
+    .pic_valid     (pic_valid),
+    .pic_ready     (pic_ready),
+    .pic_pixel     (pic_pixel),
+    .pic_cut       (1'b0),
+    .pic_cut_lines (12'd0),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_pixel     (out_pixel)
   );
 
   // The pull copy, loaded at pull_load as udc_cfg_sync does

@@ -29,6 +29,8 @@ module udc_vscale_tb;
   logic        out_valid;
   logic        out_ready;
   udc_pixel_t  out_pixel;
+  logic        out_cut;
+  logic [11:0] out_cut_lines;
   logic        tap_req;
   logic        tap_side;
   logic [5:0]  tap_phase;
@@ -37,23 +39,25 @@ module udc_vscale_tb;
   logic [43:0] tap_data;
 
   udc_vscale u_vscale (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .cfg_push   (cfg_push),
-    .cfg_pull   (cfg_pull),
-    .in_valid   (in_valid),
-    .in_ready   (in_ready),
-    .in_pixel   (in_pixel),
-    .pull_start (pull_start),
-    .out_valid  (out_valid),
-    .out_ready  (out_ready),
-    .out_pixel  (out_pixel),
-    .tap_req    (tap_req),
-    .tap_side   (tap_side),
-    .tap_phase  (tap_phase),
-    .tap_grant  (tap_grant),
-    .tap_valid  (tap_valid),
-    .tap_data   (tap_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_push      (cfg_push),
+    .cfg_pull      (cfg_pull),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_pixel      (in_pixel),
+    .pull_start    (pull_start),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_pixel     (out_pixel),
+    .out_cut       (out_cut),
+    .out_cut_lines (out_cut_lines),
+    .tap_req       (tap_req),
+    .tap_side      (tap_side),
+    .tap_phase     (tap_phase),
+    .tap_grant     (tap_grant),
+    .tap_valid     (tap_valid),
+    .tap_data      (tap_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -482,7 +486,7 @@ module udc_vscale_tb;
       // Half of the starts come while the last line of the previous frame
       // still leaves, after its taps were fetched
       if (f > 0 && next_random(2) == 0) begin
-        while (!(checked_frames == f - 1 && out_y == cases[f - 1].out_lines - 1 && out_x > 0)) begin
+        while (checked_frames < f && !(checked_frames == f - 1 && out_y == cases[f - 1].out_lines - 1 && out_x > 0)) begin
           @(posedge clk);
         end
       end else begin
@@ -522,14 +526,48 @@ module udc_vscale_tb;
     end
   end
 
+  // A frame cut short by the next start ends after the lines that the
+  // scaler reports with out_cut
+  int cut_lines;
+  int cut_reports;
+
+  task automatic frame_checked();
+    $display("frame %0d %s: %0dx%0d to %0dx%0d checked, %0d lines", checked_frames, case_name[checked_frames],
+             cases[checked_frames].width, cases[checked_frames].in_lines,
+             cases[checked_frames].width, cases[checked_frames].out_lines, out_y);
+    out_x     = 0;
+    out_y     = 0;
+    cut_lines = -1;
+    checked_frames++;
+  endtask
+
   initial begin
-    errors   = 0;
-    received = 0;
-    out_x    = 0;
-    out_y    = 0;
+    errors      = 0;
+    received    = 0;
+    out_x       = 0;
+    out_y       = 0;
+    cut_lines   = -1;
+    cut_reports = 0;
   end
 
   always @(posedge clk) begin
+    if (rst_n && out_cut) begin
+      cut_reports++;
+      if (checked_frames >= cases.size() ||
+          cases[checked_frames].sent_lines >= cases[checked_frames].in_lines) begin
+        $display("ERROR a frame ended short without a cut");
+        errors++;
+      end else if (out_cut_lines == 12'd0 || out_cut_lines >= 12'(cases[checked_frames].out_lines) ||
+                   int'(out_cut_lines) < out_y || (int'(out_cut_lines) == out_y && out_x != 0)) begin
+        $display("ERROR %s: cut after %0d lines at (%0d, %0d)", case_name[checked_frames], out_cut_lines,
+                 out_x, out_y);
+        errors++;
+      end else if (int'(out_cut_lines) == out_y) begin
+        frame_checked();
+      end else begin
+        cut_lines = int'(out_cut_lines);
+      end
+    end
     if (rst_n && out_valid && out_ready) begin
       if (checked_frames >= cases.size()) begin
         $display("ERROR output beyond the last frame: %h", out_pixel);
@@ -561,14 +599,9 @@ module udc_vscale_tb;
         received++;
         if (out_x == cases[checked_frames].width - 1) begin
           out_x = 0;
-          if (out_y == cases[checked_frames].out_lines - 1) begin
-            out_y = 0;
-            $display("frame %0d %s: %0dx%0d to %0dx%0d checked", checked_frames, case_name[checked_frames],
-                     cases[checked_frames].width, cases[checked_frames].in_lines,
-                     cases[checked_frames].width, cases[checked_frames].out_lines);
-            checked_frames++;
-          end else begin
-            out_y++;
+          out_y++;
+          if (out_y == cases[checked_frames].out_lines || out_y == cut_lines) begin
+            frame_checked();
           end
         end else begin
           out_x++;
@@ -770,6 +803,11 @@ module udc_vscale_tb;
         $display("ERROR %s: a line did not pass at one pixel per clock", case_name[n]);
         errors++;
       end
+    end
+    // Both frames cut short by the next start end short
+    if (cut_reports != 2) begin
+      $display("ERROR %0d frames ended short, expected 2", cut_reports);
+      errors++;
     end
     if (input_stalls == 0 || reader_waits == 0 || zero_lines == 0 || queued_starts == 0 ||
         closing_reads == 0 || closing_meets == 0) begin
