@@ -20,38 +20,28 @@ by `flow/scripts/layout_picture.py`.
 
 ## Status
 
-**The design is not signed off.** Release 1.1 is commit be5a5c8, built by
-run r20: `make signoff` in a clean clone with an empty build folder, from
-RTL to GDS, the hand-off views, the project's own checks and the whole
-sign-off run in 3 h 28 min (`runs/r20_release.rst`). Its verdict:
+**The design is not signed off.** Main's RTL has changed since release 1.1
+(commit be5a5c8, run r20, `runs/r20_release.rst`), whose layout therefore
+no longer matches it. The changes mend defects seen at the ports: output
+frames are matched to the raster frames of the input frames that they were
+made from, video out loads a new set at the raster frame of the frame that
+took it, resets of two domain cycles reach every other domain and flush
+both sides of each FIFO, a field or frame cut short no longer disturbs
+later ones, the direct horizontal form may end its outputs before its line,
+a new set's first frame is framed with its own sizes, a coefficient write
+that meets a core reset is answered by what happened to the bank, COMMIT[4]
+and DROPPED read consistently through resets, and `rst_fabric_n` is timed
+as the AHB input it is. Each has a case in the top-level bench that fails
+on release 1.1's RTL.
 
-    SIGNOFF OPEN udc (not signed off): 25 passed; open: rtl, drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+On main, 11 of the bench's 12 runs pass. The vscale run fails in its
+interlaced phase with 64-pixel lines, whose field starts overflow the input
+FIFO while the deinterlacer waits for both field reads; coverage and mutants
+cannot be judged while it fails. The three rows stand in `signoff/pending`.
 
-Met in this release: setup and hold in every mode at SS, TT and FF,
-the electrical limits, IR drop, the trunk-width drc markers of release 1.0,
-the outline, the SLVT share, the scan chains and the netlist simulations.
-
-Open, each with its row in `signoff/pending`:
-
-- drc: one V1 corner-to-corner spacing marker (V1.S.2) at (31.92, 32.23)
-  um, between two routed vias, one of them on a clock tap net.
-- rtl: in the whole sign-off run 14 of 406 outputs and 21 of 25,494
-  registers differ from the RTL, while the same check run alone on the same
-  final database passes every item; the row starts with `tool:`, and the
-  check run alone stands in (`runs/rtl_check_trace.rst`, section 7).
-- Clock insertion (the project's clock report): 353.0 ps for the core in
-  func and capture, 360.0 ps in shift, and 368.6 ps for video-in in shift
-  and capture, against 350 ps at SS; every skew is within 80 ps. Three
-  attempts are recorded; the cause and a trial of the next one are in
-  `runs/r20_release.rst`, sections 3 and 8.
-- The plan's size estimate of about 50,000 placed instances (130,943
-  placed).
-
-Main's tree stage has changed since the release (commit bbd3f02: a
-stronger clock gate on a late branch and balance buffers given back after
-legalization); on run r20's placement it takes the core's latest register
-at the tree stage from 361.7 to 348.8 ps in shift, but no routed run has it
-yet (`runs/r20_release.rst`, section 8).
+The re-layout of main's RTL, run r21 (`make signoff` in a clean clone of
+commit 98eeb02, the pending rows of ddb276a), had not finished when this
+was written; the figures below are release 1.1's.
 
 Release 1.0 (commit 09e854b, run r16) is superseded; its record is
 `runs/r16_release.rst`. The run-by-run history is in `runs/runs.rst`.
