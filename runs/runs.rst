@@ -82,6 +82,11 @@ r19    2ac05fa      whole sign-off    func         +6.1        \           +1.6 
 r20    be5a5c8      global route      flow         -0.38       -0.00       +4.5  0         \    40,826       105,525
 r20    be5a5c8      detailed route    func         +4.1        \           -6.7  0         0    40,826       105,525
 r20    be5a5c8      whole sign-off    func         +3.1        \           +1.3  \         \    40,827       105,525
+r21t   3d9f410      global route      flow         +0.04       0           +5.0  0         \    40,962       106,158
+r21    98eeb02      global route      flow         +0.04       0           +5.0  0         \    41,032       106,305
+r21    98eeb02      detailed route    func         -6.1        \           -18   0         0    41,032       106,305
+r21    98eeb02      ECO, trimmed      func         +6.8        \           -3.0  0         0    41,043       106,305
+r21    98eeb02      whole sign-off    func         +6.8        \           -3.0  \         \    41,043       106,305
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -143,6 +148,13 @@ Run r20 is ``make signoff`` in a clean clone of commit be5a5c8 (release
 1.1), from RTL to the whole sign-off run; its routed row is the trim
 stage's first queries in the three modes, and its sign-off row is
 sign-off's slack group (``r20_release.rst``).
+Run r21t takes main's RTL of commit 3d9f410 (the port mends but the cut
+frame's) through global route at eight threads as a trial of their timing;
+it was not routed. Run r21 is ``make signoff`` in a clean clone of commit
+98eeb02, the port mends and the tree stage of commit bbd3f02, from RTL to the
+whole sign-off run; its routed rows are the trim stage's queries in the
+three modes at SS, TT and FF, and its sign-off row is sign-off's slack group
+(``r21_release.rst``).
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -217,6 +229,10 @@ started. The records of the runs that decided something are in this folder:
   run r18's routed database, to the final database and the whole sign-off
   run; ``r19_clock_report.txt`` holds its clock report on the final
   database.
+- ``r21_release.rst``: run r21, the re-layout of the port mends, a clean
+  ``make signoff`` of commit 98eeb02 to its verdict, with the mends' bench
+  cases before and after; ``r21_clock_report.txt`` holds its clock report
+  on the final database.
 - ``r20_release.rst``: run r20, release 1.1, a clean ``make signoff`` of
   commit be5a5c8 to its verdict, with where the clock insertion goes and a
   trial of the next clock attempt; ``r20_clock_report.txt`` holds its clock

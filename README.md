@@ -13,10 +13,10 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows the final DEF of run r20, release 1.1: the L outline with
-the SDI receiver's notch at the northeast corner, the 13 macros in blue and
-the standard-cell density in 4 um bins (fillers and decaps left out), drawn
-by `flow/scripts/layout_picture.py`.
+The picture shows the final DEF of run r21, the re-layout of main's RTL:
+the L outline with the SDI receiver's notch at the northeast corner, the 13
+macros in blue and the standard-cell density in 4 um bins (fillers and
+decaps left out), drawn by `flow/scripts/layout_picture.py`.
 
 ## Status
 
