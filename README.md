@@ -20,53 +20,74 @@ decaps left out), drawn by `flow/scripts/layout_picture.py`.
 
 ## Status
 
-**The design is not signed off.** Main's RTL has changed since release 1.1
-(commit be5a5c8, run r20, `runs/r20_release.rst`), whose layout therefore
-no longer matches it. The changes mend defects seen at the ports: output
-frames are matched to the raster frames of the input frames that they were
-made from, video out loads a new set at the raster frame of the frame that
-took it, resets of two domain cycles reach every other domain and flush
-both sides of each FIFO, a field or frame cut short no longer disturbs
-later ones, the direct horizontal form may end its outputs before its line,
-a new set's first frame is framed with its own sizes, a coefficient write
-that meets a core reset is answered by what happened to the bank, COMMIT[4]
-and DROPPED read consistently through resets, and `rst_fabric_n` is timed
-as the AHB input it is. Each has a case in the top-level bench that fails
-on release 1.1's RTL.
+**The design is not signed off.** Main's RTL carries mends of defects seen
+at the ports since release 1.1 (commit be5a5c8, run r20): output frames are
+matched to the raster frames of the input frames that they were made from,
+video out loads a new set at the raster frame of the frame that took it,
+resets of two domain cycles reach every other domain and flush both sides of
+each FIFO, a frame cut short ends at once on the pull side and no longer
+shifts later DRAM bursts, the direct horizontal form may end its outputs
+before its line, a new set's first frame is framed with its own sizes, a
+coefficient write that meets a core reset is answered by what happened to
+the bank, COMMIT[4] and DROPPED read consistently through resets, and
+`rst_fabric_n` is timed as the AHB input it is. Each has a case in the
+top-level bench that fails on release 1.1's RTL (`runs/r21_release.rst`,
+section 2).
 
-On main, 11 of the bench's 12 runs pass. The vscale run fails in its
-interlaced phase with 64-pixel lines, whose field starts overflow the input
-FIFO while the deinterlacer waits for both field reads; coverage and mutants
-cannot be judged while it fails. The three rows stand in `signoff/pending`.
+Run r21 laid out that RTL: `make signoff` in a clean clone of commit 98eeb02
+with an empty build folder, from RTL to GDS, the hand-off views, the
+project's own checks and the whole sign-off run in 4 h 20 min. Its verdict:
 
-The re-layout of main's RTL, run r21 (`make signoff` in a clean clone of
-commit 98eeb02, the pending rows of ddb276a), had not finished when this
-was written; the figures below are release 1.1's.
+    SIGNOFF FAIL udc (not signed off): 19 passed; failed: drc, slack, clocks; open: bench, coverage, mutants, gatesim, rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.0 (commit 09e854b, run r16) is superseded; its record is
-`runs/r16_release.rst`. The run-by-run history is in `runs/runs.rst`.
+The drc group fails only on the pending row of release 1.1's V1.S.2
+marker, which the new layout no longer has; the row is removed since. Open,
+each with its row in `signoff/pending`:
+
+- slack: hold at FF misses by 2.95 ps on two line-bank write pins in every
+  mode; setup is met (+6.8 ps).
+- clocks: the clock slew at one scan lockup latch on video out's clock is
+  159.6 ps against 60 ps.
+- bench, coverage, mutants, gatesim: the vscale run fails in its interlaced
+  phase with 64-pixel lines, whose field starts overflow the input FIFO
+  while the deinterlacer waits for both field reads; the documents give no
+  minimum line period for interlaced input. Coverage and mutants cannot be
+  judged while it fails.
+- rtl: a `tool:` row, as in release 1.1 (14 outputs and 21 registers differ
+  in the whole run; the check alone passed on release 1.1's database).
+- Clock insertion (the project's clock report): the core now meets 350 ps
+  in every mode, video-in misses in shift and capture (379.9 ps) and video
+  out's skew is 83.4 to 91.4 ps; the latest sink of both is a scan lockup
+  latch.
+- The plan's size estimate of about 50,000 placed instances (132,837
+  placed).
+
+Release 1.1 (run r20, `runs/r20_release.rst`) remains the last release;
+release 1.0 (run r16) is superseded. The run-by-run history is in
+`runs/runs.rst`.
 
 ## Targets and results
 
-The following table compares the specification's targets with release
-1.1's figures, all from run r20 (signoff 1.6d and the project's own checks
-on the final database of commit be5a5c8).
+The following table compares the specification's targets with run r21's
+figures (signoff 1.6d and the project's own checks on the final database of
+commit 98eeb02).
 
-| Target (specification) | Release 1.1 (run r20) | State |
+| Target (specification) | Run r21 | State |
 |---|---|---|
-| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup +3.1 ps, 54 of 54 items pass | met |
-| Hold at SS and FF | sign-off's slack group: hold +1.3 ps (at FF in shift) | met |
+| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup +6.8 ps in every mode | met |
+| Hold at SS and FF | hold -2.95 ps at FF on 2 endpoints (line-bank write data), 51 of 54 slack items pass | open |
 | Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: 19 of 19 items pass | met |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | skew within 80 ps everywhere (core 65.2 ps at SS); insertion at SS: core 353.0 ps in func and capture and 360.0 ps in shift, video-in 368.6 ps in shift and capture; every other domain, and every domain at FF, passes (`runs/r20_clock_report.txt`); sign-off's clocks group passes 27 of 27 | open, three attempts |
-| About 50,000 placed instances | 130,943 placed instances before fill (121,162 logic cells, 9,768 taps and endcaps, 13 macros); 105,525 cells synthesized | open: the plan's estimate is to be corrected |
-| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068 um2); 55.53% utilization (40,826.6 um2 of cells, taps and macros over the L's core); sign-off's size, placement, macros and grid groups pass | met |
-| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 952,485 um of wire; sign-off's lvs and routing groups pass; drc: one V1.S.2 marker in 188 of 936 windows | open |
-| SLVT at most 35% of cells | 3.68% (4,456 of 121,162 logic cells) | met |
-| Static IR drop within 3% per rail | VDD 1.95%, VSS 1.81% worst drop in sign-off's ir group, with the chip's bumps as feed points | met |
-| Output throughput at least 593 Mpixel/s | 594 Mpixel/s in the workload run (bench group, 20 of 20 items) | met |
-| Coverage 90% of lines and branches | sign-off's coverage group, 3 of 3 items | met |
-| Function of the netlists | equiv 6 of 6, gatesim 24 of 24, mutants 2 of 2; the rtl check is open as a `tool:` row (whole run: 14 outputs and 21 registers differ; alone on the same database: 7 of 7 items pass) | open (tool) |
-| 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,582 and 1,583 flops, flushed with random bits on the final netlist (6,809 shift cycles); the reset simulation and both OCC simulations (32 captures each) pass | met |
+| Port budgets, `rst_fabric_n` at the AHB budget | sign-off's constrained and sdc groups pass; `rst_fabric_n` +2,324 ps setup at SS, +48.7 ps hold at FF | met |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | core 338.7 ps in func and capture and 344.6 ps in shift, skew 63.0 ps; video-in 379.9 ps in shift and capture; video out skew 83.4 ps in func and 91.4 ps in shift and capture (`runs/r21_clock_report.txt`); every domain at FF passes; sign-off's clocks group 24 of 27 (lockup latch clock slew) | open |
+| About 50,000 placed instances | 132,837 placed instances before fill (123,056 logic cells, 9,768 taps and endcaps, 13 macros); 106,305 cells synthesized | open: the plan's estimate is to be corrected |
+| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068 um2); 55.83% utilization; sign-off's size, placement, macros and grid groups pass | met |
+| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 962,990 um of wire; lvs and routing pass; drc: no marker in 188 windows | met |
+| SLVT at most 35% of cells | 3.38% (4,155 of 123,056 logic cells) | met |
+| Static IR drop within 3% per rail | VDD 1.95%, VSS 2.33% worst drop in sign-off's ir group, with the chip's bumps as feed points | met |
+| Output throughput at least 593 Mpixel/s | 594 Mpixel/s in the workload run | met |
+| Coverage 90% of lines and branches | not measured while the vscale run fails | open |
+| Function of the RTL and netlists | bench 19 of 20 items and gatesim 22 of 24 (the vscale run), equiv 6 of 6, crossings 26 of 26; mutants not drawn; rtl open as a `tool:` row | open |
+| 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,595 and 1,596 flops, flushed with random bits on the final netlist (6,864 shift cycles); the reset simulation and both OCC simulations (32 captures each) pass | met |
 
 ## Use
 
@@ -80,9 +101,8 @@ placement (`GLOBAL_PLACE_DRIVEN=0`), because none of its checks reads the
 slack or congestion that they improve, and the slack printed at that stage in
 CI is therefore far worse than in the full build, which keeps both
 iterations. The sign-off groups and the unit benches run beside the flow.
-A local run of `.ci/run` on a clean clone of commit be5a5c8 with an empty
-HOME passed in 481 s while run r20's synthesis and placement shared the
-machine.
+A local run of `.ci/run` on a clean clone of commit 1baba14 with an empty
+HOME passed in 637 s while run r21's sign-off shared the machine.
 
 Other entry points:
 
