@@ -116,13 +116,59 @@ module udc_vout
   assign push_seen = {push_delay[PUSH_DELAY - 1][1], ^push_delay[PUSH_DELAY - 1]};
 
   // ---------------------------------------------------------------------------
+  // Latest input frame number
+  // ---------------------------------------------------------------------------
+
+  // An input frame start is seen here before the push number of its frame,
+  // so the latest frame whose start has been seen is the last push number
+  // seen, plus one while its own push number has not arrived. A start seen
+  // while the one before it has not been pushed marks that frame as lost.
+  logic       start_seen;
+  logic       start_top;
+  logic       start_pending;
+  logic       start_used;
+  logic       start_lost;
+  logic [1:0] push_last;
+  logic       push_moved;
+  logic [1:0] latest;
+
+  assign push_moved = (push_seen != push_last);
+  assign latest     = push_seen + 2'(start_pending && !push_moved);
+  assign start_lost = start_seen && start_pending && !push_moved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_last     <= '0;
+      start_pending <= 1'b0;
+      start_top     <= 1'b1;
+      start_used    <= 1'b1;
+    end else begin
+      push_last <= push_seen;
+      if (start_seen) begin
+        start_pending <= 1'b1;
+        start_top     <= !cfg.interlaced || !frame_field;
+      end else if (push_moved) begin
+        start_pending <= 1'b0;
+      end
+      if (start_seen) begin
+        start_used <= 1'b0;
+      end else if (frame_start) begin
+        start_used <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Frame words
   // ---------------------------------------------------------------------------
 
-  // Each raster frame expects the frame of the last push frame number seen at
-  // its start. Its sof word is shown, and older frames are read and dropped.
-  // A newer sof word waits at the head for the next raster frame. Outside a
-  // shown frame the same test runs against the current push frame number,
+  // Each raster frame expects the latest input frame whose start has been
+  // seen. In interlaced input a later raster frame before the next field
+  // start expects the bottom field that follows, which may start up to half
+  // an input line after it. The expected sof word is shown, and older frames
+  // are read and dropped; a raster frame whose input frame was lost shows
+  // bars. A newer sof word waits at the head for the next raster frame.
+  // Outside a shown frame the same test runs against the latest input frame,
   // and a matching frame is kept only while it can still be shown, so the
   // pull side never trails the push side by more than the raster does.
   logic        in_frame;
@@ -145,10 +191,12 @@ module udc_vout
   logic        armed;
   logic        counting;
   logic        count_restarts;
+  logic [1:0]  next_expected;
+  logic        bottom_next;
 
   assign head_present = !fifo_empty;
   assign head_sof     = fifo_data[81];
-  assign distance     = fifo_data[85:84] - (in_frame ? expected : push_seen);
+  assign distance     = fifo_data[85:84] - (in_frame ? expected : latest);
   assign head_match   = (distance == 2'd0);
   assign head_newer   = (distance == 2'd1);
   assign keep_unshown = aligned || (armed && counting && count_restarts);
@@ -160,6 +208,9 @@ module udc_vout
   assign use_word     = in_frame && active && head_ours && (late_words == '0);
   assign missing      = in_frame && active && !use_word;
   assign fifo_rd      = seek_drop || late_drop || use_word;
+
+  assign bottom_next   = cfg.interlaced && start_top && start_used && !restart;
+  assign next_expected = latest + 2'(bottom_next);
 
   // The sof word may wait at the head through the blanking, so seeking ends
   // only when it is read. The frame is announced once, when it is first seen.
@@ -177,10 +228,10 @@ module udc_vout
       in_frame   <= (aligned || restart) && !core_in_reset;
       seeking    <= 1'b1;
       announced  <= 1'b0;
-      expected   <= push_seen;
+      expected   <= next_expected;
       late_words <= '0;
     end else begin
-      if (core_in_reset) begin
+      if (core_in_reset || (start_lost && seeking && (expected == latest))) begin
         in_frame <= 1'b0;
       end
       if (!in_frame || core_in_reset) begin
@@ -225,7 +276,7 @@ module udc_vout
     .q     (taken_seen)
   );
 
-  assign switch_next = push_seen - switch_frame;
+  assign switch_next = next_expected - switch_frame;
   assign switch_now  = expected - switch_frame;
   assign load        = switch_known && ((frame_start && !switch_next[1]) || !switch_now[1]);
 
@@ -267,7 +318,7 @@ module udc_vout
       vout_sol   <= active && first_word;
       vout_sof   <= active && first_word && first_line;
       if (active && first_word && first_line) begin
-        vout_field <= frame_field_bit;
+        vout_field <= (found && !announced) ? fifo_data[82] : frame_field_bit;
       end
     end
   end
@@ -322,7 +373,9 @@ module udc_vout
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_start <= 1'b0;
+      start_seen  <= 1'b0;
     end else begin
+      start_seen  <= (frame_toggle_delayed != frame_toggle_last) && !vin_in_reset;
       input_start <= (frame_toggle_delayed != frame_toggle_last) && !vin_in_reset
                   && (!cfg.interlaced || !frame_field);
     end

@@ -363,11 +363,11 @@ reason = "The input frame start toggle changes once per input frame and paces th
 [[crossing]]
 scheme = "qualified"
 from   = ["u_vin.frame_field"]
-to     = ["u_vout.input_start"]
+to     = ["u_vout.input_start", "u_vout.start_top"]
 reason = "The field bit changes at the same edge as the frame start toggle, and vout reads it only in the cycle in which the synchronized toggle shows a change, two cycles after the bit has settled."
 
 # Push frame numbers into vout
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_aspect.push_gray"]
-reason = "Two-bit Gray count of input frames, modulo 4, which steps by one bit once per input frame. Video out delays the synchronized count by five cycles so that the input frame start is seen first, and takes it for the settings switch only two cycles after it sees the core's taken level, which changes at the same core edge. A core reset clears the count and may change both bits at once. That is a reset-domain crossing, which is left to the testbench's core reset run."
+reason = "Two-bit Gray count of input frames, modulo 4, which steps by one bit once per input frame. Video out delays the synchronized count by five cycles so that each input frame start is seen before its frame's number, counts the latest input frame from the two, and takes the undelayed count for the settings switch only two cycles after it sees the core's taken level, which changes at the same core edge. A core reset clears the count and may change both bits at once. That is a reset-domain crossing, which is left to the testbench's core reset run."

@@ -2592,6 +2592,26 @@ module udc_tb;
     check_flag_bits(5'b00010, 5'b00010, "next output line without words");
   endtask
 
+  // A raster below the alignment window, with its frame start 0 clocks after
+  // the input frame start has crossed. Each raster frame shows its own input
+  // frame with its late words as bar words, and FLAGS[1] is raised.
+  task automatic align_below_window();
+    udc_input_format next;
+    udc_settings     s;
+    next = input_format(64, 4, 0, 60, 4, 7, 7, 1, 1);
+    for (int index = source.frames_started; index < source.frames_started + 24; index++) begin
+      underflow_of[index] = 1;
+    end
+    restart_block(next);
+    s = base_settings();
+    set_raster(s, 64, 4, 60, 7, 0.0, 0);
+    $display("NOTE %0t: raster at its origin with align_offset 0, below the window", $realtime);
+    start_video(s, coefs_for(s), null);
+    wait_frames(6);
+    check_flag_bits(5'b00011, 5'b00010, "raster below the alignment window");
+    clear_flags(5'h1F);
+  endtask
+
   // One input line held back inside a frame
   task automatic test_underflow();
     udc_settings s;
@@ -2614,6 +2634,7 @@ module udc_tb;
     clear_flags(5'b00010);
     wait_frames(3);
     align_after_input_gap();
+    align_below_window();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2777,6 +2798,63 @@ module udc_tb;
     clear_flags(5'h1F);
   endtask
 
+  // Raster frames that start a few clocks after their input frame starts,
+  // inside the alignment window. Each raster frame shows its own input frame.
+  task automatic align_soon_after_start(int lines, int h_start);
+    udc_input_format next;
+    udc_settings     s;
+    next = input_format(32, lines, 0, 60, 4, lines + 3, lines + 3, 1, 1);
+    restart_block(next);
+    s = base_settings();
+    set_raster(s, 32, lines, 60, lines + 3, real'(2 * 60 + h_start + 2) / 60.0, 8);
+    s.raster_v_start = 2;
+    s.raster_h_start = h_start;
+    $display("NOTE %0t: progressive 32 x %0d, raster frame 2 clocks after the input frame start",
+             $realtime, lines);
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(6);
+    check_flag_bits(5'b00111, 5'b00000, $sformatf("raster frames 2 clocks after 32 x %0d input frames", lines));
+    clear_flags(5'h1F);
+  endtask
+
+  // Interlaced input whose bottom fields' raster frames start 11 clocks after
+  // those fields start. Each field's frame is shown in its own raster frame.
+  task automatic align_bottom_field_soon();
+    udc_input_format next;
+    udc_settings     s;
+    next = input_format(44, 4, 1, 120, 8, 7, 6, 1, 1);
+    restart_block(next);
+    s = base_settings();
+    set_raster(s, 44, 8, 60, 13, 258.0 / 120.0, 252);
+    $display("NOTE %0t: interlaced 44 x 4 fields, raster at %0d, %0d", $realtime,
+             s.raster_h_start, s.raster_v_start);
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(6);
+    check_flag_bits(5'b00111, 5'b00000, "bottom fields whose raster frames start 11 clocks after them");
+    clear_flags(5'h1F);
+  endtask
+
+  // Interlaced input with the active window at the raster's origin. The
+  // frame's first word is the raster frame's first cycle, and vout_field is
+  // the parity of that frame's own field.
+  task automatic field_parity_at_origin();
+    udc_input_format next;
+    udc_settings     s;
+    next = input_format(32, 4, 1, 100, 8, 7, 6, 1, 1);
+    restart_block(next);
+    s = base_settings();
+    set_raster(s, 32, 8, 50, 13, 2.5, 1000);
+    $display("NOTE %0t: interlaced 32 x 4 fields, active window at the raster origin (%0d, %0d)",
+             $realtime, s.raster_h_start, s.raster_v_start);
+    start_video(s, coefs_for(s), null);
+    settle();
+    wait_frames(6);
+    check_flag_bits(5'b00111, 5'b00000, "active window at the raster origin");
+    clear_flags(5'h1F);
+  endtask
+
   // A second commit as soon as the first enable completes, with a raster of
   // other totals and the same frame period. COMMIT[0] must read 1 until the
   // raster frame of the input frame that takes the set has started, and no
@@ -2859,6 +2937,10 @@ module udc_tb;
     clear_flags(5'h1F);
     align_first_enable();
     align_after_disable();
+    align_soon_after_start(6, 16);
+    align_soon_after_start(14, 14);
+    align_bottom_field_soon();
+    field_parity_at_origin();
   endtask
 
   // Core reset during a coefficient write, with bursts in flight
@@ -3903,6 +3985,7 @@ module udc_tb;
       "vscale":       watchdog_ns = 500000.0;
       "hscale":       watchdog_ns = 350000.0;
       "illegal":      watchdog_ns = 400000.0;
+      "drift":        watchdog_ns = 650000.0;
       default:        watchdog_ns = 250000.0;
     endcase
 
