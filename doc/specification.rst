@@ -166,7 +166,7 @@ names the units and their modules.
 Unit                                     Module                                         Domain         SRAMs
 =======================================  =============================================  =============  ========================
 Video input                              ``udc_vin``                                    vin
-Input FIFO, 16 words of 84 bits          ``udc_async_fifo``                             vin to core
+Input FIFO, 32 words of 84 bits          ``udc_async_fifo``                             vin to core
 Unpack, 4 pixels to 1                    ``udc_pixel_unpack``                           core
 Deinterlacer                             ``udc_deint``, ``udc_motion``, ``udc_ela``,    core           1 line bank, 2 motion
                                          ``udc_blend``                                                 lines
@@ -369,7 +369,7 @@ stored in the line bank and sent to the DRAM write stream as it arrives,
 without waiting for the two history streams, whose first pixels can take the
 whole DRAM latency. Once they deliver, line 0 is read back from the bank and
 processed as the live line, so the first frame lines of a field leave in the
-blanking after field line 0. The input FIFO (16 words, about 108 ns of input)
+blanking after field line 0. The input FIFO (32 words, about 215 ns of input)
 could not otherwise cover a DRAM latency of up to 0.3 us.
 
 The following table gives the output order while field line ``k`` arrives.
@@ -440,7 +440,7 @@ The raster must trail the input by enough that each word it takes has been
 made, or the output FIFO underflows. It must trail by no more than the five
 banks allow, because a stored line is rewritten word by word only behind the
 last read of the stored line five before it. A later raster makes the bank
-writer wait, so the input FIFO (16 words) fills and overflows.
+writer wait, so the input FIFO (32 words) fills and overflows.
 
 Times here are cycles of the video clocks, which run at one rate, counted from
 the input frame start at the video-in ports. For progressive input, crop line
@@ -473,9 +473,11 @@ of line ``i`` is written behind the reading of the second half of line
 margin is set by the first two frames after ``enable`` rises, and later frames
 keep to a margin of 54. The lower
 margin covers the input FIFO and core pipeline, a bank word of 12 pixels, the
-filters and the output FIFO crossing. The upper margin is the 16 words of the
+filters and the output FIFO crossing. The upper margin is 16 words of the
 input FIFO plus the lead of the pull side, which keeps the 32-word output FIFO
 and its pipeline full ahead of the raster.
+The other 16 words of the input FIFO are kept for the start of an interlaced
+field (section 4.5), so the table does not count them.
 
 These margins hold with ``h_shrink`` at 0, identity horizontal scaling,
 ``pic_x`` and ``crop_x`` at 0 and ``HTAPS`` at 8, to within one cycle for the
@@ -567,7 +569,7 @@ crossing with ``set_max_delay -ignore_clock_latency`` and
 ===========================  ===================================================================
 Crossing                     Structure
 ===========================  ===================================================================
-vin to core                  input FIFO, 16 words of 84 bits
+vin to core                  input FIFO, 32 words of 84 bits
 core to vout                 output FIFO, 32 words of 86 bits, push frame number in Gray code
 core and mem                 three 8-word FIFOs of 64 bits beside the ring buffers, and four-phase field commands
 fabric to core, vout, mem    committed settings, quasi-static, with a four-phase request and acknowledge

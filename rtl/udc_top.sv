@@ -572,7 +572,7 @@ module udc_top
     .frame_field     (input_frame_field)
   );
 
-  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(4)) u_in_fifo (
+  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(5)) u_in_fifo (
     .wr_clk   (vin_clk),
     .wr_rst_n (vin_rst_n),
     .wr_en    (in_fifo_wr),
