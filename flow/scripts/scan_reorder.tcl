@@ -177,9 +177,25 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
       if { ![dict exists $leaf_rank $leaf_name] } {
         dict set leaf_rank $leaf_name $position
       }
-      lappend keyed [list [dict get $leaf_rank $leaf_name] $position $unit]
+      lappend keyed [list $leaf_name $position $unit]
       incr position
     }
+
+    # A lockup latch is placed beside the run's last flop at stitching and
+    # is clocked from the new last flop's leaf below. The leaf of the last
+    # unit therefore goes last, with that unit at its end, so that the latch
+    # keeps its neighbour and its leaf and is not hung on a distant leaf
+    # buffer.
+    if { [string match DLL* [[[$closing_load getInst] getMaster] getName]] } {
+      set last_leaf [lindex $keyed end 0]
+      dict set leaf_rank $last_leaf [llength $units]
+    }
+    set ranked {}
+    foreach item $keyed {
+      lassign $item leaf_name position unit
+      lappend ranked [list [dict get $leaf_rank $leaf_name] $position $unit]
+    }
+    set keyed $ranked
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
     set order {}
