@@ -6,10 +6,11 @@
 # until no swap helps, judged in every mode at SS, TT and FF. A flavour swap
 # cannot add delay where a failing hold path holds no faster cell, or where
 # the cells on it keep too little setup slack, so the endpoints still below
-# the trim's hold target in its last lists get delay cells in front of them
-# here. This session takes every decision from those lists, since it cannot
-# time the three modes one corner at a time as sign-off does; it only places
-# the cells and routes them globally.
+# the trim's hold target in its last lists, and SRAM inputs below a larger
+# one, get delay cells in front of them here. This session takes every
+# decision from those lists, since it cannot time the three modes one corner
+# at a time as sign-off does; it only places the cells and routes them
+# globally.
 
 set udc_corners {SS FF}
 source flow/scripts/settings.tcl
@@ -26,9 +27,11 @@ if { [llength $lists] != 9 } {
 }
 
 # Worst hold slack of each endpoint below the target, and the worst setup
-# slack of every register data pin, over all modes and corners (seconds).
+# and hold slack of every register data pin, over all modes and corners
+# (seconds).
 set hold_worst  [dict create]
 set setup_worst [dict create]
+set pin_hold    [dict create]
 foreach file $lists {
   set in [open $file]
   set pins 0
@@ -42,8 +45,14 @@ foreach file $lists {
         }
       }
       pin {
-        lassign $fields - name setup
+        lassign $fields - name setup hold
         incr pins
+        if { $hold eq "" } {
+          error "eco delay: $file has a pin line without hold slack: $line"
+        }
+        if { $hold ne "INF" && (![dict exists $pin_hold $name] || $hold < [dict get $pin_hold $name]) } {
+          dict set pin_hold $name $hold
+        }
         # INF (unconstrained) stands until a list gives a figure.
         if { ![dict exists $setup_worst $name] } {
           dict set setup_worst $name $setup
@@ -96,8 +105,34 @@ set delay_hold_target  2e-12
 set delay_setup_margin 30e-12
 set delay_chain_max    4
 
+# The route after this stage drops every wire and routes the block again,
+# so the hold slack of each endpoint moves. At an SRAM input the trim after
+# the route can seldom take a loss up, since the hold buffers in front of it
+# are RVT already, the slowest flavour, and only the launching flop is left.
+# In run r21 such pins lost up to 8.0 ps (wd_in[87] of u_vbank0 went from
+# +5.0 to -3.0 ps at FF, as its flop's output net fell from 8.2 to 5.4 fF),
+# and two of them missed sign-off's hold. SRAM inputs therefore get delay
+# cells up to a target that is larger by that loss.
+set delay_macro_target [expr { $delay_hold_target + 8e-12 }]
+
 set cells       [record_cells $block]
 set connections [record_connections $block]
+
+# SRAM inputs below their own target join the endpoints.
+set macro_pins [dict create]
+dict for {name hold} $pin_hold {
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" || $pin eq "" || [catch { sta::sta_to_db_pin $pin } iterm] || $iterm eq "NULL" } {
+    continue
+  }
+  if { ![[[$iterm getInst] getMaster] isBlock] } {
+    continue
+  }
+  dict set macro_pins $name 1
+  if { $hold < $delay_macro_target && (![dict exists $hold_worst $name] || $hold < [dict get $hold_worst $name]) } {
+    dict set hold_worst $name $hold
+  }
+}
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 global_route -start_incremental
@@ -121,7 +156,8 @@ dict for {endpoint slack} $hold_worst {
     lappend skipped [list $endpoint $slack "no setup slack listed at this pin"]
     continue
   }
-  set wanted [expr { min($delay_chain_max, int(ceil(($delay_hold_target - $slack) / $delay_cell_ff))) }]
+  set target [expr { [dict exists $macro_pins $endpoint] ? $delay_macro_target : $delay_hold_target }]
+  set wanted [expr { min($delay_chain_max, int(ceil(($target - $slack) / $delay_cell_ff))) }]
   set setup [dict get $setup_worst $endpoint]
   set fits [expr { $setup eq "INF" ? $wanted : max(0, min($wanted, int(floor(($setup - $delay_setup_margin) / $delay_cell_ss)))) }]
   if { $fits < $wanted } {
