@@ -222,7 +222,12 @@ lines long.
 
 A frame is shown when it starts while the raster is aligned and the core is out
 of reset, and only in the raster frame of the input frame that it was made
-from. One output FIFO word is taken per cycle of active video. At each raster
+from. A raster frame is that of the latest input frame whose start has crossed
+into the vout domain when the raster frame starts. With interlaced input, a
+raster frame that starts after one that is already a top field's is that of
+the bottom field that follows, which may start up to half an input line later.
+A raster frame whose input frame the core never took carries the bar colour.
+One output FIFO word is taken per cycle of active video. At each raster
 frame start, words of earlier frames are discarded until the head word is the
 ``sof`` word of this raster frame's frame. A later frame waits at the head for
 its own raster frame, and a raster frame whose frame is missing carries the

@@ -34,6 +34,38 @@ the bank, COMMIT[4] and DROPPED read consistently through resets, and
 top-level bench that fails on release 1.1's RTL (`runs/r21_release.rst`,
 section 2).
 
+Since run r21, main also has these changes, which no layout run has yet
+carried to the end:
+
+- Each raster frame expects the latest input frame whose start video out has
+  seen, rather than the push side's frame number, which arrives later; an
+  interlaced raster frame after a top field's expects the bottom field that
+  follows. vout_field takes the parity of the shown frame's own first word
+  when that word is the raster frame's first cycle. The drift run has four
+  new phases and the underflow run one, which fail on the RTL of run r21
+  (drift errors=193, underflow errors=62) and pass on main. A drifted
+  raster whose frame starts a few cycles after an input frame start, a case
+  of the same cause, has no phase of its own: the bench's checker leaves a
+  drifted raster's frames unmatched.
+- The input FIFO holds 32 words instead of 16, so the start of an
+  interlaced field with 64-pixel lines no longer overflows it while the
+  deinterlacer waits for both field reads: the vscale run, which failed on
+  the RTL of run r21 (errors=67), passes, with the worst fill at 30 of 32
+  words (a scratch monitor, not committed).
+- The scan reorder keeps each lockup latch on the clock leaf of the flop
+  that it stands beside; in run r21 the reorder moved the latch on video
+  out's clock to a leaf 149.7 um away (the clock slew miss and video out's
+  skew). On a copy of run r21's tree database the latch's clock slew at SS
+  is 13.6 ps instead of 149.4 ps (tree-stage estimate, not routed).
+- The routed ECO gives SRAM input pins delay cells up to 10 ps of hold slack
+  (8 ps above the other endpoints' target), since the ECO's new route of
+  the block moved the two line-bank pins of run r21 by up to 8 ps after the
+  delay cells were chosen.
+
+Run r22, `make signoff` in a clean clone of commit 97c772d, carries these
+into a layout; its figures are not yet recorded. Until then the figures
+below are run r21's.
+
 Run r21 laid out that RTL: `make signoff` in a clean clone of commit 98eeb02
 with an empty build folder, from RTL to GDS, the hand-off views, the
 project's own checks and the whole sign-off run in 4 h 20 min. Its verdict:
@@ -48,11 +80,11 @@ each with its row in `signoff/pending`:
   mode; setup is met (+6.8 ps).
 - clocks: the clock slew at one scan lockup latch on video out's clock is
   159.6 ps against 60 ps.
-- bench, coverage, mutants, gatesim: the vscale run fails in its interlaced
-  phase with 64-pixel lines, whose field starts overflow the input FIFO
-  while the deinterlacer waits for both field reads; the documents give no
-  minimum line period for interlaced input. Coverage and mutants cannot be
-  judged while it fails.
+- bench, coverage, mutants, gatesim: the vscale run failed in its
+  interlaced phase with 64-pixel lines, whose field starts overflowed the
+  16-word input FIFO. It passes on main's RTL with the 32-word FIFO;
+  gatesim on run r21's netlists still fails it, and coverage and mutants
+  were not judged in run r21.
 - rtl: a `tool:` row, as in release 1.1 (14 outputs and 21 registers differ
   in the whole run; the check alone passed on release 1.1's database).
 - Clock insertion (the project's clock report): the core now meets 350 ps
