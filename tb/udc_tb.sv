@@ -3054,6 +3054,7 @@ module udc_tb;
         end
         axi.quiet = 0;
       end
+      first_write_after_core_reset();
     join_none
     ahb.collect(id, value, error);
     $display("NOTE coefficient write in the first cycle after the core reset: %s", response_name(error));
@@ -3140,8 +3141,69 @@ module udc_tb;
     for (int attempt = 0; attempt < RESTORE_ATTEMPTS; attempt++) begin
       read_commit_through_restore(attempt);
     end
+    core_reset_on_write_burst();
     switch_to_progressive(s);
     short_resets("core", 8);
+  endtask
+
+  // A core reset as the address of a field line's write burst is accepted.
+  // The reset reaches the memory side within about 8 ns (two clk_core cycles
+  // at the pin, then two clk_mem cycles of crossing), so beats presented from
+  // 15 ns on carry WSTRB 0. WREADY is lowered so that the burst outlasts that.
+  task automatic core_reset_on_write_burst();
+    realtime assert_time;
+    realtime release_time;
+    int      owed;
+    wait_mid_frame(0);
+    axi.ready_percent = 20;
+    do begin
+      @(posedge clk_mem);
+    end while (!(axi_awvalid === 1'b1 && axi_awready));
+    fork
+      begin
+        #(15.0);
+        owed       = 16 * axi.aw_count - axi.w_count;
+        axi.quiet  = 1;
+      end
+    join_none
+    pulse_core_reset(200.0, assert_time, release_time);
+    axi.quiet         = 0;
+    axi.ready_percent = 60;
+    $display("NOTE %0t: core reset on a write burst, %0d beats owed 15 ns after it", $realtime, owed);
+    if (owed <= 0) begin
+      fail("the core reset met no write burst, so the WSTRB of its beats goes unchecked");
+    end
+    wait_commit_done();
+    wait_frames(2);
+    clear_flags(5'b00011);
+  endtask
+
+  // The core reset flushed the write ring and queue, so the first write burst
+  // after the release is the first burst of line 0 of the next field
+  task automatic first_write_after_core_reset();
+    realtime limit;
+    bit      at_base;
+    limit = $realtime + 3.0 * frame_ns();
+    do begin
+      @(posedge clk_mem);
+    end while (!(axi_awvalid === 1'b1 && axi_awready) && $realtime < limit);
+    if (!(axi_awvalid === 1'b1 && axi_awready)) begin
+      fail("no write burst within three frames after the core reset");
+    end else if (!axi.regions_known) begin
+      fail("field buffers unknown, so the first write burst after the core reset goes unchecked");
+    end else begin
+      at_base = 0;
+      for (int b = 0; b < 3; b++) begin
+        if (longint'(axi_awaddr) == axi.region_low[b]) begin
+          at_base = 1;
+        end
+      end
+      $display("NOTE %0t: first write burst after the core reset at 0x%010h", $realtime, axi_awaddr);
+      if (!at_base) begin
+        fail($sformatf("first write burst after the core reset at 0x%010h, not at the start of a field buffer",
+                       axi_awaddr));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------

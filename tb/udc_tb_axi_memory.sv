@@ -294,6 +294,9 @@ module udc_tb_axi_memory (
       if (quiet && arvalid === 1'b1 && !(last_arvalid && !last_arready)) begin
         complain($sformatf("new read burst 0x%010h while the core is in reset", araddr));
       end
+      if (quiet && wvalid === 1'b1 && wstrb !== '0 && !(last_wvalid && !last_wready)) begin
+        complain($sformatf("write beat with WSTRB 0x%04h while the core is in reset", wstrb));
+      end
 
       // Write address
       aw_taken = awvalid === 1'b1 && awready;
