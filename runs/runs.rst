@@ -87,6 +87,8 @@ r21    98eeb02      global route      flow         +0.04       0           +5.0 
 r21    98eeb02      detailed route    func         -6.1        \           -18   0         0    41,032       106,305
 r21    98eeb02      ECO, trimmed      func         +6.8        \           -3.0  0         0    41,043       106,305
 r21    98eeb02      whole sign-off    func         +6.8        \           -3.0  \         \    41,043       106,305
+r22    97c772d      global route      flow         -0.26       -0.0003     +5.0  0         \    41,764       110,951
+r22    97c772d      detailed route    func         +5.0        \           -7.9  0         0    41,764       110,951
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -155,6 +157,11 @@ it was not routed. Run r21 is ``make signoff`` in a clean clone of commit
 whole sign-off run; its routed rows are the trim stage's queries in the
 three modes at SS, TT and FF, and its sign-off row is sign-off's slack group
 (``r21_release.rst``).
+Run r22 is ``make signoff`` in a clean clone of commit 97c772d (the raster
+frame association, the 32-word input FIFO, the scan reorder's lockup latch
+clocking and the ECO's delay-cell margin on SRAM pins); its routed row is
+the trim stage's first queries in func at SS and FF, before the ECO. It was
+still running when this table was last brought up to date.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
