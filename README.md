@@ -63,8 +63,15 @@ carried to the end:
   delay cells were chosen.
 
 Run r22, `make signoff` in a clean clone of commit 97c772d, carries these
-into a layout; its figures are not yet recorded. Until then the figures
-below are run r21's.
+into a layout. When this README was last written it had reached the routed
+ECO: 110,951 cells synthesized (run r21: 106,305), 16 chains of 1,678 and
+1,679 flops with 4 lockup latches, global route with no overflow and the
+flow SDC's setup at -0.26 ps and hold at +5.0 ps, detailed route with no
+violation in 29 min, then in func at SS setup +5.0 ps and at FF hold
+-7.9 ps on 38 endpoints before the ECO, and -0.7 ps on 2 after its flavour
+swaps, which placed 631 delay cells on 630 hold endpoints for its new
+route (`runs/runs.rst`). Its sign-off has not run, so the figures below
+are still run r21's.
 
 Run r21 laid out that RTL: `make signoff` in a clean clone of commit 98eeb02
 with an empty build folder, from RTL to GDS, the hand-off views, the
@@ -133,8 +140,9 @@ placement (`GLOBAL_PLACE_DRIVEN=0`), because none of its checks reads the
 slack or congestion that they improve, and the slack printed at that stage in
 CI is therefore far worse than in the full build, which keeps both
 iterations. The sign-off groups and the unit benches run beside the flow.
-A local run of `.ci/run` on a clean clone of commit 1baba14 with an empty
-HOME passed in 637 s while run r21's sign-off shared the machine.
+A local run of `.ci/run` on a clean clone of commit 00667ac with an empty
+HOME passed in 2,068 s while run r22's routed ECO shared the machine (bench
+20 of 20, coverage 3 of 3, mutants open at 25 of 30 caught).
 
 Other entry points:
 
