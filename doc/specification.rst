@@ -641,7 +641,8 @@ of the whole raster frame come from the new set. The push side numbers its
 frames modulo 4 and tags the sof word of each output frame with the number of
 its input frame. That number crosses into vout in Gray code, delayed so that
 an input frame start reaches vout before the number of the frame that it
-starts. Each raster frame expects the number seen at its start. The push
+starts. Each raster frame expects the latest input frame whose start it has
+seen (Interface Specification, section 2.2). The push
 side's taken level moves in the same core cycle as the number, so vout learns
 the number of the frame that took the set and loads at the start of the raster
 frame that expects it, or at once if that raster frame has already begun.
