@@ -15,7 +15,10 @@ set head_size    96
 set tap_fanout   8
 set hub_fanout   8
 set root_fanout  2
-set direct_taps  6
+# A root drives up to as many taps as a hub does. With six, run r22's
+# video-in tree of seven taps got a single hub, a stage of 27 ps at SS that
+# drove nothing a root could not.
+set direct_taps  8
 set leaf_size    24
 set leaf_limit   8
 # The clock-pin slew limit is 60 ps at TT. Leaf nets run on M2 to M4, whose

@@ -116,7 +116,12 @@ foreach inst [$block getInsts] {
 # at the trunk's repeater reach (clock_trunk.tcl), and a buffer beside the controller's test gate that drives
 # its test clock pins. A root of its own keeps each branch off the others'
 # load, which on run r12's placement took the test clock at the video-in
-# controller from 161 to about 100 ps. The branches are not balanced against
+# controller from 161 to about 100 ps. A branch long enough for repeaters
+# starts on the fanout buffer's net and ends on its last repeater, which
+# drives the test clock pins: in run r22 video-in's branch of 268 um reached
+# its test gate at 168 ps at SS through a root, two repeaters and that
+# buffer, and the domain's test insertion was 410.8 ps against 350.
+# The branches are not balanced against
 # each other here. clock_balance.tcl puts each domain's balancing delay on its branch,
 # ahead of the test gate, so that it acts only in the test modes.
 set test_port [[$block findBTerm clk_test] getBBox]
@@ -148,15 +153,18 @@ foreach controller [lsort [dict keys $test_clock_pins]] {
     utl::report "Test clock branch to $controller: the port's net"
     continue
   }
-  set root [new_buffer $trunk_master test_clock_root_$domain $root_x $root_y]
-  [$root findITerm A] connect $test_fanout_net
-  set net [[$root findITerm Y] getNet]
-  $net setNonDefaultRule $trunk_rule
-
   # Repeaters along the L, horizontal first
   set run_x [expr { abs($gate_x - $root_x) }]
   set length [expr { $run_x + abs($gate_y - $root_y) }]
   set repeaters [expr { int(ceil($length / $repeat_distance)) - 1 }]
+  if { $repeaters > 0 } {
+    set net $test_fanout_net
+  } else {
+    set root [new_buffer $trunk_master test_clock_root_$domain $root_x $root_y]
+    [$root findITerm A] connect $test_fanout_net
+    set net [[$root findITerm Y] getNet]
+  }
+  $net setNonDefaultRule $trunk_rule
   for { set index 1 } { $index <= $repeaters } { incr index } {
     set along [expr { $length * $index / ($repeaters + 1) }]
     if { $along <= $run_x } {
@@ -173,9 +181,13 @@ foreach controller [lsort [dict keys $test_clock_pins]] {
     $net setNonDefaultRule $trunk_rule
   }
 
-  set buffer [new_buffer $test_clock_master test_clock_buffer_$domain $gate_x $gate_y]
-  [$buffer findITerm A] connect $net
-  set branch_net [[$buffer findITerm Y] getNet]
+  if { $repeaters > 0 } {
+    set branch_net $net
+  } else {
+    set buffer [new_buffer $test_clock_master test_clock_buffer_$domain $gate_x $gate_y]
+    [$buffer findITerm A] connect $net
+    set branch_net [[$buffer findITerm Y] getNet]
+  }
   $branch_net rename test_clock_$domain
   foreach iterm [dict get $test_clock_pins $controller] {
     $iterm connect $branch_net

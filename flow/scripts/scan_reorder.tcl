@@ -227,12 +227,20 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
       $closing_load connect $feed
     }
 
-    # A lockup latch is clocked by the run's new last flop.
+    # A lockup latch is clocked by the run's new last flop, from the input
+    # of that flop's leaf buffer. The latch opens on the falling edge, which
+    # reached run r22's video-in latch 38 ps after the rising edge at SS and
+    # made it the domain's latest sink.
     set closing_inst [$closing_load getInst]
     if { [string match DLL* [[$closing_inst getMaster] getName]] } {
       set latch_clock [$closing_inst findITerm CLK]
+      set latch_net [[[lindex $order end] findITerm CLK] getNet]
+      set leaf_driver [$latch_net getFirstOutput]
+      if { $leaf_driver ne "NULL" && [string match clock_leaf_* [[$leaf_driver getInst] getName]] } {
+        set latch_net [[[$leaf_driver getInst] findITerm A] getNet]
+      }
       $latch_clock disconnect
-      $latch_clock connect [[[lindex $order end] findITerm CLK] getNet]
+      $latch_clock connect $latch_net
     }
   }
 
