@@ -89,6 +89,8 @@ r21    98eeb02      ECO, trimmed      func         +6.8        \           -3.0 
 r21    98eeb02      whole sign-off    func         +6.8        \           -3.0  \         \    41,043       106,305
 r22    97c772d      global route      flow         -0.26       -0.0003     +5.0  0         \    41,764       110,951
 r22    97c772d      detailed route    func         +5.0        \           -7.9  0         0    41,764       110,951
+r22    97c772d      ECO, trimmed      func         +6.1        \           +2.0  0         0    41,810       110,951
+r22    97c772d      whole sign-off    func         +6.1        \           +2.0  \         \    41,810       110,951
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -159,9 +161,10 @@ three modes at SS, TT and FF, and its sign-off row is sign-off's slack group
 (``r21_release.rst``).
 Run r22 is ``make signoff`` in a clean clone of commit 97c772d (the raster
 frame association, the 32-word input FIFO, the scan reorder's lockup latch
-clocking and the ECO's delay-cell margin on SRAM pins); its routed row is
-the trim stage's first queries in func at SS and FF, before the ECO. It was
-still running when this table was last brought up to date.
+clocking and the ECO's delay-cell margin on SRAM pins), from RTL to the
+whole sign-off run; its routed rows are the trim stage's queries in the
+three modes at SS, TT and FF, and its sign-off row is sign-off's slack group
+(``r22_release.rst``).
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -240,6 +243,10 @@ started. The records of the runs that decided something are in this folder:
   ``make signoff`` of commit 98eeb02 to its verdict, with the mends' bench
   cases before and after; ``r21_clock_report.txt`` holds its clock report
   on the final database.
+- ``r22_release.rst``: run r22, the re-layout of the raster frame
+  association and the 32-word input FIFO, a clean ``make signoff`` of commit
+  97c772d to its verdict, with the cause of video-in's test clock insertion;
+  ``r22_clock_report.txt`` holds its clock report on the final database.
 - ``r20_release.rst``: run r20, release 1.1, a clean ``make signoff`` of
   commit be5a5c8 to its verdict, with where the clock insertion goes and a
   trial of the next clock attempt; ``r20_clock_report.txt`` holds its clock
