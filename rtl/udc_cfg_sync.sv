@@ -13,15 +13,17 @@ module udc_cfg_sync
   input  logic     clk,
   input  logic     rst_n,
   input  logic     req_toggle,
-  input  logic     cancel,
+  input  logic     declined,
   input  udc_cfg_t committed,
   input  logic     push_load,
+  input  logic     push_tag,
   input  logic     pull_load,
   output udc_cfg_t cfg_push,
   output udc_cfg_t cfg_pull,
   output logic     push_switch,
   output logic     pull_switch,
   output logic     taken,
+  output logic     requested,
   output logic     ack_toggle
 );
 
@@ -64,16 +66,17 @@ module udc_cfg_sync
 
   if (MODE == "core") begin : g_core
 
-    // A commit cancelled by a bus reset before the push side has taken it is
-    // declined: the acknowledge rises with taken low and nothing is loaded.
-    // One taken before the cancel is seen completes in every domain.
-    logic cancelled;
+    // The push side takes a set at the frame start that video in tagged for
+    // it. A commit that video in declined after a bus reset, having tagged
+    // no frame for it, is declined here too: the acknowledge rises with
+    // taken low and nothing is loaded.
+    logic decline_seen;
 
-    udc_sync u_cancel_sync (
+    udc_sync u_declined_sync (
       .clk   (clk),
       .rst_n (1'b1),
-      .d     (cancel),
-      .q     (cancelled)
+      .d     (declined),
+      .q     (decline_seen)
     );
 
     // Frames started on the push side but not yet on the pull side. The pull
@@ -88,7 +91,7 @@ module udc_cfg_sync
     logic       pull_take;
     udc_cfg_t   pull_value;
 
-    assign push_take = push_load && wanted && !push_done && (reload || !cancelled);
+    assign push_take = push_load && !push_done && (reload || (push_tag && wanted));
     assign pull_take = pull_load && push_done && (skip == 2'd0);
 
     always_comb begin
@@ -138,7 +141,7 @@ module udc_cfg_sync
           reload       <= 1'b0;
           acknowledged <= served;
           pull_bank    <= committed.swap;
-        end else if (request && cancelled && !acknowledged && !push_done && !reload) begin
+        end else if (request && decline_seen && !acknowledged && !push_done && !reload) begin
           acknowledged <= 1'b1;
         end else if (acknowledged && !request && !reload) begin
           acknowledged <= 1'b0;
@@ -209,6 +212,7 @@ module udc_cfg_sync
 
   end
 
+  assign requested  = request;
   assign ack_toggle = acknowledged;
 
 endmodule

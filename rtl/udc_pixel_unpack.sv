@@ -9,7 +9,7 @@ module udc_pixel_unpack
   input  logic        rst_n,
   input  udc_cfg_t    cfg,
 
-  input  logic [83:0] fifo_data,
+  input  logic [84:0] fifo_data,
   input  logic        fifo_empty,
   output logic        fifo_rd,
   input  logic        vin_in_reset,
@@ -18,7 +18,8 @@ module udc_pixel_unpack
   input  logic        out_ready,
   output udc_pixel_t  out_pixel,
   output logic        out_field,
-  output logic        push_frame
+  output logic        push_frame,
+  output logic        push_tag
 );
 
   // ---------------------------------------------------------------------------
@@ -28,6 +29,7 @@ module udc_pixel_unpack
   logic        word_valid;
   logic [79:0] word_data;
   logic        word_sof;
+  logic        word_tag;
   logic        word_sol;
   logic        word_eol;
   logic [1:0]  pixel_index;
@@ -160,6 +162,7 @@ module udc_pixel_unpack
     end
     if (take && keep) begin
       word_sof <= head_sof;
+      word_tag <= head_sof && fifo_data[84];
       word_sol <= head_sol;
       word_eol <= head_last;
     end else if (settle[1]) begin
@@ -181,11 +184,13 @@ module udc_pixel_unpack
     if (!rst_n) begin
       out_valid  <= 1'b0;
       push_frame <= 1'b0;
+      push_tag   <= 1'b0;
     end else begin
       if (advance) begin
         out_valid <= word_valid;
       end
       push_frame <= emit && word_sof && pixel_index == 2'd0;
+      push_tag   <= emit && word_tag && pixel_index == 2'd0;
     end
   end
 

@@ -484,43 +484,50 @@ module udc_top
   udc_cfg_t cfg_vout;
   udc_cfg_t cfg_mem;
   logic     push_frame;
+  logic     push_tag;
+  logic     commit_declined;
   logic     pull_load;
   logic     pull_start;
   logic     push_switch;
   logic     pull_switch;
   logic     vout_load;
   logic     vout_loaded;
+  logic     vout_requested;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   udc_cfg_sync #(.MODE("core")) u_cfg_core (
     .clk         (core_clk),
     .rst_n       (core_rst_settings_n),
     .req_toggle  (req_toggle),
-    .cancel      (commit_cancel),
+    .declined    (commit_declined),
     .committed   (committed),
     .push_load   (push_frame),
+    .push_tag    (push_tag),
     .pull_load   (pull_load),
     .cfg_push    (cfg_push),
     .cfg_pull    (cfg_pull),
     .push_switch (push_switch),
     .pull_switch (pull_switch),
     .taken       (core_taken),
+    .requested   (),
     .ack_toggle  (core_ack_toggle)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
   udc_cfg_sync #(.MODE("vout")) u_cfg_vout (
     .clk         (vout_clk),
     .rst_n       (vout_rst_n),
     .req_toggle  (req_toggle),
-    .cancel      (1'b0),
+    .declined    (1'b0),
     .committed   (committed),
     .push_load   (vout_load),
+    .push_tag    (1'b0),
     .pull_load   (1'b0),
     .cfg_push    (cfg_vout),
     .cfg_pull    (),
     .push_switch (vout_loaded),
     .pull_switch (),
     .taken       (),
+    .requested   (vout_requested),
     .ack_toggle  (vout_ack_toggle)
   );
 
@@ -528,15 +535,17 @@ module udc_top
     .clk         (mem_clk),
     .rst_n       (mem_rst_n),
     .req_toggle  (req_toggle),
-    .cancel      (1'b0),
+    .declined    (1'b0),
     .committed   (committed),
     .push_load   (1'b0),
+    .push_tag    (1'b0),
     .pull_load   (1'b0),
     .cfg_push    (cfg_mem),
     .cfg_pull    (),
     .push_switch (),
     .pull_switch (),
     .taken       (),
+    .requested   (),
     .ack_toggle  (mem_ack_toggle)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -546,13 +555,14 @@ module udc_top
   // ---------------------------------------------------------------------------
 
   logic        in_fifo_wr;
-  logic [83:0] in_fifo_wdata;
+  logic [84:0] in_fifo_wdata;
   logic        in_fifo_full;
   logic        in_fifo_rd;
-  logic [83:0] in_fifo_rdata;
+  logic [84:0] in_fifo_rdata;
   logic        in_fifo_empty;
   logic        input_frame_toggle;
   logic        input_frame_field;
+  logic        input_frame_take;
 
   udc_vin u_vin (
     .clk             (vin_clk),
@@ -563,16 +573,21 @@ module udc_top
     .vin_sof         (vin_sof),
     .vin_field       (vin_field),
     .core_in_reset   (core_in_reset_vin),
+    .commit_request  (req_toggle),
+    .commit_cancel   (commit_cancel),
+    .push_interlaced (cfg_push.interlaced),
     .fifo_wr         (in_fifo_wr),
     .fifo_data       (in_fifo_wdata),
     .fifo_full       (in_fifo_full),
     .overflow_toggle (overflow_toggle),
     .dropped_gray    (dropped_gray),
     .frame_toggle    (input_frame_toggle),
-    .frame_field     (input_frame_field)
+    .frame_field     (input_frame_field),
+    .frame_take      (input_frame_take),
+    .declined        (commit_declined)
   );
 
-  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(5)) u_in_fifo (
+  udc_async_fifo #(.WIDTH(85), .DEPTH_LOG2(5)) u_in_fifo (
     .wr_clk   (vin_clk),
     .wr_rst_n (vin_rst_n),
     .wr_en    (in_fifo_wr),
@@ -606,7 +621,8 @@ module udc_top
     .out_ready    (unpack_ready),
     .out_pixel    (unpack_pixel),
     .out_field    (unpack_field),
-    .push_frame   (push_frame)
+    .push_frame   (push_frame),
+    .push_tag     (push_tag)
   );
 
   logic        deint_valid;
@@ -973,14 +989,15 @@ module udc_top
     .rst_n            (vout_rst_n),
     .cfg              (cfg_vout),
     .loaded           (vout_loaded),
+    .requested        (vout_requested),
     .load             (vout_load),
     .fifo_data        (out_fifo_rdata),
     .fifo_empty       (out_fifo_empty),
     .fifo_rd          (out_fifo_rd),
     .frame_toggle     (input_frame_toggle),
     .frame_field      (input_frame_field),
+    .frame_take       (input_frame_take),
     .push_gray        (push_gray),
-    .core_taken       (core_taken),
     .vin_in_reset     (vin_in_reset_vout),
     .core_in_reset    (core_in_reset_vout),
     .vout_data        (vout_data),

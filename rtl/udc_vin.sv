@@ -13,15 +13,20 @@ module udc_vin (
   input  logic        vin_field,
 
   input  logic        core_in_reset,
+  input  logic        commit_request,
+  input  logic        commit_cancel,
+  input  logic        push_interlaced,
 
   output logic        fifo_wr,
-  output logic [83:0] fifo_data,
+  output logic [84:0] fifo_data,
   input  logic        fifo_full,
 
   output logic        overflow_toggle,
   output logic [15:0] dropped_gray,
   output logic        frame_toggle,
-  output logic        frame_field
+  output logic        frame_field,
+  output logic        frame_take,
+  output logic        declined
 );
 
   // ---------------------------------------------------------------------------
@@ -50,6 +55,72 @@ module udc_vin (
   end
 
   // ---------------------------------------------------------------------------
+  // Settings take point
+  // ---------------------------------------------------------------------------
+
+  // The synchronizers run through the video-in reset, so the levels are
+  // already valid when the reset ends.
+  logic request_seen;
+  logic cancel_seen;
+  logic interlaced_seen;
+
+  udc_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (commit_request),
+    .q     (request_seen)
+  );
+
+  udc_sync u_cancel_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (commit_cancel),
+    .q     (cancel_seen)
+  );
+
+  udc_sync u_interlaced_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (push_interlaced),
+    .q     (interlaced_seen)
+  );
+
+  // The first frame start written after the request arrives is tagged, and
+  // the core and vout both load the set at that frame. Under interlaced
+  // input only a top field is tagged, so both raster frames of an input frame
+  // run one set. A core reset reloads the set at the core's first frame
+  // start, and a lost tagged word leaves the set untaken, so after either
+  // the next written start is tagged whatever its field, cancel or not.
+  logic lost;
+  logic start_write;
+  logic top_start;
+  logic tag_start;
+  logic tag_lost;
+  logic tag_made;
+  logic tag_owed;
+
+  assign start_write = pin_valid && pin_sof && !core_in_reset;
+  assign top_start   = !interlaced_seen || !pin_field;
+  assign tag_start   = start_write && request_seen && !tag_made
+                    && (tag_owed || (top_start && !cancel_seen && !declined));
+  assign tag_lost    = lost && fifo_data[84];
+
+  // A request that is cancelled before its tag is declined, and no frame is
+  // tagged for it unless a tag is owed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_made <= 1'b0;
+      tag_owed <= 1'b0;
+      declined <= 1'b0;
+    end else begin
+      tag_made <= request_seen && !core_in_reset && !tag_lost && (tag_made || tag_start);
+      tag_owed <= request_seen && (core_in_reset || tag_lost || (tag_owed && !tag_start));
+      declined <= request_seen && !core_in_reset && !tag_made && !tag_owed && !tag_start
+               && (declined || cancel_seen);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Frame start events
   // ---------------------------------------------------------------------------
 
@@ -57,9 +128,11 @@ module udc_vin (
     if (!rst_n) begin
       frame_toggle <= 1'b0;
       frame_field  <= 1'b0;
+      frame_take   <= 1'b0;
     end else if (pin_valid && pin_sof) begin
       frame_toggle <= !frame_toggle;
       frame_field  <= pin_field;
+      frame_take   <= tag_start;
     end
   end
 
@@ -69,7 +142,6 @@ module udc_vin (
 
   // The FIFO refuses a write while it is full or flushing, so a word already
   // issued can still be lost. The stream then stops until the next vin_sof.
-  logic lost;
   logic running;
   logic issue;
   logic discard;
@@ -101,7 +173,7 @@ module udc_vin (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      fifo_data <= {dropped_since || lost || drop_mark, pin_field, pin_sof, pin_sol, pin_data};
+      fifo_data <= {tag_start, dropped_since || lost || drop_mark, pin_field, pin_sof, pin_sol, pin_data};
     end
   end
 

@@ -9,6 +9,7 @@ module udc_vout
   input  logic        rst_n,
   input  udc_cfg_t    cfg,
   input  logic        loaded,
+  input  logic        requested,
   output logic        load,
 
   input  logic [85:0] fifo_data,
@@ -17,8 +18,8 @@ module udc_vout
 
   input  logic        frame_toggle,
   input  logic        frame_field,
+  input  logic        frame_take,
   input  logic [1:0]  push_gray,
-  input  logic        core_taken,
   input  logic        vin_in_reset,
   input  logic        core_in_reset,
 
@@ -93,7 +94,6 @@ module udc_vout
 
   logic [1:0] push_seen_gray;
   logic [1:0] push_delay [PUSH_DELAY];
-  logic [1:0] push_now;
   logic [1:0] push_seen;
 
   for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_push_sync
@@ -112,7 +112,6 @@ module udc_vout
     end
   end
 
-  assign push_now  = {push_seen_gray[1], ^push_seen_gray};
   assign push_seen = {push_delay[PUSH_DELAY - 1][1], ^push_delay[PUSH_DELAY - 1]};
 
   // ---------------------------------------------------------------------------
@@ -258,40 +257,28 @@ module udc_vout
   // Settings load point
   // ---------------------------------------------------------------------------
 
-  // The core's taken level rises in the cycle in which the push frame number
-  // moves to the frame that takes the set, so two cycles after it is seen the
-  // undelayed number names that frame. The set is loaded at the start of the
-  // raster frame that expects it, or at once if that frame has already begun.
-  logic       taken_seen;
-  logic [2:0] taken_age;
+  // Video in tags the input frame that takes a set, and the tag arrives with
+  // the frame start, ahead of the raster frame that expects that frame. Its
+  // number is the one after the last push number seen then. The set is
+  // loaded at the start of the first raster frame that expects that frame or
+  // a later one. A tag seen while no request is pending belongs to a commit
+  // that has completed, so it is dropped.
+  logic       take_seen;
   logic       switch_known;
   logic [1:0] switch_frame;
   logic [1:0] switch_next;
-  logic [1:0] switch_now;
-
-  udc_sync #(.STAGES(2), .RESET_VALUE(1'b0)) u_taken_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (core_taken),
-    .q     (taken_seen)
-  );
 
   assign switch_next = next_expected - switch_frame;
-  assign switch_now  = expected - switch_frame;
-  assign load        = switch_known && ((frame_start && !switch_next[1]) || !switch_now[1]);
+  assign load        = switch_known && frame_start && !switch_next[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_age    <= '0;
       switch_known <= 1'b0;
       switch_frame <= '0;
     end else begin
-      taken_age <= {taken_age[1:0], taken_seen} & {3{taken_seen}};
-      if (!taken_seen || load) begin
-        switch_known <= 1'b0;
-      end else if (taken_age == 3'b011) begin
-        switch_known <= 1'b1;
-        switch_frame <= push_now;
+      switch_known <= requested && (take_seen || (switch_known && !load));
+      if (take_seen) begin
+        switch_frame <= push_seen + 2'd1;
       end
     end
   end
@@ -369,15 +356,18 @@ module udc_vout
     frame_toggle_last    <= frame_toggle_delayed;
   end
 
-  // frame_field was settled two cycles before the toggle edge is seen here.
+  // frame_field and frame_take were settled two cycles before the toggle
+  // edge is seen here.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_start <= 1'b0;
       start_seen  <= 1'b0;
+      take_seen   <= 1'b0;
     end else begin
       start_seen  <= (frame_toggle_delayed != frame_toggle_last) && !vin_in_reset;
       input_start <= (frame_toggle_delayed != frame_toggle_last) && !vin_in_reset
                   && (!cfg.interlaced || !frame_field);
+      take_seen   <= (frame_toggle_delayed != frame_toggle_last) && !vin_in_reset && frame_take;
     end
   end
 

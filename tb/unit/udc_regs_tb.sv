@@ -180,15 +180,17 @@ module udc_regs_tb;
     .clk         (clk_core),
     .rst_n       (core_rst_settings_n),
     .req_toggle  (req_toggle),
-    .cancel      (commit_cancel),
+    .declined    (commit_cancel),
     .committed   (committed),
     .push_load   (push_load),
+    .push_tag    (1'b1),
     .pull_load   (pull_load),
     .cfg_push    (core_push),
     .cfg_pull    (core_pull),
     .push_switch (push_switch),
     .pull_switch (pull_switch),
     .taken       (core_taken),
+    .requested   (),
     .ack_toggle  (core_ack)
   );
 
@@ -196,15 +198,17 @@ module udc_regs_tb;
     .clk         (clk_vout),
     .rst_n       (vout_rst_n),
     .req_toggle  (req_toggle),
-    .cancel      (1'b0),
+    .declined    (1'b0),
     .committed   (committed),
     .push_load   (raster_load),
+    .push_tag    (1'b0),
     .pull_load   (1'b0),
     .cfg_push    (vout_copy),
     .cfg_pull    (vout_unused),
     .push_switch (vout_switch),
     .pull_switch (vout_pull_switch),
     .taken       (),
+    .requested   (),
     .ack_toggle  (vout_ack)
   );
 
@@ -212,15 +216,17 @@ module udc_regs_tb;
     .clk         (clk_mem),
     .rst_n       (mem_rst_n),
     .req_toggle  (req_toggle),
-    .cancel      (1'b0),
+    .declined    (1'b0),
     .committed   (committed),
     .push_load   (1'b0),
+    .push_tag    (1'b0),
     .pull_load   (1'b0),
     .cfg_push    (mem_copy),
     .cfg_pull    (mem_unused),
     .push_switch (mem_switch),
     .pull_switch (mem_pull_switch),
     .taken       (),
+    .requested   (),
     .ack_toggle  (mem_ack)
   );
 

@@ -56,9 +56,9 @@ module udc_video_path_tb;
   logic        vin_field = 1'b0;
   logic        core_in_reset;
   logic        in_fifo_wr;
-  logic [83:0] in_fifo_wdata;
+  logic [84:0] in_fifo_wdata;
   logic        in_fifo_full;
-  logic [83:0] in_fifo_data;
+  logic [84:0] in_fifo_data;
   logic        in_fifo_empty;
   logic        in_fifo_rd;
   logic        overflow_toggle;
@@ -130,16 +130,21 @@ module udc_video_path_tb;
     .vin_sof         (vin_sof),
     .vin_field       (vin_field),
     .core_in_reset   (core_in_reset),
+    .commit_request  (1'b0),
+    .commit_cancel   (1'b0),
+    .push_interlaced (1'b0),
     .fifo_wr         (in_fifo_wr),
     .fifo_data       (in_fifo_wdata),
     .fifo_full       (in_fifo_full),
     .overflow_toggle (overflow_toggle),
     .dropped_gray    (dropped_gray),
     .frame_toggle    (frame_toggle),
-    .frame_field     (frame_field)
+    .frame_field     (frame_field),
+    .frame_take      (),
+    .declined        ()
   );
 
-  udc_async_fifo #(.WIDTH(84), .DEPTH_LOG2(4)) u_in_fifo (
+  udc_async_fifo #(.WIDTH(85), .DEPTH_LOG2(4)) u_in_fifo (
     .wr_clk   (clk_vin),
     .wr_rst_n (vin_rst_n),
     .wr_en    (in_fifo_wr),
@@ -164,7 +169,8 @@ module udc_video_path_tb;
     .out_ready    (unpack_ready),
     .out_pixel    (unpack_pixel),
     .out_field    (unpack_field),
-    .push_frame   (push_frame)
+    .push_frame   (push_frame),
+    .push_tag     ()
   );
 
   // A random gate stalls the stream between the two units.

@@ -62,7 +62,7 @@ module udc_vout_tb;
   logic        frame_toggle = 1'b0;
   logic        frame_field  = 1'b0;
   logic [1:0]  push_gray    = '0;
-  logic        core_taken   = 1'b0;
+  logic        frame_take   = 1'b0;
   logic        vin_in_reset = 1'b0;
   logic        core_in_reset;
   logic [79:0] vout_data;
@@ -99,14 +99,15 @@ module udc_vout_tb;
     .rst_n            (vout_rst_n),
     .cfg              (cfg),
     .loaded           (1'b0),
+    .requested        (1'b1),
     .load             (load),
     .fifo_data        (fifo_data),
     .fifo_empty       (fifo_empty),
     .fifo_rd          (fifo_rd),
     .frame_toggle     (frame_toggle),
     .frame_field      (frame_field),
+    .frame_take       (frame_take),
     .push_gray        (push_gray),
-    .core_taken       (core_taken),
     .vin_in_reset     (vin_in_reset),
     .core_in_reset    (core_in_reset),
     .vout_data        (vout_data),
@@ -231,9 +232,6 @@ module udc_vout_tb;
       push_count++;
       push_gray = 2'(push_count) ^ (2'(push_count) >> 1);
       push_queue.push_back(frame);
-      if (frame == taken_frame) begin
-        core_taken = 1'b1;
-      end
       tag_queue.push_back(push_count % 4);
     end
   endtask
@@ -265,6 +263,7 @@ module udc_vout_tb;
       if (skip_events != 0) begin
         skip_events--;
       end else begin
+        frame_take   = (events + 1 == taken_frame);
         frame_toggle = !frame_toggle;
         events++;
         fork
@@ -547,14 +546,13 @@ module udc_vout_tb;
     expect_clean("after extra words");
 
     // load point: the switch flag of an earlier set's frame loads nothing,
-    // and a set that the push side takes at frame n loads at the start of
+    // and a set that video in tags at frame n loads at the start of
     // raster frame n
     loads_before = loads;
     switch_frame = events + 1;
     taken_frame  = events + 2;
     wait (load_event == taken_frame || events == taken_frame + 3);
     repeat (30) @(posedge clk_vout);
-    core_taken = 1'b0;
     wait_frames(2);
     if (loads != loads_before + 1 || load_event != taken_frame || !load_at_start) begin
       fail($sformatf("load point: %0d loads, last in input frame %0d (frame start %b), set taken at frame %0d",
