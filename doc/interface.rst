@@ -447,11 +447,14 @@ with GO and SWAP.
 =================
 
 COMMIT.GO copies the staged set into the committed set, runs the legal check
-and raises a request to the core, vout and memory domains. SWAP and REALIGN act
-only together with GO. The core's push side loads the set at the first input
-frame start after the request reaches the core, and the core's pull side and
-the vout domain load it for the output frame that belongs to that input frame,
-as the specification, section 6.3, describes. COMMIT[0] reads 1 from the GO
+and raises a request to the core, vout, memory and video-in domains. SWAP and
+REALIGN act only together with GO. The set takes effect at the first input
+frame start that video in passes to the core after the request reaches the vin
+domain. While the running set is interlaced, that is the first top field start.
+The core's push side loads the set at that frame, and the core's pull side and
+the vout domain load it for the output frame and the raster frame that belong to
+it, as the specification, section 6.3, describes. Both raster frames of a 1080i
+input frame therefore run one set. COMMIT[0] reads 1 from the GO
 until all domains have loaded the set, and a GO in that time gets an ERROR
 response and changes nothing. STATUS[5] and COMMIT[4] show the new set's
 ``picture_off`` and active bank once the commit has completed.
@@ -496,9 +499,10 @@ coefficient write and core reset           The write gets ERROR and nothing is w
                                            core has written the word, whether the reset was there before the write or
                                            arrives while it waits. A write that the core has made before its reset gets
                                            OKAY.
-settings update and frame start            The set applies from the first input frame start after the request reaches
-                                           the core. A frame start close to the GO may or may not take it, and the
-                                           core's push side, its pull side and vout always use the same frame.
+settings update and frame start            The set applies from the first input frame start, a top field while the
+                                           running set is interlaced, that video in passes to the core after the
+                                           request reaches it. A frame start close to the GO may or may not take it,
+                                           and the core's push side, its pull side and vout always use the same frame.
 settings update and fabric reset           The commit completes in both the core and vout or in neither, as the
                                            specification, section 6.3, gives. Frames never show the set of one
                                            domain in the raster of the other.

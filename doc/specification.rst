@@ -166,7 +166,7 @@ names the units and their modules.
 Unit                                     Module                                         Domain         SRAMs
 =======================================  =============================================  =============  ========================
 Video input                              ``udc_vin``                                    vin
-Input FIFO, 32 words of 84 bits          ``udc_async_fifo``                             vin to core
+Input FIFO, 32 words of 85 bits          ``udc_async_fifo``                             vin to core
 Unpack, 4 pixels to 1                    ``udc_pixel_unpack``                           core
 Deinterlacer                             ``udc_deint``, ``udc_motion``, ``udc_ela``,    core           1 line bank, 2 motion
                                          ``udc_blend``                                                 lines
@@ -569,13 +569,15 @@ crossing with ``set_max_delay -ignore_clock_latency`` and
 ===========================  ===================================================================
 Crossing                     Structure
 ===========================  ===================================================================
-vin to core                  input FIFO, 32 words of 84 bits
+vin to core                  input FIFO, 32 words of 85 bits, and the declined level of a cancelled commit
 core to vout                 output FIFO, 32 words of 86 bits, push frame number in Gray code
+core to vin                  interlaced bit of the push side's set
 core and mem                 three 8-word FIFOs of 64 bits beside the ring buffers, and four-phase field commands
 fabric to core, vout, mem    committed settings, quasi-static, with a four-phase request and acknowledge
+fabric to vin                commit request and cancel levels
 fabric to core               coefficient write, quasi-static word with a four-phase request and acknowledge
 vin, vout to fabric          event toggles (overflow, underflow, drift), dropped-word count in Gray code, aligned level
-vin to vout                  input frame start toggle and field parity, for raster alignment
+vin to vout                  input frame start toggle, field parity and settings tag
 every domain                 reset status of each domain that it talks to, through ``udc_sync``
 ===========================  ===================================================================
 
@@ -627,28 +629,44 @@ Reset               Effect while it is asserted, and after it ends
 6.3 Settings update
 -------------------
 
-A commit is tagged with the input frame at which it takes effect. The push side
-of the core (unpacking to the bank writer) loads the committed set at the first
-input frame start (the ``sof`` pixel leaving ``udc_pixel_unpack``) after the
-request has reached the core. The pull side (bank reader to packing) loads it
-when it starts the output frame that belongs to that input frame, and the first
-word of that frame in the output FIFO carries the ``cfg_switch`` flag. The vout
-domain loads its copy at the start of the raster frame that the tagged input
-frame aligns, the cycle in which both raster counters are 0, or at once while
-its current copy is disabled. Vout therefore loads before the first word of
-that frame arrives, and the raster totals, the active window and the bar colour
-of the whole raster frame come from the new set. The push side numbers its
-frames modulo 4 and tags the sof word of each output frame with the number of
-its input frame. That number crosses into vout in Gray code, delayed so that
-an input frame start reaches vout before the number of the frame that it
-starts. Each raster frame expects the latest input frame whose start it has
-seen (Interface Specification, section 2.2). The push
-side's taken level moves in the same core cycle as the number, so vout learns
-the number of the frame that took the set and loads at the start of the raster
-frame that expects it, or at once if that raster frame has already begun.
-The memory domain loads its copy on arrival. COMMIT reads as pending until all
-destinations have loaded. A SWAP commit moves the push side and the pull side to the other coefficient bank
-at the same two points.
+A commit is tagged with the input frame at which it takes effect, and video in
+chooses that frame. The request reaches the vin domain through a two-flop
+synchronizer, and video in tags the first input frame start that it writes into
+the input FIFO after that. While the push side's set is interlaced, only a top
+field start is tagged, so both raster frames of an input frame run one set. The
+tag is bit 84 of the ``sof`` word in the input FIFO, and it goes to vout as a
+level beside the frame start toggle.
+
+The push side of the core (unpacking to the bank writer) loads the committed
+set when the tagged ``sof`` pixel leaves ``udc_pixel_unpack``. The pull side
+(bank reader to packing) loads it when it starts the output frame that belongs
+to that input frame, and the first word of that frame in the output FIFO
+carries the ``cfg_switch`` flag. The push side numbers its frames modulo 4 and
+tags the sof word of each output frame with the number of its input frame. That
+number crosses into vout in Gray code, delayed so that an input frame start
+reaches vout before the number of the frame that it starts. Each raster frame
+expects the latest input frame whose start it has seen (Interface
+Specification, section 2.2). Vout reads the tag with the frame start, gives the
+tagged frame the number after the last one that it has seen, and loads its copy
+at the start of the first raster frame that expects that frame, the cycle in
+which both raster counters are 0. The tagged frame is never a bottom field that
+follows a top field of the running set, so its start reaches vout before that
+raster frame begins. Vout therefore loads before the first word of that frame
+arrives, and the raster totals, the active window and the bar colour of the
+whole raster frame come from the new set. While its copy is disabled, and after
+its own reset, vout loads the set as soon as the request arrives. The memory
+domain loads its copy on arrival. COMMIT reads as pending until all
+destinations have loaded. A SWAP commit moves the push side and the pull side
+to the other coefficient bank at the same two points.
+
+A tagged ``sof`` word that finds the input FIFO full is lost, and vout has then
+loaded the set at the raster frame of that frame, which carries the bar colour.
+A core reset reloads the committed set at the core's first input frame start
+after the release (section 6.2). After a lost tag, and after a core reset while
+a commit is pending, video in tags the next input frame start that it writes,
+whatever its field, and so the core and vout load the set at one frame. When
+that frame is a bottom field whose raster frame has already begun, vout loads
+at the next raster frame.
 
 The core and vout never run different settings on one frame. The first output
 frame after a commit is a whole frame of the new set and equals the model of
@@ -657,16 +675,20 @@ underflow. This holds for every change to a legal set, from an illegal one
 included, a change of scaling form or ratio included, when ``align_offset`` and
 the raster windows of both sets lie in the window of section 4.7.
 
-A commit completes in both the core and vout or in neither. Once the push side
-has loaded a set, the pull side and vout load the same set at their load points
-for that frame, even when ``rst_fabric_n`` is asserted in between. A commit that
-the push side has not loaded when ``rst_fabric_n`` is asserted is dropped, and
-the core and vout keep the set that they run. The memory domain keeps a set that
-it has already loaded. The bus reset keeps the request and the committed set and
-raises a cancel level, which reaches the push side through a two-flop
-synchronizer. The push side then declines a set that it has not taken, and a set
-taken in those cycles counts as loaded. COMMIT reads as pending until the commit
-has completed or been declined, and the committed set then returns to 0.
+A commit completes in both the core and vout or in neither. Once video in has
+tagged a frame for a set, the push side, the pull side and vout load that set at
+their load points for that frame, even when ``rst_fabric_n`` is asserted in
+between. A commit for which video in has tagged no frame when ``rst_fabric_n``
+is asserted is dropped, and the core and vout keep the set that they run. The
+memory domain keeps a set that it has already loaded. The bus reset keeps the
+request and the committed set and raises a cancel level, which reaches the vin
+domain through a two-flop synchronizer. Video in then tags no frame for that
+commit, unless a tag is owed after a lost word or a core reset, and raises a
+declined level. The declined level reaches the core through a two-flop
+synchronizer, and the core acknowledges with its taken level low and loads
+nothing. A tag made before the cancel is seen completes in every domain. COMMIT
+reads as pending until the commit has completed or been declined, and the
+committed set then returns to 0.
 
 6.4 Modes
 ---------
