@@ -271,8 +271,13 @@ reason = "Four-phase request and acknowledge levels that carry the reset of one 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.req_toggle", "u_cfg_core.ack_toggle", "u_cfg_vout.ack_toggle", "u_cfg_mem.ack_toggle",
-          "u_regs.cancel", "u_cfg_core.taken"]
-reason = "Four-phase request and acknowledge levels of the settings commit, the cancel level of a fabric reset and the core's taken level, which the fabric and video out take. The taken level stays high until the request falls, which follows the last acknowledge or a reset of the core, vout and mem domains together."
+          "u_regs.cancel", "u_cfg_core.taken", "u_vin.declined"]
+reason = "Four-phase request and acknowledge levels of the settings commit, which the core, vout, mem and video-in domains take; the cancel level of a fabric reset, which video in takes; video in's declined level, which the core takes; and the core's taken level, which the fabric takes. The cancel, declined and taken levels stay high until the request falls, which follows the last acknowledge or a reset of the core, vout and mem domains together."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_core.cfg_push"]
+reason = "Only the interlaced bit of the push side's set crosses, into video in, which reads it to decide whether a bottom field may take a set. The bit changes when the push side loads a set, after which the next request reaches video in only once the core has acknowledged that load, or during a core reset, while video in writes no frame start."
 
 [[crossing]]
 scheme = "qualified"
@@ -362,12 +367,12 @@ reason = "The input frame start toggle changes once per input frame and paces th
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_vin.frame_field"]
-to     = ["u_vout.input_start", "u_vout.start_top"]
-reason = "The field bit changes at the same edge as the frame start toggle, and vout reads it only in the cycle in which the synchronized toggle shows a change, two cycles after the bit has settled."
+from   = ["u_vin.frame_field", "u_vin.frame_take"]
+to     = ["u_vout.input_start", "u_vout.start_top", "u_vout.take_seen"]
+reason = "The field bit and the settings tag change at the same edge as the frame start toggle, and vout reads them only in the cycle in which the synchronized toggle shows a change, two cycles after the bits have settled."
 
 # Push frame numbers into vout
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_aspect.push_gray"]
-reason = "Two-bit Gray count of input frames, modulo 4, which steps by one bit once per input frame. Video out delays the synchronized count by five cycles so that each input frame start is seen before its frame's number, counts the latest input frame from the two, and takes the undelayed count for the settings switch only two cycles after it sees the core's taken level, which changes at the same core edge. A core reset clears the count and may change both bits at once. That is a reset-domain crossing, which is left to the testbench's core reset run."
+reason = "Two-bit Gray count of input frames, modulo 4, which steps by one bit once per input frame. Video out delays the synchronized count by five cycles so that each input frame start is seen before its frame's number, and counts the latest input frame and the number of a tagged frame from the two. A core reset clears the count and may change both bits at once. That is a reset-domain crossing, which is left to the testbench's core reset run."
