@@ -373,6 +373,8 @@ module udc_tb;
 
   localparam logic [31:0] ID_VALUE        = 32'h5544_4301;
 
+  localparam int INPUT_FIFO_WORDS = 32;
+
   localparam int FLAG_OVERFLOW  = 0;
   localparam int FLAG_UNDERFLOW = 1;
   localparam int FLAG_DRIFT     = 2;
@@ -2314,10 +2316,112 @@ module udc_tb;
     wait_frames(2);
   endtask
 
+  // ARREADY held low from the vin_sof of the field before the cut one to the
+  // end of the cut field's line 0. The deinterlacer waits on its field reads
+  // at line 0 of the field before, whose other lines then fill the input FIFO,
+  // and the cut field overflows it in its line 0, so it leaves no line for the
+  // vertical scaler. The field before waits on its reads far beyond the
+  // latency of the Interface Specification and the cut field lacks words, so
+  // neither has a specified output. The next two fields take the cut field as
+  // weave or motion history, and what a cut field leaves in DRAM is not
+  // specified, so they are mapped but not compared. From the third field
+  // after the cut one, every field must equal the model and no flag is raised.
+  task automatic cut_field_before_line(int parity);
+    int          cut;
+    int          words;
+    int          most;
+    realtime     hold_start;
+    realtime     clear_time;
+    logic [31:0] earlier;
+    logic [31:0] dropped;
+    int          count;
+    words = format.width / 4;
+    most  = format.lines * words - (INPUT_FIFO_WORDS - (format.lines - 1) * words);
+    cut   = frames_queued + 1;
+    if (cut % 2 != parity) begin
+      cut = cut + 1;
+    end
+    unchecked_of[cut + 1] = 1;
+    unchecked_of[cut + 2] = 1;
+    read_register(REG_DROPPED, earlier);
+
+    // Hold from the field before to the cut field's line 0 end
+    while (source.frames_started < cut) begin
+      @(posedge clk_vin);
+    end
+    axi.hold_ar = 1;
+    hold_start  = $realtime;
+    while (source.frames_started < cut + 1) begin
+      @(posedge clk_vin);
+    end
+    @(posedge clk_vin);
+    while (source.in_active_line) begin
+      @(posedge clk_vin);
+    end
+    axi.hold_ar = 0;
+    add_window("overflow", hold_start, $realtime);
+    $display("NOTE %0t: ARREADY held low %0.1f ns from the start of input field %0d to the end of line 0 of field %0d (parity %0d)",
+             $realtime, $realtime - hold_start, cut - 1, cut, parity);
+
+    // Overflow flag and dropped words of the cut field alone
+    wait_frames(1);
+    check_flag_bits(5'b11101, 5'b00001, $sformatf("input field %0d cut in its line 0", cut));
+    read_register(REG_DROPPED, dropped);
+    count = int'(16'(dropped[15:0] - earlier[15:0]));
+    $display("NOTE %0d input words dropped after input field %0d was cut in its line 0", count, cut);
+    if (count < 1 || count > most) begin
+      fail($sformatf("DROPPED rose by %0d when input field %0d was cut, expected 1 to %0d words of that field",
+                     count, cut, most));
+    end
+
+    // Flags cleared after the active lines of the last field with history from a cut field
+    while (inputs.size() <= cut + 2) begin
+      @(posedge clk_vin);
+    end
+    clear_time = inputs[cut + 2].start_time + offset_ns(inputs[cut + 2].cfg) + parity_shift_ns(inputs[cut + 2]) +
+                 real'((format.lines * 2 + 1) * inputs[cut + 2].cfg.raster_h_total) * VOUT_PERIOD;
+    #(clear_time - $realtime);
+    clear_flags(5'b00011);
+
+    // Every later field shown as the model gives it
+    while (source.frames_started < cut + 8) begin
+      @(posedge clk_vin);
+    end
+    for (int n = cut + 3; n < cut + 6; n++) begin
+      if (!inputs[n].compared) begin
+        fail($sformatf("input field %0d, %0d fields after the cut field %0d, was not compared with the model",
+                       n, n - cut, cut));
+      end
+    end
+    expect_register(REG_DROPPED, 32'h0000_FFFF, dropped, "no input word dropped after the cut field");
+    check_flags(5'h00, $sformatf("fields after the cut input field %0d", cut));
+  endtask
+
+  // Interlaced 52 x 3 fields of 6 and 5 line periods of 124 clocks, with the
+  // block restarted in their timing. A bottom field and then a top field are
+  // cut in their line 0.
+  task automatic vscale_fields_cut_before_line();
+    udc_input_format fields;
+    udc_settings     s;
+    fields       = input_format(52, 3, 1, 124, 4, 6, 5, 1, 1);
+    picture_kind = PICTURE_SCENE;
+    restart_block(fields);
+    s                = field_settings(fields, 62, 11, 2.0, 0);
+    s.raster_h_start = 32;
+    s.raster_v_start = 1;
+    s.align_offset   = 1044;
+    restart_after    = $realtime;
+    resync_history   = 1;
+    start_video(s, coefs_for(s), null);
+    settle();
+    cut_field_before_line(1);
+    cut_field_before_line(0);
+  endtask
+
   // Vertical 2:1 and 3:2 shrink with a flat field, horizontal enlarge beside a
   // vertical shrink, a raster change, 3:2 shrink with cubic taps, unity
   // frames switched straight to the 2:1 shrink and back, then interlaced
-  // fields with an input overflow
+  // fields with an input overflow and fields cut before their first line
   task automatic test_vscale();
     udc_settings half;
     udc_settings two_thirds;
@@ -2384,6 +2488,7 @@ module udc_tb;
     wait_frames(3);
 
     vscale_field_overflow(align);
+    vscale_fields_cut_before_line();
   endtask
 
   // Interlaced fields of one input word per line, 3, 1 and 2 lines high, in
@@ -4044,7 +4149,7 @@ module udc_tb;
       "wide":         watchdog_ns = 700000.0;
       "reset_core":   watchdog_ns = 900000.0;
       "reset_mem":    watchdog_ns = 700000.0;
-      "vscale":       watchdog_ns = 500000.0;
+      "vscale":       watchdog_ns = 700000.0;
       "hscale":       watchdog_ns = 350000.0;
       "illegal":      watchdog_ns = 400000.0;
       "drift":        watchdog_ns = 650000.0;
