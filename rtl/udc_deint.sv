@@ -198,7 +198,9 @@ module udc_deint
   // Field line 0 is first stored in the line bank, with no field stream
   // needed, and then taken from the bank as the live line once the streams
   // deliver. The DRAM latency at a field start thus falls in the line's
-  // blanking instead of on the input FIFO.
+  // blanking instead of on the input FIFO. A field cut before its line 0 is
+  // stored still sends one sof pixel, the next field's first, because every
+  // frame counted at unpacking must reach the vertical scaler and be cut there.
   assign store_early_sof = live_valid && live_pixel.sof && !at_zero;
   assign store_fire      = live_valid && write_space && !store_early_sof;
 
@@ -222,6 +224,7 @@ module udc_deint
 
   always_comb begin
     case (state)
+      STORE:   fire_out = store_early_sof && credit;
       LIVE:    fire_out = live_fire && live_out;
       REPLAY:  fire_out = replay_fire;
       PASS:    fire_out = pass_fire;
@@ -335,7 +338,9 @@ module udc_deint
 
         STORE: begin
           if (store_early_sof) begin
-            state <= IDLE;
+            if (credit) begin
+              state <= IDLE;
+            end
           end else if (store_fire && at_width_last) begin
             state       <= LIVE;
             from_bank   <= 1'b1;
