@@ -23,13 +23,14 @@ module udc_crop
   // ---------------------------------------------------------------------------
 
   logic       spare_valid;
+  logic       standin_due;
   logic       accept;
   logic       held_valid;
   udc_pixel_t held_pixel;
   logic [11:0] x;
   logic [11:0] y;
 
-  assign in_ready = !spare_valid;
+  assign in_ready = !spare_valid && !standin_due;
   assign accept   = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
@@ -104,6 +105,46 @@ module udc_crop
   end
 
   // ---------------------------------------------------------------------------
+  // Frames cut above the window
+  // ---------------------------------------------------------------------------
+
+  // A frame that ends before its window origin has passed is still sent as
+  // one pixel with sof, sol and eol, so that the vertical scaler starts and
+  // cuts it. The pixel goes out ahead of the next frame's sof, which waits
+  // one cycle in the held register.
+  logic       origin_owed;
+  logic       standin;
+  udc_pixel_t standin_pixel;
+
+  assign standin = standin_due && !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      origin_owed <= 1'b0;
+      standin_due <= 1'b0;
+    end else begin
+      if (accept && in_pixel.sof) begin
+        origin_owed <= cfg.enable && !cfg.picture_off;
+        standin_due <= origin_owed && !(pass && cropped.sof);
+      end else begin
+        if (pass && cropped.sof) begin
+          origin_owed <= 1'b0;
+        end
+        if (standin) begin
+          standin_due <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    standin_pixel     = held_pixel;
+    standin_pixel.sof = 1'b1;
+    standin_pixel.sol = 1'b1;
+    standin_pixel.eol = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
   // Output register and skid
   // ---------------------------------------------------------------------------
 
@@ -114,19 +155,25 @@ module udc_crop
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
     end else if (!out_valid || out_ready) begin
-      out_valid   <= spare_valid || pass;
+      out_valid   <= spare_valid || pass || standin;
       spare_valid <= 1'b0;
-    end else if (pass) begin
+    end else if (pass || standin) begin
       spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!out_valid || out_ready) begin
-      out_pixel <= spare_valid ? spare_pixel : cropped;
+      if (spare_valid) begin
+        out_pixel <= spare_pixel;
+      end else if (standin_due) begin
+        out_pixel <= standin_pixel;
+      end else begin
+        out_pixel <= cropped;
+      end
     end
-    if (pass && out_valid && !out_ready) begin
-      spare_pixel <= cropped;
+    if ((pass || standin) && out_valid && !out_ready) begin
+      spare_pixel <= standin_due ? standin_pixel : cropped;
     end
   end
 
