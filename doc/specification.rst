@@ -433,6 +433,16 @@ and the other pixels are the bar colour, with luma ``bar_y`` and chroma
 or ``enable`` at 0, the whole frame is the bar colour. Packing puts 4 pixels in a
 word, pixel 0 in bits [19:0].
 
+An input frame that the next frame start cuts short, as after an input
+overflow (Interface Specification, section 2.1), still reaches the vertical
+scaler as a frame, so that every output frame holds the input frame whose
+number it carries. A field cut before the deinterlacer has stored its line 0
+is sent as one pixel with ``sof``, the first pixel of the next field. A frame
+that ends before the origin of its crop window has passed is sent as one
+pixel with ``sof``, ``sol`` and ``eol``. The vertical scaler ends a cut frame
+after the line that it is reading, and the aspect converter closes the output
+frame after those lines.
+
 4.7 Alignment window
 --------------------
 
