@@ -439,9 +439,11 @@ scaler as a frame, so that every output frame holds the input frame whose
 number it carries. A field cut before the deinterlacer has stored its line 0
 is sent as one pixel with ``sof``, the first pixel of the next field. A frame
 that ends before the origin of its crop window has passed is sent as one
-pixel with ``sof``, ``sol`` and ``eol``. The vertical scaler ends a cut frame
-after the line that it is reading, and the aspect converter closes the output
-frame after those lines.
+pixel with ``sof``, ``sol`` and ``eol``. A horizontal scaler that shrinks
+ahead of the vertical scaler ends a line at the next line start when the line
+was cut before its last pixel. The vertical scaler ends a cut frame after the
+line that it is reading, and the aspect converter closes the output frame
+after those lines.
 
 4.7 Alignment window
 --------------------

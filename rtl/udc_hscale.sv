@@ -169,6 +169,8 @@ module udc_hscale
   logic [29:0]        step_line;
   logic               line_sof;
   logic               line_fresh;
+  logic               line_open;
+  logic               line_broken;
   logic               in_done;
   logic signed [13:0] window_index;
   logic signed [13:0] base;
@@ -346,11 +348,11 @@ module udc_hscale
         // of the luma and chroma taps of input i and every later input.
         SHRINK_RUN: begin
           if (base_done) begin
-            take = head_valid;
+            take = head_valid && !line_broken;
           end else if (gap_two) begin
             bubble = credit_ok || !base_in_range;
           end else begin
-            want_issue = head_valid;
+            want_issue = head_valid && !line_broken;
             issue      = want_issue && credit_ok;
           end
 
@@ -390,6 +392,23 @@ module udc_hscale
         default: begin
         end
       endcase
+    end
+  end
+
+  // A line start in the middle of a shrunk line means that the line was cut
+  // short. The line is then flushed without it, so that the next frame's sof
+  // is kept for a line of its own.
+  assign line_broken = head.sol && line_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_open <= 1'b0;
+    end else if (!fetch_refused) begin
+      if (state == LINE_PRIME) begin
+        line_open <= 1'b0;
+      end else if (take) begin
+        line_open <= 1'b1;
+      end
     end
   end
 
@@ -447,7 +466,7 @@ module udc_hscale
           if (issue) begin
             odd_input <= !odd_input;
           end
-          if (take && head.eol) begin
+          if ((take && head.eol) || (head_valid && line_broken)) begin
             in_done <= 1'b1;
             state   <= SHRINK_FLUSH;
           end
