@@ -413,6 +413,7 @@ module udc_tb;
   bit              commit_swap     [$];
   string           commit_watch    [int];
   int              last_chosen;
+  int              power_on_commit;
   int              commits_applied;
   udc_coefs        banks           [2];
   int              active_bank;
@@ -972,14 +973,30 @@ module udc_tb;
     dram_fields_checked = dram_fields_checked + 1;
   endfunction
 
+  // Whether the running set keeps a bottom field from taking a set. After a
+  // power-on the push side runs the reset set, which is progressive.
+  function automatic bit bottom_fields_hold(udc_sent_frame frame);
+    if (frame.parity != 1 || last_chosen < 0 || last_chosen <= power_on_commit) begin
+      return 0;
+    end
+    return commit_cfg[last_chosen].interlaced;
+  endfunction
+
   function automatic void register_frame(udc_sent_frame frame);
     int chosen;
 
-    // Settings committed before this frame started
-    chosen = -1;
-    foreach (commit_time[n]) begin
-      if (commit_time[n] < frame.start_time - 100.0) begin
-        chosen = n;
+    // Set of the latest commit more than 100 ns before this frame started.
+    // The request reaches video in within 30 ns (the fabric register and a
+    // two-flop synchronizer), and no test commits closer to a start than the
+    // margin except as an open case. Under an interlaced set a bottom field
+    // runs the set of the top field before it, so the next top field takes
+    // the commit.
+    chosen = last_chosen;
+    if (!bottom_fields_hold(frame)) begin
+      foreach (commit_time[n]) begin
+        if (commit_time[n] < frame.start_time - 100.0) begin
+          chosen = n;
+        end
       end
     end
     while (commits_applied <= chosen) begin
@@ -1472,9 +1489,10 @@ module udc_tb;
         return;
       end
     end
+    // A commit may wait a field period for a top field start to take it
     chosen = -1;
     foreach (commit_time[n]) begin
-      if (commit_time[n] < out.sof_time - 2.0 * frame_ns()) begin
+      if (commit_time[n] < out.sof_time - (format.interlaced ? 3.0 : 2.0) * frame_ns()) begin
         chosen = n;
       end
     end
@@ -1892,6 +1910,7 @@ module udc_tb;
     commit_cfg.push_back(off);
     commit_time.push_back(assert_time);
     commit_swap.push_back(0);
+    power_on_commit = commit_cfg.size() - 1;
     power_on();
     add_window("vout", assert_time, $realtime);
     active_bank      = 0;
@@ -2236,12 +2255,12 @@ module udc_tb;
     end
   endtask
 
-  // Blanking of the current field, two lines after its last active line,
-  // when its field writes and reads are done
+  // Blanking of a bottom field, two lines after its last active line, when
+  // its field writes and reads are done. The next top field takes a set.
   task automatic wait_field_blanking();
     forever begin
       @(posedge clk_vin);
-      if (source.current != null &&
+      if (source.current != null && source.current.parity == 1 &&
           source.frame_clock == (format.field_start[source.current.parity] + format.lines + 2) * format.line_total) begin
         break;
       end
@@ -3990,6 +4009,7 @@ module udc_tb;
     htaps               = 8;
     commits_applied     = 0;
     last_chosen         = -1;
+    power_on_commit     = -1;
     active_bank         = 0;
     alternative         = null;
     alternative_index   = -1;
