@@ -451,6 +451,14 @@ module udc_tb;
   realtime         open_end        [$];
   int              unaligned_checked;
   realtime         sof_sampled;
+  bit              place_watch;
+  udc_settings     place_sets      [$];
+  real             place_distance  [2];
+  bit              place_known     [2];
+  udc_output_frame place_last;
+  udc_settings     place_last_set;
+  longint          place_last_start;
+  int              place_frames;
 
   function automatic void fail(string text);
     if (errors < 300) begin
@@ -711,6 +719,11 @@ module udc_tb;
     staged = s.copy();
     staged.derive();
     stage_settings(staged, read_back);
+    commit_staged(staged, swap, realign);
+  endtask
+
+  // GO for a staged set, recorded for the model
+  task automatic commit_staged(udc_settings staged, bit swap, bit realign);
     write_register(REG_COMMIT, {29'd0, realign, swap, 1'b1}, 0);
     commit_cfg.push_back(staged);
     commit_time.push_back($realtime);
@@ -1517,6 +1530,102 @@ module udc_tb;
     unaligned_checked = unaligned_checked + 1;
   endfunction
 
+  // Raster frames measured at the ports, whichever set the model expects.
+  // The line period picks the set, every active line must run it, and the
+  // raster frame start found from the active window must be one whole frame
+  // of that set after the last one. The distance from its input frame start
+  // must stay as first measured, per field parity. The two-flop crossing of
+  // the input frame start may take one clk_vout cycle more or less, so that
+  // distance may move by one cycle.
+  function automatic void watch_raster(udc_output_frame out);
+    string       name;
+    longint      period;
+    udc_settings s;
+    longint      start_cycle;
+    realtime     start_time;
+    int          nearest;
+    real         distance;
+    real         nearest_distance;
+    int          parity;
+    if (!place_watch || test_mode !== 1'b0) begin
+      return;
+    end
+    name = $sformatf("RASTER test=%s output_frame=%0d", test_name, out.index);
+    if (out.line_cycle.size() < 2) begin
+      fail($sformatf("%s: %0d active lines", name, out.line_cycle.size()));
+      place_last = null;
+      return;
+    end
+    period = out.line_cycle[1] - out.line_cycle[0];
+    for (int k = 2; k < out.line_cycle.size(); k++) begin
+      if (out.line_cycle[k] - out.line_cycle[k - 1] != period) begin
+        fail($sformatf("%s: active line %0d runs %0d clocks after a line of %0d", name, k - 1,
+                       out.line_cycle[k] - out.line_cycle[k - 1], period));
+      end
+    end
+    s = null;
+    foreach (place_sets[n]) begin
+      if (place_sets[n].raster_h_total == period) begin
+        s = place_sets[n];
+      end
+    end
+    if (s == null) begin
+      fail($sformatf("%s: line period of %0d clocks belongs to no set of this phase", name, period));
+      place_last = null;
+      return;
+    end
+    if (out.line_words.size() != s.out_height) begin
+      fail($sformatf("%s: %0d active lines in a raster of %0d x %0d, expected %0d", name,
+                     out.line_words.size(), s.raster_h_total, s.raster_v_total, s.out_height));
+    end
+    foreach (out.line_words[k]) begin
+      if (out.line_words[k] != s.out_width / 4) begin
+        fail($sformatf("%s line %0d: %0d words in a raster of %0d x %0d, expected %0d", name, k,
+                       out.line_words[k], s.raster_h_total, s.raster_v_total, s.out_width / 4));
+        break;
+      end
+    end
+    start_cycle = out.sof_cycle - longint'(raster_offset(s));
+    start_time  = out.sof_time - real'(raster_offset(s)) * VOUT_PERIOD;
+    if (place_last != null && place_last.index == out.index - 1 &&
+        start_cycle - place_last_start != longint'(place_last_set.raster_h_total * place_last_set.raster_v_total)) begin
+      fail($sformatf("%s: raster frame before it ran %0d clocks, its set of %0d x %0d gives %0d", name,
+                     start_cycle - place_last_start, place_last_set.raster_h_total,
+                     place_last_set.raster_v_total, place_last_set.raster_h_total * place_last_set.raster_v_total));
+    end
+    place_last       = out;
+    place_last_set   = s;
+    place_last_start = start_cycle;
+
+    // Input frame start nearest to the raster frame start
+    nearest          = -1;
+    nearest_distance = 0.0;
+    foreach (inputs[n]) begin
+      distance = start_time - inputs[n].start_time;
+      if (nearest < 0 || (distance < 0 ? -distance : distance) <
+                         (nearest_distance < 0 ? -nearest_distance : nearest_distance)) begin
+        nearest          = n;
+        nearest_distance = distance;
+      end
+    end
+    if (nearest < 0 || (nearest_distance < 0 ? -nearest_distance : nearest_distance) > 0.5 * frame_ns()) begin
+      fail($sformatf("%s: no input frame start within half a frame period of the raster frame start", name));
+      return;
+    end
+    parity = inputs[nearest].parity;
+    if (!place_known[parity]) begin
+      place_known[parity]    = 1;
+      place_distance[parity] = nearest_distance;
+      $display("NOTE %s: raster frame starts %0.1f clocks after the start of input frame %0d (parity %0d)",
+               name, nearest_distance / VOUT_PERIOD, nearest, parity);
+    end else if ((nearest_distance - place_distance[parity] < 0 ? place_distance[parity] - nearest_distance :
+                  nearest_distance - place_distance[parity]) > VOUT_PERIOD + 0.1) begin
+      fail($sformatf("%s: raster frame starts %0.1f clocks after the start of input frame %0d (parity %0d), %0.1f before",
+                     name, nearest_distance / VOUT_PERIOD, nearest, parity, place_distance[parity] / VOUT_PERIOD));
+    end
+    place_frames = place_frames + 1;
+  endfunction
+
   function automatic bit raster_disturbed(realtime begin_time, realtime end_time);
     foreach (windows[n]) begin
       if ((windows[n].domain == "vout" || windows[n].domain == "realign" ||
@@ -1542,6 +1651,7 @@ module udc_tb;
     forever begin
       @(posedge clk_vout);
       while (sink.done.size() != 0) begin
+        watch_raster(sink.done[0]);
         check_output(sink.done.pop_front());
       end
     end
@@ -2569,6 +2679,7 @@ module udc_tb;
     expect_register(REG_STATUS, 32'h0000_0020, 32'h0000_0000, "picture_off cleared");
     wait_frames(3);
     vout_load_point();
+    raster_change_soon_after_start();
     align_after_empty_set();
   endtask
 
@@ -2926,6 +3037,115 @@ module udc_tb;
     clear_flags(5'h1F);
   endtask
 
+  // Rasters of a phase measured at the ports from the next raster frame on
+  function automatic void watch_places(udc_settings first, udc_settings second);
+    place_sets.delete();
+    place_sets.push_back(first);
+    place_sets.push_back(second);
+    place_known  = '{0, 0};
+    place_last   = null;
+    place_frames = 0;
+    place_watch  = 1;
+  endfunction
+
+  function automatic void end_place_watch(int least, string phase);
+    place_watch = 0;
+    $display("NOTE %s: %0d raster frames measured at the ports", phase, place_frames);
+    if (place_frames < least) begin
+      fail($sformatf("%s: %0d raster frames measured at the ports, at least %0d expected", phase,
+                     place_frames, least));
+    end
+  endfunction
+
+  // Stage a set, then GO one input line after a top field start
+  task automatic commit_after_top_line(udc_settings s);
+    udc_settings staged;
+    realtime     top_time;
+    staged = s.copy();
+    staged.derive();
+    stage_settings(staged, 0);
+    forever begin
+      @(posedge clk_vin);
+      if (vin_sof === 1'b1 && vin_field === 1'b0) begin
+        break;
+      end
+    end
+    top_time = $realtime;
+    #(line_ns() - 2.0 * FABRIC_PERIOD);
+    commit_staged(staged, 0, 0);
+    $display("NOTE %0t: GO data phase ended %0.1f ns after the top field start of input frame %0d",
+             $realtime, $realtime - top_time, inputs[inputs.size() - 1].index);
+  endtask
+
+  // Interlaced fields whose bottom raster frames start before those fields,
+  // and sets of another raster with the same frame period, each committed one
+  // input line after a top field start. The next top field takes each set,
+  // every raster frame runs one set whole, and the raster keeps its place.
+  task automatic raster_change_after_top_field();
+    udc_input_format next;
+    udc_settings     first;
+    udc_settings     second;
+    next = input_format(36, 3, 1, 144, 8, 6, 5, 1, 1);
+    restart_block(next);
+    first = base_settings();
+    set_raster(first, 36, 6, 66, 12, 277.0 / 144.0, 28);
+    second = first.copy();
+    set_raster(second, 36, 6, 72, 11, 277.0 / 144.0, 28);
+    $display("NOTE %0t: interlaced 36 x 3 fields, raster 66 x 12 at (%0d, %0d) and 72 x 11 at (%0d, %0d)",
+             $realtime, first.raster_h_start, first.raster_v_start, second.raster_h_start,
+             second.raster_v_start);
+    start_video(first, coefs_for(first), null);
+    settle();
+    watch_places(first, second);
+    wait_frames(4);
+    watch_next_commit("change to a 72 x 11 raster one line after a top field start");
+    commit_after_top_line(second);
+    wait_commit_done();
+    wait_frames(4);
+    watch_next_commit("change to a 66 x 12 raster one line after a top field start");
+    commit_after_top_line(first);
+    wait_commit_done();
+    wait_frames(4);
+    end_place_watch(10, "raster changes one line after a top field start");
+    check_flag_bits(5'b00111, 5'b00000, "raster changes one line after a top field start");
+    clear_flags(5'h1F);
+  endtask
+
+  // Progressive frames whose raster frames start 2 clocks after their starts
+  // have crossed, and a set with other raster totals and another active
+  // window start, committed there and back.
+  task automatic raster_change_soon_after_start();
+    udc_input_format next;
+    udc_settings     first;
+    udc_settings     second;
+    next = input_format(32, 6, 0, 60, 4, 9, 9, 1, 1);
+    restart_block(next);
+    first = base_settings();
+    set_raster(first, 32, 6, 60, 9, 138.0 / 60.0, 8);
+    second = first.copy();
+    set_raster(second, 32, 6, 54, 10, 154.0 / 60.0, 8);
+    $display("NOTE %0t: progressive 32 x 6, raster 60 x 9 at (%0d, %0d) and 54 x 10 at (%0d, %0d)",
+             $realtime, first.raster_h_start, first.raster_v_start, second.raster_h_start,
+             second.raster_v_start);
+    start_video(first, coefs_for(first), null);
+    settle();
+    watch_places(first, second);
+    wait_frames(3);
+    wait_mid_frame(-1);
+    watch_next_commit("change to a 54 x 10 raster 2 clocks after the input frame start");
+    commit_settings(second, 0, 0, 0);
+    wait_commit_done();
+    wait_frames(3);
+    wait_mid_frame(-1);
+    watch_next_commit("change to a 60 x 9 raster 2 clocks after the input frame start");
+    commit_settings(first, 0, 0, 0);
+    wait_commit_done();
+    wait_frames(4);
+    end_place_watch(8, "raster changes 2 clocks after the input frame start");
+    check_flag_bits(5'b00111, 5'b00000, "raster changes 2 clocks after the input frame start");
+    clear_flags(5'h1F);
+  endtask
+
   // One extra input line moves the next frame start by more than half a line
   task automatic test_drift();
     udc_settings s;
@@ -2960,6 +3180,7 @@ module udc_tb;
     align_soon_after_start(14, 14);
     align_bottom_field_soon();
     field_parity_at_origin();
+    raster_change_after_top_field();
   endtask
 
   // Core reset during a coefficient write, with bursts in flight
@@ -4010,6 +4231,7 @@ module udc_tb;
     commits_applied     = 0;
     last_chosen         = -1;
     power_on_commit     = -1;
+    place_watch         = 0;
     active_bank         = 0;
     alternative         = null;
     alternative_index   = -1;
@@ -4066,8 +4288,8 @@ module udc_tb;
       "reset_mem":    watchdog_ns = 700000.0;
       "vscale":       watchdog_ns = 500000.0;
       "hscale":       watchdog_ns = 350000.0;
-      "illegal":      watchdog_ns = 400000.0;
-      "drift":        watchdog_ns = 650000.0;
+      "illegal":      watchdog_ns = 550000.0;
+      "drift":        watchdog_ns = 800000.0;
       default:        watchdog_ns = 250000.0;
     endcase
 
