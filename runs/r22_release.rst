@@ -108,6 +108,9 @@ clock slew is at most 54.25 ps. The rows are removed. Open:
 - rtl, a ``tool:`` row: in the whole run 14 of 406 outputs and 21 of 27,039
   registers differ from the RTL (axi_wstrb[1] to [5], u_hscale.chroma_sum[22]
   and more), the same counts and first names as on releases 1.0 and 1.1.
+  The check alone on the same final database (``signoff run --only rtl -j
+  1``, 00:03 to 00:14 on 25 December) passes 7 of 7 items, 40 of 83,753
+  compare points resting on random cycles.
 - mutants: 83.3% of the draw caught, against at least 85%.
 
 The run wrote its figures to ``signoff.csv``: 110,938 cells synthesized,

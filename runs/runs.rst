@@ -165,6 +165,11 @@ clocking and the ECO's delay-cell margin on SRAM pins), from RTL to the
 whole sign-off run; its routed rows are the trim stage's queries in the
 three modes at SS, TT and FF, and its sign-off row is sign-off's slack group
 (``r22_release.rst``).
+Run r23 is ``make signoff`` in a clean clone of commit f873db0 (the
+settings take point chosen by video in, frames cut before their first line
+reaching the vertical scaler, and the tree stage of commit dbe79c3), started
+at 00:18 UTC on 25 December; it was still running when this table was last
+brought up to date, and has no row yet.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:

@@ -13,93 +13,89 @@ with 13 SRAM macros on an L-shaped outline.
 
 ![Placed design](doc/layout.png)
 
-The picture shows the final DEF of run r21, the re-layout of main's RTL:
-the L outline with the SDI receiver's notch at the northeast corner, the 13
-macros in blue and the standard-cell density in 4 um bins (fillers and
-decaps left out), drawn by `flow/scripts/layout_picture.py`.
+The picture shows the final DEF of run r22, the re-layout of the raster
+frame association and the 32-word input FIFO: the L outline with the SDI
+receiver's notch at the northeast corner, the 13 macros in blue and the
+standard-cell density in 4 um bins (fillers and decaps left out), drawn by
+`flow/scripts/layout_picture.py`.
 
 ## Status
 
 **The design is not signed off.** Main's RTL carries mends of defects seen
-at the ports since release 1.1 (commit be5a5c8, run r20): output frames are
-matched to the raster frames of the input frames that they were made from,
-video out loads a new set at the raster frame of the frame that took it,
-resets of two domain cycles reach every other domain and flush both sides of
-each FIFO, a frame cut short ends at once on the pull side and no longer
-shifts later DRAM bursts, the direct horizontal form may end its outputs
-before its line, a new set's first frame is framed with its own sizes, a
-coefficient write that meets a core reset is answered by what happened to
-the bank, COMMIT[4] and DROPPED read consistently through resets, and
-`rst_fabric_n` is timed as the AHB input it is. Each has a case in the
-top-level bench that fails on release 1.1's RTL (`runs/r21_release.rst`,
-section 2).
+at the ports since release 1.1 (commit be5a5c8, run r20). Runs r21 and r22
+laid out the earlier ones (`runs/r21_release.rst`, section 2, and
+`runs/r22_release.rst`):
 
-Since run r21, main also has these changes, which no layout run has yet
+- Output frames are matched to the raster frames of the input frames that
+  they were made from. Each raster frame expects the latest input frame
+  whose start video out has seen, and an interlaced raster frame after a
+  top field's expects the bottom field that follows.
+- Resets of two domain cycles reach every other domain and flush both sides
+  of each FIFO; a frame cut short ends at once on the pull side and no
+  longer shifts later DRAM bursts; the direct horizontal form may end its
+  outputs before its line; a new set's first frame is framed with its own
+  sizes; a coefficient write that meets a core reset is answered by what
+  happened to the bank; COMMIT[4] and DROPPED read consistently through
+  resets; `rst_fabric_n` is timed as the AHB input it is.
+- The input FIFO holds 32 words, so an interlaced field with 64-pixel lines
+  no longer overflows it while the deinterlacer waits for both field reads.
+
+Since run r22, main also has these changes, which no layout run has yet
 carried to the end:
 
-- Each raster frame expects the latest input frame whose start video out has
-  seen, rather than the push side's frame number, which arrives later; an
-  interlaced raster frame after a top field's expects the bottom field that
-  follows. vout_field takes the parity of the shown frame's own first word
-  when that word is the raster frame's first cycle. The drift run has four
-  new phases and the underflow run one, which fail on the RTL of run r21
-  (drift errors=193, underflow errors=62) and pass on main. A drifted
-  raster whose frame starts a few cycles after an input frame start, a case
-  of the same cause, has no phase of its own: the bench's checker leaves a
-  drifted raster's frames unmatched.
-- The input FIFO holds 32 words instead of 16, so the start of an
-  interlaced field with 64-pixel lines no longer overflows it while the
-  deinterlacer waits for both field reads: the vscale run, which failed on
-  the RTL of run r21 (errors=67), passes, with the worst fill at 30 of 32
-  words (a scratch monitor, not committed).
-- The scan reorder keeps each lockup latch on the clock leaf of the flop
-  that it stands beside; in run r21 the reorder moved the latch on video
-  out's clock to a leaf 149.7 um away (the clock slew miss and video out's
-  skew). On a copy of run r21's tree database the latch's clock slew at SS
-  is 13.6 ps instead of 149.4 ps (tree-stage estimate, not routed).
-- The routed ECO gives SRAM input pins delay cells up to 10 ps of hold slack
-  (8 ps above the other endpoints' target), since the ECO's new route of
-  the block moved the two line-bank pins of run r21 by up to 8 ps after the
-  delay cells were chosen.
+- Video in chooses the input frame that takes a committed set (the
+  specification, section 6.3). It tags the first frame start that it writes
+  after the request reaches it, a top field while the running set is
+  interlaced, and the tag travels with the sof word to the core and with the
+  frame start to video out, which therefore loads at the start of that
+  frame's raster frame and never inside one. The drift run's new phase
+  (raster 66 x 12 to 72 x 11 and back, committed one line after a top field
+  start) fails on commit dbe79c3 with 12 errors (a raster frame of 786
+  cycles, the raster moved 6 cycles against its input) and passes on main.
+  The illegal run's new progressive phase (align_offset 8) passes on both:
+  the load lands in the first cycles of line 0, before any active word that
+  the alignment window allows, so it shows nothing at the ports and guards
+  the mended take point only. The bench's model now lets no bottom field
+  take a set, and the wide run's field-format commits wait for a bottom
+  field's blanking.
+- A field cut before the deinterlacer has sent a line of it, a frame that
+  ends before its crop window origin, and a shrunk line cut short all still
+  reach the vertical scaler as a frame, so every output frame holds the
+  input frame whose number it carries (the specification, section 4.6).
+  The vscale run's new phase (interlaced 52 x 3 fields, ARREADY held from a
+  field start to the end of the next field's line 0, then the same from a
+  bottom field) fails on commit dbe79c3 with 117 errors (from the third
+  field after the cut on, every raster frame a field late or all bars) and
+  passes on main.
+- The tree stage (commit dbe79c3) lets a root drive eight taps, ends a test
+  clock branch with repeaters on its last repeater, and hangs each lockup
+  latch one stage above its neighbour's leaf, for video-in's test clock
+  insertion (below).
 
-Run r22, `make signoff` in a clean clone of commit 97c772d, carries these
-into a layout. When this README was last written it had reached the routed
-ECO: 110,951 cells synthesized (run r21: 106,305), 16 chains of 1,678 and
-1,679 flops with 4 lockup latches, global route with no overflow and the
-flow SDC's setup at -0.26 ps and hold at +5.0 ps, detailed route with no
-violation in 29 min, then in func at SS setup +5.0 ps and at FF hold
--7.9 ps on 38 endpoints before the ECO, and -0.7 ps on 2 after its flavour
-swaps, which placed 631 delay cells on 630 hold endpoints for its new
-route (`runs/runs.rst`). Its sign-off has not run, so the figures below
-are still run r21's.
+Run r23, `make signoff` in a clean clone of commit f873db0, carries all of
+these into a layout. It was still running when this README was last
+written; the figures below are run r22's.
 
-Run r21 laid out that RTL: `make signoff` in a clean clone of commit 98eeb02
-with an empty build folder, from RTL to GDS, the hand-off views, the
-project's own checks and the whole sign-off run in 4 h 20 min. Its verdict:
+Run r22 (`runs/r22_release.rst`): `make signoff` in a clean clone of commit
+97c772d with an empty build folder, from RTL to GDS, the hand-off views, the
+project's own checks and the whole sign-off run. It was stopped once by the
+machine in its final stage and resumed from that stage. Its verdict:
 
-    SIGNOFF FAIL udc (not signed off): 19 passed; failed: drc, slack, clocks; open: bench, coverage, mutants, gatesim, rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL udc (not signed off): 22 passed; failed: gatesim, slack, clocks; open: mutants, rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-The drc group fails only on the pending row of release 1.1's V1.S.2
-marker, which the new layout no longer has; the row is removed since. Open,
-each with its row in `signoff/pending`:
+gatesim, slack and clocks fail only because their pending rows no longer
+cover a failure: every item under them passes, with setup +6.1 ps and hold
++2.0 ps in every mode. The rows are removed since. Open, each with its row
+in `signoff/pending`:
 
-- slack: hold at FF misses by 2.95 ps on two line-bank write pins in every
-  mode; setup is met (+6.8 ps).
-- clocks: the clock slew at one scan lockup latch on video out's clock is
-  159.6 ps against 60 ps.
-- bench, coverage, mutants, gatesim: the vscale run failed in its
-  interlaced phase with 64-pixel lines, whose field starts overflowed the
-  16-word input FIFO. It passes on main's RTL with the 32-word FIFO;
-  gatesim on run r21's netlists still fails it, and coverage and mutants
-  were not judged in run r21.
-- rtl: a `tool:` row, as in release 1.1 (14 outputs and 21 registers differ
-  in the whole run; the check alone passed on release 1.1's database).
-- Clock insertion (the project's clock report): the core now meets 350 ps
-  in every mode, video-in misses in shift and capture (379.9 ps) and video
-  out's skew is 83.4 to 91.4 ps; the latest sink of both is a scan lockup
-  latch.
-- The plan's size estimate of about 50,000 placed instances (132,837
-  placed).
+- rtl: a `tool:` row, as in releases 1.0 and 1.1 (14 outputs and 21
+  registers differ in the whole run).
+- mutants: 83.3% of the draw caught, against at least 85%.
+- Clock insertion (the project's clock report): video-in misses in shift
+  and capture at SS (410.8 ps against 350); every other domain and mode
+  passes, video out's skew included.
+- The plan's size estimate of about 50,000 placed instances (127,230
+  placed cells).
 
 Release 1.1 (run r20, `runs/r20_release.rst`) remains the last release;
 release 1.0 (run r16) is superseded. The run-by-run history is in
@@ -107,26 +103,26 @@ release 1.0 (run r16) is superseded. The run-by-run history is in
 
 ## Targets and results
 
-The following table compares the specification's targets with run r21's
+The following table compares the specification's targets with run r22's
 figures (signoff 1.6d and the project's own checks on the final database of
-commit 98eeb02).
+commit 97c772d).
 
-| Target (specification) | Run r21 | State |
+| Target (specification) | Run r22 | State |
 |---|---|---|
-| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup +6.8 ps in every mode | met |
-| Hold at SS and FF | hold -2.95 ps at FF on 2 endpoints (line-bank write data), 51 of 54 slack items pass | open |
-| Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: 19 of 19 items pass | met |
-| Port budgets, `rst_fabric_n` at the AHB budget | sign-off's constrained and sdc groups pass; `rst_fabric_n` +2,324 ps setup at SS, +48.7 ps hold at FF | met |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | core 338.7 ps in func and capture and 344.6 ps in shift, skew 63.0 ps; video-in 379.9 ps in shift and capture; video out skew 83.4 ps in func and 91.4 ps in shift and capture (`runs/r21_clock_report.txt`); every domain at FF passes; sign-off's clocks group 24 of 27 (lockup latch clock slew) | open |
-| About 50,000 placed instances | 132,837 placed instances before fill (123,056 logic cells, 9,768 taps and endcaps, 13 macros); 106,305 cells synthesized | open: the plan's estimate is to be corrected |
-| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068 um2); 55.83% utilization; sign-off's size, placement, macros and grid groups pass | met |
-| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 962,990 um of wire; lvs and routing pass; drc: no marker in 188 windows | met |
-| SLVT at most 35% of cells | 3.38% (4,155 of 123,056 logic cells) | met |
-| Static IR drop within 3% per rail | VDD 1.95%, VSS 2.33% worst drop in sign-off's ir group, with the chip's bumps as feed points | met |
+| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup +6.1 ps in func and capture, +320.1 ps in shift | met |
+| Hold at SS and FF | hold +2.0 ps at FF in every mode; every slack item passes | met |
+| Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: 19 of 19 items pass; clock slew at most 54.25 ps | met |
+| Port budgets, `rst_fabric_n` at the AHB budget | sign-off's constrained (26 of 26) and sdc (34 of 34) groups pass | met |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | core 342.4 ps in func and capture and 349.3 ps in shift, skew 66.6 ps; video out skew 49.6 ps; video-in 410.8 ps in shift and capture at SS (`runs/r22_clock_report.txt`); every other domain and mode, and every domain at FF, passes; sign-off's clocks group passes every item | open |
+| About 50,000 placed instances | 127,230 placed cells (sign-off's size figure; 102,762 logic cells), 110,938 cells synthesized | open: the plan's estimate is to be corrected |
+| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068 um2); 56.87% utilization; sign-off's size, placement, macros and grid groups pass | met |
+| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 976,964 um of wire; lvs and routing pass; drc: no marker in 188 windows | met |
+| SLVT at most 35% of cells | 3.15% (4,007 of 127,230) | met |
+| Static IR drop within 3% per rail | worst drop 1.96% in sign-off's ir group, with the chip's bumps as feed points | met |
 | Output throughput at least 593 Mpixel/s | 594 Mpixel/s in the workload run | met |
-| Coverage 90% of lines and branches | not measured while the vscale run fails | open |
-| Function of the RTL and netlists | bench 19 of 20 items and gatesim 22 of 24 (the vscale run), equiv 6 of 6, crossings 26 of 26; mutants not drawn; rtl open as a `tool:` row | open |
-| 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,595 and 1,596 flops, flushed with random bits on the final netlist (6,864 shift cycles); the reset simulation and both OCC simulations (32 captures each) pass | met |
+| Coverage 90% of lines and branches | lines 98.3%, branches 97.0% (coverage 3 of 3) | met |
+| Function of the RTL and netlists | bench 20 of 20 items and gatesim 25 of 25, equiv 6 of 6, crossings 26 of 26; mutants 83.3% caught (at least 85%); rtl open as a `tool:` row | open |
+| 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,678 and 1,679 flops with 4 lockup latches; the scan, reset and both OCC simulations on the final netlist pass | met |
 
 ## Use
 
