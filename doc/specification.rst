@@ -182,7 +182,7 @@ Horizontal scaler                        ``udc_hscale``                         
 Vertical scaler                          ``udc_vscale``                                 core           5 line banks
 Aspect converter (bars)                  ``udc_aspect``                                 core
 Pack, 1 pixel to 4                       ``udc_pixel_pack``                             core
-Output FIFO, 32 words of 84 bits         ``udc_async_fifo``                             core to vout
+Output FIFO, 32 words of 86 bits         ``udc_async_fifo``                             core to vout
 Video output and raster timing           ``udc_vout``                                   vout
 AHB-Lite slave and register file         ``udc_ahb_slave``, ``udc_regs``                fabric
 Settings transfer                        ``udc_cfg_sync``                               each domain
