@@ -97,6 +97,29 @@ in `signoff/pending`:
 - The plan's size estimate of about 50,000 placed instances (127,230
   placed cells).
 
+Weaknesses that are known and not mended or not tested:
+
+- A drifted raster whose frame starts a few cycles after an input frame
+  start has no bench phase: the bench's checker leaves a drifted raster's
+  frames unmatched.
+- Settings take point: a core reset while a commit is pending whose first
+  field after the release is a bottom field lets the core run the new set
+  one raster frame before vout does (the specification, section 6.3, says
+  so); a video-in reset with a tagged word still in the input FIFO followed
+  by a cancel can leave vout with a set that the core declines; a disabled
+  vout loads a set at once that a later cancel may decline. None has a
+  bench phase.
+- The bench's model decides which frame takes a set by time, 100 ns before
+  the frame start; no phase commits in the 30 to 100 ns before a start.
+- Cut frames: the content of a cut frame and of the two fields that read
+  it is not compared; the vscale run's second cut (a top field cut in its
+  line 0) runs after the first and was not seen failing alone; a frame cut
+  with the vertical shrink ahead of the horizontal scaler was not run; two
+  cuts within about a line leave the first frame with old bank lines where
+  bars are due (its number stays right).
+- The top-level bench's largest generated file takes about 30 minutes to
+  compile on a loaded machine.
+
 Release 1.1 (run r20, `runs/r20_release.rst`) remains the last release;
 release 1.0 (run r16) is superseded. The run-by-run history is in
 `runs/runs.rst`.
