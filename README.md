@@ -107,8 +107,8 @@ Weaknesses that are known and not mended or not tested:
   one raster frame before vout does (the specification, section 6.3, says
   so); a video-in reset with a tagged word still in the input FIFO followed
   by a cancel can leave vout with a set that the core declines; a disabled
-  vout loads a set at once that a later cancel may decline. None has a
-  bench phase.
+  vout loads a set at once that a later cancel may decline. These are read
+  from the RTL; none has a bench phase.
 - The bench's model decides which frame takes a set by time, 100 ns before
   the frame start; no phase commits in the 30 to 100 ns before a start.
 - Cut frames: the content of a cut frame and of the two fields that read
@@ -116,7 +116,7 @@ Weaknesses that are known and not mended or not tested:
   line 0) runs after the first and was not seen failing alone; a frame cut
   with the vertical shrink ahead of the horizontal scaler was not run; two
   cuts within about a line leave the first frame with old bank lines where
-  bars are due (its number stays right).
+  bars are due, its number staying right (read from the RTL, not run).
 - The top-level bench's largest generated file takes about 30 minutes to
   compile on a loaded machine.
 
