@@ -159,9 +159,10 @@ placement (`GLOBAL_PLACE_DRIVEN=0`), because none of its checks reads the
 slack or congestion that they improve, and the slack printed at that stage in
 CI is therefore far worse than in the full build, which keeps both
 iterations. The sign-off groups and the unit benches run beside the flow.
-A local run of `.ci/run` on a clean clone of commit 00667ac with an empty
-HOME passed in 2,068 s while run r22's routed ECO shared the machine (bench
-20 of 20, coverage 3 of 3, mutants open at 25 of 30 caught).
+A local run of `.ci/run` on a clean clone of commit f873db0 with an empty
+HOME passed in 2,442 s while run r23 shared the machine (bench 20 of 20,
+coverage 3 of 3, mutants open at 25 of 30 caught in the all draw and 16 of
+20 in the control draw).
 
 Other entry points:
 
