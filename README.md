@@ -109,6 +109,9 @@ Weaknesses that are known and not mended or not tested:
   by a cancel can leave vout with a set that the core declines; a disabled
   vout loads a set at once that a later cancel may decline. These are read
   from the RTL; none has a bench phase.
+- The control mutant that inverts the settings tag on its way to vout
+  (survivor 93 of the draw on commit f873db0) survives: no run shows the
+  one-frame shift of vout's load point that it makes.
 - The bench's model decides which frame takes a set by time, 100 ns before
   the frame start; no phase commits in the 30 to 100 ns before a start.
 - Cut frames: the content of a cut frame and of the two fields that read
