@@ -111,7 +111,7 @@ Weaknesses that are known and not mended or not tested:
   from the RTL; none has a bench phase.
 - The control mutant that inverts the settings tag on its way to vout
   (survivor 93 of the draw on commit f873db0) survives: no run shows the
-  one-frame shift of vout's load point that it makes.
+  shift of vout's load point by one frame that, by reading the RTL, it makes.
 - The bench's model decides which frame takes a set by time, 100 ns before
   the frame start; no phase commits in the 30 to 100 ns before a start.
 - Cut frames: the content of a cut frame and of the two fields that read
