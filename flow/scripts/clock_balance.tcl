@@ -32,6 +32,12 @@ set drive_cell        BUFx12f_ASAP7_75t_SL
 set test_balance_cell BUFx4_ASAP7_75t_SL
 set strong_gate       ICGx8DC_ASAP7_75t_SL
 set insertion_cap     320.0
+# A domain's branch target is capped. The latest sink of a balanced branch
+# lies up to about 30 ps above the branch mean, and routing adds a few ps:
+# run r22's core target of 316.0 ps gave its latest routed sink 349.3 ps in
+# shift at SS against the 350 ps limit, and run r23's placement raised the
+# core's target to 333.1 ps. Branches above the cap keep their own delay.
+set target_cap        310.0
 set balance_tolerance 12.0
 set balance_limit     24
 
@@ -209,7 +215,7 @@ foreach {clock root} $domain_roots {
   dict for {net pins} $branches {
     dict set means $net [mean_arrival $pins]
   }
-  set latest [domain_target $means $branches]
+  set latest [expr { min([domain_target $means $branches], $target_cap) }]
 
   # A branch later than the target by more than the tolerance sets the
   # domain's latest register. On run r20's tree stage the core's latest was
@@ -336,7 +342,7 @@ report_insertion after
 # target gives back chained delay buffers, the one next to its head first, as
 # long as the branch stays within the tolerance below the target.
 proc trim_balance {} {
-  global domain_roots balance_tolerance
+  global domain_roots balance_tolerance target_cap
   set block [ord::get_db_block]
   set removed_total 0
   foreach {clock root} $domain_roots {
@@ -345,7 +351,7 @@ proc trim_balance {} {
     dict for {net pins} $branches {
       dict set means $net [mean_arrival $pins]
     }
-    set target [domain_target $means $branches]
+    set target [expr { min([domain_target $means $branches], $target_cap) }]
     set removed 0
     dict for {net mean} $means {
       set pins [dict get $branches $net]
