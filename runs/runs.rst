@@ -168,8 +168,13 @@ three modes at SS, TT and FF, and its sign-off row is sign-off's slack group
 Run r23 is ``make signoff`` in a clean clone of commit f873db0 (the
 settings take point chosen by video in, frames cut before their first line
 reaching the vertical scaler, and the tree stage of commit dbe79c3), started
-at 00:18 UTC on 25 December; it was still running when this table was last
-brought up to date, and has no row yet.
+at 00:18 UTC on 25 December. Its tree stage raised the core's balancing
+target to 333.1 ps (latest sink 361.6 ps at the tree stage), so it was
+stopped there and resumed at 01:15 from the tree stage's repair with commit
+94eac63, which caps each domain's target at 310 ps (core 340.0 ps, video-in
+341.1 ps, mem 332.0 ps at their latest sinks, tree-stage estimates). It was
+still running when this table was last brought up to date, and has no row
+yet.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:

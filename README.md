@@ -70,11 +70,15 @@ carried to the end:
 - The tree stage (commit dbe79c3) lets a root drive eight taps, ends a test
   clock branch with repeaters on its last repeater, and hangs each lockup
   latch one stage above its neighbour's leaf, for video-in's test clock
-  insertion (below).
+  insertion (below). Commit 94eac63 caps each domain's branch balancing
+  target at 310 ps, since the new RTL's placement raised the core's target
+  from run r22's 316.0 ps to 333.1 ps (latest sink 361.6 ps at the tree
+  stage; 340.0 ps with the cap).
 
-Run r23, `make signoff` in a clean clone of commit f873db0, carries all of
-these into a layout. It was still running when this README was last
-written; the figures below are run r22's.
+Run r23, `make signoff` in a clean clone of commit f873db0, resumed from
+the tree stage's repair at commit 94eac63, carries all of these into a
+layout. It was still running when this README was last written; the
+figures below are run r22's.
 
 Run r22 (`runs/r22_release.rst`): `make signoff` in a clean clone of commit
 97c772d with an empty build folder, from RTL to GDS, the hand-off views, the
