@@ -2445,6 +2445,81 @@ module udc_tb;
     wait_frames(2);
   endtask
 
+  // Interlaced 32 x 6 fields in the same frame timing. AWREADY is held low
+  // from the start of one field until the next field has started. The W
+  // beats of line 0 may go ahead of their address, so the bursts of lines 1
+  // to 4 fill the write queue, line 5 (eleven ring-buffer words) waits in the
+  // write path, and the next field opens its buffer behind it. Both fields
+  // must reach their DRAM buffers whole, the output must equal the model and
+  // no flag is raised.
+  task automatic vscale_write_hold_at_field_start(int align);
+    udc_input_format fields;
+    udc_settings     s;
+    int              held;
+    int              buffer;
+    int              checked;
+    int              issued;
+    longint          line_zero;
+    realtime         hold_start;
+    fields       = input_format(32, 6, 1, 40, 4, 30, 30, 3, 3);
+    s            = field_settings(fields, 40, 30, 4.0, align);
+    picture_kind = PICTURE_SCENE;
+
+    wait_field_blanking();
+    commit_settings(s, 0, 0, 0);
+    restart_after  = $realtime;
+    resync_history = 1;
+    change_input_format(fields);
+    wait_commit_done();
+    wait_frames(2);
+    check_flags(5'h00, "32 x 6 fields running");
+
+    // Hold from the start of the next field
+    held = source.frames_started;
+    while (inputs.size() <= held) begin
+      @(posedge clk_vin);
+    end
+    axi.hold_aw = 1;
+    hold_start  = $realtime;
+    buffer      = inputs[held].field_number % 3;
+    line_zero   = inputs[held].cfg.field_base(buffer) << 8;
+
+    // Release once the next field's first pixels have reached the block
+    while (inputs.size() <= held + 1) begin
+      @(posedge clk_vin);
+    end
+    checked = dram_fields_checked;
+    #(100.0);
+    if (axi_awvalid !== 1'b1 || longint'(axi_awaddr) != line_zero) begin
+      fail($sformatf("AW does not present line 0 of buffer %0d when AWREADY is released", buffer));
+    end
+    axi.hold_aw = 0;
+    issued      = axi.aw_count;
+    #(400.0);
+    $display("NOTE %0t: AWREADY held low %0.1f ns from the start of input field %0d into field %0d, %0d bursts accepted in the next 400 ns",
+             $realtime, $realtime - hold_start - 400.0, held, held + 1, axi.aw_count - issued);
+    if (axi.aw_count - issued < 5) begin
+      fail("lines 0 to 4 of the held field did not leave right after the release, so the write queue was never full");
+    end
+
+    // Both fields in DRAM, and the next field, which weaves the second
+    while (inputs.size() <= held + 3) begin
+      @(posedge clk_vin);
+    end
+    if (dram_fields_checked - checked < 2) begin
+      fail($sformatf("%0d of input fields %0d and %0d checked in DRAM, expected 2", dram_fields_checked - checked,
+                     held, held + 1));
+    end
+    wait_frames(1);
+    for (int n = held; n < held + 3; n++) begin
+      if (!inputs[n].compared) begin
+        fail($sformatf("input field %0d, %0d fields after the held field %0d, was not compared with the model",
+                       n, n - held, held));
+      end
+    end
+    check_flags(5'h00, "fields after AWREADY was held across a field start");
+  endtask
+
   // ARREADY held low from the vin_sof of the field before the cut one to the
   // end of the cut field's line 0. The deinterlacer waits on its field reads
   // at line 0 of the field before, whose other lines then fill the input FIFO,
@@ -2550,7 +2625,8 @@ module udc_tb;
   // Vertical 2:1 and 3:2 shrink with a flat field, horizontal enlarge beside a
   // vertical shrink, a raster change, 3:2 shrink with cubic taps, unity
   // frames switched straight to the 2:1 shrink and back, then interlaced
-  // fields with an input overflow and fields cut before their first line
+  // fields with an input overflow, with AWREADY held across a field start,
+  // and cut before their first line
   task automatic test_vscale();
     udc_settings half;
     udc_settings two_thirds;
@@ -2617,6 +2693,7 @@ module udc_tb;
     wait_frames(3);
 
     vscale_field_overflow(align);
+    vscale_write_hold_at_field_start(align);
     vscale_fields_cut_before_line();
   endtask
 
@@ -4391,7 +4468,7 @@ module udc_tb;
       "wide":         watchdog_ns = 700000.0;
       "reset_core":   watchdog_ns = 900000.0;
       "reset_mem":    watchdog_ns = 700000.0;
-      "vscale":       watchdog_ns = 700000.0;
+      "vscale":       watchdog_ns = 750000.0;
       "hscale":       watchdog_ns = 350000.0;
       "illegal":      watchdog_ns = 550000.0;
       "drift":        watchdog_ns = 800000.0;
