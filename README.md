@@ -94,7 +94,9 @@ in `signoff/pending`:
 
 - rtl: a `tool:` row, as in releases 1.0 and 1.1 (14 outputs and 21
   registers differ in the whole run).
-- mutants: 83.3% of the draw caught, against at least 85%.
+- mutants: 83.3% of the draw caught, against at least 85%. On main's RTL
+  the draw catches 26 of 30 (86.7%) since the vscale run's phase with
+  AWREADY held over a field start.
 - Clock insertion (the project's clock report): video-in misses in shift
   and capture at SS (410.8 ps against 350); every other domain and mode
   passes, video out's skew included.
@@ -113,9 +115,17 @@ Weaknesses that are known and not mended or not tested:
   by a cancel can leave vout with a set that the core declines; a disabled
   vout loads a set at once that a later cancel may decline. These are read
   from the RTL; none has a bench phase.
-- The control mutant that inverts the settings tag on its way to vout
-  (survivor 93 of the draw on commit f873db0) survives: no run shows the
-  shift of vout's load point by one frame that, by reading the RTL, it makes.
+- Mutants: the draw on commit 011a371 catches 26 of 30 in the all draw
+  (86.7%) and 16 of 20 in the control draw (80%), both above their bars.
+  Survivors of the all draw: 3 (a bank-active bit stuck at 1 in the
+  vertical scaler's word load) and 23 (a vscale word's reset stuck at 1 in
+  its SRAM enable), which by reading the RTL change no port; 10 (the motion
+  reader's line count), which shows only with fields of 2,048 lines or more;
+  16 (the AXI master's header), which differs only if FIELD_BASEn changes
+  between a field's header and its first word. Survivors of the control
+  draw: 93, which inverts the settings tag on its way to vout (no run shows
+  the shift of vout's load point by one frame that, by reading the RTL, it
+  makes), 97, 99 and 104.
 - The bench's model decides which frame takes a set by time, 100 ns before
   the frame start; no phase commits in the 30 to 100 ns before a start.
 - Cut frames: the content of a cut frame and of the two fields that read
@@ -151,7 +161,7 @@ commit 97c772d).
 | Static IR drop within 3% per rail | worst drop 1.96% in sign-off's ir group, with the chip's bumps as feed points | met |
 | Output throughput at least 593 Mpixel/s | 594 Mpixel/s in the workload run | met |
 | Coverage 90% of lines and branches | lines 98.3%, branches 97.0% (coverage 3 of 3) | met |
-| Function of the RTL and netlists | bench 20 of 20 items and gatesim 25 of 25, equiv 6 of 6, crossings 26 of 26; mutants 83.3% caught (at least 85%); rtl open as a `tool:` row | open |
+| Function of the RTL and netlists | bench 20 of 20 items and gatesim 25 of 25, equiv 6 of 6, crossings 26 of 26; mutants 83.3% caught (at least 85%), 86.7% on main's RTL (local CI of commit 011a371); rtl open as a `tool:` row | open |
 | 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,678 and 1,679 flops with 4 lockup latches; the scan, reset and both OCC simulations on the final netlist pass | met |
 
 ## Use
@@ -166,10 +176,11 @@ placement (`GLOBAL_PLACE_DRIVEN=0`), because none of its checks reads the
 slack or congestion that they improve, and the slack printed at that stage in
 CI is therefore far worse than in the full build, which keeps both
 iterations. The sign-off groups and the unit benches run beside the flow.
-A local run of `.ci/run` on a clean clone of commit f873db0 with an empty
-HOME passed in 2,442 s while run r23 shared the machine (bench 20 of 20,
-coverage 3 of 3, mutants open at 25 of 30 caught in the all draw and 16 of
-20 in the control draw).
+A local run of `.ci/run` on a clean clone of commit 011a371 with an empty
+HOME, with run r23 sharing the machine, passed every step but sign-off's,
+which failed only because the pending row of the mutants item no longer
+covered a failure (26 of 30 caught); the row is removed since. Bench 20 of
+20 (35.5 s of simulation), coverage 3 of 3.
 
 Other entry points:
 
