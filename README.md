@@ -48,7 +48,8 @@ carried to the end:
   after the request reaches it, a top field while the running set is
   interlaced, and the tag travels with the sof word to the core and with the
   frame start to video out, which therefore loads at the start of that
-  frame's raster frame and never inside one. The drift run's new phase
+  frame's raster frame and, but for a core reset while a commit is pending
+  (below), never inside one. The drift run's new phase
   (raster 66 x 12 to 72 x 11 and back, committed one line after a top field
   start) fails on commit dbe79c3 with 12 errors (a raster frame of 786
   cycles, the raster moved 6 cycles against its input) and passes on main.
