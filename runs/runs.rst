@@ -92,6 +92,7 @@ r22    97c772d      detailed route    func         +5.0        \           -7.9 
 r22    97c772d      ECO, trimmed      func         +6.1        \           +2.0  0         0    41,810       110,951
 r22    97c772d      whole sign-off    func         +6.1        \           +2.0  \         \    41,810       110,951
 r23    94eac63      global route      flow         +0.06       0           +4.7  0         \    41,799       111,053
+r23    94eac63      detailed route    func         -6.2        \           -11.7 0         0    41,799       111,053
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -174,8 +175,9 @@ target to 333.1 ps (latest sink 361.6 ps at the tree stage), so it was
 stopped there and resumed at 01:15 from the tree stage's repair with commit
 94eac63, which caps each domain's target at 310 ps (core 340.0 ps, video-in
 341.1 ps, mem 332.0 ps at their latest sinks, tree-stage estimates). It was
-still running when this table was last brought up to date; its row is its
-global route.
+still running when this table was last brought up to date; its rows are
+its global route and the routed ECO's first queries in func at SS and FF,
+before its swaps.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:

@@ -78,8 +78,12 @@ carried to the end:
 
 Run r23, `make signoff` in a clean clone of commit f873db0, resumed from
 the tree stage's repair at commit 94eac63, carries all of these into a
-layout. It was still running when this README was last written; the
-figures below are run r22's.
+layout. When this README was last written it had reached the routed ECO:
+111,053 cells synthesized, global route with no overflow (the flow SDC's
+setup +0.06 ps, hold +4.7 ps), detailed route with no violation, then in
+func at SS setup +4.8 ps and at FF hold -4.3 ps on 4 endpoints after the
+ECO's flavour swaps, which placed 476 delay cells on 472 hold endpoints
+for its new route (`runs/runs.rst`). The figures below are run r22's.
 
 Run r22 (`runs/r22_release.rst`): `make signoff` in a clean clone of commit
 97c772d with an empty build folder, from RTL to GDS, the hand-off views, the
