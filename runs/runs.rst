@@ -92,7 +92,7 @@ r22    97c772d      detailed route    func         +5.0        \           -7.9 
 r22    97c772d      ECO, trimmed      func         +6.1        \           +2.0  0         0    41,810       110,951
 r22    97c772d      whole sign-off    func         +6.1        \           +2.0  \         \    41,810       110,951
 r23    94eac63      global route      flow         +0.06       0           +4.7  0         \    41,799       111,053
-r23    94eac63      detailed route    func         -6.2        \           -11.7 0         0    41,799       111,053
+r23    94eac63      detailed route    func         -6.2        \           -12   0         0    41,799       111,053
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
