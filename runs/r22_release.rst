@@ -1,6 +1,6 @@
-===================================================================
+======================================================================
 Run r22: Re-layout of the Raster Frame Association, Clean Make Signoff
-===================================================================
+======================================================================
 
 1 The run
 =========
