@@ -181,11 +181,10 @@ placement (`GLOBAL_PLACE_DRIVEN=0`), because none of its checks reads the
 slack or congestion that they improve, and the slack printed at that stage in
 CI is therefore far worse than in the full build, which keeps both
 iterations. The sign-off groups and the unit benches run beside the flow.
-A local run of `.ci/run` on a clean clone of commit 011a371 with an empty
-HOME, with run r23 sharing the machine, passed every step but sign-off's,
-which failed only because the pending row of the mutants item no longer
-covered a failure (26 of 30 caught); the row is removed since. Bench 20 of
-20 (35.5 s of simulation), coverage 3 of 3.
+A local run of `.ci/run` on a clean clone of commit 8f6afc0 with an empty
+HOME passed in 2,883 s, 10 of 10 steps, while run r23 shared the machine
+(bench 20 of 20, coverage 3 of 3, mutants 26 of 30 in the all draw and 16
+of 20 in the control draw).
 
 Other entry points:
 
