@@ -42,8 +42,10 @@ foreach inst $held_cells {
 check_placement
 
 # The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $final_dir/udc.odb
+# router's patches. The database takes its own name only once the SPEF and
+# reports are out, so a stage cut short leaves no udc.odb and runs again.
+file delete -force $final_dir/udc.odb
+write_db $final_dir/udc.odb.part
 write_def $final_dir/udc.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $final_dir/udc.v
 write_verilog -include_pwr_gnd -remove_cells {FILLER*} $final_dir/udc_pg.v
@@ -72,3 +74,5 @@ report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+file rename -force $final_dir/udc.odb.part $final_dir/udc.odb
