@@ -16,6 +16,7 @@ module udc_tb;
   localparam real MEM_PERIOD    = 1.25;
   localparam real VIN_PERIOD    = 6.734;
   localparam real VOUT_PERIOD   = 6.734;
+  localparam real VOUT_GENLOCK  = 6.741;
   localparam real FABRIC_PERIOD = 5.0;
   localparam real TEST_PERIOD   = 10.0;
   localparam real VOUT_PHASE    = 1.9;
@@ -71,14 +72,25 @@ module udc_tb;
     end
   end
 
+  // A phase may slow clk_vout to 148.35 MHz and stretch one low phase to
+  // move its edges against clk_vin.
+  real     vout_period  = VOUT_PERIOD;
+  realtime vout_rise_at = 0.0;
+  realtime vout_rose    = 0.0;
+
   initial begin
     clk_vout = 0;
     #(VOUT_PHASE);
     forever begin
-      clk_vout = 1;
-      #(high_time(VOUT_PERIOD));
+      clk_vout  = 1;
+      vout_rose = $realtime;
+      #(high_time(vout_period));
       clk_vout = 0;
-      #(low_time(VOUT_PERIOD));
+      if (vout_rise_at > $realtime + low_time(vout_period)) begin
+        #(vout_rise_at - $realtime);
+      end else begin
+        #(low_time(vout_period));
+      end
     end
   end
 
@@ -591,7 +603,8 @@ module udc_tb;
         s.raster_h_start = h_total - words;
       end
     end
-    if (h_total * v_total != mean_field_clocks(format)) begin
+    if (longint'(h_total * v_total) * picoseconds(vout_period) !=
+        longint'(mean_field_clocks(format)) * picoseconds(VIN_PERIOD)) begin
       fail($sformatf("raster %0d x %0d does not match the input period of %0d clocks",
                      h_total, v_total, mean_field_clocks(format)));
     end
@@ -839,6 +852,10 @@ module udc_tb;
   // Time
   // ---------------------------------------------------------------------------
 
+  function automatic longint picoseconds(real ns);
+    return longint'($floor(ns * 1000.0 + 0.5));
+  endfunction
+
   function automatic real frame_ns();
     return real'(mean_field_clocks(format)) * VIN_PERIOD;
   endfunction
@@ -848,7 +865,7 @@ module udc_tb;
   endfunction
 
   function automatic real offset_ns(udc_settings s);
-    return real'(s.align_offset / 4 + s.raster_v_start * s.raster_h_total + s.raster_h_start) * VOUT_PERIOD;
+    return real'(s.align_offset / 4 + s.raster_v_start * s.raster_h_total + s.raster_h_start) * vout_period;
   endfunction
 
   task automatic wait_frames(int count);
@@ -953,7 +970,7 @@ module udc_tb;
     end
     life_begin = frame.start_time - 3.0 * line_ns();
     life_end   = frame.start_time + offset_ns(frame.cfg) +
-                 real'(frame.cfg.raster_h_total * frame.cfg.raster_v_total) * VOUT_PERIOD + 500.0;
+                 real'(frame.cfg.raster_h_total * frame.cfg.raster_v_total) * vout_period + 500.0;
     return !overlaps_window(life_begin, life_end, 0);
   endfunction
 
@@ -1427,7 +1444,7 @@ module udc_tb;
       last_output = null;
       return;
     end
-    if ((best_distance < 0 ? -best_distance : best_distance) > 16.0 * VOUT_PERIOD &&
+    if ((best_distance < 0 ? -best_distance : best_distance) > 16.0 * vout_period &&
         raster_disturbed(out.sof_time - 2.0 * frame_ns(), out.sof_time + frame_ns())) begin
       check_unaligned(out, name);
       last_output = null;
@@ -1439,7 +1456,7 @@ module udc_tb;
     if (first_mapped_input < 0) begin
       first_mapped_input = best;
     end
-    frame_end = out.sof_time + real'(frame.cfg.raster_h_total * frame.cfg.raster_v_total) * VOUT_PERIOD;
+    frame_end = out.sof_time + real'(frame.cfg.raster_h_total * frame.cfg.raster_v_total) * vout_period;
 
     // Raster shape, alignment and frame period
     raster_steady = !raster_disturbed(out.sof_time - 2.0 * frame_ns(), frame_end);
@@ -1462,9 +1479,9 @@ module udc_tb;
                          out.sof_cycle - last_output.sof_cycle, expected_cycles));
         end
       end
-      if (frame_clean(frame) && (best_distance < 0 ? -best_distance : best_distance) > 16.0 * VOUT_PERIOD) begin
+      if (frame_clean(frame) && (best_distance < 0 ? -best_distance : best_distance) > 16.0 * vout_period) begin
         fail($sformatf("%s: raster is %0.1f clocks off its alignment to input frame %0d", name,
-                       best_distance / VOUT_PERIOD, frame.index));
+                       best_distance / vout_period, frame.index));
       end
     end
     last_output       = out;
@@ -1588,7 +1605,7 @@ module udc_tb;
       end
     end
     start_cycle = out.sof_cycle - longint'(raster_offset(s));
-    start_time  = out.sof_time - real'(raster_offset(s)) * VOUT_PERIOD;
+    start_time  = out.sof_time - real'(raster_offset(s)) * vout_period;
     if (place_last != null && place_last.index == out.index - 1 &&
         start_cycle - place_last_start != longint'(place_last_set.raster_h_total * place_last_set.raster_v_total)) begin
       fail($sformatf("%s: raster frame before it ran %0d clocks, its set of %0d x %0d gives %0d", name,
@@ -1619,11 +1636,11 @@ module udc_tb;
       place_known[parity]    = 1;
       place_distance[parity] = nearest_distance;
       $display("NOTE %s: raster frame starts %0.1f clocks after the start of input frame %0d (parity %0d)",
-               name, nearest_distance / VOUT_PERIOD, nearest, parity);
+               name, nearest_distance / vout_period, nearest, parity);
     end else if ((nearest_distance - place_distance[parity] < 0 ? place_distance[parity] - nearest_distance :
-                  nearest_distance - place_distance[parity]) > VOUT_PERIOD + 0.1) begin
+                  nearest_distance - place_distance[parity]) > vout_period + 0.1) begin
       fail($sformatf("%s: raster frame starts %0.1f clocks after the start of input frame %0d (parity %0d), %0.1f before",
-                     name, nearest_distance / VOUT_PERIOD, nearest, parity, place_distance[parity] / VOUT_PERIOD));
+                     name, nearest_distance / vout_period, nearest, parity, place_distance[parity] / vout_period));
     end
     place_frames = place_frames + 1;
   endfunction
@@ -2101,7 +2118,7 @@ module udc_tb;
     ahb.result_error.delete(id);
     ahb.result_waits.delete(id);
     taken.clean = 0;
-    open_begin.push_back(taken.start_time + offset_ns(staged) - 16.0 * VOUT_PERIOD);
+    open_begin.push_back(taken.start_time + offset_ns(staged) - 16.0 * vout_period);
     open_end.push_back(taken.start_time + offset_ns(staged) + frame_ns());
     add_window("enable", $realtime, $realtime + 2.0 * frame_ns());
     commit_cfg.push_back(staged);
@@ -2131,7 +2148,7 @@ module udc_tb;
     foreach (inputs[n]) begin
       realtime due;
       due = inputs[n].start_time + offset_ns(inputs[n].cfg) +
-            real'(inputs[n].cfg.raster_h_total * inputs[n].cfg.raster_v_total) * VOUT_PERIOD +
+            real'(inputs[n].cfg.raster_h_total * inputs[n].cfg.raster_v_total) * vout_period +
             frame_ns();
       if (first_mapped_input >= 0 && n >= first_mapped_input && inputs[n].cfg.enable &&
           frame_clean(inputs[n]) && due < end_time && inputs[n].outputs == 0 &&
@@ -2164,7 +2181,7 @@ module udc_tb;
     if (print_figure) begin
       real figure;
       figure = (checked_words == 0) ? 0.0 :
-               real'(matched_pixels) / (real'(checked_words) * VOUT_PERIOD / 1000.0);
+               real'(matched_pixels) / (real'(checked_words) * vout_period / 1000.0);
       $display("FIGURE output_mpixels_per_s %0.1f", figure);
     end
 
@@ -2583,7 +2600,7 @@ module udc_tb;
       @(posedge clk_vin);
     end
     clear_time = inputs[cut + 2].start_time + offset_ns(inputs[cut + 2].cfg) + parity_shift_ns(inputs[cut + 2]) +
-                 real'((format.lines * 2 + 1) * inputs[cut + 2].cfg.raster_h_total) * VOUT_PERIOD;
+                 real'((format.lines * 2 + 1) * inputs[cut + 2].cfg.raster_h_total) * vout_period;
     #(clear_time - $realtime);
     clear_flags(5'b00011);
 
@@ -2863,6 +2880,7 @@ module udc_tb;
     vout_load_point();
     raster_change_soon_after_start();
     align_after_empty_set();
+    raster_change_genlocked();
   endtask
 
   // FLAGS[1] is raised at most once per line. It is cleared early in an output
@@ -2875,7 +2893,7 @@ module udc_tb;
     realtime     line_start;
     real         line_time;
     bar       = bar_word(s);
-    line_time = real'(s.raster_h_total) * VOUT_PERIOD;
+    line_time = real'(s.raster_h_total) * vout_period;
     forever begin
       @(posedge clk_vout);
       if (vout_valid === 1'b1 && vout_sol === 1'b1 && vout_data === bar) begin
@@ -3206,7 +3224,7 @@ module udc_tb;
     load_time = -1.0;
     foreach (inputs[n]) begin
       if (load_time < 0.0 && inputs[n].start_time > go_time) begin
-        load_time = inputs[n].start_time + real'(second.align_offset / 4) * VOUT_PERIOD;
+        load_time = inputs[n].start_time + real'(second.align_offset / 4) * vout_period;
       end
     end
     $display("NOTE %0t: second commit done %0.1f ns after its GO", $realtime, done_time - go_time);
@@ -3325,6 +3343,71 @@ module udc_tb;
     wait_frames(4);
     end_place_watch(8, "raster changes 2 clocks after the input frame start");
     check_flag_bits(5'b00111, 5'b00000, "raster changes 2 clocks after the input frame start");
+    clear_flags(5'h1F);
+  endtask
+
+  // clk_vout at 148.35 MHz, genlocked so that an input frame of 963 clk_vin
+  // cycles lasts exactly 962 clk_vout cycles, with a clk_vout edge 13 ps
+  // ahead of each clk_vin edge that writes a frame start. Vout then samples
+  // the settings tag after four clk_vin edges rather than three, so a tag
+  // that does not hold its value between frame starts is read inverted. A
+  // set with other raster totals is committed mid-frame.
+  task automatic raster_change_genlocked();
+    udc_input_format next;
+    udc_settings     first;
+    udc_settings     second;
+    realtime         last_sof;
+    longint          start_ps;
+    longint          period_ps;
+    longint          turns;
+    longint          lead_ps;
+    next = input_format(32, 6, 0, 107, 4, 9, 9, 1, 1);
+    restart_block(next);
+    vout_period = VOUT_GENLOCK;
+
+    // Phase of clk_vout against the frame starts
+    source.running = 1;
+    last_sof       = sof_sampled;
+    while (sof_sampled == last_sof) begin
+      @(posedge clk_vin);
+    end
+    start_ps     = picoseconds(sof_sampled + VIN_PERIOD) - 13;
+    period_ps    = picoseconds(vout_period);
+    turns        = (picoseconds($realtime) + 3 * period_ps - start_ps) / period_ps + 1;
+    vout_rise_at = real'(start_ps + turns * period_ps) / 1000.0;
+    while ($realtime <= vout_rise_at) begin
+      @(posedge clk_vout);
+    end
+    last_sof = sof_sampled;
+    while (sof_sampled == last_sof) begin
+      @(posedge clk_vin);
+    end
+    lead_ps = picoseconds(sof_sampled + VIN_PERIOD) - picoseconds(vout_rose);
+    lead_ps = ((lead_ps % period_ps) + period_ps) % period_ps;
+    $display("NOTE %0t: clk_vout rose %0d ps ahead of the clk_vin edge that writes the frame start",
+             $realtime, lead_ps);
+    if (lead_ps < 1 || lead_ps > 26) begin
+      fail($sformatf("clk_vout rose %0d ps ahead of a frame start's clk_vin edge, not 1 to 26 ps", lead_ps));
+    end
+
+    first = base_settings();
+    set_raster(first, 32, 6, 74, 13, 460.0 / 107.0, 8);
+    second = first.copy();
+    set_raster(second, 32, 6, 37, 26, 460.0 / 107.0, 8);
+    $display("NOTE %0t: clk_vout %0.3f ns from %0t, progressive 32 x 6, raster 74 x 13 at (%0d, %0d) and 37 x 26 at (%0d, %0d)",
+             $realtime, vout_period, vout_rise_at, first.raster_h_start, first.raster_v_start,
+             second.raster_h_start, second.raster_v_start);
+    start_video(first, coefs_for(first), null);
+    settle();
+    watch_places(first, second);
+    wait_frames(2);
+    wait_mid_frame(-1);
+    watch_next_commit("change to a 37 x 26 raster on a genlocked clk_vout");
+    commit_settings(second, 0, 0, 0);
+    wait_commit_done();
+    wait_frames(3);
+    end_place_watch(5, "raster change on a genlocked clk_vout");
+    check_flag_bits(5'b00111, 5'b00000, "raster change on a genlocked clk_vout");
     clear_flags(5'h1F);
   endtask
 
@@ -4030,7 +4113,7 @@ module udc_tb;
     real     part;
     real     offset;
     for (int k = 0; k < count; k++) begin
-      raster     = real'(commit_cfg[commit_cfg.size() - 1].align_offset / 4) * VOUT_PERIOD;
+      raster     = real'(commit_cfg[commit_cfg.size() - 1].align_offset / 4) * vout_period;
       lead       = offset_ns(commit_cfg[commit_cfg.size() - 1]);
       part       = real'(k % (count / 2)) + real'($urandom_range(0, 999)) / 1000.0;
       offset     = (k < count / 2) ? raster + (lead - raster) * part / real'(count / 2) :
@@ -4264,7 +4347,7 @@ module udc_tb;
     settle();
     wait_frames(3);
     wait_mid_frame(-1);
-    #(real'(s.align_offset / 4) * VOUT_PERIOD);
+    #(real'(s.align_offset / 4) * vout_period);
     assert_reset("vout");
     assert_time = $realtime;
     #(500.0);
@@ -4470,7 +4553,7 @@ module udc_tb;
       "reset_mem":    watchdog_ns = 700000.0;
       "vscale":       watchdog_ns = 750000.0;
       "hscale":       watchdog_ns = 350000.0;
-      "illegal":      watchdog_ns = 550000.0;
+      "illegal":      watchdog_ns = 620000.0;
       "drift":        watchdog_ns = 800000.0;
       default:        watchdog_ns = 250000.0;
     endcase

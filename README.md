@@ -128,9 +128,13 @@ Weaknesses that are known and not mended or not tested:
   reader's line count), which shows only with fields of 2,048 lines or more;
   16 (the AXI master's header), which differs only if FIELD_BASEn changes
   between a field's header and its first word. Survivors of the control
-  draw: 93, which inverts the settings tag on its way to vout (no run shows
-  the shift of vout's load point by one frame that, by reading the RTL, it
-  makes), 97, 99 and 104.
+  draw: 93, 97, 99 and 104. Mutant 93 inverts `u_vin.frame_take` for every
+  reader, its own hold included, so the tag toggles on each `clk_vin` cycle
+  between frame starts. With both video clocks at one rate, vout samples it
+  three `clk_vin` edges after it was written and reads the right value. The
+  illegal run now ends with `clk_vout` genlocked at 148.35 MHz, which moves
+  that sample to the fourth edge, and a hand-made copy of the mutant fails
+  there. The draw has not been run again since.
 - The bench's model decides which frame takes a set by time, 100 ns before
   the frame start; no phase commits in the 30 to 100 ns before a start.
 - Cut frames: the content of a cut frame and of the two fields that read
