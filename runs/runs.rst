@@ -174,10 +174,10 @@ at 00:18 UTC on 25 December. Its tree stage raised the core's balancing
 target to 333.1 ps (latest sink 361.6 ps at the tree stage), so it was
 stopped there and resumed at 01:15 from the tree stage's repair with commit
 94eac63, which caps each domain's target at 310 ps (core 340.0 ps, video-in
-341.1 ps, mem 332.0 ps at their latest sinks, tree-stage estimates). It was
-still running when this table was last brought up to date; its rows are
-its global route and the routed ECO's first queries in func at SS and FF,
-before its swaps.
+341.1 ps, mem 332.0 ps at their latest sinks, tree-stage estimates). It
+ended in the routed ECO's new route, when its machine was replaced, and
+left no final database; its rows are its global route and the routed
+ECO's first queries in func at SS and FF, before its swaps.
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:

@@ -120,21 +120,23 @@ Weaknesses that are known and not mended or not tested:
   by a cancel can leave vout with a set that the core declines; a disabled
   vout loads a set at once that a later cancel may decline. These are read
   from the RTL; none has a bench phase.
-- Mutants: the draw on commit 011a371 catches 26 of 30 in the all draw
-  (86.7%) and 16 of 20 in the control draw (80%), both above their bars.
-  Survivors of the all draw: 3 (a bank-active bit stuck at 1 in the
+- Mutants: the draw on commit d772dd8 (local CI) catches 26 of 30 in the
+  all draw (86.7%) and 17 of 20 in the control draw (85%), both above their
+  bars. Survivors of the all draw: 3 (a bank-active bit stuck at 1 in the
   vertical scaler's word load) and 23 (a vscale word's reset stuck at 1 in
   its SRAM enable), which by reading the RTL change no port; 10 (the motion
   reader's line count), which shows only with fields of 2,048 lines or more;
   16 (the AXI master's header), which differs only if FIELD_BASEn changes
   between a field's header and its first word. Survivors of the control
-  draw: 93, 97, 99 and 104. Mutant 93 inverts `u_vin.frame_take` for every
-  reader, its own hold included, so the tag toggles on each `clk_vin` cycle
-  between frame starts. With both video clocks at one rate, vout samples it
-  three `clk_vin` edges after it was written and reads the right value. The
-  illegal run now ends with `clk_vout` genlocked at 148.35 MHz, which moves
-  that sample to the fourth edge, and a hand-made copy of the mutant fails
-  there. The draw has not been run again since.
+  draw: 97 (the horizontal scaler's position start in its width count), 99
+  (a case match of the vertical scaler's shrink sequence) and 104 (video
+  out's load taken at the first raster frame start after the tag, whatever
+  frame it expects); none has been studied for a phase. Mutant 93, which
+  inverts `u_vin.frame_take` for every reader (so the tag toggles on each
+  `clk_vin` cycle between frame starts and vout, with both video clocks at
+  one rate, reads the right value), is caught since the illegal run ends
+  with `clk_vout` genlocked at 148.35 MHz, which moves vout's sample to the
+  fourth `clk_vin` edge.
 - The bench's model decides which frame takes a set by time, 100 ns before
   the frame start; no phase commits in the 30 to 100 ns before a start.
 - Cut frames: the content of a cut frame and of the two fields that read
@@ -185,10 +187,12 @@ placement (`GLOBAL_PLACE_DRIVEN=0`), because none of its checks reads the
 slack or congestion that they improve, and the slack printed at that stage in
 CI is therefore far worse than in the full build, which keeps both
 iterations. The sign-off groups and the unit benches run beside the flow.
-A local run of `.ci/run` on a clean clone of commit 8f6afc0 with an empty
-HOME passed in 2,883 s, 10 of 10 steps, while run r23 shared the machine
-(bench 20 of 20, coverage 3 of 3, mutants 26 of 30 in the all draw and 16
-of 20 in the control draw).
+A local run of `.ci/run` on a clean clone of commit d772dd8 with an empty
+HOME passed in 3,990 s, 10 of 10 steps, at a lowered priority while a
+layout run shared the machine (bench 20 of 20, coverage 3 of 3, mutants 26
+of 30 in the all draw and 17 of 20 in the control draw). Its bench runs
+took 53 s in all under that load, and the sign-off command notes that over
+40 s slows gatesim and mutants.
 
 Other entry points:
 
