@@ -93,6 +93,9 @@ r22    97c772d      ECO, trimmed      func         +6.1        \           +2.0 
 r22    97c772d      whole sign-off    func         +6.1        \           +2.0  \         \    41,810       110,951
 r23    94eac63      global route      flow         +0.06       0           +4.7  0         \    41,799       111,053
 r23    94eac63      detailed route    func         -6.2        \           -12   0         0    41,799       111,053
+r24    bed2bb4      global route      flow         +0.06       0           +4.7  0         \    41,799       111,053
+r24    bed2bb4      detailed route    func         -3.5        \           -12   0         0    41,799       111,053
+r24    bed2bb4      ECO, trimmed      func         +6.7        \           +2.0  0         0    41,839       111,053
 =====  ===========  ================  ===========  ==========  ==========  ====  ========  ===  ===========  =========
 
 Run r8's second detailed route was stopped in its second iteration; its
@@ -178,6 +181,12 @@ stopped there and resumed at 01:15 from the tree stage's repair with commit
 ended in the routed ECO's new route, when its machine was replaced, and
 left no final database; its rows are its global route and the routed
 ECO's first queries in func at SS and FF, before its swaps.
+Run r24 is ``make signoff`` in a clean clone of commit bed2bb4, with the
+same RTL and flow as run r23, brought forward to commit d772dd8 during its
+global route (the final stage's write order and the bench only), from RTL
+to the whole sign-off run; its routed rows are the trim stage's queries in
+the three modes at SS, TT and FF, and its sign-off row is sign-off's slack
+group (``r24_release.rst``).
 
 A commit with ``+`` had uncommitted RTL changes in the work tree when the run
 started. The records of the runs that decided something are in this folder:
@@ -260,6 +269,9 @@ started. The records of the runs that decided something are in this folder:
   association and the 32-word input FIFO, a clean ``make signoff`` of commit
   97c772d to its verdict, with the cause of video-in's test clock insertion;
   ``r22_clock_report.txt`` holds its clock report on the final database.
+- ``r24_release.rst``: run r24, the re-layout of the settings take point
+  and the cut frames, a clean ``make signoff`` to its verdict;
+  ``r24_clock_report.txt`` holds its clock report on the final database.
 - ``r20_release.rst``: run r20, release 1.1, a clean ``make signoff`` of
   commit be5a5c8 to its verdict, with where the clock insertion goes and a
   trial of the next clock attempt; ``r20_clock_report.txt`` holds its clock
