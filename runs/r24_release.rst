@@ -5,8 +5,9 @@ Run r24: Re-layout of the Take Point and the Cut Frames, Make Signoff
 1 The run
 =========
 
-Run r24 is ``make signoff THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=11``
-in a clean clone of main with an empty build folder, started at 04:03 UTC
+Run r24 is ``make signoff THREADS=12 ROUTE_THREADS=14 SIGNOFF_JOBS=11
+RUN=r23`` (the label then planned; the pin order table was written again
+with ``RUN=r24``) in a clean clone of main with an empty build folder, started at 04:03 UTC
 on 25 December at commit bed2bb4. Its RTL holds the settings take point
 chosen by video in and the frames cut before their first line that still
 reach the vertical scaler; its flow holds the tree stage of commits dbe79c3
@@ -18,8 +19,8 @@ eb045e1, which changes only the final stage's write order (the database
 takes its name once the SPEF and reports are written), and then to commit
 d772dd8, which changes only the bench. No stage before the final stage
 reads either file. The sign-off run therefore judges the bench of commit
-d772dd8. The local CI ran at a lowered priority beside the tree stage,
-global route and detailed route, which slowed them.
+d772dd8. The local CI ran at a lowered priority beside detailed route and the
+routed ECO, which slowed them.
 
 The following table gives the steps and their times.
 
@@ -33,9 +34,10 @@ Tree stage (trunks, balancing, repair)    05:00 to 05:38
 Global route with its repair rounds       to 06:24
 Detailed route (14 threads, 62 min)       06:24 to 07:31
 Routed ECO: swaps, delay cells            to 07:55
-ECO route (14 threads)                    07:55 to @ECOEND@
-Trim again, final stage, GDS              to @GDSEND@
-Views, own checks, whole sign-off run     @GDSEND@ to @SOEND@
+ECO route (14 threads, 50 min)            07:55 to 08:48
+Trim again, final stage, GDS              to 09:01
+Views, own checks, whole sign-off run     09:01 to 10:55 (stopped)
+Timing checks alone                       10:55 to 11:33 (stopped)
 ========================================  ==================================
 
 2 Synthesis to route
@@ -97,3 +99,70 @@ the test branch ends on its last repeater, and each lockup latch hangs one
 stage above its neighbour's leaf. The core's branch target stayed at the
 cap of 310.0 ps (commit 94eac63). Its latest sink is 6.2 ps inside the
 limit in shift.
+
+5 Own checks
+============
+
+The project's checks on the final database all pass: the clock report
+(section 4), the SLVT share (3.29% of logic cells, 4,190 of 127,302), the
+utilization (56.91% of the L's core, 41,839 um2), the IR feed points (39
+on VDD and 44 on VSS), the scan, reset and both OCC simulations on the
+final netlist, the hand-off views of three modes at SS and FF, and their
+read-back with the GDS.
+
+6 Sign-off
+==========
+
+The whole sign-off run (``signoff run signoff/udc.toml -j 11 --record``,
+signoff 1.6d) started at 09:01 beside the views and the project's checks.
+By 10:55 it had printed these groups, each passed:
+
+=============  ======================  ==========
+Group          Items                   Time (s)
+=============  ======================  ==========
+size           2 of 2                  64
+placement      4 of 4                  96
+structure      7 of 7                  106
+design         14 of 14                162
+grid           7 of 7                  174
+crossings      27 of 27                471
+equiv          6 of 6                  3,236
+lvs            7 of 7                  4,546
+=============  ======================  ==========
+
+Its mutants check had then only begun its first bench build, and its
+gatesim builds were compiling, so the run could not end before the
+machine's session did. It was stopped at 10:55, and it wrote no verdict,
+no figures and no ``signoff.csv``. The run therefore has no whole sign-off,
+and its layout is not signed off.
+
+The rtl check alone on the same final database (``signoff run --only rtl
+-j 1``, 09:01 to 09:19) passed 7 of 7 items, 38 of 83,888 compare points
+resting on random cycles, and noted that nothing failed under the
+``udc:rtl`` pending row.
+
+The timing, macro and parasitic checks were then run alone on the same
+final database (``signoff run --only corners,parasitics,slack,clocks,
+electrical,sdc,constrained,exceptions,macros,routing,power,ir -j 14``) from
+10:55. By 11:33 these had passed:
+
+=============  ======================  ==========
+Group          Items                   Time (s)
+=============  ======================  ==========
+macros         19 of 19                803
+parasitics     3 of 3                  1,009
+electrical     19 of 19                1,010
+slack          54 of 54                1,016
+corners        14 of 14                1,016
+clocks         27 of 27                2,233
+exceptions     3 of 3                  2,234
+sdc            34 of 34                2,235
+=============  ======================  ==========
+
+That run was stopped at 11:33, with constrained, routing, power and ir not
+yet ended (power was compiling its workload bench).
+
+The bench, coverage and mutants checks ran on the same bench in the local
+CI of commit d772dd8 (bench 20 of 20, coverage 3 of 3, mutants 26 of 30 and
+17 of 20). The gatesim, drc, routing, constrained, power, ir, record and faults
+checks did not run or end on this layout.

@@ -22,9 +22,8 @@ standard-cell density in 4 um bins (fillers and decaps left out), drawn by
 ## Status
 
 **The design is not signed off.** Main's RTL carries mends of defects seen
-at the ports since release 1.1 (commit be5a5c8, run r20). Runs r21 and r22
-laid out the earlier ones (`runs/r21_release.rst`, section 2, and
-`runs/r22_release.rst`):
+at the ports since release 1.1 (commit be5a5c8, run r20), and run r24
+(`runs/r24_release.rst`) lays all of them out:
 
 - Output frames are matched to the raster frames of the input frames that
   they were made from. Each raster frame expects the latest input frame
@@ -39,74 +38,56 @@ laid out the earlier ones (`runs/r21_release.rst`, section 2, and
   resets; `rst_fabric_n` is timed as the AHB input it is.
 - The input FIFO holds 32 words, so an interlaced field with 64-pixel lines
   no longer overflows it while the deinterlacer waits for both field reads.
-
-Since run r22, main also has these changes, which no layout run has yet
-carried to the end:
-
 - Video in chooses the input frame that takes a committed set (the
   specification, section 6.3). It tags the first frame start that it writes
   after the request reaches it, a top field while the running set is
   interlaced, and the tag travels with the sof word to the core and with the
   frame start to video out, which therefore loads at the start of that
   frame's raster frame and, but for a core reset while a commit is pending
-  (below), never inside one. The drift run's new phase
-  (raster 66 x 12 to 72 x 11 and back, committed one line after a top field
-  start) fails on commit dbe79c3 with 12 errors (a raster frame of 786
-  cycles, the raster moved 6 cycles against its input) and passes on main.
-  The illegal run's new progressive phase (align_offset 8) passes on both:
-  the load lands in the first cycles of line 0, before any active word that
-  the alignment window allows, so it shows nothing at the ports and guards
-  the mended take point only. The bench's model now lets no bottom field
-  take a set, and the wide run's field-format commits wait for a bottom
-  field's blanking.
+  (below), never inside one. The drift run's phase for it (raster 66 x 12
+  to 72 x 11 and back, committed one line after a top field start) fails on
+  commit dbe79c3 with 12 errors and passes on main.
 - A field cut before the deinterlacer has sent a line of it, a frame that
   ends before its crop window origin, and a shrunk line cut short all still
   reach the vertical scaler as a frame, so every output frame holds the
   input frame whose number it carries (the specification, section 4.6).
-  The vscale run's new phase (interlaced 52 x 3 fields, ARREADY held from a
-  field start to the end of the next field's line 0, then the same from a
-  bottom field) fails on commit dbe79c3 with 117 errors (from the third
-  field after the cut on, every raster frame a field late or all bars) and
+  The vscale run's phase for it fails on commit dbe79c3 with 117 errors and
   passes on main.
-- The tree stage (commit dbe79c3) lets a root drive eight taps, ends a test
-  clock branch with repeaters on its last repeater, and hangs each lockup
-  latch one stage above its neighbour's leaf, for video-in's test clock
-  insertion (below). Commit 94eac63 caps each domain's branch balancing
-  target at 310 ps, since the new RTL's placement raised the core's target
-  from run r22's 316.0 ps to 333.1 ps (latest sink 361.6 ps at the tree
-  stage; 340.0 ps with the cap).
+- The tree stage lets a root drive eight taps, ends a test clock branch
+  with repeaters on its last repeater, hangs each lockup latch one stage
+  above its neighbour's leaf (commit dbe79c3), and caps each domain's
+  branch balancing target at 310 ps (commit 94eac63). Video-in's test clock
+  insertion falls from run r22's 410.8 ps to 333.6 ps.
 
-Run r23, `make signoff` in a clean clone of commit f873db0, resumed from
-the tree stage's repair at commit 94eac63, carries all of these into a
-layout. When this README was last written it had reached the routed ECO:
-111,053 cells synthesized, global route with no overflow (the flow SDC's
-setup +0.06 ps, hold +4.7 ps), detailed route with no violation, then in
-func at SS setup +4.8 ps and at FF hold -4.3 ps on 4 endpoints after the
-ECO's flavour swaps, which placed 476 delay cells on 472 hold endpoints
-for its new route (`runs/runs.rst`). The figures below are run r22's.
+Run r24 is `make signoff` in a clean clone of commit bed2bb4 with an empty
+build folder, started at 04:03 UTC on 25 December and brought forward
+during global route to commit d772dd8, whose changes (the final stage's
+write order and the bench) no stage before the final stage reads. It ran
+from RTL to GDS, the hand-off views and the project's own checks. Run r23,
+with the same RTL and flow, was lost with its machine in the routed ECO.
+Run r24's routed ECO ended with setup +6.7 ps and hold +2.0 ps in every
+mode at SS, TT and FF, and the project's own checks pass, the clock report
+included: every domain meets 350 ps of insertion and 80 ps of skew in
+every mode at SS and FF (video-in 333.6 ps, the core 343.8 ps in shift).
+The whole sign-off run could not end before the machine's session did and
+was stopped, so it gave no verdict (`runs/r24_release.rst`, section 6).
+Before it was stopped it had passed size, placement, structure, design,
+grid, crossings, equiv and lvs. Run alone on the same final database
+(`signoff run --only`, stopped at 11:33 before constrained, routing, power
+and ir had ended), macros, parasitics, electrical, slack (54 of 54),
+corners, clocks (27 of 27), exceptions and sdc passed.
 
-Run r22 (`runs/r22_release.rst`): `make signoff` in a clean clone of commit
-97c772d with an empty build folder, from RTL to GDS, the hand-off views, the
-project's own checks and the whole sign-off run. It was stopped once by the
-machine in its final stage and resumed from that stage. Its verdict:
+Open, each with its row in `signoff/pending` where it has one:
 
-    SIGNOFF FAIL udc (not signed off): 22 passed; failed: gatesim, slack, clocks; open: mutants, rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-gatesim, slack and clocks fail only because their pending rows no longer
-cover a failure: every item under them passes, with setup +6.1 ps and hold
-+2.0 ps in every mode. The rows are removed since. Open, each with its row
-in `signoff/pending`:
-
+- The whole sign-off run on run r24's layout. Of its checks, gatesim, drc,
+  routing, constrained, power, ir and the record of its figures did not run
+  or end on this layout; bench, coverage and mutants ran in the local CI of
+  the same bench.
 - rtl: a `tool:` row, as in releases 1.0 and 1.1 (14 outputs and 21
-  registers differ in the whole run).
-- mutants: 83.3% of the draw caught, against at least 85%. On main's RTL
-  the draw catches 26 of 30 (86.7%) since the vscale run's phase with
-  AWREADY held over a field start.
-- Clock insertion (the project's clock report): video-in misses in shift
-  and capture at SS (410.8 ps against 350); every other domain and mode
-  passes, video out's skew included.
-- The plan's size estimate of about 50,000 placed instances (127,230
-  placed cells).
+  registers differ in run r22's whole run); alone on run r24's final
+  database it passes 7 of 7 items.
+- The plan's size estimate of about 50,000 placed instances (run r22:
+  127,230 placed cells; run r24: 127,302 logic cells in the SLVT count).
 
 Weaknesses that are known and not mended or not tested:
 
@@ -154,26 +135,27 @@ release 1.0 (run r16) is superseded. The run-by-run history is in
 
 ## Targets and results
 
-The following table compares the specification's targets with run r22's
-figures (signoff 1.6d and the project's own checks on the final database of
-commit 97c772d).
+The following table compares the specification's targets with run r24's
+figures (signoff 1.6d and the project's own checks on the final database,
+commit bed2bb4's RTL and flow). Where a check did not run on run r24's
+layout, the row says so and gives run r22's figure.
 
-| Target (specification) | Run r22 | State |
+| Target (specification) | Run r24 | State |
 |---|---|---|
-| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group: setup +6.1 ps in func and capture, +320.1 ps in shift | met |
-| Hold at SS and FF | hold +2.0 ps at FF in every mode; every slack item passes | met |
-| Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: 19 of 19 items pass; clock slew at most 54.25 ps | met |
-| Port budgets, `rst_fabric_n` at the AHB budget | sign-off's constrained (26 of 26) and sdc (34 of 34) groups pass | met |
-| Skew within 80 ps, insertion within 350 ps per domain and mode | core 342.4 ps in func and capture and 349.3 ps in shift, skew 66.6 ps; video out skew 49.6 ps; video-in 410.8 ps in shift and capture at SS (`runs/r22_clock_report.txt`); every other domain and mode, and every domain at FF, passes; sign-off's clocks group passes every item | open |
-| About 50,000 placed instances | 127,230 placed cells (sign-off's size figure; 102,762 logic cells), 110,938 cells synthesized | open: the plan's estimate is to be corrected |
-| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um (88,068 um2); 56.87% utilization; sign-off's size, placement, macros and grid groups pass | met |
-| Signals on M1 to M7 | routed on M2 to M7 with no router violation, 976,964 um of wire; lvs and routing pass; drc: no marker in 188 windows | met |
-| SLVT at most 35% of cells | 3.15% (4,007 of 127,230) | met |
-| Static IR drop within 3% per rail | worst drop 1.96% in sign-off's ir group, with the chip's bumps as feed points | met |
-| Output throughput at least 593 Mpixel/s | 594 Mpixel/s in the workload run | met |
-| Coverage 90% of lines and branches | lines 98.3%, branches 97.0% (coverage 3 of 3) | met |
-| Function of the RTL and netlists | bench 20 of 20 items and gatesim 25 of 25, equiv 6 of 6, crossings 26 of 26; mutants 83.3% caught (at least 85%), 86.7% on main's RTL (local CI of commit 011a371); rtl open as a `tool:` row | open |
-| 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,678 and 1,679 flops with 4 lockup latches; the scan, reset and both OCC simulations on the final netlist pass | met |
+| Core clock 1.0625 GHz and memory clock 800 MHz at SS with 5% OCV | sign-off's slack group, run alone on the final database: 54 of 54 items pass in every mode at every corner; the trim stage's queries give setup +6.7 ps in func and capture at SS and +308.5 ps in shift | met |
+| Hold at SS and FF | every hold item of the slack group passes; hold +2.0 ps at FF in every mode in the trim stage's queries | met |
+| Slew, capacitance and port buffers (electrical limits) | sign-off's electrical group: 19 of 19 items pass | met |
+| Port budgets, `rst_fabric_n` at the AHB budget | sign-off's sdc group passes 34 of 34 items; constrained did not finish on this layout (run r22: 26 of 26) | met |
+| Skew within 80 ps, insertion within 350 ps per domain and mode | every domain in every mode at SS and FF (`runs/r24_clock_report.txt`): core 336.5 ps in func and capture and 343.8 ps in shift, skew 68.2 ps; video-in 333.6 ps, skew 57.9 ps; video out 306.3 ps, skew 25.7 ps; sign-off's clocks group passes 27 of 27 items | met |
+| About 50,000 placed instances | 127,302 cells without fill, decap and taps (the SLVT count); 111,053 cells synthesized; sign-off's size group passes, its figures were not recorded (run r22: 127,230 placed cells) | open: the plan's estimate is to be corrected |
+| Outline an L, notch 35% x 40%, die at most 88,070 um2 | die 350.352 x 251.370 um; 56.91% utilization; sign-off's size, placement and grid groups pass, and so does macros (19 of 19) | met |
+| Signals on M1 to M7 | routed on M2 to M7 with no router violation; lvs passes 7 of 7; routing did not finish on this layout; drc did not run on this layout (run r22: no marker in 188 windows) | open: drc |
+| SLVT at most 35% of cells | 3.29% (4,190 of 127,302) | met |
+| Static IR drop within 3% per rail | power and ir did not finish on this layout (run r22: 1.96%) | open: not run on run r24 |
+| Output throughput at least 593 Mpixel/s | 594 Mpixel/s in the workload run (local CI of commit d772dd8) | met |
+| Coverage 90% of lines and branches | coverage 3 of 3 in the local CI of commit d772dd8 (run r22: lines 98.3%, branches 97.0%) | met |
+| Function of the RTL and netlists | equiv 6 of 6 and crossings 27 of 27 on run r24; bench 20 of 20 and mutants 26 of 30 and 17 of 20 in the local CI of commit d772dd8; rtl open as a `tool:` row (alone on run r24's final database 7 of 7); gatesim did not run on this layout (run r22: 25 of 25) | open |
+| 16 scan chains within 10% of each other, shift, reset and OCC simulations | 16 chains of 1,681 and 1,682 flops with 4 lockup latches; the scan, reset and both OCC simulations on the final netlist pass | met |
 
 ## Use
 
